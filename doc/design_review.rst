@@ -1,0 +1,101 @@
+.. ============================================================================
+.. design_review.rst   findings against the plan and their fixes
+.. ============================================================================
+
+===============================
+Gerfalcon-HA design review
+===============================
+
+1 Findings
+==========
+
+The plan was checked against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding has a failing case, and the plan was fixed before
+design work began. Findings R1 to R10 come from the first pass, and S1 and
+S2 from a second pass over the revised plan. High marks a wrong result at
+the ports or a missed target, and medium a fault that costs margin. Section
+numbers refer to the Gerfalcon-HA specification or, where marked, to the
+Gerfalcon-HA interface, and the runs are those of section 11.2 of the
+specification.
+
+The findings are listed below.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+R1    A miss that displaces a valid       high      No transaction tag, since the       directory run, a displacement
+      entry needed 98 response bits                 reserved slot matches the           with every field checked
+      (tag, status, state, sharers,                 response. At most 60 bits of
+      displaced tag and sharers), more              status, state, sharers and
+      than the 64-bit word.                         displaced tag (interface 3.2).
+
+R2    An update up to four slots after a  high      The record holds the value after    pipeline model, update, commit
+      write to the same entry, with a               forwarding, encoded again           and update at distances 1 to
+      commit between them, logged the               (specification 2.5).                4, and the same in the hazard
+      stale array value, so a rollback                                                  run followed by a rollback
+      would undo the committed write.
+
+R3    With the log count, flags and       high      All of them change at the S4 edge   hazard run, log count of 511,
+      pseudo-LRU bits written at S5, two            (specification 2.3).                one entry at distance 1, two
+      back-to-back first updates at 511                                                 misses to a full set
+      records wrapped to record 0, one
+      entry was logged twice and one way
+      displaced twice.
+
+R4    Eight initial credit pulses after   medium    Each mesh stop starts with 8        mesh-stop model of every run,
+      link-up overlapped the first                  credits at link-up, and the wire    from the first cycle after
+      grant's pulse, and the mesh stop              carries only grant pulses           link-up
+      reserved slots that no request                (interface 3.6).
+      filled.
+
+R5    A directory pair in a 6 µm channel  medium    10 µm channels for the way pairs,   trial global route of the
+      brought about 211 nets to a mouth             84.5 µm rows, soft blockages and    bank, congestion at the mouths
+      of 291 M3 and M5 tracks, about 80%            hold buffers at the mouths          in a run record
+      full with straps.                             (specification 8.1).
+
+R6    With four banks a 21-bit tag        high      Tag of 24 - log2(NUM_BANKS) bits    directory run on the four-bank
+      mapped lines 0x0000_0000 and                  in a (64,57) code, and response     build, two lines differing
+      0x8000_0000 to one entry, and two             fields that fit both widths.        only in address bit 31
+      cores could both gain write
+      permission.
+
+R7    A core reset after the acknowledge  high      Address and data flops without      reset run, each reset alone
+      was sampled gave reg_ack with zero            reset, acknowledge and data held    and together in every cycle of
+      read data. A register reset while             until the request falls, a          a register read and write
+      the core captured address and data            core-reset flag on clk_reg, core
+      wrote a register that was never               reset of at least 3 clk_reg cycles
+      addressed.                                    (specification 5.2, 6).
+
+R8    A synchronous reset took three      high      Asynchronous assertion and          reset run, each reset in
+      edges to arrive, and in between               synchronous release. DFFASRHQNx1    mid-transfer, and the
+      epoch_cmd_ready accepted a                    synchronizers, out of the chains,   four-state simulation with
+      rollback that the reset then                  gate every handshake output at      reset held and no clock
+      erased. The handshake outputs were            once (specification 6.1).
+      unknown at power-up.
+
+R9    A log that had reported high-water  medium    The report is armed again whenever  epoch run, high-water,
+      and was cleared by a rollback                 the log is cleared, by commit or    rollback and refill with a
+      refilled with no second report,               by rollback (specification 2.3).    second report
+      and first changes then got retry
+      unannounced.
+
+R10   With bumps 50 µm apart the top      high      0.5% in a bank and 2.5% at the      sign-off IR-drop check at both
+      dropped about 2.6% against a 2.0%             top, bumps at most 40 µm apart on   levels in the first full pass,
+      share, and the drop along the                 each rail, M8 and M9 straps of 1.6  with the bump array as the
+      banks' straps was counted at                  µm or more, and the bank's run fed  supply
+      neither level.                                where the top's M6 straps cross
+                                                    its M5 straps (specification 9).
+
+S1    A miss to a full set replaced its   high      The victim stays in the evicting    directory run, and the message
+      victim at once, so a later read               state, and requests for it get      model with two lines competing
+      own for the displaced line could              retry until its sharers are         for one way
+      make a second owner while the                 removed (interface 3.3, 3.4).
+      first still held it modified.
+
+S2    A record word with a double-bit     high      The rollback failed event is        ecc run, a two-bit error
+      error was skipped in the replay,              raised instead of done, and every   planted in a record word
+      and done was reported with that               request gets nack until the core    before a rollback
+      entry left at its new value.                  reset (interface 5.2, 5.3).
+====  ==================================  ========  ==================================  ==============================

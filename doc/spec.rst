@@ -1,0 +1,743 @@
+.. ============================================================================
+.. spec.rst   design specification of Gerfalcon-HA
+.. ============================================================================
+
+==============================
+Gerfalcon-HA specification
+==============================
+
+1 Design
+========
+
+Gerfalcon-HA is the directory and checkpoint-log array of one home agent,
+built in ASAP7 for a core clock of 900 ps (1.11 GHz). Eight bank partitions
+stand in two columns of four on either side of a vertical spine. Requests
+arrive on four mesh ports at the south edge and pass an ingress flop and an
+8-entry credit FIFO for each port. A 4x8 crossbar at the south end of the
+spine grants them to the banks. Each bank looks up, updates and logs one
+request a cycle in a six-stage pipeline. Responses return down the spine
+through an 8x4 crossbar to the port that sent the request, 11 edges after
+the ingress flop. An epoch controller in the spine runs commit and rollback
+over the sideband, and a register port on its own 100 MHz clock gives
+configuration and status.
+
+A bank holds 1,024 directory entries (4 ways by 256 sets) in eight 128x64
+register files, two for each way, and a log of up to 512 records in two
+256x64 and two 256x32 SRAMs. The first change of an entry in an epoch
+appends the entry's previous value to the log. Commit empties the logs.
+Rollback answers new requests with nack, lets the requests in flight finish,
+and replays every log from the newest record down, which returns the
+directory to its value at the start of the epoch.
+
+What is seen at the ports, the field encodings and the registers are given
+in the Gerfalcon-HA interface document and are not repeated here. The bank
+count is set by the sizing parameter NUM_BANKS, 8 as planned and 4 as the
+accepted lower size. Figures in this document are for eight banks unless
+both are given.
+
+1.1 Names
+---------
+
+The names below are used in the RTL, the constraints and the sign-off
+configuration. The locked limits refer to them, so they do not change.
+
+====================  ======================================================
+Item                  Name
+====================  ======================================================
+top level             gerfalcon_ha
+partition             dir_bank, instances u_bank_0 to u_bank_7
+sizing parameter      NUM_BANKS in gha_pkg, 8 or 4
+core clock            clk_core, 900 ps
+register clock        clk_reg, 10 ns, asynchronous to clk_core
+resets                rst_core_n and rst_reg_n, active low
+modes                 func, and shift
+====================  ======================================================
+
+A top port that is added later takes the prefix of its interface (the
+link-up output is mesh_link_up), so that the port budgets of section 10
+cover it.
+
+1.2 Top units
+-------------
+
+The top holds the units below, each in a file of its own.
+
+==================  ========================================================
+Unit                Content
+==================  ========================================================
+mesh_ingress (4)    ingress flop, 8-entry credit FIFO with fall-through,
+                    credit pulse
+req_xbar            round-robin arbiter for each bank over the four FIFO
+                    heads, 4x8 mux, crossbar flop at the spine's south end
+spine_stage         one request and one response flop stage for each bank,
+                    placed on the spine
+rsp_xbar            grant delay line, 8x4 response mux, egress flops
+epoch_ctrl          commit and rollback sequencing, nack, drain count,
+                    completion and high-water events
+reg_port            register port on clk_reg, handshake into clk_core
+csr_block           registers on clk_core
+==================  ========================================================
+
+2 Bank pipeline
+===============
+
+2.1 Stages
+----------
+
+A bank takes one request slot every cycle, with no stall, back to back to
+one set included. Its inputs enter S0 flops directly and its outputs leave
+S5 and status flops. The stages are given below for a slot that enters S0 at
+edge t.
+
+======  ===========================  ============================================
+Edge    Flops loaded                 Work in the cycle before the edge
+======  ===========================  ============================================
+t       S0 input flops               none (spine stage)
+t+1     S1, macro read address       set decode, read address to the eight
+                                     directory macros
+t+2     S2                           read of four ways, half select by set
+                                     bit 7
+t+3     S3                           SEC-DED check and correction of four ways
+t+4     S4, flags, pseudo-LRU bits,  forwarding, tag compare, way select,
+        log count, record address    state and sharer update, victim choice,
+                                     logged-flag test
+t+5     S5, macro writes             encoding of the new entry and of the old
+                                     value, directory and log write, response
+======  ===========================  ============================================
+
+The S4 work is the critical path of the bank. For back-to-back requests to
+one set it forms a one-cycle loop from the S4 flop through compare, way
+select and update back into the S4 flop.
+
+2.2 Forwarding
+--------------
+
+The directory macros capture a read address at the S1 edge of a slot and a
+write at its S5 edge. Consider a request P that writes an entry and enters S0
+at edge t, and a request A to the same set that enters S0 at edge t+d. P
+writes the array at edge t+5, and A's read address is captured at edge
+t+d+1. A reads P's result from the array only when t+d+1 is later than t+5,
+that is for d of 5 or more. At d = 4 the read and the write fall on the same
+edge, and the value read there is not relied on. Distances 1 to 4 therefore
+need forwarding.
+
+P's new value is loaded into the S4 flop at edge t+4 and moves one place at
+each later edge. A does its S4 work in the cycle that ends at edge t+d+4, and
+the table below gives where P's value is during that cycle.
+
+========  ================  ================  ====================================
+Distance  A's read address  A's S4 cycle      P's new value during that cycle
+========  ================  ================  ====================================
+1         t+2               t+4 to t+5        S4 flop
+2         t+3               t+5 to t+6        S5 flop
+3         t+4               t+6 to t+7        write history, first entry
+4         t+5               t+7 to t+8        write history, second entry
+5         t+6               t+8 to t+9        array, written at t+5
+========  ================  ================  ====================================
+
+The S4 flop, the S5 flop and a two-entry write history are thus both
+necessary and sufficient. Each holds the set, the way and the new value of
+one write. At S4 each of the four ways takes the newest matching value, in
+the order S4 flop, S5 flop, first history entry, second history entry, and
+else the value read from the array. Only slots that write an entry load a
+valid write (Gerfalcon-HA interface, section 3.5), so lookups, misses,
+retries and nacks do not forward. A forwarded value has not been through the
+array, so it is not checked, and a way that takes one ignores the error
+status of its array read.
+
+2.3 Flags, pseudo-LRU bits and log count
+----------------------------------------
+
+The 1,024 logged flags, the 768 pseudo-LRU bits (3 for each set), the log
+count and the record address are flops that S4 reads and the S4 edge writes.
+A request at distance 1 does its S4 work in the cycle right after its
+predecessor's S4 edge, so it sees every change that the predecessor made to
+them without forwarding. Writing them a stage later would let two
+back-to-back first updates both read a count of 511 and put the second
+record on record 0, log one entry twice, or displace one way twice.
+
+A request that writes an entry whose flag is clear takes the record at the
+current count, increments the count and sets the flag at its S4 edge. The
+record is written at its S5 edge. When the count is already 512, the request
+is answered retry and writes nothing. The first append after which the count
+is at least ctl_hw_threshold gives one sts_highwater pulse, and the report
+is armed again when the log is next cleared.
+
+2.4 Error protection
+--------------------
+
+Each way read from the array is checked at S3. A single-bit error is
+corrected, the request proceeds and sts_ecc_corrected pulses. A double-bit
+error in any way read from the array makes the request uncorrectable and
+pulses sts_ecc_uncorrectable. The request changes nothing, which leaves the
+flags, pseudo-LRU bits and count as they were. An error armed by
+ctl_inject_arm is planted at S5 in the next write of its target, after
+encoding, so forwarded values keep the correct data.
+
+2.5 Log records
+---------------
+
+A record is 96 bits. The first 64 hold the entry's value just before this
+request, taken after forwarding and encoded again at S5. Logging the
+codeword as read from the array would be wrong at distances 1 to 4, where it
+predates a write that may belong to the previous epoch, and a later rollback
+would then undo a committed update. The other 32 bits hold set, way, the
+bank's 16-bit epoch number and six check bits of a (32,26) code. Records 0 to
+255 lie in the first 256x64 and 256x32 pair, and records 256 to 511 in the
+second.
+
+2.6 Commit
+----------
+
+The commit marker (ctl_commit) rides in a slot with req_valid low, which the
+epoch controller sends to every bank in the same crossbar cycle. When it
+reaches S4 the bank clears all flags and its log count, arms the high-water
+report and steps its epoch number. Requests ahead of the marker belong to
+the old epoch and requests behind it to the new one.
+
+2.7 Rollback
+------------
+
+The first slot with req_nack high reaches S0 together with the rise of
+ctl_rollback. Nack slots pass S0 to S5 and are answered with status nack and
+every other field zero, and they touch no array, flag, pseudo-LRU bit or
+count. The slots ahead of the first nack complete normally and are logged.
+
+When the last of them has left S5, the bank reads its log from record
+count-1 down to record 0, one record a cycle. It checks each record word,
+corrects a single-bit error, and writes the stored old codeword back to the
+set and way that the record names. A record word with a double-bit error
+names no usable set or way, so it is skipped and sts_replay_failed is set
+until the next core reset. After the last record the bank clears its flags
+and count, arms the high-water report and holds sts_replay_done until
+ctl_rollback falls. A full log replays in 512 cycles, and a rollback ends
+within about 530 cycles of its acceptance.
+
+Replay writes need no forwarding. The done event is raised from a flop in
+the epoch controller that follows the bank's status flop, and grants resume
+one cycle after it, so the first request served after a rollback captures
+its read address at least five edges after the last replay write. When a
+bank reports a failed replay, the top keeps every request at nack until the
+core reset (Gerfalcon-HA interface, section 5.3).
+
+2.8 Initialization
+------------------
+
+After the core reset ends, the bank writes the all-zero (invalid) codeword
+to all 128 rows of its eight directory macros in parallel, then raises
+sts_ready. The sweep takes 128 cycles after the bank's reset pipeline. The
+top holds mesh_link_up low until every bank's sts_ready is high, so no
+request reaches a bank before its sweep has finished.
+
+3 Latency and throughput
+========================
+
+3.1 Latency
+-----------
+
+The path below holds for every bank. Edges are counted from the ingress
+flop.
+
+====  =========================================================
+Edge  Flop
+====  =========================================================
+0     ingress flop
+1     crossbar flop at the spine's south end (grant)
+2     spine stage, up
+3-8   bank S0 to S5
+9     spine stage, down
+10    response flop at the spine's south end
+11    egress flop, after the 8x4 mux
+====  =========================================================
+
+A request therefore reaches the egress flop 11 edges after its ingress flop,
+one less than the 12 allowed. The north pair's run is the longest, but every
+bank has one spine stage up and one down, so every bank answers alike. The
+credit pulse is loaded at the grant edge and the response at edge 11, so a
+response is on the port 10 cycles after its credit pulse, which is the slot
+that the mesh stop reserves. A port's FIFO head is granted by at most one
+bank in a cycle, so at most one response for a port reaches the 8x4 mux in
+any cycle, and the mux never has to choose. The grant delay line carries each
+bank's granted port from edge 1 to edge 11 to steer it.
+
+3.2 Throughput
+--------------
+
+Each bank grants one of the FIFO heads that address it, by round robin over
+the ports, and a head that loses waits. With uniform addresses and the four
+heads taken as independent, a bank is busy when at least one head addresses
+it, which gives a bound of
+
+   N x (1 - ((N-1)/N)^4) lookups a cycle,
+
+8 x (1 - (7/8)^4) = 3.31 for eight banks and 4 x (1 - (3/4)^4) = 2.73 for
+four. The heads are not independent, because a head that lost stays and
+meets the same bank again. A cycle-based model of the arbiters, with every
+FIFO head always occupied and uniform addresses, gives the rates below.
+
+=====  ===================  ===============  ========
+Banks  Independent heads    Saturated model  Required
+=====  ===================  ===============  ========
+8      3.31                 3.27             3.0
+4      2.73                 2.62             2.5
+=====  ===================  ===============  ========
+
+The margins are 9% with eight banks and 5% with four. They hold only while
+the credit loop keeps every FIFO head occupied. A granted request's credit
+pulse is high in the cycle after the grant. If the mesh stop presents the
+next request t cycles after that pulse, the credit is away from the FIFO for
+t+1 cycles, and a port is granted at most once a cycle, so at most t+1 of
+its 8 credits are in flight. The FIFO keeps a head for any turnaround t up to
+6 cycles. The testbench's mesh-stop model states its turnaround, which must
+lie within that.
+
+4 Memories
+==========
+
+Each bank holds the macros below. Their pins lie on one vertical edge, on
+M4. The power figures are the specification's values for the IR-drop
+analysis.
+
+====================  ===================  =====  =============  ==========
+Macro                 Use                  Count  Size (µm)      Power (IR)
+====================  ===================  =====  =============  ==========
+fakeregfile_128x64    directory, one way,  8      8.36 x 33.60   3 mW
+                      half of the sets
+fakeram_256x64        log, old codeword    2      16.72 x 42.00  4 mW
+fakeram7_256x32       log, record word     2      8.36 x 42.00   2.5 mW
+====================  ===================  =====  =============  ==========
+
+The macros take 4,354 µm² and 37 mW a bank. Each macro stands behind a
+wrapper with the project's own behavioural model, because the kit's models
+are missing or have other ports. The kit's timing views are typical only.
+Timing at a macro pin is therefore derated by 10% and reported as an
+estimate, and so is every figure that depends on these views.
+
+5 Clocks
+========
+
+5.1 Clock distribution
+----------------------
+
+clk_core has a period of 900 ps. Setup is checked at SS, 0.63 V and 100 C
+and hold also at FF, with an uncertainty of 25 ps for setup and 8 ps for
+hold. clk_core enters at the south edge below the spine. Its trunk runs up
+the spine and taps to each bank's clock pin and to the top's register
+groups. The top's registers are balanced against the bank's internal clock
+latency, taken from the bank's timing view.
+
+clk_reg has a period of 10 ns and is asynchronous to clk_core. It enters at
+the west edge beside the register port and clocks reg_port alone.
+
+Clock gates and synchronizers stand behind wrappers. Clock gates (ICGx1,
+with the test enable on scan_en) gate the flag and pseudo-LRU flops by groups
+of sets.
+
+5.2 Register crossing
+---------------------
+
+The register port uses a four-phase handshake across the two clocks. The
+request crosses into clk_core and the acknowledge back into clk_reg, each
+through a two-flop synchronizer. Address, write data and the write flag are
+not synchronized. They stay in reg_port's flops, which are not reset, and
+are held while the request is up. The core side holds its acknowledge and
+the read data until it sees the request fall.
+
+The path from reg_req to reg_ack takes one clk_reg edge into reg_port, at
+most three clk_core cycles through the request synchronizer, two clk_core
+cycles for the access, and at most three clk_reg cycles through the
+acknowledge synchronizer. The five clk_core cycles (4.5 ns) fit in one
+clk_reg cycle, so reg_ack rises within about six clk_reg cycles, half of the
+12 allowed.
+
+The paths between the two clocks carry the only timing exception of the
+crossing. Each is bounded by a maximum delay of one clk_core period instead
+of being timed as a synchronous path. The request and acknowledge are
+resolved by their synchronizers, and the held address, data and read data
+are stable for at least two edges of the capturing clock before they are
+used.
+
+6 Resets
+========
+
+6.1 Assertion and release
+-------------------------
+
+Each reset is asserted asynchronously and released synchronously. The raw
+input clears a two-flop synchronizer of asynchronous-reset flops
+(DFFASRHQNx1), which are kept out of the scan chains. The synchronizer's
+output gates every ready, credit, valid, acknowledge and link-up output of
+its domain at once, so no port accepts or offers a transfer from the edge of
+the reset on. The same output resets every other flop synchronously, because
+ASAP7's scan flops have no asynchronous reset. It reaches them through a
+reset pipeline of at most two flops, which for clk_core is one flop in the
+top and one in each bank. reg_ack is gated by both synchronizers, so either
+reset forces it low at once.
+
+6.2 Minimum lengths
+-------------------
+
+The minimum lengths below are those of the Gerfalcon-HA interface, section 7.
+
+===========  ================================  ==============================
+Reset        Minimum low time                  Set by
+===========  ================================  ==============================
+rst_core_n   3 clk_core cycles and             reset pipeline of clk_core,
+             3 clk_reg cycles                  core-reset flag in clk_reg
+rst_reg_n    3 clk_reg cycles                  reset pipeline of clk_reg
+===========  ================================  ==============================
+
+A reset is seen by the synchronizer at once, by the first pipeline flop at
+the first edge and by the second at the second edge, and the last flops of
+the domain are reset by the third edge. Three edges with the input low
+therefore put the whole domain in its reset state, handshake synchronizers
+included, before the release begins, so the release starts from the same
+state whatever the domain was doing.
+
+The register side must also see a core reset. Otherwise its acknowledge
+synchronizer could still hold an acknowledge sampled before the reset, and
+raise reg_ack with lost read data once the gate opens. The clk_reg domain
+therefore keeps a core-reset flag, which is the core's reset state sampled by
+a two-flop synchronizer on clk_reg. The first clk_reg edge after the core
+reset asserts may resolve either way, and three clk_reg cycles of core reset
+give at least two more edges that sample it cleanly. The flag is then always
+seen. It discards any acknowledge sampled before the reset and keeps the
+request pending until the core is out of reset.
+
+6.3 One domain in reset
+-----------------------
+
+A core reset alone clears the core side of the register crossing, while
+reg_port keeps its state. reg_ack is low from the edge of the reset on, and
+the core-reset flag keeps it low until the core is out of reset. A request
+that was pending or in progress is not acknowledged then, and it is served
+again after the core reset ends, so a write is made again and a read returns
+the value after the reset. reg_ack can fall before reg_req in this case. The
+register port also works during the initialization sweep that follows.
+
+A register reset alone clears reg_port's request, acknowledge synchronizer
+and output, and leaves its address and data flops as they were. The core
+side sees the request fall through its synchronizer, drops its acknowledge
+and completes the handshake on its own side. A write in progress may or may
+not take effect, but no register that was never addressed is written. A
+request that is high when rst_reg_n rises is served as a new one. The
+clk_core domain, the mesh ports and the sideband are not affected.
+
+Both resets together act as each alone, and their order of release is free.
+
+7 Test
+======
+
+The design has two modes. In func, scan_en is low. In shift, scan_en is held
+at 1 and both clocks run at 10 ns. Scan flops replace plain ones after the
+floorplan, and the chains are stitched by location after global placement.
+A chain holds at most 2,000 flops, all of one clock, so no shift path
+crosses between clocks. The reset and handshake synchronizer flops stay out
+of the chains.
+
+The chains are assigned as below. With N = NUM_BANKS there are 2N + 4
+chains (20 with eight banks).
+
+==============  ===========================================================
+Chains          Flops
+==============  ===========================================================
+2b and 2b+1     bank u_bank_b, through its scan ports
+2N to 2N+2      top, clk_core
+2N+3            top, clk_reg
+==============  ===========================================================
+
+A bank's estimated 3,300 flops give two chains of about 1,650. The top's
+clk_core flops, mostly the credit FIFOs and the spine stages, are estimated
+at about 4,500 and fit in three chains. The bank's scan_out is tied low in
+the RTL until the chains are stitched.
+
+8 Floorplan
+===========
+
+The sizes below follow from the estimates of section 8.5 and are reset from
+the first synthesis. Partitions route on M1 to M5, the top on M1 to M7, and
+M8 and M9 carry power.
+
+8.1 Bank
+--------
+
+A bank is estimated at 3,100 µm² of cells (3,300 scan flops at 0.36 µm² and
+27,000 other cells at 0.07 µm²) and 4,354 µm² of macros. At 63% utilization,
+macros counted, its core is (3,100 + 4,354) / 0.63 = 11,800 µm². At the 1.5:1
+aspect, with the long side on the spine, it is 89 µm wide and 133 µm tall.
+
+Over a macro only M5 is free in a partition, and M5 runs north and south, so
+no wire can cross a macro from east to west. The macros therefore stand in
+two rows, along the north and south edges, and leave the spine-facing end of
+each row free. In each row the two halves of one way face each other across
+a 10 µm pin channel, with two such pairs a row. The log pair (256x64 facing
+256x32) stands at the outer end across a 6 µm channel. A row is 2 x (8.36 +
+10 + 8.36) + (16.72 + 6 + 8.36) = 84.5 µm long and 42 µm tall, which leaves
+4.5 µm free at the spine end. The datapath fills the middle band, which is
+133 - 2 x 42 = 49 µm tall. The bank's 151 pins (152 with four banks) sit on
+the spine-facing edge beside it.
+
+The nets of each channel leave through its mouth on M3 and M5. The loads
+before supply straps and hold buffers are given below.
+
+===========  =======  ========================  ==========  =====
+Channel      Width    Tracks (M3 + M5)          Nets        Fill
+===========  =======  ========================  ==========  =====
+way pair     10 µm    277 + 208 = 485           about 211   44%
+log pair     6 µm     166 + 125 = 291           about 203   70%
+===========  =======  ========================  ==========  =====
+
+The channels carry soft blockages, and the hold buffers of the macro inputs
+stand at their mouths. The log channel is the fuller of the two. A trial
+global route of the bank checks every mouth before the floorplan is frozen.
+
+The east instances are mirrored about the vertical axis, so one pin order
+serves all eight.
+
+8.2 Top
+-------
+
+Each column holds four banks, one above the other with 6 µm channels, which
+is 4 x 133 + 3 x 6 = 550 µm. Below the columns a 30 µm south strip holds the
+ingress and egress flops and the credit FIFOs. The spine is 80 µm wide and
+holds the crossbars, the spine stages and epoch_ctrl. Margins of 2 µm at the
+east and west edges and 10 µm at the north edge keep the bank outlines off
+the die boundary. The top is thus 2 + 89 + 80 + 89 + 2 = 262 µm wide and
+30 + 550 + 10 = 590 µm tall.
+
+Pair k (0 to 3 from the south) holds u_bank_2k in the west column and
+u_bank_2k+1 in the east column. Each bank's spine stage stands on the spine
+about halfway between the crossbar flop and the bank's pins (section 10.2).
+
+About 1,000 bus wires run up the spine. M5 and M7 give about 2,900 vertical
+tracks across its 80 µm width, so the buses take about a third of them
+before the straps.
+
+8.3 TSV field
+-------------
+
+The TSV field for the stacked cache die is 36 x 36 µm, its stress keep-out
+included. Its centre lies 40% of the die height above the south edge and
+12 µm west of the vertical centre line, at (119, 236) µm from the southwest
+corner, so it covers x = 101 to 137 µm and y = 218 to 254 µm. It is a hard
+placement blockage with routing blockages on M1 to M4, and it is kept clear
+of rails. Buses cross it on M5 to M7 and their repeaters stand outside it.
+
+The field lies in front of the pin band of u_bank_2, the west bank of the
+second pair, whose pins span y = 211 to 260 µm. Its wires leave through the
+10 µm strip between the field and the west column and cross the field on M5
+to M7.
+
+8.4 Pins
+--------
+
+The mesh ports and the sideband lie on the south edge in the order of the
+port list of the Gerfalcon-HA interface (section 2.1), port 0 at the west
+end. They are 533 pins on 262 µm, one every 0.49 µm on average. clk_core and
+rst_core_n enter below the spine, and the test ports follow the sideband.
+The register port, with clk_reg and rst_reg_n, is 81 pins on the west edge
+within 60 µm of the southwest corner. At 0.37 µm a pin they fit beside the
+30 µm south strip, where reg_port is placed.
+
+8.5 Outline from synthesis
+--------------------------
+
+.. note::
+
+   This subsection holds the estimate until the first synthesis has run.
+   The column for synthesis is then filled in, and sections 8.1 to 8.4 are
+   derived again from it.
+
+==========================  =================  =====================
+Figure                      Estimate           First synthesis
+==========================  =================  =====================
+bank cells                  30,300             not yet run
+bank cell area              3,100 µm²          not yet run
+bank outline                89 x 133 µm        not yet run
+top cells (own)             32,000             not yet run
+top outline                 262 x 590 µm       not yet run
+==========================  =================  =====================
+
+9 Power
+=======
+
+A bank uses M1 and M2 rails and M5 straps over its whole outline. The M5
+straps are its supply pins and cross the macros' M4 supply pins. The top
+adds M6 and M7 straps, which reach the banks' M5 pins, and M8 and M9 straps
+of 1.6 µm or more, fed from a bump array whose bumps are at most 40 µm
+apart on each rail.
+
+The static IR-drop limit of 3% per rail is divided between the levels,
+because their drops add. The split follows from the power density. The
+macros take 37 mW in 11,800 µm², which is 3.1 W/mm² in a bank, and the whole
+block takes about 0.5 W at TT in 262 x 590 µm, over 3 W/mm². A bank fed at
+all its M5 straps drops about 0.2%. A top fed from bumps 50 µm apart would
+drop about 2.6%, and the drop scales about with the square of the bump
+pitch, so 40 µm gives about 1.7%. The split is therefore 0.5% in a bank and
+2.5% at the top. These figures are estimates until the sign-off IR runs.
+
+The bank's own IR run is fed where the top's M6 straps cross its M5 straps.
+The drop along the bank's M5 straps is then counted in the bank and not
+again at the top.
+
+10 Budgets
+==========
+
+10.1 Top ports
+--------------
+
+The port delays of the top are given below. A minimum of 0 ps applies to
+all. Every input is driven by BUFx4_ASAP7_75t_R and every output sees 10 fF.
+
+==============  ========  ===========  ============  ========  ===========
+Interface       Ports     Input delay  Output delay  Clock     Shift share
+==============  ========  ===========  ============  ========  ===========
+mesh            mesh_*    360 ps       360 ps        clk_core  40%
+epoch sideband  epoch_*   495 ps       495 ps        clk_core  55%
+register port   reg_*     4.5 ns       4.5 ns        clk_reg   45%
+==============  ========  ===========  ============  ========  ===========
+
+In shift mode each interface keeps the same share of the 10 ns period. At
+most 35% of the cells at each level are SLVT.
+
+10.2 Bank
+---------
+
+Every bank input is captured by an S0 or control flop with no logic ahead of
+it, and every output is driven by an S5 or status flop. A path across the
+bank boundary therefore runs from one flop to another through one wire, and
+the 875 ps left of the period after the setup uncertainty is split into one
+set of budgets for all eight instances.
+
+==========  ====================================  ==========================
+Side        Covers                                Budget
+==========  ====================================  ==========================
+outside     spine stage flop and the wire to or   550 ps
+            from the bank pin
+inside      bank pin and its flop                 325 ps
+==========  ====================================  ==========================
+
+The inside share is the same in every context, since every instance is the
+same block. The outside share depends on the wire from the spine stage,
+which the table below derives from the floorplan of section 8.2. The run
+goes from the crossbar flop at the spine's south end, 30 µm above the south
+edge, to the centre of the bank's pin band, and the spine stage splits it
+into two legs. Each leg also crosses up to 40 µm of the spine.
+
+====  ==========  ==============  =========  =============
+Pair  Banks       Pin band        Run        Each leg
+====  ==========  ==============  =========  =============
+0     0 and 1     96.5 µm         67 µm      33 µm
+1     2 and 3     235.5 µm        206 µm     103 µm
+2     4 and 5     374.5 µm        345 µm     172 µm
+3     6 and 7     513.5 µm        484 µm     242 µm
+====  ==========  ==============  =========  =============
+
+The north pair's wires from the spine stage are the longest, so a budget
+that holds for the north pair holds in all eight contexts. Flat timing of
+both levels with extracted parasitics must agree with it.
+
+11 Verification
+===============
+
+11.1 Order of work
+------------------
+
+The specification and the reference model come before the RTL. The
+reference model is a SystemVerilog class package that the testbench's
+scoreboard uses. It predicts every response, credit, event and register
+value from the Gerfalcon-HA interface document, including the outcomes where
+requests meet. The two protocol models of section 11.3 are checked before
+the bank and epoch RTL is written.
+
+11.2 Testbench runs
+-------------------
+
+The self-checking top-level testbench drives the mesh stops, the sideband
+master and the register master, and compares every output with the
+reference model. Its mesh-stop model checks each response against the slot
+it reserved at the credit pulse, from the first cycle after link-up. The
+runs are listed below.
+
+=========  ==================================================================
+Run        Content
+=========  ==================================================================
+workload   uniform random addresses and opcodes on all four ports at the
+           saturated rate, with commits, for the throughput figure and the
+           activity for power
+latency    single requests from every port to every bank, without contention
+directory  every case of the directory outcome, displacement with every
+           response field checked, the evicting state, two lines competing
+           for one way
+hazard     pairs to one set and one entry at distances 1 to 5, update,
+           commit and update of one entry followed by a rollback, two first
+           updates at a log count of 511, two misses to a full set, a full log
+epoch      commit and rollback under traffic, nack latency, high-water then
+           rollback then refill with a second report, reserved commands,
+           events held against a low ready
+ecc        errors planted through ERR_INJECT in every target, single and
+           double, and a two-bit error in a record word before a rollback
+reset      each reset alone in mid-traffic and at its minimum length, both
+           together in either release order, from a random start state, in
+           every cycle of a register read and write, during a sideband
+           transfer, and an access in the first cycle after each reset
+register   every register, unlisted addresses, and the acknowledge time
+=========  ==================================================================
+
+The directory run is also made on the four-bank build, with two lines that
+differ only in address bit 31.
+
+The runs print the figures below, one line each in the form FIGURE name
+value.
+
+======================  ========  ==================================  =======
+Figure                  Run       Definition                          Target
+======================  ========  ==================================  =======
+lookups_per_cycle       workload  requests granted per clk_core       3.0 or
+                                  cycle over the measured window      more
+latency_cycles          latency   clk_core edges from the ingress     12 or
+                                  flop to the egress flop, largest    less
+                                  over every bank and port (the
+                                  response cycle less the request
+                                  cycle less one, 11 by design)
+latency_spread_cycles   latency   largest less smallest of the        0
+                                  above, over every bank and port
+======================  ========  ==================================  =======
+
+11.3 Protocol models
+--------------------
+
+Two Murphi models are checked, at the smallest size at which requests
+collide. The message model has two cores, two lines that compete for one way
+of one bank, and commit and rollback, and a message that a state does not
+expect is an error in it. The pipeline model follows one bank cycle by cycle,
+with S0 to S5, the S4 and S5 flops, the write history, the flags, the
+pseudo-LRU bits and the log, and only the stalls and bypasses that this
+document states. Both check ownership, data (every entry after a rollback
+equals its value at the start of the epoch), order and deadlock. They run
+with make model, outside CI. A model that runs past five minutes is cut
+down, and section 11.4 states what it then leaves out. Each counterexample
+becomes a testbench case.
+
+11.4 Protocol model results
+---------------------------
+
+.. note::
+
+   The protocol models are being run. Their results, the decisions taken in
+   writing them, and what any cut-down model leaves out will be entered in
+   this subsection.
+
+11.5 Further checks
+-------------------
+
+The project's own scripts cover the checks below, and the sign-off command
+covers the rest.
+
+- A scan shift simulation flushes a pattern through every chain of the
+  stitched netlist in shift mode and checks it at scan_out.
+- A short four-state simulation holds both resets low with no clock running,
+  then starts the clocks and releases the resets, and checks that no control
+  output is unknown at any time.
+- Flat timing across both levels with extracted parasitics is compared with
+  the bank budgets of section 10.2.
