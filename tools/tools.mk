@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------------------
+# tools.mk   tool names, commands and options for the Makefile
+# ------------------------------------------------------------------------------
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# The stock flow calls its place-and-route binary by full path.
+PNR_EXE := $(shell command -v $(PNR))
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,LIBS,MACRO_LIBS,LEFS,DONT_USE)
+# writes OUT_DIR/TOP.v, OUT_DIR/reports/ and OUT_DIR/synth.log.
+define synthesize
+mkdir -p $(4)
+env SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' \
+    SYNTH_LIBS='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_LEFS='$(7)' \
+    SYNTH_DONT_USE='$(8)' SYNTH_NETLIST='$(4)/$(1).v' \
+    SYNTH_REPORTS='$(4)/reports' SYNTH_THREADS='$(THREADS)' \
+    SYNTH_STAGES='$(SYNTH_STAGES)' \
+    $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1 \
+    || { tail -n 30 $(4)/synth.log; exit 1; }
+grep -E 'FLOW-040|PROOF-001' $(4)/synth.log
+endef
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+# Variables that point the stock flow at the place-and-route tool.
+PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE)
+
+# $(call pnr_script,SCRIPT,LOG) runs one script in a batch session.
+define pnr_script
+$(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+    || { tail -n 30 $(2); exit 1; }
+endef
