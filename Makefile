@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------------------
+# Makefile   Gerfalcon-HA build, synthesis through placement
+# ------------------------------------------------------------------------------
+
+THREADS    ?= 8
+BUILD      := build
+BANK_FILES ?= rtl/files_bank.f
+TOP_FILES  ?= rtl/files_top.f
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+.ONESHELL:
+.SUFFIXES:
+
+# ------------------------------------------------------------------------------
+# Settings shared by both levels
+# ------------------------------------------------------------------------------
+
+# Flops without a scan twin, latches, scan and negative-edge cells are barred,
+# so that every register maps to DFFHQN and becomes SDFH after the floorplan.
+# Clock gates and scan flops stay free for sizing.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL*
+
+# $(call orfs,LEVEL) is the stock flow's make for one level.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+    WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+    RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+    LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+    REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+    OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+    NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS='$(DONT_USE)' \
+    $(PNR_FLOW_VARS)
+
+# $(call orfs_value,LEVEL,VARIABLE) reads one of the stock flow's variables.
+orfs_value = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): *//p')
+
+# A stage runs again only when the content of its inputs or settings changes.
+STAGE := flow/common/stage.sh
+
+# $(call stage_check,LEVEL,STAGE,SETTINGS,FILES) ends the recipe early when
+# nothing has changed since the last pass.
+define stage_check
+status=0; $(STAGE) check $(BUILD)/$(1)/$(2).stamp '$(3)' $(4) || status=$$?
+if [[ $$status == 0 ]]; then exit 0; elif [[ $$status != 1 ]]; then exit $$status; fi
+endef
+
+stage_done = $(STAGE) done $(BUILD)/$(1)/$(2).stamp
+
+# $(call write_def,LEVEL,STEM) saves results/STEM.odb as results/STEM.def.
+define write_def
+DEF_ODB=$(BUILD)/$(1)/results/$(2).odb DEF_OUT=$(BUILD)/$(1)/results/$(2).def \
+    $(call pnr_script,flow/common/write_def.tcl,$(BUILD)/$(1)/logs/$(2)_def.log)
+endef
+
+# ------------------------------------------------------------------------------
+# Stages of one level
+# ------------------------------------------------------------------------------
+
+# $(1) target suffix, $(2) design name, $(3) RTL file list
+define level
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
+
+$(2)_libs       = $$(call orfs_value,$(2),WC_NLDM_LIB_FILES)
+$(2)_macro_libs = $$(call orfs_value,$(2),ADDITIONAL_LIBS)
+$(2)_lefs       = $$(call orfs_value,$(2),TECH_LEF) $$(call orfs_value,$(2),SC_LEF) \
+                  $$(call orfs_value,$(2),ADDITIONAL_LEFS)
+
+synth-$(1):
+	@$$(call stage_check,$(2),synth,$$(DONT_USE) $$($(2)_libs),$(3) $$$$(cat $(3)) constraints/$(2).sdc tools/synth.tcl)
+	$$(call synthesize,$(2),$(3),constraints/$(2).sdc,$$(BUILD)/$(2)/synth,$$($(2)_libs),$$($(2)_macro_libs),$$($(2)_lefs),$$(DONT_USE))
+	$$(call stage_done,$(2),synth)
+
+floorplan-$(1): synth-$(1)
+	@$$(call stage_check,$(2),floorplan,$$(DONT_USE),$$(BUILD)/$(2)/synth/$(2).v constraints/$(2).sdc flow/$(2)/config.mk $$(wildcard flow/$(2)/*.tcl) flow/common/scan_swap.tcl)
+	$$(call orfs,$(2)) do-yosys do-1_synth do-floorplan
+	$$(call write_def,$(2),2_floorplan)
+	$$(call stage_done,$(2),floorplan)
+
+place-$(1): floorplan-$(1)
+	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb constraints/$(2).sdc flow/$(2)/config.mk flow/common/scan_stitch.tcl flow/common/place_report.tcl)
+	$$(call orfs,$(2)) do-place
+	$$(call write_def,$(2),3_place)
+	$$(call stage_done,$(2),place)
+
+clean-$(1):
+	rm -rf $$(BUILD)/$(2)
+
+endef
+
+$(eval $(call level,bank,dir_bank,$(BANK_FILES)))
+
+# The top's stages read the bank's views, so they live in their own include.
+-include flow/gerfalcon_ha/top.mk
+
+# ------------------------------------------------------------------------------
+# Trial global route of the bank's memory pin channels
+# ------------------------------------------------------------------------------
+
+channel_dir := $(BUILD)/dir_bank/channels
+
+.PHONY: channels-bank
+
+channels-bank: place-bank
+	@$(call stage_check,dir_bank,channels,,$(BUILD)/dir_bank/results/3_place.odb flow/dir_bank/channel_route.tcl flow/common/congestion_image.tcl)
+	mkdir -p $(channel_dir)
+	ROUTE_ODB=$(BUILD)/dir_bank/results/3_place.odb ROUTE_DIR=$(channel_dir) \
+	    $(call pnr_script,flow/dir_bank/channel_route.tcl,$(channel_dir)/route.log)
+	IMAGE_LEFS='$(dir_bank_lefs)' IMAGE_DEF=$(BUILD)/dir_bank/results/3_place.def \
+	IMAGE_OVERFLOW=$(channel_dir)/overflow.rpt IMAGE_OUT=$(CURDIR)/$(channel_dir)/congestion.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    flow/common/congestion_image.tcl > $(channel_dir)/image.log 2>&1
+	column -t $(channel_dir)/mouths.tsv
+	$(call stage_done,dir_bank,channels)

@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------------------
+# config.mk   directory bank partition, flow settings
+# ------------------------------------------------------------------------------
+
+BANK_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO      := $(abspath $(BANK_FLOW)/../..)
+MACROS    := $(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = dir_bank
+export DESIGN_NICKNAME = dir_bank
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/dir_bank.v
+export SDC_FILE            = $(REPO)/constraints/dir_bank.sdc
+
+export ADDITIONAL_LEFS = $(MACROS)/lef/fakeregfile_128x64.lef \
+                         $(MACROS)/lef/fakeram_256x64.lef \
+                         $(MACROS)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(MACROS)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(MACROS)/lib/NLDM/fakeram_256x64.lib \
+                         $(MACROS)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------------------
+# Corner and cells
+# ------------------------------------------------------------------------------
+
+# Setup is closed at SS, 0.63 V and 100 C. RVT comes first, so taps, ties and
+# fill are RVT, and LVT is free for repair.
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the first synthesis at 63% utilization, memories counted:
+# 2,131 um2 of cells, 240 um2 more once the flops become scan flops, and
+# 4,354 um2 of memories, 6,725 um2 in all. The memory rows fix the width at
+# 1650 sites (84.5 um of row and a free west end), so the core is 444 rows
+# tall. It stops one row short of the outline at the north and south edges,
+# so that the outer rails and their vias lie inside.
+export DIE_AREA  = 0 0    89.1 120.42
+export CORE_AREA = 0 0.27 89.1 120.15
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACE_HALO  = 1 1
+
+export FOOTPRINT_TCL       = $(BANK_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(REPO)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
+export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_ENABLE     = scan_en
+export SCAN_DOMAINS    = clk_core:0,1
+export SCAN_MAX_LENGTH = 2000
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO)/flow/common/place_report.tcl

@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# config.mk   top level, flow settings
+# ------------------------------------------------------------------------------
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO     := $(abspath $(TOP_FLOW)/../..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = gerfalcon_ha
+export DESIGN_NICKNAME = gerfalcon_ha
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/gerfalcon_ha.v
+export SDC_FILE            = $(REPO)/constraints/gerfalcon_ha.sdc
+
+# ------------------------------------------------------------------------------
+# Bank views
+# ------------------------------------------------------------------------------
+
+# The eight banks are one hardened master, read as its abstract and the
+# timing view of each corner from the bank's own run.
+BANK_VIEWS ?= $(REPO)/build/dir_bank/views
+
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/dir_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/dir_bank_slow.lib
+
+# ------------------------------------------------------------------------------
+# Corner and cells
+# ------------------------------------------------------------------------------
+
+# Setup is closed at SS, 0.63 V and 100 C, as in the bank.
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline follows from the bank's size, so outline.tcl sets DIE_AREA
+# and CORE_AREA when the floorplan starts.
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(REPO)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/banks.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/bumps.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 15 run through the banks. The top's clk_core flops take chains
+# 16 to 18 and its clk_reg flops chain 19.
+export SCAN_ENABLE     = scan_en
+export SCAN_DOMAINS    = clk_core:16,17,18 clk_reg:19
+export SCAN_MAX_LENGTH = 2000
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/tie_ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# dir_bank.toml   sign-off configuration of the directory bank
+# ------------------------------------------------------------------------------
+
+include = "signoff/dir_bank.limits.toml"
+design  = "designs/dir_bank.json"
+
+[files]
+synth = "build/dir_bank/synth/dir_bank.v"
+def   = "build/dir_bank/final/dir_bank.def"
+gds   = "build/dir_bank/final/dir_bank.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dir_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dir_bank_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets of the partition, one set for all eight placed contexts
+# ------------------------------------------------------------------------------
+
+# 550 ps outside and 325 ps inside after 25 ps of uncertainty; in shift mode
+# the same share of the 10 ns period.
+
+[[timing.port]]
+name      = ["req_*", "ctl_*", "rsp_*", "sts_*", "rst_core_n", "scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name       = ["req_*", "ctl_*", "rsp_*", "sts_*", "rst_core_n", "scan_*"]
+modes      = ["shift"]
+input_pct  = [0.0, 61.1]
+output_pct = [0.0, 61.1]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
