@@ -24,6 +24,25 @@ name = "shift"
 sdc  = ["constraints/gerfalcon_ha_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Test ports
+# ------------------------------------------------------------------------------
+
+# The chains' ports take the mesh share of the period in shift mode. In
+# functional mode scan_en is a quasi-static input that reaches every scan
+# flop within the cycle; its 90 ps outside covers the tester's pad.
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["func"]
+input_ns = [0.0, 0.09]
+
+# ------------------------------------------------------------------------------
 # Hardened bank and memories
 # ------------------------------------------------------------------------------
 
