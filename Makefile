@@ -116,3 +116,58 @@ channels-bank: place-bank
 	    flow/common/congestion_image.tcl > $(channel_dir)/image.log 2>&1
 	column -t $(channel_dir)/mouths.tsv
 	$(call stage_done,dir_bank,channels)
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets of the placed layouts
+# ------------------------------------------------------------------------------
+
+check_floorplan := openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+check_dir       := $(BUILD)/check_floorplan
+
+.PHONY: check-floorplan test-check-floorplan
+
+check-floorplan:
+	@status=0
+	CHECK_LEFS='$(dir_bank_lefs)' CHECK_DEF=$(BUILD)/dir_bank/results/3_place.def \
+	    CHECK_CONFIG=flow/dir_bank/config.mk $(check_floorplan) || status=1
+	CHECK_LEFS='$(top_lefs)' CHECK_DEF=$(BUILD)/gerfalcon_ha/results/3_place.def \
+	    CHECK_CONFIG=flow/gerfalcon_ha/config.mk $(check_floorplan) || status=1
+	exit $$status
+
+# Each bad copy must fail the one check that it breaks, and the layout it
+# was made from must pass that check.
+test-check-floorplan:
+	@mkdir -p $(check_dir)
+	bank=$(BUILD)/dir_bank/results
+	top=$(BUILD)/gerfalcon_ha/results
+	bank_lefs='$(dir_bank_lefs)'
+	top_lefs='$(top_lefs)'
+	sed '/^    - clk_core + NET/,/FIXED/s/FIXED ( 120 /FIXED ( 88980 /' $$bank/3_place.def > $(check_dir)/pin_east.def
+	awk '$$2 == "u_bank_3" && $$5 == "FIXED" { $$8 += 3000 } { print }' $$top/3_place.def > $(check_dir)/bank_moved.def
+	sed 's/^export MAX_ROUTING_LAYER *= *M5$$/export MAX_ROUTING_LAYER = M6/' flow/dir_bank/config.mk > $(check_dir)/layer_m6.mk
+	run() {
+	    CHECK_LEFS="$$2" CHECK_DEF=$$3 CHECK_CONFIG=$$4 CHECK_START_DEF=$$bank/2_floorplan.def \
+	        $(check_floorplan) > $(check_dir)/$$1.log 2>&1
+	}
+	run good_bank "$$bank_lefs" $$bank/3_place.def flow/dir_bank/config.mk || true
+	run good_top "$$top_lefs" $$top/3_place.def flow/gerfalcon_ha/config.mk || true
+	passed=0
+	failed=0
+	expect() {
+	    local name=$$1 good=$$2 check=$$3
+	    shift 3
+	    if run $$name "$$@"; then
+	        echo "$$name: passed the check"
+	        failed=$$((failed + 1))
+	    elif grep "^FAIL  $$check " $(check_dir)/$$name.log && grep -q "^PASS  $$check " $(check_dir)/$$good.log; then
+	        passed=$$((passed + 1))
+	    else
+	        echo "$$name: '$$check' does not tell it from $$good"
+	        failed=$$((failed + 1))
+	    fi
+	}
+	expect pin_east good_bank "signal pins west" "$$bank_lefs" $(check_dir)/pin_east.def flow/dir_bank/config.mk
+	expect layer_m6 good_bank "MAX_ROUTING_LAYER" "$$bank_lefs" $$bank/3_place.def $(check_dir)/layer_m6.mk
+	expect bank_moved good_top "pair 1" "$$top_lefs" $(check_dir)/bank_moved.def flow/gerfalcon_ha/config.mk
+	echo "$$passed passed, $$failed failed"
+	exit $$((failed > 0))

@@ -80,54 +80,48 @@ proc chain_input {chain} {
     return $buffered
 }
 
-# scan_out[k] was tied low in the netlist; its driver, a tie cell or the port
-# buffer behind one, now takes the chain's last QN instead.
+# scan_out[k] was tied low in the netlist. The port leaves that net, which
+# may also feed other ports or constant inputs, and gets a net of its own
+# from a buffer on the chain's last QN.
 proc chain_output {chain last_net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     if {$bterm eq "NULL"} { error "scan_stitch.tcl: no port scan_out\[$chain\]" }
-    set net [$bterm getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { error "scan_stitch.tcl: scan_out\[$chain\] has no driver" }
-
-    set driver_inst [$driver getInst]
-    set driver_master [[$driver_inst getMaster] getName]
-
-    if {[string match TIE* $driver_master]} {
-        $driver disconnect
-        drop_if_unused $driver_inst
-        set buffer [odb::dbInst_create $block $::buffer_master "scan_out_buffer_$chain"]
-        [$buffer findITerm A] connect $last_net
-        [$buffer findITerm Y] connect $net
-        place_near $buffer $bterm
-        return
+    set old_net [$bterm getNet]
+    if {$old_net ne "NULL"} {
+        $bterm disconnect
+        drop_dead_driver $old_net
     }
 
-    if {![string match BUF* $driver_master]} {
-        error "scan_stitch.tcl: scan_out\[$chain\] is driven by $driver_master, not a tie cell"
-    }
-
-    # A port buffer stands between the tie cell and the port.
-    set input [$driver_inst findITerm A]
-    set tie_net [$input getNet]
-    $input disconnect
-    $input connect $last_net
-    foreach iterm [$tie_net getITerms] {
-        $iterm disconnect
-        drop_if_unused [$iterm getInst]
-    }
-    odb::dbNet_destroy $tie_net
+    set net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $bterm connect $net
+    set buffer [odb::dbInst_create $block $::buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $last_net
+    [$buffer findITerm Y] connect $net
+    place_near $buffer $bterm
 }
 
-# A tie cell left without a load goes.
-proc drop_if_unused {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+# A net left without a load goes, and so does its tie cell or buffer, and in
+# turn the buffer's input net if nothing else reads it.
+proc drop_dead_driver {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        if {[$iterm isOutputSignal]} { set driver $iterm }
     }
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} return
+    set input "NULL"
+    if {[string match BUF* $master]} { set input [[$inst findITerm A] getNet] }
     odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { drop_dead_driver $input }
 }
 
 # ------------------------------------------------------------------------------

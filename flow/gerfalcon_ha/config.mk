@@ -65,6 +65,9 @@ export SCAN_ENABLE     = scan_en
 export SCAN_DOMAINS    = clk_core:16,17,18 clk_reg:19
 export SCAN_MAX_LENGTH = 2000
 
+# Synchronizer flops stay plain, so that no chain runs through a crossing.
+export SCAN_EXCLUDE    = *_sync.stage_first* *_sync.stage_second*
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
