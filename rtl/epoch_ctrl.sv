@@ -49,6 +49,7 @@ module epoch_ctrl
 
   logic command_ready;
   logic command_ready_next;
+  logic link_up_next;
   logic accept;
 
   logic [COUNT_BITS-1:0] drain_count;
@@ -148,7 +149,9 @@ module epoch_ctrl
     endcase
   end
 
-  assign command_ready_next = state_next == PHASE_IDLE && link_up && !rollback_failed;
+  // Ready rises with mesh_link_up, so it looks at the link's next value.
+  assign link_up_next       = link_up || bank_ready == '1;
+  assign command_ready_next = state_next == PHASE_IDLE && link_up_next && !rollback_failed;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
