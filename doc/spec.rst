@@ -500,10 +500,11 @@ serves all eight.
 Each column holds four banks, one above the other with 6 µm channels, which
 is 4 x 133 + 3 x 6 = 550 µm. Below the columns a 30 µm south strip holds the
 ingress and egress flops and the credit FIFOs. The spine is 80 µm wide and
-holds the crossbars, the spine stages and epoch_ctrl. Margins of 2 µm at the
-east and west edges and 10 µm at the north edge keep the bank outlines off
-the die boundary. The top is thus 2 + 89 + 80 + 89 + 2 = 262 µm wide and
-30 + 550 + 10 = 590 µm tall.
+holds the crossbars, the spine stages and epoch_ctrl. Margins of 2.16 µm
+(eight rows) at the east, west and north edges keep the bank outlines off
+the die boundary. With the estimated bank the top is thus about 2 + 89 + 80 +
+89 + 2 = 262 µm wide and 30 + 550 + 2 = 582 µm tall. Section 8.5 gives the
+outline from synthesis.
 
 Pair k (0 to 3 from the south) holds u_bank_2k in the west column and
 u_bank_2k+1 in the east column. Each bank's spine stage stands on the spine

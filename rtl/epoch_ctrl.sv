@@ -66,9 +66,12 @@ module epoch_ctrl
   logic       clear_highwater;
   logic [1:0] completion_code;
 
-  logic [NUM_BANKS-1:0] highwater_pending;
-  logic [NUM_BANKS-1:0] highwater_next;
-  logic                 highwater_load;
+  logic                 commit_clear;
+
+  logic [NUM_BANKS-1:0][1:0] highwater_count;
+  logic [NUM_BANKS-1:0]      highwater_pending;
+  logic [NUM_BANKS-1:0]      highwater_next;
+  logic                      highwater_load;
 
   // ---------------------------------------------------------------------------
   // Link up
@@ -115,7 +118,12 @@ module epoch_ctrl
   end
 
   assign completion_code = (state == PHASE_ROLLBACK && replay_failure) ? EVENT_FAILED : EVENT_DONE;
-  assign clear_highwater = completion && state != PHASE_RESERVED;
+  // A commit clears the status when the marker's log clear, seen through the
+  // bank's status path, has passed: after the last report of the old epoch
+  // and before the first of the new one. A rollback clears it at completion,
+  // since no request changes an entry while nack is on.
+  assign commit_clear    = state == PHASE_COMMIT && drain_count == COUNT_BITS'(MARKER_STATUS_CYCLES);
+  assign clear_highwater = commit_clear || (completion && state == PHASE_ROLLBACK);
 
   // ---------------------------------------------------------------------------
   // State
@@ -246,13 +254,20 @@ module epoch_ctrl
   assign highwater_next = highwater_pending & (~highwater_pending + 1'b1);
   assign highwater_load = event_free && !completion && highwater_pending != '0;
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      highwater_pending <= '0;
-    end else if (highwater_load) begin
-      highwater_pending <= (highwater_pending & ~highwater_next) | bank_highwater;
-    end else begin
-      highwater_pending <= highwater_pending | bank_highwater;
+  // Each bank counts its waiting reports, so that a report of the new epoch
+  // does not merge with one of the old epoch that still waits behind a
+  // completion event.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_highwater
+    assign highwater_pending[b] = highwater_count[b] != 2'd0;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        highwater_count[b] <= 2'd0;
+      end else if (bank_highwater[b] && !(highwater_load && highwater_next[b]) && highwater_count[b] != 2'd3) begin
+        highwater_count[b] <= highwater_count[b] + 2'd1;
+      end else if (!bank_highwater[b] && highwater_load && highwater_next[b]) begin
+        highwater_count[b] <= highwater_count[b] - 2'd1;
+      end
     end
   end
 

@@ -22,6 +22,12 @@ package gha_top_pkg;
   // counted in cycles from the acceptance edge.
   localparam int COMMIT_CYCLES = GRANT_DELAY + 1;
 
+  // Cycles left on the commit count when the marker's log clear has come
+  // down the status path: the marker is granted one edge after acceptance,
+  // clears the log at the bank's S4 edge six edges later, and its status
+  // reaches the controller's flops two edges after that.
+  localparam int MARKER_STATUS_CYCLES = COMMIT_CYCLES - 9;
+
   // ---------------------------------------------------------------------------
   // Epoch sideband
   // ---------------------------------------------------------------------------

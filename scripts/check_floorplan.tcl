@@ -24,8 +24,8 @@ set bank_pin_order {rsp_* sts_* scan_out* clk_core rst_core_n scan_en scan_in* c
 
 # Specification, 8.2 Top
 set bank_count    8
-set edge_margin   2.0
-set north_margin  10.0
+set edge_margin   2.16
+set north_margin  2.16
 set south_strip   30.0
 set spine_width   80.0
 set bank_channel  6.0
