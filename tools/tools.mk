@@ -34,11 +34,17 @@ endef
 # Place and route
 # ------------------------------------------------------------------------------
 
-# Variables that point the stock flow at the place-and-route tool.
-PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE)
+# Variables that point the stock flow at the place-and-route tool, and at
+# the procs with which the layout scripts reach its own commands.
+PNR_HOOKS     := $(abspath $(TOOLS_DIR)/pnr_hooks.tcl)
+PNR_FLOW_VARS := OPENROAD_EXE=$(PNR_EXE) PNR_HOOKS=$(PNR_HOOKS)
 
 # $(call pnr_script,SCRIPT,LOG) runs one script in a batch session.
 define pnr_script
 $(PNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
     || { tail -n 30 $(2); exit 1; }
 endef
+
+# Warnings of the timer on a constraint whose object list matches nothing,
+# as an extended regular expression over a session's log.
+PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
