@@ -118,6 +118,130 @@ channels-bank: place-bank
 	$(call stage_done,dir_bank,channels)
 
 # ------------------------------------------------------------------------------
+# Bank, clock tree to GDS
+# ------------------------------------------------------------------------------
+
+bank_dir     := $(BUILD)/dir_bank
+bank_results := $(bank_dir)/results
+bank_flow    := flow/dir_bank/config.mk flow/dir_bank/layer_rc.tcl
+
+# Runs of the bank are compared with one another, so its stages always run
+# on eight threads.
+$(addsuffix -bank,synth floorplan place channels cts groute route final views ci-flow): \
+    override THREADS := 8
+
+.PHONY: cts-bank groute-bank route-bank final-bank
+
+cts-bank: place-bank
+	@$(call stage_check,dir_bank,cts,$(DONT_USE),$(bank_results)/3_place.odb constraints/dir_bank.sdc $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl)
+	$(call orfs,dir_bank) do-cts
+	$(call write_def,dir_bank,4_cts)
+	$(call stage_done,dir_bank,cts)
+
+# The global route is a stage of its own, so that it can be judged, with its
+# congestion picture, before the detailed route is started.
+groute-bank: cts-bank
+	@$(call stage_check,dir_bank,groute,$(DONT_USE),$(bank_results)/4_cts.odb $(bank_results)/4_cts.sdc $(bank_flow) flow/common/congestion_image.tcl)
+	$(call orfs,dir_bank) do-5_1_grt
+	$(call write_def,dir_bank,5_1_grt)
+	IMAGE_LEFS='$(dir_bank_lefs)' IMAGE_DEF=$(bank_results)/5_1_grt.def \
+	IMAGE_OVERFLOW=$(bank_dir)/reports/congestion.rpt IMAGE_OUT=$(CURDIR)/$(bank_dir)/reports/5_1_grt.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    flow/common/congestion_image.tcl > $(bank_dir)/logs/5_1_grt_image.log 2>&1
+	$(call stage_done,dir_bank,groute)
+
+route-bank: groute-bank
+	@$(call stage_check,dir_bank,route,$(DONT_USE),$(bank_results)/5_1_grt.odb $(bank_results)/5_1_grt.sdc $(bank_flow))
+	$(call orfs,dir_bank) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,dir_bank,5_route)
+	$(call stage_done,dir_bank,route)
+
+# The sign-off configuration reads the final DEF and GDS from final/.
+final-bank: route-bank
+	@$(call stage_check,dir_bank,final,$(DONT_USE),$(bank_results)/5_route.odb $(bank_results)/5_route.sdc $(bank_flow))
+	$(call orfs,dir_bank) do-finish do-gds
+	mkdir -p $(bank_dir)/final
+	cp $(bank_results)/6_final.def $(bank_dir)/final/dir_bank.def
+	cp $(bank_results)/6_final.gds $(bank_dir)/final/dir_bank.gds
+	$(call stage_done,dir_bank,final)
+
+# ------------------------------------------------------------------------------
+# Bank views for the top
+# ------------------------------------------------------------------------------
+
+# The views are written from the final layout. BANK_VIEW_STAGE=place or cts
+# gives early views from that stage instead.
+BANK_VIEW_STAGE ?= final
+
+view_dir        := $(bank_dir)/views
+view_stem_place := 3_place
+view_stem_cts   := 4_cts
+view_stem_final := 6_final
+view_database    = $(bank_results)/$(view_stem_$(BANK_VIEW_STAGE)).odb
+
+.PHONY: views-bank
+
+# The views' constraints are the bank's without set_driving_cell, because the
+# timing model would count the clock port's driver into every arc. Each
+# corner is written in a session of its own.
+views-bank: $(BANK_VIEW_STAGE)-bank
+	@$(call stage_check,dir_bank,views,$(BANK_VIEW_STAGE),$(view_database) constraints/dir_bank.sdc flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
+	mkdir -p $(view_dir)
+	sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' constraints/dir_bank.sdc > $(view_dir)/dir_bank_views.sdc
+	if grep -n set_driving_cell $(view_dir)/dir_bank_views.sdc; then exit 1; fi
+	for corner in slow:WC typical:TC fast:BC; do
+	    name=$${corner%%:*}
+	    lef=$$([[ $$name == slow ]] && echo $(CURDIR)/$(view_dir)/dir_bank.lef || true)
+	    VIEW_LIBS=$${corner#*:}_NLDM_LIB_FILES VIEW_ODB=$(CURDIR)/$(view_database) \
+	    VIEW_SDC=$(CURDIR)/$(view_dir)/dir_bank_views.sdc \
+	    VIEW_TREE=$(if $(filter place,$(BANK_VIEW_STAGE)),0,1) \
+	    VIEW_SPEF=$(if $(filter final,$(BANK_VIEW_STAGE)),$(CURDIR)/$(bank_results)/6_final.spef) \
+	    VIEW_LIBRARY=dir_bank_$$name VIEW_LIB_OUT=$(CURDIR)/$(view_dir)/dir_bank_$$name.lib \
+	    VIEW_LEF_OUT=$$lef \
+	        $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$name > /dev/null \
+	        || { tail -n 30 $(bank_dir)/logs/views_$$name.log; exit 1; }
+	done
+	python3 flow/common/check_views.py --cell dir_bank --lef $(view_dir)/dir_bank.lef \
+	    --pin-layer M4 --supply-layer M5 --obstructions M1,M2,M3,M4,M5 \
+	    $(addprefix $(view_dir)/dir_bank_,slow.lib typical.lib fast.lib)
+	echo "views-bank: views of $(view_database) in $(view_dir)"
+	$(call stage_done,dir_bank,views)
+
+# ------------------------------------------------------------------------------
+# Continuous integration of the bank's flow
+# ------------------------------------------------------------------------------
+
+# $(call check_bank_stage,STEM) checks one stage database of the bank with
+# the committed constraints, and fails on a finding that signoff/pending does
+# not list. Warnings on names that match nothing are taken from the log.
+define check_bank_stage
+CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/constraints/dir_bank.sdc \
+CHECK_FINDINGS=$(CURDIR)/$(bank_dir)/checks/$(1).tsv CHECK_SUMMARY=$(CURDIR)/$(bank_dir)/checks/$(1).rpt \
+    $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
+    RUN_LOG_NAME_STEM=check_$(1) > /dev/null \
+    || { tail -n 30 $(bank_dir)/logs/check_$(1).log; exit 1; }
+sed -n '/^check_stage.tcl: constraints begin/,/^check_stage.tcl: constraints end/p' \
+    $(bank_dir)/logs/check_$(1).log | { grep -E '$(PNR_UNMATCHED)' || true; } \
+    | sed 's/^/dir_bank:sdc:unmatched\t/' >> $(bank_dir)/checks/$(1).tsv
+echo "-- $(1)"
+cat $(bank_dir)/checks/$(1).rpt
+flow/common/pending.sh $(bank_dir)/checks/$(1).tsv signoff/pending || status=1
+endef
+
+.PHONY: ci-flow-bank
+
+# The whole flow of the bank as far as it goes, then the checks of each
+# stage database. Views are checked as they are written.
+ci-flow-bank: final-bank views-bank
+	@mkdir -p $(bank_dir)/checks
+	status=0
+	for stem in 3_place 4_cts 6_final; do
+	    $(call check_bank_stage,$$stem)
+	done
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan targets of the placed layouts
 # ------------------------------------------------------------------------------
 

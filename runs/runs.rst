@@ -5,7 +5,9 @@ Gerfalcon-HA runs
 Every run that decided something has a row here and a record of its own.
 Slacks are in ps at SS, 0.63 V and 100 C, with 5% derates (10% on the
 memories) and 25 ps of setup uncertainty. Until the clock tree is built the
-clocks are ideal, so hold is only indicative. The synthesis slack is
+clocks are ideal, so hold is only indicative. From the clock tree on, hold
+is that of FF, 0.77 V and 25 C, and overflow is that of the global route's
+first pass, in tracks over the adjusted capacity. The synthesis slack is
 synthesis's own estimate of the layout. Areas count cells and memories, and
 slack at a memory pin rests on a typical-only view, so it is an estimate.
 
@@ -14,13 +16,22 @@ slack at a memory pin rests on a typical-only view, so it is an estimate.
 
 The table below lists the runs of dir_bank at full size.
 
-==========================  ================  ======  =====  =====  ========================  =====  ==================  ===============================
-Run                         Stage reached     WNS     TNS    Hold   Overflow                  DRC    Area                Record
-==========================  ================  ======  =====  =====  ========================  =====  ==================  ===============================
-First RTL, synthesis        synthesis         0 est.  0      n/a    n/a                       n/a    6,428 um2           `dir_bank_first_place.rst`_
-First RTL, floorplan        floorplan         +57.0   0      n/a    n/a                       n/a    6,841 um2, 64.0%    `dir_bank_first_place.rst`_
-First RTL, placement        placement         +31.7   0      +15.2  n/a                       n/a    6,995 um2, 65.5%    `dir_bank_first_place.rst`_
-First RTL, trial route      global route      n/a     n/a    n/a    5 tracks on 4 edges       n/a    6,995 um2, 65.5%    `dir_bank_first_place.rst`_
-==========================  ================  ======  =====  =====  ========================  =====  ==================  ===============================
+=======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
+Run                      Stage reached   WNS     TNS  Hold   Overflow             DRC    Area              Record
+=======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
+First RTL, synthesis     synthesis       0 est.  0    n/a    n/a                  n/a    6,428 um2         `dir_bank_first_place.rst`_
+First RTL, floorplan     floorplan       +57.0   0    n/a    n/a                  n/a    6,841 um2, 64.0%  `dir_bank_first_place.rst`_
+First RTL, placement     placement       +31.7   0    +15.2  n/a                  n/a    6,995 um2, 65.5%  `dir_bank_first_place.rst`_
+First RTL, trial route   global route    n/a     n/a  n/a    5 tracks on 4 edges  n/a    6,995 um2, 65.5%  `dir_bank_first_place.rst`_
+Memory clocks on leaves  clock tree      +4.8    0    +10.1  n/a                  n/a    n/a               `dir_bank_memory_clocks.rst`_
+Ungated leaves only      detailed route  +11.6   0    +11.2  223 on 212 edges     18     7,161 um2, 67.0%  `dir_bank_pin_access.rst`_
+Memory joints one site   detailed route  +12.2   0    +10.3  523 on 306 edges     1,328  n/a               `dir_bank_pin_access.rst`_
+Memory joints 0.144 um   detailed route  +1.6    0    +10.1  539 on 411 edges     18     n/a               `dir_bank_pin_access.rst`_
+M5 strips, short pins    GDS             +23.5   0    +10.1  380 on 279 edges     0      7,119 um2, 66.6%  `dir_bank_pin_access.rst`_
+Memory clock buffers     GDS             +29.8   0    +9.1   55 on 52 edges       0      7,086 um2, 66.3%  `dir_bank_first_route.rst`_
+=======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
+.. _dir_bank_memory_clocks.rst: dir_bank_memory_clocks.rst
+.. _dir_bank_pin_access.rst: dir_bank_pin_access.rst
+.. _dir_bank_first_route.rst: dir_bank_first_route.rst

@@ -175,3 +175,6 @@ foreach domain $::env(SCAN_DOMAINS) {
         puts "scan_stitch.tcl: chain $chain on $clock, [llength $order] flops"
     }
 }
+
+# The port buffers are new instances, so their supply pins join the grid here.
+global_connect

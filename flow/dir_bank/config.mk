@@ -26,13 +26,21 @@ export ADDITIONAL_LIBS = $(MACROS)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # ------------------------------------------------------------------------------
-# Corner and cells
+# Corners and cells
 # ------------------------------------------------------------------------------
 
-# Setup is closed at SS, 0.63 V and 100 C. RVT comes first, so taps, ties and
-# fill are RVT, and LVT is free for repair.
-export CORNER       = WC
-export ASAP7_USE_VT = RVT LVT
+# Setup is closed at SS, 0.63 V and 100 C, and hold at FF, 0.77 V and 25 C.
+# RVT comes first, so taps, ties and fill are RVT, and LVT is free for repair.
+# The memories have a typical view only, which serves both corners.
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform prices clock wires at 51 ohm/um, and the tree is routed on M4
+# and M5 at about 20, so they are estimated as M5.
+export LAYER_PARASITICS_FILE = $(BANK_FLOW)/layer_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -75,3 +83,18 @@ export SCAN_MAX_LENGTH = 2000
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/common/place_report.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree.
+# The hooks lose SDC_FILE, so the constraints go by a name of their own.
+export BANK_SDC               = $(REPO)/constraints/dir_bank.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BANK_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(BANK_FLOW)/post_cts.tcl
+
+# Hold is repaired to 10 ps rather than 0, because flat timing at the top can
+# read a block's inner hold a few ps worse than the block's own run.
+export HOLD_SLACK_MARGIN = 10

@@ -60,8 +60,19 @@ set rows [list \
 
 set channels {}
 
+# Memories placed back to back stood 10 nm apart on the site grid, and their
+# obstructions broke the spacing rule on M1 to M3. Each such joint moves the
+# memories west of it by three M3 and M5 pitches, so that every pin keeps its
+# place among the vertical tracks. A shift of one site instead left hundreds
+# of router violations at the pins.
+set joint_shift 0.144
+
+set m5        [[[ord::get_db] getTech] findLayer M5]
+set pin_strip 0.1
+
 foreach {row entries} $rows {
     set east_edge $east
+    set shift 0
     set previous {}
     foreach {name pins gap} $entries {
         set inst   [$block findInst $name]
@@ -69,7 +80,11 @@ foreach {row entries} $rows {
         set w [expr {[$master getWidth] / double($dbu)}]
         set h [expr {[$master getHeight] / double($dbu)}]
 
-        set x [expr {floor(($east_edge - $w) / $site_width) * $site_width}]
+        set site_x [expr {floor(($east_edge - $w) / $site_width) * $site_width}]
+        if {$previous ne "" && [lindex $previous 2] == 0} {
+            set shift [expr {$shift + $joint_shift}]
+        }
+        set x [expr {$site_x - $shift}]
 
         # Pins land on M4 tracks, which sit at 0.012 um plus a multiple of
         # 0.048 um. In the north row the flip moves them, so the macro's
@@ -85,6 +100,14 @@ foreach {row entries} $rows {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus LOCKED
 
+        # M5 is barred over a strip along the pin edge, so that the router
+        # reaches the pins on M4 from the channel. Vias dropped onto pins
+        # from M5 broke the spacing rules to the memories' M4 supply bars.
+        set strip_x [expr {$pins eq "west" ? $x : $x + $w - $pin_strip}]
+        odb::dbObstruction_create $block $m5 \
+            [expr {round($strip_x * $dbu)}] [expr {round($y * $dbu)}] \
+            [expr {round(($strip_x + $pin_strip) * $dbu)}] [expr {round(($y + $h) * $dbu)}]
+
         if {$previous ne ""} {
             lassign $previous facing_x facing_h facing_gap
             if {$facing_gap > 0} {
@@ -98,8 +121,9 @@ foreach {row entries} $rows {
             }
         }
         set previous [list $x $h $gap]
-        set east_edge [expr {$x - $gap}]
+        set east_edge [expr {$site_x - $gap}]
     }
+    set east_edge [expr {$east_edge - $shift}]
     puts "macros.tcl: $row row ends [format %.2f [expr {$east_edge - $west}]] um from the west edge"
 }
 

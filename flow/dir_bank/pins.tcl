@@ -58,12 +58,16 @@ set spare [expr {($tracks - $step * [llength $ordered]) / 2}]
 # Placement
 # ------------------------------------------------------------------------------
 
+# A pin of 0.24 um reached the first M5 strap, at 0.24 um, and broke the
+# corner spacing to its via stacks on M4 wherever it lay beside a rail.
+set pin_length 0.192
+
 set index 0
 foreach name $ordered {
     set track [expr {$first + $spare + $index * $step + $step / 2}]
     set y [expr {$track_offset + $track * $track_pitch}]
     place_pin -pin_name $name -layer M4 -location [list 0 $y] \
-        -pin_size {0.24 0.024} -force_to_die_boundary
+        -pin_size [list $pin_length 0.024] -force_to_die_boundary
     incr index
 }
 
