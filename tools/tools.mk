@@ -48,3 +48,10 @@ endef
 # Warnings of the timer on a constraint whose object list matches nothing,
 # as an extended regular expression over a session's log.
 PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
+
+# $(call tools_present) fails when one of the four tools is not installed.
+define tools_present
+for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do
+    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }
+done
+endef
