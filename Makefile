@@ -295,3 +295,15 @@ test-check-floorplan:
 	expect bank_moved good_top "pair 1" "$$top_lefs" $(check_dir)/bank_moved.def flow/gerfalcon_ha/config.mk
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: ci tools-present
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+tools-present:
+	@$(call tools_present)

@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# ci.sh   continuous integration checks of both levels
+# ------------------------------------------------------------------------------
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+# record NAME STATUS SECONDS counts one check and shows a failing one's log
+record() {
+    local name=$1 status=$2 seconds=$3
+    if [[ $status == 0 ]]; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($seconds s), last lines of $logs/$name.log:"
+        tail -n 30 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# step NAME COMMAND... runs one check in the foreground
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" >"$logs/$name.log" 2>&1
+    record "$name" $? $((SECONDS - start))
+}
+
+# ------------------------------------------------------------------------------
+# Function at both levels, beside the flow
+# ------------------------------------------------------------------------------
+
+# The bench runs with the whole design at either level; the bank's mutants
+# are drawn from its own RTL, the top's from all of it.
+function_jobs=4
+declare -A background
+for level in dir_bank gerfalcon_ha; do
+    (
+        start=$SECONDS
+        signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+            --out "build/signoff/ci_function_$level" -j $function_jobs \
+            >"$logs/function_$level.log" 2>&1
+        echo "$? $((SECONDS - start))" >"$logs/function_$level.status"
+    ) &
+    background[$level]=$!
+done
+
+# ------------------------------------------------------------------------------
+# Flow at full size, as far as each level goes
+# ------------------------------------------------------------------------------
+
+step lock      signoff lock
+step flow_bank make ci-flow-bank THREADS="$threads"
+step flow_top  make ci-flow-top  THREADS="$threads"
+
+# ------------------------------------------------------------------------------
+# Constraints and taps on the placed layouts, and the floorplan targets
+# ------------------------------------------------------------------------------
+
+step early_bank signoff run signoff/dir_bank.toml --early build/dir_bank/results/3_place.def \
+    --out build/signoff/ci_early_dir_bank -j "$threads"
+step early_top  signoff run signoff/gerfalcon_ha.toml --early build/gerfalcon_ha/results/3_place.def \
+    --out build/signoff/ci_early_gerfalcon_ha -j "$threads"
+step floorplan_targets      make check-floorplan
+step floorplan_check_fails  make test-check-floorplan
+
+# ------------------------------------------------------------------------------
+# Function results
+# ------------------------------------------------------------------------------
+
+for level in dir_bank gerfalcon_ha; do
+    wait "${background[$level]}"
+    if [[ -f $logs/function_$level.status ]]; then
+        read -r status seconds <"$logs/function_$level.status"
+    else
+        status=1
+        seconds=0
+    fi
+    record "function_$level" "$status" "$seconds"
+done
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+echo
+if ((failed > 0)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
