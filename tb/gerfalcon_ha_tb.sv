@@ -170,6 +170,8 @@ module gerfalcon_ha_tb;
   int     credits_back [PORTS];
   int     bypass       [PORTS];
   int     gen_mode     [PORTS];
+  // Credit round trip of the mesh stop: a pulse seen in cycle c lets it send
+  // again from cycle c + credit_delay.
   int     credit_delay = 1;
   longint credit_start = 0;
   bit     link_seen    = 0;
@@ -342,12 +344,10 @@ module gerfalcon_ha_tb;
 
   event sampled;
   int   command_wait = 0;
-  longint commit_applied = 0;
 
   function automatic void apply_commit();
     model.commit();
     commit_due = 0;
-    commit_applied++;
   endfunction
 
   function automatic void apply_rollback();
@@ -1320,6 +1320,14 @@ module gerfalcon_ha_tb;
     command(CMD_ROLLBACK, a);
     wait_command();
     cycles(60);
+
+    // a second rollback accepted in the first cycle that ready is high again
+    command(CMD_ROLLBACK, a);
+    wait_command();
+    command(CMD_ROLLBACK, a);
+    `CHECK(a == cmd_done_cycle + 1, "second rollback not accepted right after the first");
+    wait_command();
+    cycles(60);
     traffic(0);
     wait_idle();
     id = issue(1, OP_LOOKUP, 0, x);
@@ -1632,24 +1640,26 @@ module gerfalcon_ha_tb;
     rollback();
     wait_idle();
 
-    // A damaged word lands in the array under a newer forwarded value: the
-    // read at distance 5 from the damaged write and 4 from its rewrite must
-    // take the rewrite unchecked. The same with a single error must not count.
-    for (int k = 0; k < 2; k++) begin
-      x = addr_of(3, 78 + k, 21'h0_0654);
-      reg_write_task(A_ERR_INJECT, k ? inject(3, 0, 30, 30) : inject(3, 0, 5, 50));
+    // A damaged word lands in the array under a newer forwarded value. The
+    // rewrite comes 1 or 4 grants after the damaged write, and the read 5
+    // after it, so the read takes the rewrite unchecked. A single error
+    // must not count either.
+    for (int k = 0; k < 4; k++) begin
+      int rewrite;
+      rewrite = (k % 2) ? 5 : 2;
+      x       = addr_of(3, 78 + k, 21'h0_0654);
+      reg_write_task(A_ERR_INJECT, (k < 2) ? inject(3, 0, 5, 50) : inject(3, 0, 30, 30));
       at = cycle + 6;
       for (int i = 0; i < 12; i++) begin
-        case (i)
-          1:       ids[i] = issue(3, OP_READ_SHARED, 1, x, at + i);
-          2:       ids[i] = issue(3, OP_READ_SHARED, 2, x, at + i);
-          6, 10:   ids[i] = issue(3, OP_LOOKUP, 0, x, at + i);
-          default: ids[i] = issue(3, OP_LOOKUP, 0, addr_of(3, 120 + i, 21'(i)), at + i);
-        endcase
+        if (i == 1)            ids[i] = issue(3, OP_READ_SHARED, 1, x, at + i);
+        else if (i == rewrite) ids[i] = issue(3, OP_READ_SHARED, 2, x, at + i);
+        else if (i == 6 || i == 10) ids[i] = issue(3, OP_LOOKUP, 0, x, at + i);
+        else                   ids[i] = issue(3, OP_LOOKUP, 0, addr_of(3, 120 + i, 21'(i)), at + i);
       end
-      expect_word(ids[2], response_word(ST_HIT, S_EXCLUSIVE, one(1)), "rewrite of a damaged entry at distance 1");
+      expect_word(ids[rewrite], response_word(ST_HIT, S_EXCLUSIVE, one(1)),
+                  $sformatf("rewrite of a damaged entry at distance %0d", rewrite - 1));
       expect_word(ids[6], response_word(ST_HIT, S_SHARED, one(1) | one(2)),
-                  "damaged array word under a value forwarded from distance 4");
+                  $sformatf("damaged array word under a value forwarded from distance %0d", 6 - rewrite));
       expect_word(ids[10], response_word(ST_HIT, S_SHARED, one(1) | one(2)), "rewritten entry in the array");
       for (int i = 1; i < 12; i++)
         `CHECK(book.txns[ids[i]].granted == book.txns[ids[0]].granted + i, "ecc forwarding stream not back to back");
