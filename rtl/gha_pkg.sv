@@ -8,7 +8,12 @@ package gha_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
+  // GHA_FOUR_BANKS selects the smaller accepted size.
+`ifdef GHA_FOUR_BANKS
+  localparam int NUM_BANKS        = 4;
+`else
   localparam int NUM_BANKS        = 8;
+`endif
   localparam int BANK_BITS        = $clog2(NUM_BANKS);
   localparam int TAG_W            = 24 - BANK_BITS;
   localparam int SCAN_CHAINS_BANK = 2;
