@@ -71,3 +71,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Four-bank bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "dir_bank_r6_tb"
+files    = ["model/macros/fakeregfile_128x64.sv", "model/macros/fakeram_256x64.sv",
+            "model/macros/fakeram7_256x32.sv", "model/cells/ICGx1_ASAP7_75t_R.sv",
+            "tb/dir_bank_r6_tb.sv"]
+defines  = { GHA_FOUR_BANKS = "1" }
+plusargs = ["+test=r6"]
