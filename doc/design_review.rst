@@ -12,9 +12,11 @@ Gerfalcon-HA design review
 The plan was checked against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. Each finding has a failing case, and the plan was fixed before
-design work began. Findings R1 to R10 come from the first pass, and S1 and
-S2 from a second pass over the revised plan. High marks a wrong result at
+hazards. Each finding has a failing case. Findings R1 to R10 come from the
+first pass and S1 and S2 from a second pass over the revised plan, and the
+plan was fixed for them before design work began. D1 and D2 were found in
+the design itself, D1 in the layout and D2 by the epoch run of the
+testbench, and were fixed there. High marks a wrong result at
 the ports or a missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
@@ -37,11 +39,11 @@ R2    An update up to four slots after a  high      The record holds the value a
       stale array value, so a rollback                                                  run followed by a rollback
       would undo the committed write.
 
-R3    With the log count, flags and       high      All of them change at the S4 edge   hazard run, log count of 511,
-      pseudo-LRU bits written at S5, two            (specification 2.3).                one entry at distance 1, two
-      back-to-back first updates at 511                                                 misses to a full set
-      records wrapped to record 0, one
-      entry was logged twice and one way
+R3    With the log count, flags and       high      All of them change at the S4 edge.  hazard run, log count of 511,
+      pseudo-LRU bits written at S5, two            Flags and pseudo-LRU bits are read  one entry at distance 1, two
+      back-to-back first updates at 511             at S3 and take the change of the    misses to a full set
+      records wrapped to record 0, one              slot one ahead at S4
+      entry was logged twice and one way            (specification 2.3).
       displaced twice.
 
 R4    Eight initial credit pulses after   medium    Each mesh stop starts with 8        mesh-stop model of every run,
@@ -51,15 +53,21 @@ R4    Eight initial credit pulses after   medium    Each mesh stop starts with 8
       filled.
 
 R5    A directory pair in a 6 µm channel  medium    10 µm channels for the way pairs,   trial global route of the
-      brought about 211 nets to a mouth             84.5 µm rows, soft blockages and    bank, congestion at the mouths
-      of 291 M3 and M5 tracks, about 80%            hold buffers at the mouths          in a run record
-      full with straps.                             (specification 8.1).
+      brought about 211 nets to a mouth             84.5 µm rows, soft blockages and    bank, with the 10 µm directory
+      of 291 M3 and M5 tracks, about 80%            hold buffers at the mouths          mouths at 38 to 46% and the
+      full with straps.                             (specification 8.1).                6 µm log mouths at 66 to 71%,
+                                                                                        and the detailed route of the
+                                                                                        bank, closed with 0 router
+                                                                                        violations
 
-R6    With four banks a 21-bit tag        high      Tag of 24 - log2(NUM_BANKS) bits    directory run on the four-bank
-      mapped lines 0x0000_0000 and                  in a (64,57) code, and response     build, two lines differing
-      0x8000_0000 to one entry, and two             fields that fit both widths.        only in address bit 31
-      cores could both gain write
-      permission.
+R6    With four banks a 21-bit tag        high      Tag of 24 - log2(NUM_BANKS) bits    bank testbench dir_bank_r6_tb
+      mapped lines 0x0000_0000 and                  in a (64,57) code, and response     built with four banks
+      0x8000_0000 to one entry, and two             fields that fit both widths.        (GHA_FOUR_BANKS), two lines
+      cores could both gain write                                                       differing only in address bit
+      permission.                                                                       31. The top names its eight
+                                                                                        bank instances one by one and
+                                                                                        builds only with eight banks
+                                                                                        (specification 11.2).
 
 R7    A core reset after the acknowledge  high      Address and data flops without      reset run, each reset alone
       was sampled gave reg_ack with zero            reset, acknowledge and data held    and together in every cycle of
@@ -98,4 +106,15 @@ S2    A record word with a double-bit     high      The rollback failed event is
       error was skipped in the replay,              raised instead of done, and every   planted in a record word
       and done was reported with that               request gets nack until the core    before a rollback
       entry left at its new value.                  reset (interface 5.2, 5.3).
+
+D1    Two scan_out ports and a constant   high      The stitch gives each scan_out a    floorplan and scan check of
+      flop input shared one tie net, and            net and a buffer of its own and     the placed layouts in CI
+      stitching the chains rewired that             leaves the tie net to its other
+      net, removing a flag flop.                    loads (specification 7).
+
+D2    High-water status cleared at the    medium    HW_STATUS clears when the commit    epoch run of the testbench
+      commit's done event lost a report             marker's log clear has come down
+      of the new epoch, and two waiting             the status path, and each bank
+      reports of one bank merged.                   counts its waiting reports
+                                                    (interface 5.2, 6.2).
 ====  ==================================  ========  ==================================  ==============================

@@ -274,11 +274,12 @@ in bits 25:10 and the six check bits of a (32,26) SEC-DED code in bits
 A request reads the four ways of its set. A single-bit error in a way read
 from the array is corrected and counted, and the request proceeds. A
 double-bit error in any way read from the array makes the request's
-status uncorrectable, and the request changes nothing. Such a set answers
-uncorrectable until the way is rewritten, by the replay of a rollback
-where the entry was logged in that epoch, or by the sweep after a core
-reset. A way
-whose value is forwarded from a recent write is not checked.
+status uncorrectable, and the request changes nothing. A request with both
+a corrected and an uncorrectable way counts in both ECC_CORRECTED and
+ECC_UNCORRECT. Such a set answers uncorrectable until the way is rewritten,
+by the replay of a rollback where the entry was logged in that epoch, or by
+the sweep after a core reset. A way whose value is forwarded from a recent
+write is not checked.
 
 Errors can be planted through the ERR_INJECT register (section 6).
 
@@ -387,13 +388,21 @@ Address    Register           Type  Reset   Content
 0x060+4b   ECC_UNCORRECT. b   RO    0       15:0 requests answered uncorrectable, saturating
 =========  =================  ====  ======  ====================================================
 
-ERR_INJECT plants an error in the next write of its target in the named
-bank, after the write is encoded. Bits a and b of the stored word are
+The epoch number in STATUS steps at the edge at which a commit's done event
+is raised.
+
+ERR_INJECT plants an error in the named bank, in the next write of its
+target that reaches the bank's write stage after the register write. That
+write may belong to a request that was already in flight. The error is
+planted after the write is encoded, and bits a and b of the stored word are
 inverted, only one bit where a equals b. The targets are 0 (directory
 entry, bits 0 to 63), 1 (log old codeword, bits 0 to 63) and 2 (log record
-word, bits 0 to 31). Target 3 plants nothing, and so does a bank number of
-NUM_BANKS or more. Bit 31 reads 0 once the error has been planted, and
-stays 1 while nothing has been planted. Forwarded values are not affected.
+word, bits 0 to 31). For target 2 a bit number of 32 or more plants nothing
+in the record word, but the bank still reports the write as done, so bit 31
+reads 0. Target 3 plants nothing, and so does a bank number of NUM_BANKS or
+more. Bit 31 reads 0 once the error has been planted, and stays 1 while
+nothing has been planted. Initialization and replay writes are never
+planted, and forwarded values are not affected.
 
 7 Resets
 ========

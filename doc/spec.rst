@@ -32,8 +32,10 @@ directory to its value at the start of the epoch.
 What is seen at the ports, the field encodings and the registers are given
 in the Gerfalcon-HA interface document and are not repeated here. The bank
 count is set by the sizing parameter NUM_BANKS, 8 as planned and 4 as the
-accepted lower size. Figures in this document are for eight banks unless
-both are given.
+accepted lower size, which is selected by defining GHA_FOUR_BANKS. The top
+names its eight bank instances one by one and is built with eight banks
+only, so the four-bank size is built and tested at the bank level. Figures
+in this document are for eight banks unless both are given.
 
 1.1 Names
 ---------
@@ -46,7 +48,7 @@ Item                  Name
 ====================  ======================================================
 top level             gerfalcon_ha
 partition             dir_bank, instances u_bank_0 to u_bank_7
-sizing parameter      NUM_BANKS in gha_pkg, 8 or 4
+sizing parameter      NUM_BANKS in gha_pkg, 8, or 4 with GHA_FOUR_BANKS
 core clock            clk_core, 900 ps
 register clock        clk_reg, 10 ns, asynchronous to clk_core
 resets                rst_core_n and rst_reg_n, active low
@@ -86,93 +88,134 @@ csr_block           registers on clk_core
 
 A bank takes one request slot every cycle, with no stall, back to back to
 one set included. Its inputs enter S0 flops directly and its outputs leave
-S5 and status flops. The stages are given below for a slot that enters S0 at
-edge t.
+S5 and status flops. Every macro input also comes from a flop, so the
+directory and log macros take a write one edge after the S5 flop, from write
+registers that S5 loads. The stages are given below for a slot that enters
+S0 at edge t.
 
-======  ===========================  ============================================
-Edge    Flops loaded                 Work in the cycle before the edge
-======  ===========================  ============================================
-t       S0 input flops               none (spine stage)
-t+1     S1, macro read address       set decode, read address to the eight
-                                     directory macros
-t+2     S2                           read of four ways, half select by set
-                                     bit 7
-t+3     S3                           SEC-DED check and correction of four ways
-t+4     S4, flags, pseudo-LRU bits,  forwarding, tag compare, way select,
-        log count, record address    state and sharer update, victim choice,
-                                     logged-flag test
-t+5     S5, macro writes             encoding of the new entry and of the old
-                                     value, directory and log write, response
-======  ===========================  ============================================
+======  ============================  ============================================
+Edge    Flops loaded                  Work in the cycle before the edge
+======  ============================  ============================================
+t       S0 input flops, read enable   half enables from set bit 7, after the
+        of each directory half        spine stage
+t+1     S1, macro read                read address from the S0 flops to the eight
+                                      directory macros
+t+2     S2                            read of four ways, half select by set
+                                      bit 7, or the codeword that the macros
+                                      took at edge t+1 (section 2.2)
+t+3     S3, flags and pseudo-LRU      SEC-DED check and correction of four ways,
+        bits of the set               merge of distances 2 to 4, tag compare,
+                                      flag and pseudo-LRU read by the S2 set
+t+4     S4, flags, pseudo-LRU bits,   distance-1 select, hit, way select, state
+        log count, record address     and sharer update, victim choice,
+                                      logged-flag test
+t+5     S5, directory and log write   encoding of the new entry, of the old
+        registers, response           value and of the record word, planted
+                                      errors
+t+6     directory and log macros,     none
+        write history, last-write
+        register
+======  ============================  ============================================
 
-The S4 work is the critical path of the bank. For back-to-back requests to
-one set it forms a one-cycle loop from the S4 flop through compare, way
-select and update back into the S4 flop.
+For back-to-back requests to one set the S4 work forms a one-cycle loop from
+the S4 flop through the distance-1 select, hit, way select and update back
+into the S4 flop. The tag compare and the merge of distances 2 to 4 are done
+at S3 to keep this loop short. In the layout the worst paths of the bank end
+at S3, at the tag compare after the check and at the pseudo-LRU read.
 
 2.2 Forwarding
 --------------
 
-The directory macros capture a read address at the S1 edge of a slot and a
-write at its S5 edge. Consider a request P that writes an entry and enters S0
-at edge t, and a request A to the same set that enters S0 at edge t+d. P
-writes the array at edge t+5, and A's read address is captured at edge
-t+d+1. A reads P's result from the array only when t+d+1 is later than t+5,
-that is for d of 5 or more. At d = 4 the read and the write fall on the same
-edge, and the value read there is not relied on. Distances 1 to 4 therefore
-need forwarding.
+The directory macros take a read address at the S1 edge of a slot and a
+write one edge after its S5 edge. Consider a request P that writes an entry
+and enters S0 at edge t, and a request A to the same set that enters S0 at
+edge t+d. The macros take P's write at edge t+6 and A's read address at edge
+t+d+1. A reads P's result from the array only when t+d+1 is later than t+6,
+that is for d of 6 or more. At d = 5 the read and the write fall on the same
+edge, and the macro returns the row as it was before the write. Inside the
+bank the stale window is therefore five slots wide.
 
-P's new value is loaded into the S4 flop at edge t+4 and moves one place at
-each later edge. A does its S4 work in the cycle that ends at edge t+d+4, and
-the table below gives where P's value is during that cycle.
+P's new value is loaded into the S4 flop at edge t+4, into the S5 flop at
+t+5 and into the write history at t+6. The codeword that the macros take at
+t+6 is held in a last-write register beside the array for the next cycle. A
+merges the values of its set at S3, in the cycle that ends at edge t+d+3,
+and the value of the slot one ahead at S4. The table below gives where A
+finds P's new value.
 
-========  ================  ================  ====================================
-Distance  A's read address  A's S4 cycle      P's new value during that cycle
-========  ================  ================  ====================================
-1         t+2               t+4 to t+5        S4 flop
-2         t+3               t+5 to t+6        S5 flop
-3         t+4               t+6 to t+7        write history, first entry
-4         t+5               t+7 to t+8        write history, second entry
-5         t+6               t+8 to t+9        array, written at t+5
-========  ================  ================  ====================================
+========  ===========  =====  ==============================================
+Distance  A's read     Merge  P's new value
+========  ===========  =====  ==============================================
+1         t+2          S4     S4 flop, in A's S4 cycle (t+4 to t+5)
+2         t+3          S3     S4 flop, in A's S3 cycle (t+4 to t+5)
+3         t+4          S3     S5 flop (t+5 to t+6)
+4         t+5          S3     write history (t+6 to t+7)
+5         t+6          S2     last-write register, into the S2 flop at t+7
+6         t+7          \-     array, written at t+6
+========  ===========  =====  ==============================================
 
-The S4 flop, the S5 flop and a two-entry write history are thus both
-necessary and sufficient. Each holds the set, the way and the new value of
-one write. At S4 each of the four ways takes the newest matching value, in
-the order S4 flop, S5 flop, first history entry, second history entry, and
-else the value read from the array. Only slots that write an entry load a
+The S4 flop, the S5 flop, a one-entry write history and the last-write
+register are thus both necessary and sufficient. The first three hold the
+set, the way and the new value of one write each. At S3 each of the four
+ways takes the newest matching value, in the order S4 flop, S5 flop,
+history entry, and else the checked value from the S2 flop. At S4 a way that
+the slot one ahead writes in the same set takes that slot's new value
+instead. Its tag match against A was found in that slot's own S4 cycle, so
+only a select is left in the S4 loop. Only slots that write an entry load a
 valid write (Gerfalcon-HA interface, section 3.5), so lookups, misses,
 retries and nacks do not forward. A forwarded value has not been through the
 array, so it is not checked, and a way that takes one ignores the error
 status of its array read.
 
+The last-write register holds every codeword that the macros take, from
+requests, replay and initialization alike. The S2 flop takes it in place of
+the macro output for each way whose macro and row it matches. At distance 5
+A therefore sees exactly what a later read of the array would return, a
+planted error included, and checks it as usual. The ports see the window of
+distances 1 to 4 given in the Gerfalcon-HA interface, section 3.7.
+
 2.3 Flags, pseudo-LRU bits and log count
 ----------------------------------------
 
-The 1,024 logged flags, the 768 pseudo-LRU bits (3 for each set), the log
-count and the record address are flops that S4 reads and the S4 edge writes.
-A request at distance 1 does its S4 work in the cycle right after its
-predecessor's S4 edge, so it sees every change that the predecessor made to
-them without forwarding. Writing them a stage later would let two
-back-to-back first updates both read a count of 511 and put the second
-record on record 0, log one entry twice, or displace one way twice.
+The 1,024 logged flags and the 768 pseudo-LRU bits (3 for each set) are
+flops. They are read at S3 by the set in S2 into S3 flops and written at the
+S4 edge. A request at distance 1 reads them at the edge at which the slot
+one ahead writes them, so S4 applies that slot's change from the S4 flop
+when both have the same set: the flag of the way it logged and its new
+pseudo-LRU bits. A clear by a commit marker at that edge is applied to the
+read itself. A request at distance 2 or more reads them after the change.
+
+The log count and the record address are flops that S4 reads and the S4
+edge writes. A request at distance 1 does its S4 work in the cycle right
+after its predecessor's S4 edge, so it sees the predecessor's count without
+a bypass. Writing any of them a stage later would let two back-to-back first
+updates both read a count of 511 and put the second record on record 0, log
+one entry twice, or displace one way twice.
 
 A request that writes an entry whose flag is clear takes the record at the
 current count, increments the count and sets the flag at its S4 edge. The
-record is written at its S5 edge. When the count is already 512, the request
-is answered retry and writes nothing. The first append after which the count
-is at least ctl_hw_threshold gives one sts_highwater pulse, and the report
-is armed again when the log is next cleared.
+record enters the log's write registers at its S5 edge and the log macros
+one edge later. When the count is already 512, the request is answered retry
+and writes nothing. The first append after which the count is at least
+ctl_hw_threshold gives one sts_highwater pulse, and the report is armed
+again when the log is next cleared.
 
 2.4 Error protection
 --------------------
 
-Each way read from the array is checked at S3. A single-bit error is
-corrected, the request proceeds and sts_ecc_corrected pulses. A double-bit
-error in any way read from the array makes the request uncorrectable and
-pulses sts_ecc_uncorrectable. The request changes nothing, which leaves the
-flags, pseudo-LRU bits and count as they were. An error armed by
-ctl_inject_arm is planted at S5 in the next write of its target, after
-encoding, so forwarded values keep the correct data.
+Entries are protected by a (64,57) Hsiao SEC-DED code and record words by a
+(32,26) Hsiao code, both with odd-weight columns. Each way read from the
+array is checked at S3. A single-bit error is corrected, the request
+proceeds and sts_ecc_corrected pulses. A double-bit error in any way read
+from the array makes the request uncorrectable and pulses
+sts_ecc_uncorrectable. A request with both kinds pulses both. An
+uncorrectable request changes nothing, which leaves the flags, pseudo-LRU
+bits and count as they were.
+
+An error armed by ctl_inject_arm is planted in the next write of its target
+that reaches S5, after encoding and on its way into the write register. That
+write may belong to a request that was already in the pipeline when the arm
+arrived. Initialization and replay writes are never planted. The values
+forwarded at distances 1 to 4 keep the correct data.
 
 2.5 Log records
 ---------------
@@ -213,10 +256,13 @@ and count, arms the high-water report and holds sts_replay_done until
 ctl_rollback falls. A full log replays in 512 cycles, and a rollback ends
 within about 530 cycles of its acceptance.
 
-Replay writes need no forwarding. The done event is raised from a flop in
-the epoch controller that follows the bank's status flop, and grants resume
-one cycle after it, so the first request served after a rollback captures
-its read address at least five edges after the last replay write. When a
+Replay writes need no forwarding. A replay read takes four edges to reach
+the directory write register, and the macros take the write at the fifth.
+The bank's done flop is loaded one edge after the last replay write reaches
+the macros. The level passes the spine stage, the epoch controller raises
+the done event one edge later, and grants resume one cycle after that. The
+first request served after a rollback therefore has its read address taken
+at least seven edges after the last replay write. When a
 bank reports a failed replay, the top keeps every request at nack until the
 core reset (Gerfalcon-HA interface, section 5.3).
 
@@ -225,7 +271,8 @@ core reset (Gerfalcon-HA interface, section 5.3).
 
 After the core reset ends, the bank writes the all-zero (invalid) codeword
 to all 128 rows of its eight directory macros in parallel, then raises
-sts_ready. The sweep takes 128 cycles after the bank's reset pipeline. The
+sts_ready two edges after the last row has entered the write register. The
+sweep takes 128 cycles after the bank's reset pipeline. The
 top holds mesh_link_up low until every bank's sts_ready is high, so no
 request reaches a bank before its sweep has finished.
 
@@ -330,8 +377,15 @@ clk_reg has a period of 10 ns and is asynchronous to clk_core. It enters at
 the west edge beside the register port and clocks reg_port alone.
 
 Clock gates and synchronizers stand behind wrappers. Clock gates (ICGx1,
-with the test enable on scan_en) gate the flag and pseudo-LRU flops by groups
-of sets.
+with the test enable on scan_en) gate the flag and pseudo-LRU flops, 16 for
+each array, one for each group of 16 sets. A group's clock runs for every
+live slot of the group, and each set keeps its own write enable, so the gate
+enables come from S3 flops rather than from the end of the S4 loop.
+
+In a bank each memory clock pin gets a buffer of its own, driven from the
+net ahead of the nearest ungated leaf buffer of the register tree and placed
+in the memory's channel. No memory is clocked behind a clock gate, and no
+leaf carries several memory clock pins.
 
 5.2 Register crossing
 ---------------------
@@ -446,25 +500,28 @@ Chains          Flops
 2N+3            top, clk_reg
 ==============  ===========================================================
 
-A bank's estimated 3,300 flops give two chains of about 1,650. The top's
+A bank's 3,329 flops give two chains of 1,665 and 1,664. The top's
 clk_core flops, mostly the credit FIFOs and the spine stages, are estimated
 at about 4,500 and fit in three chains. The bank's scan_out is tied low in
-the RTL until the chains are stitched.
+the RTL until the chains are stitched. The tie net can also feed constant
+flop inputs, so the stitch moves each scan_out port onto a net and buffer of
+its own and leaves the tie net to its other loads.
 
 8 Floorplan
 ===========
 
-The sizes below follow from the estimates of section 8.5 and are reset from
-the first synthesis. Partitions route on M1 to M5, the top on M1 to M7, and
-M8 and M9 carry power.
+The sizes below are derived from the first synthesis, whose figures section
+8.5 compares with the estimates. Partitions route on M1 to M5, the top on M1
+to M7, and M8 and M9 carry power.
 
 8.1 Bank
 --------
 
-A bank is estimated at 3,100 µm² of cells (3,300 scan flops at 0.36 µm² and
-27,000 other cells at 0.07 µm²) and 4,354 µm² of macros. At 63% utilization,
-macros counted, its core is (3,100 + 4,354) / 0.63 = 11,800 µm². At the 1.5:1
-aspect, with the long side on the spine, it is 89 µm wide and 133 µm tall.
+The first synthesis of the bank gave 14,561 cells, 3,329 of them flops, and
+6,428 µm² with the twelve macros. The outline was set from a slightly earlier
+state of the RTL: 2,131 µm² of cells, 240 µm² more once every flop is a scan
+flop, and 4,354 µm² of macros by their LEF, 6,725 µm² in all. At a start
+utilization of 63%, macros counted, the core needs 10,675 µm².
 
 Over a macro only M5 is free in a partition, and M5 runs north and south, so
 no wire can cross a macro from east to west. The macros therefore stand in
@@ -472,43 +529,67 @@ two rows, along the north and south edges, and leave the spine-facing end of
 each row free. In each row the two halves of one way face each other across
 a 10 µm pin channel, with two such pairs a row. The log pair (256x64 facing
 256x32) stands at the outer end across a 6 µm channel. A row is 2 x (8.36 +
-10 + 8.36) + (16.72 + 6 + 8.36) = 84.5 µm long and 42 µm tall, which leaves
-4.5 µm free at the spine end. The datapath fills the middle band, which is
-133 - 2 x 42 = 49 µm tall. The bank's 151 pins (152 with four banks) sit on
-the spine-facing edge beside it.
+10 + 8.36) + (16.72 + 6 + 8.36) = 84.5 µm of macros and channels, and 42 µm
+tall. Macros that stand back to back are 0.154 µm apart, so that their
+obstructions on M1 to M3 keep their spacing, and M5 is barred over a 0.1 µm
+strip along every macro pin edge, so that the router reaches the macro pins
+on M4 from the channel. The north row is the south row mirrored.
 
-The nets of each channel leave through its mouth on M3 and M5. The loads
-before supply straps and hold buffers are given below.
+The rows fix the width. The core is 1,650 sites (89.1 µm) wide, which leaves
+4.25 µm free at the spine end of each row. The 10,675 µm² then take 444 rows
+(119.88 µm), and the core stops one row short of the outline at the north and
+south edges, so the outline is 89.1 x 120.42 µm. This is 1.35:1 rather than
+the estimated 1.5:1. The bank came out smaller than estimated while the row
+length is set by the macros, so the start utilization shortens the height
+against the estimated 133 µm and leaves the width. The floorplan reads 64.0%
+once the flops are scan flops and the taps are in, and the routed bank holds
+17,342 cells, its macros included, at 66.3%.
 
-===========  =======  ========================  ==========  =====
-Channel      Width    Tracks (M3 + M5)          Nets        Fill
-===========  =======  ========================  ==========  =====
-way pair     10 µm    277 + 208 = 485           about 211   44%
-log pair     6 µm     166 + 125 = 291           about 203   70%
-===========  =======  ========================  ==========  =====
+The datapath fills the middle band, which is about 36 µm tall between the
+log macros. The bank's 151 pins (152 with four banks) lie on M4 on the
+spine-facing edge beside it, four tracks apart, from 45.8 to 74.6 µm above
+the bank's south edge.
+
+The nets of each channel leave through its mouth on M3 and M5. The
+estimated loads before supply straps and hold buffers are given below, with
+the use that the trial global route of the placed bank measured at the
+mouths.
+
+===========  =======  ========================  ==========  =========  ===========
+Channel      Width    Tracks (M3 + M5)          Nets        Estimate   Trial route
+===========  =======  ========================  ==========  =========  ===========
+way pair     10 µm    277 + 208 = 485           about 211   44%        38 to 46%
+log pair     6 µm     166 + 125 = 291           about 203   70%        66 to 71%
+===========  =======  ========================  ==========  =========  ===========
 
 The channels carry soft blockages, and the hold buffers of the macro inputs
-stand at their mouths. The log channel is the fuller of the two. A trial
-global route of the bank checks every mouth before the floorplan is frozen.
+stand at their mouths. The log channel is the fuller of the two. In the
+routed bank's global route the mouth of the north log channel was the
+tightest area, over the adjusted capacity but with free tracks left, and the
+detailed route closed with no violation.
 
-The east instances are mirrored about the vertical axis, so one pin order
-serves all eight.
+The master's pins lie on its west edge, so the west instances are mirrored
+about the vertical axis, and one pin order serves all eight.
 
 8.2 Top
 -------
 
-Each column holds four banks, one above the other with 6 µm channels, which
-is 4 x 133 + 3 x 6 = 550 µm. Below the columns a 30 µm south strip holds the
-ingress and egress flops and the credit FIFOs. The spine is 80 µm wide and
-holds the crossbars, the spine stages and epoch_ctrl. Margins of 2.16 µm
-(eight rows) at the east, west and north edges keep the bank outlines off
-the die boundary. With the estimated bank the top is thus about 2 + 89 + 80 +
-89 + 2 = 262 µm wide and 30 + 550 + 2 = 582 µm tall. Section 8.5 gives the
-outline from synthesis.
+Each column holds four banks, one above the other. The bank origins sit on
+the M4 track pitch upward, so the pair pitch is 120.42 + 6 µm rounded up to
+126.432 µm, and the channels between the banks are 6.012 µm. A channel
+between partitions must not be wider than 12 µm. Below the columns a 30 µm
+south strip holds the ingress and egress flops and the credit FIFOs. The
+spine is 80 µm wide, 80.028 µm on the site grid, and holds the crossbars, the
+spine stages and epoch_ctrl. Margins of 2.16 µm (eight rows) at the east,
+west and north edges keep the bank outlines off the die boundary. The die
+height is rounded up to whole rows, which makes the north margin 2.184 µm.
+The top is thus 2.16 + 89.1 + 80.028 + 89.1 + 2.16 = 262.548 µm wide and
+30 + 3 x 126.432 + 120.42 + 2.184 = 531.9 µm tall.
 
 Pair k (0 to 3 from the south) holds u_bank_2k in the west column and
-u_bank_2k+1 in the east column. Each bank's spine stage stands on the spine
-about halfway between the crossbar flop and the bank's pins (section 10.2).
+u_bank_2k+1 in the east column. Each bank's spine stage is fenced into a
+10 µm strip of the spine beside the bank's pin band, reaching about 4 µm
+beyond the band at each end (section 10.2).
 
 About 1,000 bus wires run up the spine. M5 and M7 give about 2,900 vertical
 tracks across its 80 µm width, so the buses take about a third of them
@@ -518,23 +599,25 @@ before the straps.
 -------------
 
 The TSV field for the stacked cache die is 36 x 36 µm, its stress keep-out
-included. Its centre lies 40% of the die height above the south edge and
-12 µm west of the vertical centre line, at (119, 236) µm from the southwest
-corner, so it covers x = 101 to 137 µm and y = 218 to 254 µm. It is a hard
-placement blockage with routing blockages on M1 to M4, and it is kept clear
-of rails. Buses cross it on M5 to M7 and their repeaters stand outside it.
+included. Its centre lies 40% of the die height above the south edge
+(0.4 x 531.9 = 212.76 µm) and 12 µm west of the vertical centre line
+(131.274 µm), at (119.274, 212.76) µm from the southwest corner. It thus
+covers x = 101.274 to 137.274 µm and y = 194.76 to 230.76 µm. It is a hard
+placement blockage, widened to whole sites and rows, with routing blockages
+on M1 to M4, and it is kept clear of rails. Buses cross it on M5 to M7 and
+their repeaters stand outside it.
 
 The field lies in front of the pin band of u_bank_2, the west bank of the
-second pair, whose pins span y = 211 to 260 µm. Its wires leave through the
-10 µm strip between the field and the west column and cross the field on M5
-to M7.
+second pair, whose pins span y = 202.2 to 231.0 µm. Its wires leave through
+the 10 µm strip between the field and the west column and cross the field on
+M5 to M7.
 
 8.4 Pins
 --------
 
 The mesh ports and the sideband lie on the south edge in the order of the
 port list of the Gerfalcon-HA interface (section 2.1), port 0 at the west
-end. They are 533 pins on 262 µm, one every 0.49 µm on average. clk_core and
+end. They are 533 pins on 262.5 µm, one every 0.49 µm on average. clk_core and
 rst_core_n enter below the spine, and the test ports follow the sideband.
 The register port, with clk_reg and rst_reg_n, is 81 pins on the west edge
 within 60 µm of the southwest corner. At 0.37 µm a pin they fit beside the
@@ -543,21 +626,26 @@ within 60 µm of the southwest corner. At 0.37 µm a pin they fit beside the
 8.5 Outline from synthesis
 --------------------------
 
-.. note::
+The table below compares the plan's estimates with the first synthesis and
+the outlines derived from it in sections 8.1 and 8.2.
 
-   This subsection holds the estimate until the first synthesis has run.
-   The column for synthesis is then filled in, and sections 8.1 to 8.4 are
-   derived again from it.
-
-==========================  =================  =====================
+==========================  =================  ======================
 Figure                      Estimate           First synthesis
-==========================  =================  =====================
-bank cells                  30,300             not yet run
-bank cell area              3,100 µm²          not yet run
-bank outline                89 x 133 µm        not yet run
-top cells (own)             32,000             not yet run
-top outline                 262 x 590 µm       not yet run
-==========================  =================  =====================
+==========================  =================  ======================
+bank cells                  30,300             14,561
+bank flops                  3,300              3,329
+bank cell area              3,100 µm²          2,405 µm² (scan flops)
+bank outline                89 x 133 µm        89.1 x 120.42 µm
+bank utilization            63%                64.0% (floorplan)
+top cells (own)             32,000             12,329
+top outline                 262 x 590 µm       262.548 x 531.900 µm
+==========================  =================  ======================
+
+The planned 272,000 cells are not reached. Against 30,000 a bank and 32,000
+at the top, synthesis gives about 14,600 cells a bank and 12,300 at the top,
+about 129,000 in all. The design is neither padded nor cut to meet the
+figure. After the clock tree, hold repair and routing the bank holds 17,342
+cells at 66.3%.
 
 9 Power
 =======
@@ -565,17 +653,22 @@ top outline                 262 x 590 µm       not yet run
 A bank uses M1 and M2 rails and M5 straps over its whole outline. The M5
 straps are its supply pins and cross the macros' M4 supply pins. The top
 adds M6 and M7 straps, which reach the banks' M5 pins, and M8 and M9 straps
-of 1.6 µm or more, fed from a bump array whose bumps are at most 40 µm
-apart on each rail.
+of 1.6 µm or more. They are fed from a bump array centred on the die, in
+which VDD and VSS bumps alternate every 20 µm in both directions, so each
+rail has a bump every 40 µm.
 
 The static IR-drop limit of 3% per rail is divided between the levels,
-because their drops add. The split follows from the power density. The
-macros take 37 mW in 11,800 µm², which is 3.1 W/mm² in a bank, and the whole
-block takes about 0.5 W at TT in 262 x 590 µm, over 3 W/mm². A bank fed at
-all its M5 straps drops about 0.2%. A top fed from bumps 50 µm apart would
-drop about 2.6%, and the drop scales about with the square of the bump
-pitch, so 40 µm gives about 1.7%. The split is therefore 0.5% in a bank and
-2.5% at the top. These figures are estimates until the sign-off IR runs.
+because their drops add. The split follows from the power density of the
+estimated outlines. The macros take 37 mW in 11,800 µm², which is 3.1 W/mm²
+in a bank, and the whole block takes about 0.5 W at TT in 262 x 590 µm, over
+3 W/mm². A bank fed at all its M5 straps drops about 0.2%. A top fed from
+bumps 50 µm apart would drop about 2.6%, and the drop scales about with the
+square of the bump pitch, so 40 µm gives about 1.7%. The split is therefore
+0.5% in a bank and 2.5% at the top. The outlines from synthesis (section
+8.5) raise the density by about 11%, to 3.4 W/mm² in a bank and 3.6 W/mm²
+for the block, and the drops with it, to about 0.2% in a bank and 1.9% at
+the top, both within their shares. These figures are estimates until the
+sign-off IR runs.
 
 The bank's own IR run is fed where the top's M6 straps cross its M5 straps.
 The drop along the bank's M5 straps is then counted in the bank and not
@@ -604,11 +697,11 @@ most 35% of the cells at each level are SLVT.
 10.2 Bank
 ---------
 
-Every bank input is captured by an S0 or control flop with no logic ahead of
-it, and every output is driven by an S5 or status flop. A path across the
-bank boundary therefore runs from one flop to another through one wire, and
-the 875 ps left of the period after the setup uncertainty is split into one
-set of budgets for all eight instances.
+Every bank input is captured by an S0 or control flop with at most a gate or
+a load enable ahead of it, and every output is driven by an S5 or status
+flop. A path across the bank boundary therefore runs from one flop to
+another through one wire, and the 875 ps left of the period after the setup
+uncertainty is split into one set of budgets for all eight instances.
 
 ==========  ====================================  ==========================
 Side        Covers                                Budget
@@ -619,24 +712,27 @@ inside      bank pin and its flop                 325 ps
 ==========  ====================================  ==========================
 
 The inside share is the same in every context, since every instance is the
-same block. The outside share depends on the wire from the spine stage,
-which the table below derives from the floorplan of section 8.2. The run
-goes from the crossbar flop at the spine's south end, 30 µm above the south
-edge, to the centre of the bank's pin band, and the spine stage splits it
-into two legs. Each leg also crosses up to 40 µm of the spine.
+same block. The outside share depends on the wire from the spine stage. Each
+spine stage stands in its strip beside the bank's pin band (section 8.2), so
+this wire crosses at most the 10 µm of the strip and runs along the band,
+alike for all eight banks, and one budget holds in every context. The long
+run lies inside the top, from the crossbar flop at the spine's south end,
+30 µm above the south edge, to the spine stage, and back down to the
+response flop. It has the whole period, and the table below derives it from
+the floorplan of section 8.2. Each run also crosses up to 40 µm of the
+spine.
 
-====  ==========  ==============  =========  =============
-Pair  Banks       Pin band        Run        Each leg
-====  ==========  ==============  =========  =============
-0     0 and 1     96.5 µm         67 µm      33 µm
-1     2 and 3     235.5 µm        206 µm     103 µm
-2     4 and 5     374.5 µm        345 µm     172 µm
-3     6 and 7     513.5 µm        484 µm     242 µm
-====  ==========  ==============  =========  =============
+====  ==========  ===============  ========================
+Pair  Banks       Pin band centre  Crossbar to spine stage
+====  ==========  ===============  ========================
+0     0 and 1     90.2 µm          60 µm
+1     2 and 3     216.6 µm         187 µm
+2     4 and 5     343.1 µm         313 µm
+3     6 and 7     469.5 µm         440 µm
+====  ==========  ===============  ========================
 
-The north pair's wires from the spine stage are the longest, so a budget
-that holds for the north pair holds in all eight contexts. Flat timing of
-both levels with extracted parasitics must agree with it.
+Flat timing of both levels with extracted parasitics must agree with the
+bank budget, and must close the north pair's runs within the period.
 
 11 Verification
 ===============
@@ -685,8 +781,10 @@ reset      each reset alone in mid-traffic and at its minimum length, both
 register   every register, unlisted addresses, and the acknowledge time
 =========  ==================================================================
 
-The directory run is also made on the four-bank build, with two lines that
-differ only in address bit 31.
+The top is built with eight banks only (section 1), so the four-bank case
+is run on the bank alone. A bank testbench built with GHA_FOUR_BANKS
+defined drives two lines that differ only in address bit 31 and checks that
+they keep separate entries.
 
 The runs print the figures below, one line each in the form FIGURE name
 value.

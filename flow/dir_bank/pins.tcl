@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # The master's pins are on the west edge, on M4, in one fixed order from south
-# to north. The east banks are mirrored copies, so one order serves all eight.
+# to north. The west banks are mirrored copies, so one order serves all eight.
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
