@@ -97,6 +97,9 @@ $(eval $(call level,bank,dir_bank,$(BANK_FILES)))
 # The top's stages read the bank's views, so they live in their own include.
 -include flow/gerfalcon_ha/top.mk
 
+# Protocol models, run outside CI.
+include model/model.mk
+
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------

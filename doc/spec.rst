@@ -756,30 +756,36 @@ reference model. Its mesh-stop model checks each response against the slot
 it reserved at the credit pulse, from the first cycle after link-up. The
 runs are listed below.
 
-=========  ==================================================================
-Run        Content
-=========  ==================================================================
-workload   uniform random addresses and opcodes on all four ports at the
-           saturated rate, with commits, for the throughput figure and the
-           activity for power
-latency    single requests from every port to every bank, without contention
-directory  every case of the directory outcome, displacement with every
-           response field checked, the evicting state, two lines competing
-           for one way
-hazard     pairs to one set and one entry at distances 1 to 5, update,
-           commit and update of one entry followed by a rollback, two first
-           updates at a log count of 511, two misses to a full set, a full log
-epoch      commit and rollback under traffic, nack latency, high-water then
-           rollback then refill with a second report, reserved commands,
-           events held against a low ready
-ecc        errors planted through ERR_INJECT in every target, single and
-           double, and a two-bit error in a record word before a rollback
-reset      each reset alone in mid-traffic and at its minimum length, both
-           together in either release order, from a random start state, in
-           every cycle of a register read and write, during a sideband
-           transfer, and an access in the first cycle after each reset
-register   every register, unlisted addresses, and the acknowledge time
-=========  ==================================================================
+===========  ================================================================
+Run          Content
+===========  ================================================================
+workload     uniform random addresses on all four ports at the saturated
+             rate, lookups then a mix of opcodes, for the throughput figure
+             and the activity for power
+latency      single requests from every port to every bank without
+             contention, one bank from four ports, back to back with no stall
+directory    every row of the directory outcome, displacement with every
+             response field checked, the evicting state with two lines
+             competing for one way, two misses to a full set, forwarding at
+             distances 1 to 4, contention
+epoch        commit boundary and grant stop, update, commit and update of one
+             entry followed by a rollback, the nack window, back-to-back
+             rollbacks, a log count of 511 and a full log, high-water then
+             rollback then refill, events held and ordered, reserved
+             commands, a two-bit error in a record word before a rollback
+ecc          single and double errors planted in every target, forwarded
+             values unchecked, a record-word error during replay, both
+             counters saturating
+reset_core   mid-traffic core resets at four phases, minimum length, during a
+             command, an event, the replay and the sweep, both resets in
+             either release order, a command in the link-up cycle
+reset_reg    core, register and both resets in every clk_reg cycle of a read
+             and of a write, a request high when the reset ends
+registers    reset values, read and write, read-only bits, every word
+             address, unmapped addresses, the epoch field
+random       two seeds of a constrained mix with commits, rollbacks,
+             reserved commands, threshold changes and a core reset
+===========  ================================================================
 
 The top is built with eight banks only (section 1), so the four-bank case
 is run on the bank alone. A bank testbench built with GHA_FOUR_BANKS
@@ -821,11 +827,68 @@ becomes a testbench case.
 11.4 Protocol model results
 ---------------------------
 
-.. note::
+Both models run with rumur on four threads, compiled with gcc -O2 -mcx16,
+and pass. The table below gives their size and run time.
 
-   The protocol models are being run. Their results, the decisions taken in
-   writing them, and what any cut-down model leaves out will be entered in
-   this subsection.
+==========  ====================================================  ==========  ======
+Model       Size                                                  States      Time
+==========  ====================================================  ==========  ======
+messages    2 cores, 2 lines competing for one way, one bank,     7,875,990   151 s
+            commit and one rollback
+pipeline    S0 to S5 cycle by cycle, one set of 2 ways with 3     4,538,196   99 s
+            tags and one entry of another set, a log of one
+            record, high-water threshold 1
+==========  ====================================================  ==========  ======
+
+The pipeline model is cut down to fit five minutes. Its log holds one record
+and it leaves out read shared. With read shared it passed in 800 s, and with
+a two-record log it reached 48 million states without an error before it was
+stopped. It models the pipeline as planned, with the write at the S5 edge and
+a two-entry history. The built bank takes the write one edge later and adds
+a bypass for distance 5 (section 2.2), which the model does not cover; the
+testbench runs the distances 1 to 5 on the RTL.
+
+Each model carries named faults, off by default, and make model-breaks
+turns each on in turn and fails unless it gives a counterexample. The
+faults are a history of one entry, forwarding that ignores the set, a log of
+the array value (R2), tables changed at S5 (R3), no re-arm after a rollback
+(R9), a home agent that grants on nack, an eviction ended by one invalidate,
+reordered messages to one core, a commit with transactions open, and a home
+agent that holds retried requests. Every one gives a counterexample.
+
+Writing the models settled the rules below, which this document and the
+interface follow.
+
+- A read and a write of one macro row at the same edge return the old row.
+- Forwarding compares set and way.
+- Clean evict, writeback and invalidate of an entry whose flag is clear need
+  a record, so they are answered retry when the log is full.
+- A clean evict or writeback of an evicting entry removes that core and keeps
+  the state evicting, and the entry turns invalid with its last sharer.
+- The replay starts once the last accepted request has passed S5. The S5 flop
+  and the write history need no clearing at rollback.
+- The record written at the marker's S4 edge by the request ahead of it
+  belongs to the old epoch.
+
+The message model also fixes what the home agent must do with the
+responses. Writeback data goes to memory only when the response is hit and
+lists that core among the old sharers. An eviction clears its victim with a
+clean evict or writeback for each probed sharer, never with one invalidate,
+and it waits until no transaction holds the victim line. Messages from the
+home agent to one core arrive in order. A nack grants nothing, and a
+request answered retry goes back to its core rather than being held, since a
+held request would stop both the commit and the drain that it needs. The
+epoch controller commits only when the home agent is quiet, and the
+processor and memory controller take their checkpoints at the same point and
+restore the caches and memory on a rollback.
+
+The counterexamples map onto testbench cases as follows. History depth, set
+compare, R2, R3, R9 and the nack window are in the directory and epoch runs.
+Three cases are not in the testbench yet and stand open: a stale clean
+evict of a line that was evicted and allocated again, clean evicts that keep
+an entry with several sharers evicting, and retry of clean evict, writeback
+and invalidate with a full log. The remaining faults are rules for the home
+agent and give no case for this block.
 
 11.5 Further checks
 -------------------
