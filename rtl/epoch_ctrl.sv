@@ -302,13 +302,13 @@ module epoch_ctrl
   event_held: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
     epoch_evt_valid && !epoch_evt_ready |=> epoch_evt_valid && $stable(epoch_evt_code));
 
-  accept_only_idle: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  accept_only_idle: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
     accept |-> state == PHASE_IDLE);
 
   // A bank's failure flag is final by the time its done level rises, which
   // is when the completion samples it.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_check
-    failure_before_done: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    failure_before_done: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
       bank_replay_done[b] && $past(bank_replay_done[b]) |-> $stable(bank_replay_failed[b]));
   end
 

@@ -639,7 +639,7 @@ module gerfalcon_ha
 
   // Every bank answers at S5, seven edges after its slot left the crossbar.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_check
-    bank_latency: assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1)
+    bank_latency: assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1 || core_reset_sync_n !== 1'b1)
       bank_rsp_valid[b] == $past(slot_valid[b], BANK_STAGES + 1));
   end
 

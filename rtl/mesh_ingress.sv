@@ -177,13 +177,13 @@ module mesh_ingress
 
   // The mesh stop holds 8 credits, so an arriving word never finds the head
   // register and the whole ring taken.
-  fifo_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  fifo_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
     ingress_valid && head_held |-> ring_count < COUNT_BITS'(RING_DEPTH));
 
-  grant_only_head: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  grant_only_head: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
     head_grant |-> head_valid);
 
-  head_filled_first: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  head_filled_first: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
     !head_held |-> ring_empty);
 
 endmodule

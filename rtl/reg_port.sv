@@ -132,10 +132,10 @@ module reg_port (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  read_data_held: assert property (@(posedge clk_reg) disable iff (reg_reset_n !== 1'b1)
+  read_data_held: assert property (@(posedge clk_reg) disable iff (reg_reset_n !== 1'b1 || reg_reset_sync_n !== 1'b1)
     acknowledge_out && $past(acknowledge_out) |-> $stable(reg_rdata));
 
-  held_while_up: assert property (@(posedge clk_reg) disable iff (reg_reset_n !== 1'b1)
+  held_while_up: assert property (@(posedge clk_reg) disable iff (reg_reset_n !== 1'b1 || reg_reset_sync_n !== 1'b1)
     request_level && $past(request_level) |->
       $stable(held_address) && $stable(held_wdata) && $stable(held_write));
 

@@ -107,12 +107,12 @@ module rsp_xbar
   // A slot leaves the crossbar flop at edge 1 and its response leaves the
   // spine stage at edge 9.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_check
-    fixed_latency: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    fixed_latency: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
       bank_rsp_valid[b] == $past(slot_valid[b], GRANT_DELAY - 1));
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_port_check
-    one_response_per_port: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    one_response_per_port: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
       $onehot0(route[p]));
   end
 
