@@ -310,3 +310,16 @@ ci:
 
 tools-present:
 	@$(call tools_present)
+
+# ------------------------------------------------------------------------------
+# Layout picture of the README
+# ------------------------------------------------------------------------------
+
+.PHONY: picture
+
+# doc/layout.png is made from the top's routed layout by this target.
+picture:
+	IMAGE_LEFS='$(top_lefs)' IMAGE_DEF=$(BUILD)/gerfalcon_ha/results/6_final.def \
+	IMAGE_OUT=$(CURDIR)/doc/layout.png IMAGE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) flow/common/layout_picture.tcl \
+	    > $(BUILD)/picture.log 2>&1
