@@ -107,6 +107,13 @@ set_false_path -setup -to   [get_ports scan_out*]
 set_input_delay  {*}$core_outside -max 90 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0  [get_ports scan_en]
 
+# The clk_reg scan flops take scan_en across the clocks. It switches only
+# between shift and capture, with both clocks at the shift period, so that
+# crossing is bounded by the register port's share of the clk_reg period
+# rather than by the core period of the handshake crossings below.
+set_max_delay 4500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_reg]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------

@@ -35,3 +35,23 @@ Memory clock buffers     GDS             +29.8   0    +9.1   55 on 52 edges     
 .. _dir_bank_memory_clocks.rst: dir_bank_memory_clocks.rst
 .. _dir_bank_pin_access.rst: dir_bank_pin_access.rst
 .. _dir_bank_first_route.rst: dir_bank_first_route.rst
+
+2. Top level
+============
+
+The table below lists the runs of gerfalcon_ha at full size. Hold is the
+flow's worst at FF, except in the first run, which timed SS alone. The
+overflow of a placed run is that of its trial route.
+
+==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
+Run                         Stage reached  WNS     TNS       Hold   Overflow             DRC  Area               Record
+==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
+scan_en chain by placement  placement      -117.9  -167.0    +40.7  n/a                  n/a  n/a                `gerfalcon_ha_scan_enable.rst`_
+scan_en trunk, bare taps    placement      -21.4   -1,731.0  +13.8  n/a                  n/a  n/a                `gerfalcon_ha_scan_enable.rst`_
+scan_en fan-out trees       placement      +28.3   0         +13.3  2 tracks on 2 edges  n/a  88,974 um2, 64%    `gerfalcon_ha_scan_enable.rst`_
+Clock trunk from the south  GDS            +46.6   0         +1.9   7 tracks on 7 edges  0    89,024 um2, 63.7%  `gerfalcon_ha_clock_to_gds.rst`_
+Clock trunk fed at the hub  GDS            +75.0   0         +5.9   5 tracks on 5 edges  0    88,993 um2, 63.7%  `gerfalcon_ha_clock_to_gds.rst`_
+==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
+
+.. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
+.. _gerfalcon_ha_clock_to_gds.rst: gerfalcon_ha_clock_to_gds.rst

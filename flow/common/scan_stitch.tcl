@@ -90,10 +90,13 @@ proc chain_output {chain last_net} {
     set old_net [$bterm getNet]
     if {$old_net ne "NULL"} {
         $bterm disconnect
+        # A net that keeps the port's name would give the written netlist two
+        # drivers on the port.
+        if {[$old_net getName] eq [$bterm getName]} { $old_net rename "scan_out_tied_$chain" }
         drop_dead_driver $old_net
     }
 
-    set net [odb::dbNet_create $block "scan_out_port_$chain"]
+    set net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $net
     set buffer [odb::dbInst_create $block $::buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $last_net

@@ -27,13 +27,30 @@ BANK_VIEWS ?= $(REPO)/build/dir_bank/views
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/dir_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/dir_bank_slow.lib
 
+# The bank's GDS joins the top's once the bank has been routed. Until then
+# the bank cell stays empty in the top's GDS. The memories inside the bank
+# have no GDS of their own.
+BANK_GDS ?= $(REPO)/build/dir_bank/final/dir_bank.gds
+
+ifneq ($(wildcard $(BANK_GDS)),)
+export ADDITIONAL_GDS  = $(BANK_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+else
+export GDS_ALLOW_EMPTY = dir_bank|fake.*
+endif
+
 # ------------------------------------------------------------------------------
 # Corner and cells
 # ------------------------------------------------------------------------------
 
-# Setup is closed at SS, 0.63 V and 100 C, as in the bank.
+# Setup is closed at SS, 0.63 V and 100 C, as in the bank, and hold at FF.
+# Every stage after synthesis times both corners.
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/dir_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/dir_bank_fast.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -73,11 +90,28 @@ export SCAN_EXCLUDE    = *_sync.stage_first* *_sync.stage_second*
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
-export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/tie_ports.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/repair_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(TOP_FLOW)/scan_enable_tree.tcl
+export POST_RESIZE_TCL       = $(TOP_FLOW)/post_resize.tcl
 
 # ------------------------------------------------------------------------------
-# Reports
+# Clock tree
 # ------------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+# clk_core gets a trunk of its own up the spine, and the tree builder builds
+# only below its taps. Timing is repaired in POST_CTS_TCL, after the taps are
+# balanced and the constraints are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha.sdc
+
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Parasitics and reports
+# ------------------------------------------------------------------------------
+
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/layer_rc.tcl

@@ -196,3 +196,17 @@ for {set column 0} {$column < $bump_columns} {incr column} {
                                       [expr {$bump_y0 + $row * $bump_pitch}]]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Trunks
+# ------------------------------------------------------------------------------
+
+# The scan enable and clock trunks run up the lane between the TSV field and
+# the east spine stages, with a node at the south strip and at each pair's
+# pin band.
+set lane_x [expr {([lindex $tsv_box 2] + $spine_x1 - $stage_width) / 2}]
+
+set level_ys [list [expr {$south_strip / 2}]]
+foreach y $pair_ys {
+    lappend level_ys [expr {$y + ([lindex $pin_band 0] + [lindex $pin_band 1]) / 2}]
+}

@@ -1,6 +1,10 @@
 # ------------------------------------------------------------------------------
-# layer_rc.tcl   resistance of M8 and M9 for power analysis
+# layer_rc.tcl   wire parasitics of the top, clock nets on M5
 # ------------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_wire_rc -clock -layer M5
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of the final report. The values are those of the extraction rules.

@@ -7,6 +7,10 @@
 # straps, which are the banks' supply pins. M8 and M9 carry the current
 # down from the bumps. The TSV field has no rows, so no rail crosses it.
 
+# The first M5 strap stands 1.2 um in from the west edge. At 0.3 um the M4
+# pads of its via stacks broke end-of-line spacing to the register port's
+# M4 pins.
+
 source [file join [file dirname [info script]] geometry.tcl]
 
 # ------------------------------------------------------------------------------
@@ -27,7 +31,7 @@ define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.2
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
 

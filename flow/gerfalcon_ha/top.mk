@@ -2,20 +2,32 @@
 # top.mk   top-level stages, included by the Makefile
 # ------------------------------------------------------------------------------
 
-TOP       := gerfalcon_ha
-TOP_BUILD := $(BUILD)/$(TOP)
-TOP_FLOW  := flow/$(TOP)
+TOP         := gerfalcon_ha
+TOP_BUILD   := $(BUILD)/$(TOP)
+TOP_FLOW    := flow/$(TOP)
+TOP_RESULTS := $(TOP_BUILD)/results
 
 top_libs       = $(call orfs_value,$(TOP),WC_NLDM_LIB_FILES)
 top_macro_libs = $(call orfs_value,$(TOP),ADDITIONAL_LIBS)
 top_bank_lefs  = $(call orfs_value,$(TOP),ADDITIONAL_LEFS)
+top_fast_libs  = $(call orfs_value,$(TOP),FAST_LIB_FILES)
 top_lefs       = $(call orfs_value,$(TOP),TECH_LEF) $(call orfs_value,$(TOP),SC_LEF) $(top_bank_lefs)
 
-top_floorplan_scripts = $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl outline.tcl pins.tcl \
+top_common_scripts    = $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl layer_rc.tcl)
+top_floorplan_scripts = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl \
                             banks.tcl pdn.tcl bumps.tcl)
-top_place_scripts     = $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl tie_ports.tcl report_place.tcl)
+top_place_scripts     = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl \
+                            repair_settings.tcl scan_enable_tree.tcl post_resize.tcl fences.tcl report_place.tcl) tools/pnr_hooks.tcl
+top_cts_scripts       = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl \
+                            clock_trunk.tcl post_cts.tcl fences.tcl repair_settings.tcl) tools/pnr_hooks.tcl
 
-.PHONY: synth-top floorplan-top place-top clean-top
+top_stages := synth floorplan place cts groute route final ci-flow
+
+.PHONY: $(addsuffix -top,$(top_stages)) clean-top
+
+# Runs of the top are compared with one another, so its stages always run on
+# four threads.
+$(addsuffix -top,$(top_stages)): override THREADS := 4
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -38,7 +50,7 @@ synth-top:
 # Outline, banks, TSV field, fences, pins and grid all follow the bank's
 # abstract, so a new abstract redoes the floorplan.
 floorplan-top: synth-top
-	@$(call stage_check,$(TOP),floorplan,$(DONT_USE),$(TOP_BUILD)/synth/$(TOP).v constraints/$(TOP).sdc $(top_floorplan_scripts) flow/common/scan_swap.tcl $(top_bank_lefs) $(top_macro_libs))
+	@$(call stage_check,$(TOP),floorplan,$(DONT_USE),$(TOP_BUILD)/synth/$(TOP).v constraints/$(TOP).sdc $(top_floorplan_scripts) flow/common/scan_swap.tcl $(top_bank_lefs) $(top_macro_libs) $(top_fast_libs))
 	$(call orfs,$(TOP)) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(TOP),2_floorplan)
 	$(call stage_done,$(TOP),floorplan)
@@ -50,12 +62,110 @@ floorplan-top: synth-top
 # The placed timing at SS and the congestion of a trial global route go to
 # reports/3_place_timing.rpt and reports/3_place_congestion.rpt.
 place-top: floorplan-top
-	@$(call stage_check,$(TOP),place,$(DONT_USE),$(TOP_BUILD)/results/2_floorplan.odb constraints/$(TOP).sdc $(top_place_scripts) flow/common/scan_stitch.tcl)
+	@$(call stage_check,$(TOP),place,$(DONT_USE),$(TOP_RESULTS)/2_floorplan.odb constraints/$(TOP).sdc $(top_place_scripts) flow/common/scan_stitch.tcl)
 	$(call orfs,$(TOP)) do-place
 	$(call write_def,$(TOP),3_place)
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report > /dev/null
 	test -s $(TOP_BUILD)/reports/3_place_congestion.rpt
 	$(call stage_done,$(TOP),place)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts-top: place-top
+	@$(call stage_check,$(TOP),cts,$(DONT_USE),$(TOP_RESULTS)/3_place.odb constraints/$(TOP).sdc $(top_cts_scripts))
+	$(call orfs,$(TOP)) do-cts
+	$(call write_def,$(TOP),4_cts)
+	grep -E '^post_cts.tcl|^clock_trunk.tcl|^trunk.tcl' $(TOP_BUILD)/logs/4_1_cts.log
+	$(call stage_done,$(TOP),cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The global route is a stage of its own, so that its congestion around the
+# TSV field and at the spine's south end is judged before detailed routing.
+groute-top: cts-top
+	@$(call stage_check,$(TOP),groute,$(DONT_USE),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(top_common_scripts) flow/common/congestion_image.tcl)
+	$(call orfs,$(TOP)) do-5_1_grt
+	$(call write_def,$(TOP),5_1_grt)
+	IMAGE_LEFS='$(top_lefs)' IMAGE_DEF=$(TOP_RESULTS)/5_1_grt.def \
+	IMAGE_OVERFLOW=$(TOP_BUILD)/reports/congestion.rpt IMAGE_OUT=$(CURDIR)/$(TOP_BUILD)/reports/5_1_grt.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	    flow/common/congestion_image.tcl > $(TOP_BUILD)/logs/5_1_grt_image.log 2>&1
+	$(call stage_done,$(TOP),groute)
+
+route-top: groute-top
+	@$(call stage_check,$(TOP),route,$(DONT_USE),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(top_common_scripts))
+	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TOP),5_route)
+	$(call stage_done,$(TOP),route)
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+
+# The sign-off configuration reads the final DEF and GDS from final/. The
+# GDS takes the bank's own GDS where the bank has reached it. Until then the
+# bank cell is left empty in it.
+final-top: route-top
+	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) $(wildcard $(BUILD)/dir_bank/final/dir_bank.gds))
+	$(call orfs,$(TOP)) do-finish do-gds
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/$(TOP).def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/$(TOP).gds
+	test -f $(BUILD)/dir_bank/final/dir_bank.gds || echo "final-top: no bank GDS yet, dir_bank is empty in $(TOP).gds"
+	$(call stage_done,$(TOP),final)
+
+# ------------------------------------------------------------------------------
+# Continuous integration of the top's flow
+# ------------------------------------------------------------------------------
+
+# $(call check_top_stage,STEM) checks one stage database of the top with the
+# committed functional constraints, and fails on a finding that
+# signoff/pending does not list. Warnings on names that match nothing are
+# taken from the log.
+#
+# Once port delays count from a register's clock pin, the flow's timer lists
+# the top's unused inputs (mesh_req*_data[63:40] and some register port
+# bits) as unconstrained endpoints, which sign-off's timer does not. Input
+# ports are never endpoints of a path, so they are taken off that list, and
+# the finding stands only for what is left.
+define check_top_stage
+CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/constraints/$(TOP).sdc \
+CHECK_FINDINGS=$(CURDIR)/$(TOP_BUILD)/checks/$(1).tsv CHECK_SUMMARY=$(CURDIR)/$(TOP_BUILD)/checks/$(1).rpt \
+    $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
+    RUN_LOG_NAME_STEM=check_$(1) > /dev/null \
+    || { tail -n 30 $(TOP_BUILD)/logs/check_$(1).log; exit 1; }
+sed -n '/^check_stage.tcl: constraints begin/,/^check_stage.tcl: constraints end/p' \
+    $(TOP_BUILD)/logs/check_$(1).log | { grep -E '$(PNR_UNMATCHED)' || true; } \
+    | sed 's/^/$(TOP):sdc:unmatched\t/' >> $(TOP_BUILD)/checks/$(1).tsv
+awk '/^ *- .* DIRECTION INPUT/ { print $$2 }' $(TOP_RESULTS)/$(1).def | sort > $(TOP_BUILD)/checks/$(1)_inputs.txt
+awk '/unconstrained endpoints/ { listed = 1; next } /^Warning/ { listed = 0 } listed && NF { print $$1 }' \
+    $(TOP_BUILD)/reports/check_$(1)_setup.rpt | sort > $(TOP_BUILD)/checks/$(1)_endpoints.txt
+unused=$$(comm -12 $(TOP_BUILD)/checks/$(1)_endpoints.txt $(TOP_BUILD)/checks/$(1)_inputs.txt | wc -l)
+others=$$(comm -23 $(TOP_BUILD)/checks/$(1)_endpoints.txt $(TOP_BUILD)/checks/$(1)_inputs.txt | wc -l)
+if (( unused > 0 )); then
+    sed -i '/:constrained:check_setup\tThere are [0-9]* unconstrained endpoints/d' $(TOP_BUILD)/checks/$(1).tsv
+    (( others == 0 )) || printf '$(TOP):constrained:check_setup\t%d unconstrained endpoints\n' $$others >> $(TOP_BUILD)/checks/$(1).tsv
+fi
+echo "-- $(1)"
+cat $(TOP_BUILD)/checks/$(1).rpt
+echo "unused inputs            $$unused"
+flow/common/pending.sh $(TOP_BUILD)/checks/$(1).tsv signoff/pending || status=1
+endef
+
+# The top's whole flow at full size on the bank's current views, then the
+# checks of each stage database. The views come first, because every stage
+# of the top reads them.
+ci-flow-top: views-bank final-top
+	@mkdir -p $(TOP_BUILD)/checks
+	status=0
+	for stem in 3_place 4_cts 6_final; do
+	    $(call check_top_stage,$${stem})
+	done
+	exit $$status
 
 clean-top:
 	rm -rf $(TOP_BUILD)
