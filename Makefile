@@ -269,7 +269,7 @@ test-check-floorplan:
 	top=$(BUILD)/gerfalcon_ha/results
 	bank_lefs='$(dir_bank_lefs)'
 	top_lefs='$(top_lefs)'
-	sed '/^    - clk_core + NET/,/FIXED/s/FIXED ( 120 /FIXED ( 88980 /' $$bank/3_place.def > $(check_dir)/pin_east.def
+	sed -E '/^    - clk_core \+ NET/,/FIXED/s/FIXED \( [0-9]+ /FIXED ( 89004 /' $$bank/3_place.def > $(check_dir)/pin_east.def
 	awk '$$2 == "u_bank_3" && $$5 == "FIXED" { $$8 += 3000 } { print }' $$top/3_place.def > $(check_dir)/bank_moved.def
 	sed 's/^export MAX_ROUTING_LAYER *= *M5$$/export MAX_ROUTING_LAYER = M6/' flow/dir_bank/config.mk > $(check_dir)/layer_m6.mk
 	run() {
