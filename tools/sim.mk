@@ -58,6 +58,34 @@ sim-vl-%: $(SIM_DIR)/verilator/obj/bench
 	$(call sim_verdict,sim-vl-$*,$(SIM_DIR)/verilator/$*.log)
 
 # ----------------------------------------------------------------------------
+# Four-bank build of the bank alone, review finding R6
+# ----------------------------------------------------------------------------
+
+sim-r6:
+	@mkdir -p $(SIM_DIR)/r6
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DGHA_FOUR_BANKS=1 \
+	  --top-module dir_bank_r6_tb -Mdir $(SIM_DIR)/r6/obj -o bench --build-jobs $(SIM_THREADS) \
+	  -f rtl/files_models.f -f rtl/files_bank.f tb/dir_bank_r6_tb.sv \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/r6/build.log 2>&1
+	-$(SIM_DIR)/r6/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6/r6.log 2>&1; \
+	  echo $$? > $(SIM_DIR)/r6/r6.log.status
+	$(call sim_verdict,sim-r6,$(SIM_DIR)/r6/r6.log)
+
+# The same bench must fail on a bank whose tag is one bit short.
+test-sim-r6:
+	@mkdir -p $(SIM_DIR)/r6_short
+	sed 's/TAG_W            = 24 - BANK_BITS;/TAG_W            = 21;/' rtl/gha_pkg.sv > $(SIM_DIR)/r6_short/gha_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DGHA_FOUR_BANKS=1 \
+	  --top-module dir_bank_r6_tb -Mdir $(SIM_DIR)/r6_short/obj -o bench --build-jobs $(SIM_THREADS) \
+	  -f rtl/files_models.f $(SIM_DIR)/r6_short/gha_pkg.sv $$(grep -vx rtl/gha_pkg.sv rtl/files_bank.f) \
+	  tb/dir_bank_r6_tb.sv -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/r6_short/build.log 2>&1
+	-$(SIM_DIR)/r6_short/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6_short/r6.log 2>&1
+	@if grep -qx 'BENCH FAIL' $(SIM_DIR)/r6_short/r6.log; then echo "test-sim-r6: the short tag fails, as it must"; \
+	else echo "test-sim-r6: the short tag was not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
 
