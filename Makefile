@@ -100,6 +100,9 @@ $(eval $(call level,bank,dir_bank,$(BANK_FILES)))
 # Protocol models, run outside CI.
 include model/model.mk
 
+# Simulator runs of the testbenches outside sign-off.
+include tools/sim.mk
+
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------

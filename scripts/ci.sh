@@ -76,6 +76,8 @@ step early_top  signoff run signoff/gerfalcon_ha.toml --early build/gerfalcon_ha
     --out build/signoff/ci_early_gerfalcon_ha -j "$threads"
 step floorplan_targets      make check-floorplan
 step floorplan_check_fails  make test-check-floorplan
+step four_banks             make sim-r6
+step four_banks_check_fails make test-sim-r6
 
 # ------------------------------------------------------------------------------
 # Function results

@@ -73,13 +73,16 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
-# Four-bank bench
+# Bench of the bank alone
 # ------------------------------------------------------------------------------
+
+# Run here at eight banks, where the two lines differ in the top tag bit. The
+# mutant check reads the RTL without the bench's defines, so the four-bank
+# build of review finding R6 runs as the project's own check, make sim-r6.
 
 [[extra_bench]]
 top      = "dir_bank_r6_tb"
 files    = ["model/macros/fakeregfile_128x64.sv", "model/macros/fakeram_256x64.sv",
             "model/macros/fakeram7_256x32.sv", "model/cells/ICGx1_ASAP7_75t_R.sv",
             "tb/dir_bank_r6_tb.sv"]
-defines  = { GHA_FOUR_BANKS = "1" }
 plusargs = ["+test=r6"]
