@@ -84,7 +84,8 @@
       "+test=reset_reg",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=arrays"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2037,6 +2037,288 @@ module gerfalcon_ha_tb;
   endtask
 
   // ==========================================================================
+  // Run: arrays
+  // ==========================================================================
+
+  int        wanted_ids   [$];
+  bit [63:0] wanted_words [$];
+
+  // The tag holds the bank, set and line number, so no two entries of the
+  // array share a codeword.
+  function automatic bit [31:0] line_of(int bank, int set, int k);
+    return addr_of(bank, set, 21'((bank << 17) | (set << 4) | k));
+  endfunction
+
+  function automatic bit [21:0] tag_of(int bank, int set, int k);
+    bit [31:0] addr = line_of(bank, set, k);
+    return {1'b0, addr[31:11]};
+  endfunction
+
+  // Port p serves banks p and p + 4, so the ports mostly meet no contention.
+  function automatic int port_of(int bank);
+    return bank % PORTS;
+  endfunction
+
+  function automatic void want(int id, bit [63:0] word);
+    wanted_ids.push_back(id);
+    wanted_words.push_back(word);
+  endfunction
+
+  task automatic check_wanted(string what);
+    wait_idle();
+    foreach (wanted_ids[i]) begin
+      int id = wanted_ids[i];
+      `CHECK(book.txns[id].done && book.txns[id].actual == wanted_words[i],
+             $sformatf("%s: request %0d (%h) got %s, the specification gives %s", what, id, book.txns[id].word,
+                       response_text(book.txns[id].actual), response_text(wanted_words[i])));
+    end
+    wanted_ids.delete();
+    wanted_words.delete();
+  endtask
+
+  task automatic check_log_counts(int count, string what);
+    for (int b = 0; b < NUM_BANKS; b++)
+      `CHECK(model.bank[b].log_count == count,
+             $sformatf("%s: bank %0d log holds %0d records, planned %0d", what, b, model.bank[b].log_count, count));
+    check_registers();
+  endtask
+
+  // Single and forwarded double errors in every bank and way. A core reset
+  // then clears the array, the pseudo-LRU bits and the counters.
+  task automatic ecc_every_bank();
+    int     id;
+    int     ids [12];
+    longint at;
+
+    // corrected counter of each bank
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      reg_write_task(A_ERR_INJECT, inject(b, 0, 7 + b, 7 + b));
+      id = issue(port_of(b), OP_READ_SHARED, 1, line_of(b, 210, 0));
+      expect_word(id, response_word(ST_ALLOCATED), "allocation with a single error");
+      cycles(8);
+      id = issue(port_of(b), OP_LOOKUP, 2, line_of(b, 210, 0));
+      expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)), $sformatf("single error in bank %0d", b));
+    end
+    wait_idle();
+    check_registers();
+
+    // a double error in way w, forwarded at distances 1 and 4, checked at 8
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < WAYS; w++) begin
+        int p = port_of(b);
+        int s = 200 + w;
+        for (int k = 0; k < w; k++) void'(issue(p, OP_READ_SHARED, 5'(k), line_of(b, s, k)));
+        wait_idle();
+        reg_write_task(A_ERR_INJECT, inject(b, 0, 12 + w, 40 + b));
+        at = cycle + 6;
+        for (int i = 0; i < 12; i++) begin
+          case (i)
+            1:       ids[i] = issue(p, OP_READ_SHARED, 9, line_of(b, s, w), at + i);
+            2, 5, 9: ids[i] = issue(p, OP_LOOKUP, 0, line_of(b, s, w), at + i);
+            default: ids[i] = issue(p, OP_LOOKUP, 0, line_of(b, 100 + i, 0), at + i);
+          endcase
+        end
+        expect_word(ids[1], response_word(ST_ALLOCATED), "damaged allocation");
+        expect_word(ids[2], response_word(ST_HIT, S_EXCLUSIVE, one(9)),
+                    $sformatf("bank %0d way %0d forwarded at distance 1", b, w));
+        expect_word(ids[5], response_word(ST_HIT, S_EXCLUSIVE, one(9)),
+                    $sformatf("bank %0d way %0d forwarded at distance 4", b, w));
+        expect_word(ids[9], response_word(ST_UNCORRECTABLE),
+                    $sformatf("bank %0d way %0d read from the array at distance 8", b, w));
+        for (int i = 1; i < 12; i++)
+          `CHECK(book.txns[ids[i]].granted == book.txns[ids[0]].granted + i, "damaged way stream not back to back");
+      end
+    wait_idle();
+    check_registers();
+    pulse_reset(1, 0, 31.007);
+    wait_link();
+    check_registers();
+  endtask
+
+  typedef struct {
+    bit [2:0]  op;
+    bit [4:0]  core;
+    bit [31:0] addr;
+    bit [63:0] word;
+  } step_t;
+
+  function automatic step_t step(bit [2:0] op, int core, bit [31:0] addr, bit [63:0] word);
+    step_t result;
+    result.op   = op;
+    result.core = 5'(core);
+    result.addr = addr;
+    result.word = word;
+    return result;
+  endfunction
+
+  function automatic void take(int port, step_t item);
+    want(issue(port, item.op, item.core, item.addr), item.word);
+  endfunction
+
+  // Lines 0 to 3 fill an empty set, then four misses displace the victims
+  // in the order of ways 0, 2, 1 and 3, which puts each tree bit at both
+  // values. Each victim is freed by a writeback of its sharer, and the
+  // displacing line is sent again.
+  function automatic void fill_steps(int b, int s, output step_t steps [16]);
+    int order [4] = '{0, 2, 1, 3};
+    for (int k = 0; k < 4; k++)
+      steps[k] = step(OP_READ_SHARED, k, line_of(b, s, k), response_word(ST_ALLOCATED));
+    for (int i = 0; i < 4; i++) begin
+      int w = order[i];
+      steps[4 + 3 * i]     = step(OP_READ_SHARED, 4 + i, line_of(b, s, 4 + i),
+                                  response_word(ST_DISPLACED, S_EXCLUSIVE, one(w), tag_of(b, s, w)));
+      steps[4 + 3 * i + 1] = step(OP_WRITEBACK, w, line_of(b, s, w), response_word(ST_HIT, S_EVICTING, one(w)));
+      steps[4 + 3 * i + 2] = step(OP_READ_SHARED, 4 + i, line_of(b, s, 4 + i), response_word(ST_ALLOCATED));
+    end
+  endfunction
+
+  // Two sets of different groups take turns in each bank. A set's requests
+  // are then two grants apart, so each one reads the tree bits from the
+  // array and not from the update one grant ahead.
+  task automatic sweep_sets(int first_set, int count);
+    step_t steps [16];
+    step_t other [16];
+    for (int s = first_set; s < first_set + count / 2; s++)
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        fill_steps(b, s, steps);
+        fill_steps(b, s + count / 2, other);
+        for (int i = 0; i < 16; i++) begin
+          take(port_of(b), steps[i]);
+          take(port_of(b), other[i]);
+        end
+      end
+    check_wanted("set sweep");
+    check_log_counts(4 * count, "set sweep");
+    commit();
+  endtask
+
+  // A hit in the neighbouring set of the same group, then a displacement
+  // two grants later. The hit moves the tree bits of the neighbour only.
+  // Even sets look up way 0 of set s + 1, which turns the victim of that
+  // set to way 2, and odd sets look up way 2 of set s - 1. The victim is
+  // freed and the same line allocated again, so the contents do not change.
+  function automatic void neighbour_steps(int b, int s, output step_t steps [4]);
+    int line   = (s % 2) ? 5 : 4;
+    int seen   = (s % 2) ? 5 : 4;
+    steps[0] = step(OP_LOOKUP, 0, line_of(b, s ^ 1, seen), response_word(ST_HIT, S_EXCLUSIVE, one(seen)));
+    steps[1] = step(OP_READ_SHARED, 8, line_of(b, s, 8),
+                    response_word(ST_DISPLACED, S_EXCLUSIVE, one(line), tag_of(b, s, line)));
+    steps[2] = step(OP_WRITEBACK, line, line_of(b, s, line), response_word(ST_HIT, S_EVICTING, one(line)));
+    steps[3] = step(OP_READ_SHARED, line, line_of(b, s, line), response_word(ST_ALLOCATED));
+  endfunction
+
+  task automatic neighbour_sweep();
+    step_t steps [4];
+    step_t other [4];
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        neighbour_steps(b, s, steps);
+        neighbour_steps(b, s + 128, other);
+        for (int i = 0; i < 4; i++) begin
+          take(port_of(b), steps[i]);
+          take(port_of(b), other[i]);
+        end
+      end
+    check_wanted("neighbour sweep");
+    check_log_counts(SETS, "neighbour sweep");
+    commit();
+  endtask
+
+  // Way w of a swept set holds line way_line[w], exclusive to that core.
+  int way_line [4] = '{4, 6, 5, 7};
+
+  // A write to each directory macro, read back from the array at grant
+  // distance 5, where the write and the read meet at one macro edge.
+  task automatic macro_distance_five();
+    int     ids [6];
+    longint at;
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int m = 0; m < 8; m++) begin
+        int p = port_of(b);
+        int w = m / 2;
+        int s = 128 * (m % 2) + 64 + 8 * m;
+        int k = way_line[w];
+        at = cycle + 4;
+        ids[0] = issue(p, OP_READ_SHARED, 5'(8 + m), line_of(b, s, k), at);
+        for (int i = 1; i < 5; i++) ids[i] = issue(p, OP_LOOKUP, 0, line_of(b, s + i, 0), at + i);
+        ids[5] = issue(p, OP_LOOKUP, 0, line_of(b, s, k), at + 5);
+        expect_word(ids[5], response_word(ST_HIT, S_SHARED, one(k) | one(8 + m)),
+                    $sformatf("bank %0d macro %0d read at distance 5", b, m));
+        `CHECK(book.txns[ids[5]].granted == book.txns[ids[0]].granted + 5, "macro read not at distance 5");
+      end
+    wait_idle();
+    commit();
+  endtask
+
+  // Every entry of sets 0 to 127 is updated once, so each log fills both
+  // pairs of macros with 512 distinct old codewords. The rollback must
+  // restore each of them.
+  task automatic restore_both_pairs();
+    bit [1:0] code;
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int w = 0; w < WAYS; w++)
+          void'(issue(port_of(b), (s % 2) ? OP_READ_OWN : OP_READ_SHARED, 5'(16 + w), line_of(b, s, way_line[w])));
+    wait_idle();
+    check_log_counts(LOG_DEPTH, "full log");
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, "rollback of full logs not completed with done");
+    for (int s = 0; s < 128; s++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        for (int w = 0; w < WAYS; w++) begin
+          int k = way_line[w];
+          want(issue(port_of(b), OP_LOOKUP, 0, line_of(b, s, k)), response_word(ST_HIT, S_EXCLUSIVE, one(k)));
+        end
+    check_wanted("entry restored from a full log");
+    check_registers();
+  endtask
+
+  // One single error at each bit of a record word in each bank, one arm per
+  // append. The rollback corrects every record word and restores every
+  // entry.
+  task automatic record_word_errors(int pass);
+    bit [1:0] code;
+    int       id;
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int position = 0; position < 32; position++) begin
+        reg_write_task(A_ERR_INJECT, inject(b, 2, position, position));
+        id = issue(port_of(b), OP_READ_SHARED, 5'(24 + pass), line_of(b, 128 + position, way_line[position % 4]));
+        wait_txn(id);
+      end
+    wait_idle();
+    check_log_counts(32, "record word errors");
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, $sformatf("rollback with single record word errors ended with event %0d", code));
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int position = 0; position < 32; position++) begin
+        int k = way_line[position % 4];
+        want(issue(port_of(b), OP_LOOKUP, 0, line_of(b, 128 + position, k)),
+             response_word(ST_HIT, S_EXCLUSIVE, one(k)));
+      end
+    check_wanted("entry restored through a corrected record word");
+    check_registers();
+    commit();
+  endtask
+
+  task automatic test_arrays();
+    bit [31:0] status;
+    release_resets();
+    ecc_every_bank();
+    sweep_sets(0, 128);
+    sweep_sets(128, 128);
+    neighbour_sweep();
+    restore_both_pairs();
+    macro_distance_five();
+
+    // the epoch number is even in the first pass and odd in the second
+    reg_read(A_STATUS, status);
+    `CHECK(status[16] == 1'b0, "epoch number not even before the record word errors");
+    record_word_errors(0);
+    record_word_errors(1);
+    check_hw_events();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2063,6 +2345,7 @@ module gerfalcon_ha_tb;
       "reset_reg":  begin cycle_limit = 400000; test_reset_reg();   end
       "registers":  begin cycle_limit = 300000; test_registers();   end
       "random":     begin cycle_limit = 200000; test_random();      end
+      "arrays":     begin cycle_limit = 200000; test_arrays();      end
       default: fail_msg($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
