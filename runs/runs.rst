@@ -29,12 +29,14 @@ Memory joints one site   detailed route  +12.2   0    +10.3  523 on 306 edges   
 Memory joints 0.144 um   detailed route  +1.6    0    +10.1  539 on 411 edges     18     n/a               `dir_bank_pin_access.rst`_
 M5 strips, short pins    GDS             +23.5   0    +10.1  380 on 279 edges     0      7,119 um2, 66.6%  `dir_bank_pin_access.rst`_
 Memory clock buffers     GDS             +29.8   0    +9.1   55 on 52 edges       0      7,086 um2, 66.3%  `dir_bank_first_route.rst`_
+First complete sign-off  sign-off        +40.5   0    +8.7   n/a                  0      7,086 um2, 66.3%  `dir_bank_first_signoff.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
 .. _dir_bank_memory_clocks.rst: dir_bank_memory_clocks.rst
 .. _dir_bank_pin_access.rst: dir_bank_pin_access.rst
 .. _dir_bank_first_route.rst: dir_bank_first_route.rst
+.. _dir_bank_first_signoff.rst: dir_bank_first_signoff.rst
 
 2. Top level
 ============
