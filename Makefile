@@ -103,6 +103,9 @@ include model/model.mk
 # Simulator runs of the testbenches outside sign-off.
 include tools/sim.mk
 
+# Flat timing of both levels and the SLVT share, run outside CI.
+include scripts/checks.mk
+
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------

@@ -1,0 +1,307 @@
+# ------------------------------------------------------------------------------
+# flat_timing.tcl   flat timing of the top and its eight banks
+# ------------------------------------------------------------------------------
+
+set failures 0
+
+proc verdict {good name measured limit} {
+    puts [format "%-4s  %-36s %10s  limit %s" [expr {$good ? "PASS" : "FAIL"}] $name $measured $limit]
+    if {!$good} { incr ::failures }
+}
+
+proc need_file {path} {
+    if {$path eq "" || ![file readable $path]} {
+        puts "FAIL  missing file '$path'"
+        exit 2
+    }
+}
+
+if {[catch {
+
+# ------------------------------------------------------------------------------
+# Session settings
+# ------------------------------------------------------------------------------
+
+set mode     $env(FLAT_MODE)
+set corner   $env(FLAT_CORNER)
+set banks    [expr {[info exists env(FLAT_BANKS)] ? $env(FLAT_BANKS) : 8}]
+set budget   [expr {[info exists env(FLAT_BUDGET_PS)] ? $env(FLAT_BUDGET_PS) : 550}]
+set top_sdc  [dict get {func constraints/gerfalcon_ha.sdc shift constraints/gerfalcon_ha_shift.sdc} $mode]
+
+# ------------------------------------------------------------------------------
+# Libraries, netlists and link
+# ------------------------------------------------------------------------------
+
+foreach lib [concat $env(FLAT_LIBS) $env(FLAT_MACRO_LIBS)] {
+    need_file $lib
+    read_liberty $lib
+}
+
+need_file $env(FLAT_BANK_NETLIST)
+need_file $env(FLAT_TOP_NETLIST)
+need_file $env(FLAT_TOP_SPEF)
+need_file $env(FLAT_BANK_SPEF)
+
+# ------------------------------------------------------------------------------
+# Clock and scan_en tree names
+# ------------------------------------------------------------------------------
+
+# The top's tree buffers carry the names of the nets they drive. The SPEF
+# reader takes an inner node such as clk_core_node_0:76 for a pin of that
+# buffer and drops it, which leaves those nets partly annotated. Such
+# buffers are renamed in copies of the top's netlist and SPEF.
+set work [expr {[info exists env(FLAT_WORK)] ? $env(FLAT_WORK) : "build/flat_checks/work"}]/${mode}_$corner
+file mkdir $work
+
+set channel [open $env(FLAT_TOP_SPEF)]
+set spef [read $channel]
+close $channel
+
+set indices {}
+foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} \
+        [string range $spef 0 [string first "*PORTS" $spef]]] {
+    dict lappend indices $name $index
+}
+set cells {}
+foreach {match index} [regexp -all -inline {\*I \*(\d+):} $spef] { dict set cells $index 1 }
+
+set renamed {}
+set map {}
+dict for {name list} $indices {
+    if {[llength $list] < 2} continue
+    foreach index $list {
+        if {![dict exists $cells $index]} continue
+        dict set renamed $name ${name}__cell
+        lappend map "*$index $name\n" "*$index ${name}__cell\n"
+    }
+}
+set top_spef $env(FLAT_TOP_SPEF)
+set top_netlist $env(FLAT_TOP_NETLIST)
+if {[dict size $renamed]} {
+    set top_spef $work/[file tail $env(FLAT_TOP_SPEF)]
+    set channel [open $top_spef w]
+    puts -nonewline $channel [string map $map $spef]
+    close $channel
+
+    set channel [open $env(FLAT_TOP_NETLIST)]
+    set lines [split [read $channel] \n]
+    close $channel
+    set top_netlist $work/[file tail $env(FLAT_TOP_NETLIST)]
+    set channel [open $top_netlist w]
+    foreach line $lines {
+        if {[regexp {^(\s+\S+\s+)(\S+)(\s+\(.*)$} $line -> head name tail] && [dict exists $renamed $name]} {
+            set line $head[dict get $renamed $name]$tail
+        }
+        puts $channel $line
+    }
+    close $channel
+}
+puts [format "INFO  %-36s %10d" "tree buffers renamed" [dict size $renamed]]
+unset -nocomplain spef lines
+
+read_verilog $env(FLAT_BANK_NETLIST)
+read_verilog $top_netlist
+
+# The bank is linked as a module, so no Liberty view of it is read.
+if {![link_design gerfalcon_ha]} {
+    puts "FAIL  link of gerfalcon_ha"
+    exit 2
+}
+
+set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dir_bank" *] { get_full_name $cell }]]
+if {[llength $instances] != $banks} {
+    puts "FAIL  bank instances: [llength $instances] linked, $banks expected"
+    exit 2
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+read_spef $top_spef
+foreach instance $instances {
+    read_spef -path $instance $env(FLAT_BANK_SPEF)
+}
+
+# A driver without parasitics counts only where its net has a load. The
+# unused carry outputs of the adder cells drive nets that were never routed.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set partial 0
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) partially} $line -> count]} {
+        set partial $count
+        set section partial
+    } elseif {[regexp {^Found \d+ unannotated} $line]} {
+        set section none
+    } elseif {$section eq "none" && [regexp {^\s+(\S+)$} $line -> name]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr unannotated
+        }
+    }
+}
+verdict [expr {$unannotated == 0}] "annotation loaded nets unannotated" $unannotated 0
+verdict [expr {$partial == 0}] "annotation partially annotated" $partial 0
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $top_sdc
+set_propagated_clock [all_clocks]
+
+# The bank's own SDC derates its memories, which have only a typical view.
+# The top's SDC cannot name them, so the flat run sets it here.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late  1.10 $memories
+
+# ------------------------------------------------------------------------------
+# Design slack
+# ------------------------------------------------------------------------------
+
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+set check [expr {$side eq "max" ? "setup" : "hold"}]
+
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+verdict [expr {$worst >= 0}] "$mode $corner $check WNS ps" [format %.1f $worst] ">= 0"
+puts [format "INFO  %-36s %10.1f" "$mode $corner $check TNS ps" $total]
+if {$worst < 0} {
+    report_checks -path_delay $side -group_path_count 1 -digits 1
+}
+
+# ------------------------------------------------------------------------------
+# Boundary paths of every bank
+# ------------------------------------------------------------------------------
+
+set inputs  {req_* ctl_*}
+set outputs {rsp_* sts_*}
+
+proc boundary_pins {instance patterns direction} {
+    set found {}
+    foreach pattern $patterns {
+        foreach pin [get_pins -quiet $instance/$pattern] {
+            if {[get_property $pin direction] ne $direction} continue
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc worst_through {pins side} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { return "" }
+    get_property [lindex $ends 0] slack
+}
+
+foreach instance $instances {
+    foreach {way patterns direction} [list in $inputs input out $outputs output] {
+        set pins [boundary_pins $instance $patterns $direction]
+        if {![llength $pins]} {
+            verdict 0 "$instance $way $check slack ps" none ">= 0"
+            continue
+        }
+        set slack [worst_through $pins $side]
+        if {$slack eq ""} {
+            verdict 0 "$instance $way $check slack ps" untimed ">= 0"
+        } else {
+            verdict [expr {$slack >= 0}] "$instance $way $check slack ps" [format %.1f $slack] ">= 0"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Bank port budgets
+# ------------------------------------------------------------------------------
+
+# Budgets are setup budgets, so they are judged at the slow corner only.
+if {$corner ne "FF"} {
+    set clock  [lindex [get_clocks clk_core] 0]
+    set period [sta::time_sta_ui [$clock period]]
+    set limit  [expr {$budget * $period / 900.0}]
+
+    # Setup uncertainty of clk_core, as set in both modes' SDC.
+    set uncertainty 25.0
+
+    # Latencies of every register clock pin, without the memories, whose
+    # clock pins are no sinks of the tree.
+    set latencies [dict get [::clock_arrival::latencies \
+        {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}] clk_core]
+
+    # Leaf pins inside the bank on the net of one boundary pin. Inputs are
+    # measured at the loads, outputs at the driver.
+    proc inner_pins {instance pin direction} {
+        set net [get_nets -quiet [get_full_name $pin]]
+        if {$net eq ""} { set net [get_nets -quiet -of_objects $pin] }
+        set found {}
+        foreach leaf [get_pins -quiet -of_objects $net] {
+            if {[get_property $leaf is_hierarchical]} continue
+            if {![string match $instance/* [get_full_name $leaf]]} continue
+            if {[get_property $leaf direction] ne $direction} continue
+            lappend found $leaf
+        }
+        return $found
+    }
+
+    foreach instance $instances {
+        set times {}
+        dict for {pin corners} $latencies {
+            if {[string match $instance/* [get_full_name $pin]]} {
+                lappend times [lindex [dict values $corners] 0]
+            }
+        }
+        if {![llength $times]} {
+            verdict 0 "$instance mean clock arrival" none "registers"
+            continue
+        }
+        set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        puts [format "INFO  %-36s %10.1f" "$instance mean clock arrival ps" $mean]
+
+        foreach pattern [concat $inputs $outputs] {
+            set direction [expr {$pattern in $inputs ? "input" : "output"}]
+            set worst ""
+            set missing 0
+            foreach pin [boundary_pins $instance [list $pattern] $direction] {
+                set leaves [inner_pins $instance $pin [expr {$direction eq "input" ? "input" : "output"}]]
+                if {![llength $leaves]} { incr missing; continue }
+                foreach leaf $leaves {
+                    if {$direction eq "input"} {
+                        set arrival [tcl::mathfunc::max [get_property $leaf arrival_max_rise] \
+                                                        [get_property $leaf arrival_max_fall]]
+                        if {$arrival eq "" || abs($arrival) > 1e20} continue
+                        set used [expr {$arrival - $mean}]
+                    } else {
+                        set required {}
+                        foreach edge {rise fall} {
+                            set arrival [get_property $leaf arrival_max_$edge]
+                            set slack [get_property $leaf slack_max_$edge]
+                            if {abs($slack) > 1e20 || abs($arrival) > 1e20} continue
+                            lappend required [expr {$arrival + $slack}]
+                        }
+                        if {![llength $required]} continue
+                        set used [expr {$mean + $period - $uncertainty - [tcl::mathfunc::min {*}$required]}]
+                    }
+                    if {$worst eq "" || $used > $worst} { set worst $used }
+                }
+            }
+            set name "$instance $pattern outside ps"
+            if {$missing || $worst eq ""} {
+                verdict 0 $name untimed [format "<= %.0f" $limit]
+            } else {
+                verdict [expr {$worst <= $limit}] $name [format %.1f $worst] [format "<= %.0f" $limit]
+            }
+        }
+    }
+}
+
+} message]} {
+    puts "FAIL  flat timing stopped: $message"
+    exit 2
+}
+
+puts "flat_timing.tcl: $mode $corner, $failures failed"
+exit [expr {$failures > 0}]
