@@ -103,7 +103,14 @@ module bank_input
   // Slot rules
   // ---------------------------------------------------------------------------
 
-  commit_in_empty_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0) s0_commit |-> !s0_valid);
-  nack_during_rollback: assert property (@(posedge clk) disable iff (reset !== 1'b0) rollback && s0_valid |-> !s0_live);
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  commit_in_empty_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) s0_commit |-> !s0_valid);
+  nack_during_rollback: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) rollback && s0_valid |-> !s0_live);
+`endif
 
 endmodule

@@ -297,7 +297,14 @@ module bank_update
   // Update rules
   // ---------------------------------------------------------------------------
 
-  one_hit_way: assert property (@(posedge clk) disable iff (reset !== 1'b0) s3_live |-> $onehot0(hit));
-  no_write_when_nack: assert property (@(posedge clk) disable iff (reset !== 1'b0) !s3_live |-> !write && !append && !plru_update);
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  one_hit_way: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) s3_live |-> $onehot0(hit));
+  no_write_when_nack: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !s3_live |-> !write && !append && !plru_update);
+`endif
 
 endmodule

@@ -130,7 +130,14 @@ module bank_write
     history_value <= s5_value;
   end
 
-  write_way_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(s4_write_way) && (s4_write == (s4_write_way != '0)));
-  append_needs_write: assert property (@(posedge clk) disable iff (reset !== 1'b0) s4_append |-> s4_write);
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  write_way_matches: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) $onehot0(s4_write_way) && (s4_write == (s4_write_way != '0)));
+  append_needs_write: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) s4_append |-> s4_write);
+`endif
 
 endmodule

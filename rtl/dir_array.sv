@@ -122,6 +122,13 @@ module dir_array (
   // Write rules
   // ---------------------------------------------------------------------------
 
-  one_write_source: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({init_write, replay_write, request_write}));
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  one_write_source: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) $onehot0({init_write, replay_write, request_write}));
+`endif
 
 endmodule

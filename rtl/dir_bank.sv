@@ -431,6 +431,13 @@ module dir_bank
   // Chains are stitched after placement.
   assign scan_out = '0;
 
-  no_request_before_ready: assert property (@(posedge clk_core) disable iff (reset !== 1'b0) req_valid |-> sts_ready);
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk_core) if (reset === 1'b1) checks_on <= 1'b1;
+
+  no_request_before_ready: assert property (@(posedge clk_core) disable iff (reset !== 1'b0 || !checks_on) req_valid |-> sts_ready);
+`endif
 
 endmodule

@@ -69,8 +69,15 @@ module log_control (
   // Log rules
   // ---------------------------------------------------------------------------
 
-  count_within_log: assert property (@(posedge clk) disable iff (reset !== 1'b0) log_count <= 10'd512);
-  no_append_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0) append |-> !log_full);
-  no_append_at_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(append && clear));
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  count_within_log: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) log_count <= 10'd512);
+  no_append_when_full: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) append |-> !log_full);
+  no_append_at_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(append && clear));
+`endif
 
 endmodule

@@ -86,6 +86,13 @@ module log_store (
     read_word  <= upper_read ? word_out[1] : word_out[0];
   end
 
-  one_log_access: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(append && replay_read));
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  one_log_access: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !(append && replay_read));
+`endif
 
 endmodule

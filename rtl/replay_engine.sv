@@ -127,6 +127,13 @@ module replay_engine
   // Replay rules
   // ---------------------------------------------------------------------------
 
-  replay_after_drain: assert property (@(posedge clk) disable iff (reset !== 1'b0) (state == READ || state == FLUSH) |-> !pipeline_busy);
+`ifndef SYNTHESIS
+  // The rules hold from the first reset on. A random start state that no
+  // reset has cleared yet (a gate-level run of the top) would fail them.
+  bit checks_on = 1'b0;
+  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+
+  replay_after_drain: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) (state == READ || state == FLUSH) |-> !pipeline_busy);
+`endif
 
 endmodule
