@@ -23,7 +23,9 @@ define_pdn_grid -name bank -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+# At 5.4 um the memory clock buffers, which sit at the ends of the channel
+# rows, dropped 8 mV through the M1 and M2 rails to the nearest strap.
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 \
     -offset 0.3 -extend_to_boundary
 
 add_pdn_connect -grid bank -layers {M1 M2}
