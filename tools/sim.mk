@@ -6,7 +6,7 @@ SIM_DIR     ?= build/tb
 SIM_THREADS ?= 8
 SIM_PERIOD  ?= 0.9
 # random_N runs +test=random +seed=N
-SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2
+SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2 arrays protocol
 SIM_RTL     := -f rtl/files_models.f -f rtl/files_bank.f -f rtl/files_top.f
 SIM_SOURCES := $(shell cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f tb/bench.f 2>/dev/null)
 
@@ -18,7 +18,7 @@ define sim_verdict
 	then echo "$1: pass"; else echo "$1: FAIL, see $2"; exit 1; fi
 endef
 
-.PHONY: sim-all sim-xprop sim-verilator
+.PHONY: sim-all sim-xprop test-sim-xprop sim-verilator
 
 # ----------------------------------------------------------------------------
 # Poppy, four states
@@ -38,6 +38,20 @@ sim-xprop:
 	  echo $$? > $(SIM_DIR)/poppy/xprop.log.status
 	@if [ $$(cat $(SIM_DIR)/poppy/xprop.log.status) -eq 0 ] && grep -qx 'XPROP PASS' $(SIM_DIR)/poppy/xprop.log; \
 	then echo "sim-xprop: pass"; else echo "sim-xprop: FAIL, see $(SIM_DIR)/poppy/xprop.log"; exit 1; fi
+
+# The same check must fail on a reset synchronizer without its asynchronous
+# clear, which leaves every gated output unknown until a clock edge.
+test-sim-xprop:
+	@mkdir -p $(SIM_DIR)/poppy/xprop_bad
+	sed 's/ or negedge rst_n//' rtl/reset_sync.sv > $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv
+	if cmp -s rtl/reset_sync.sv $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv; then \
+	  echo "test-sim-xprop: the clear was not removed from the copy"; exit 1; fi
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -f rtl/files_models.f -f rtl/files_bank.f \
+	  $$(grep -vx rtl/reset_sync.sv rtl/files_top.f) $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv tb/xprop_tb.sv \
+	  --top xprop_tb > $(SIM_DIR)/poppy/xprop_bad/xprop.log 2>&1 || true
+	if grep -qx 'XPROP FAIL' $(SIM_DIR)/poppy/xprop_bad/xprop.log; then \
+	  echo "test-sim-xprop: the synchronizer without its clear fails, as it must"; \
+	else echo "test-sim-xprop: the synchronizer without its clear was not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Verilator, with the options and seed that sign-off uses
@@ -84,6 +98,124 @@ test-sim-r6:
 	-$(SIM_DIR)/r6_short/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6_short/r6.log 2>&1
 	@if grep -qx 'BENCH FAIL' $(SIM_DIR)/r6_short/r6.log; then echo "test-sim-r6: the short tag fails, as it must"; \
 	else echo "test-sim-r6: the short tag was not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the routed netlists
+# ----------------------------------------------------------------------------
+
+SCAN_SIM_DIR      ?= $(BUILD)/scan_sim
+SCAN_SIM_THREADS  ?= 4
+SCAN_BANK_NETLIST := $(BUILD)/dir_bank/results/6_final.v
+SCAN_TOP_NETLIST  := $(BUILD)/gerfalcon_ha/results/6_final.v
+SCAN_BANK_LOG     := $(BUILD)/dir_bank/logs/3_3_place_gp.log
+SCAN_TOP_LOG      := $(BUILD)/gerfalcon_ha/logs/3_3_place_gp.log
+scan_macros       := model/macros/fakeram_256x64.sv model/macros/fakeram7_256x32.sv model/macros/fakeregfile_128x64.sv
+
+.PHONY: scan-sim-bank scan-sim-top test-scan-sim-bank test-scan-sim-top
+
+# $(call scan_models,DIR,NETLISTS) writes delay-free cell models from the
+# Liberty files, and a copy of the clock gate model for each gate cell that
+# the netlists use, which gatesyn writes no model for.
+define scan_models
+mkdir -p $(1)
+for netlist in $(2); do test -s $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
+$(SYNTH) models $(addprefix --lib ,$(dir_bank_libs)) -o $(1)/cells.v > $(1)/models.log 2>&1 \
+    || { cat $(1)/models.log; exit 1; }
+for cell in $$(grep -ohE '\bICGx\w+_ASAP7_75t_[A-Z]+\b' $(2) | sort -u); do
+    sed "s/\bICGx1_ASAP7_75t_R\b/$$cell/" model/cells/ICGx1_ASAP7_75t_R.sv
+done > $(1)/clock_gates.sv
+endef
+
+scan_model_files = $(1)/cells.v $(1)/clock_gates.sv $(scan_macros)
+
+# $(call scan_flush,DIR,BENCH,NETLISTS,NAME) shifts through the netlists and
+# sets $status, with the log in DIR/NAME.log.
+define scan_flush
+start=$$SECONDS
+status=0
+poppy sim --timescale 1ns/1ps --threads $(SCAN_SIM_THREADS) -nospecify $(call scan_model_files,$(1)) \
+  $(3) $(1)/scan_chains_pkg.sv tb/scan_flush_tb.sv --top $(2) > $(1)/$(4).log 2>&1 || status=$$?
+echo "$(4): exit $$status after $$((SECONDS - start)) s"
+endef
+
+# A flush passes on exit status 0 with SCAN PASS and no SCAN FAIL in its log.
+scan_passed = [[ $$status == 0 ]] && grep -qx 'SCAN PASS' $(1) && ! grep -q 'SCAN FAIL' $(1)
+scan_failed = grep -qx 'SCAN FAIL' $(1) && ! grep -q 'SCAN PASS' $(1)
+
+# $(call scan_verdict,TARGET,LOG)
+define scan_verdict
+grep -E '^chain [0-9]+: [0-9]+ flops' $(2) || true
+if $(call scan_passed,$(2)); then echo "$(1): pass"; else echo "$(1): FAIL, see $(2)"; exit 1; fi
+endef
+
+# $(call scan_expect_fail,DIR,BENCH,NETLISTS,NAME) counts a bad copy that the
+# flush does not reject in $$missed.
+define scan_expect_fail
+$(call scan_flush,$(1),$(2),$(3),$(4))
+if $(call scan_failed,$(1)/$(4).log); then echo "$(4): rejected, as it must be"
+else echo "$(4): not rejected, see $(1)/$(4).log"; missed=$$((missed + 1)); fi
+endef
+
+# The chains are traced in the netlist, and their lengths are held against the
+# stitch script's record in the placement log.
+scan_bank_trace = python3 scripts/scan_chains.py --netlist $(SCAN_BANK_NETLIST) --top dir_bank \
+  --models $(call scan_model_files,$(1)) --stitch-log $(SCAN_BANK_LOG) \
+  --package $(1)/scan_chains_pkg.sv --report $(1)/chains.txt
+
+scan_top_trace = python3 scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top gerfalcon_ha \
+  --models $(call scan_model_files,$(1)) --block dir_bank=$(SCAN_BANK_NETLIST):$(SCAN_BANK_LOG) \
+  --stitch-log $(SCAN_TOP_LOG) --package $(1)/scan_chains_pkg.sv --report $(1)/chains.txt
+
+scan-sim-bank:
+	@dir=$(SCAN_SIM_DIR)/dir_bank
+	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST))
+	$(call scan_bank_trace,$$dir)
+	$(call scan_flush,$$dir,scan_flush_bank_tb,$(SCAN_BANK_NETLIST),flush)
+	$(call scan_verdict,scan-sim-bank,$$dir/flush.log)
+
+# The top's bank instances run the bank's own netlist, so that the top's
+# chains 0 to 15 pass through the banks' chains.
+scan-sim-top:
+	@dir=$(SCAN_SIM_DIR)/gerfalcon_ha
+	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST))
+	$(call scan_top_trace,$$dir)
+	$(call scan_flush,$$dir,scan_flush_top_tb,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),flush)
+	$(call scan_verdict,scan-sim-top,$$dir/flush.log)
+
+# Bad copies keep the chain record of the routed netlist. In one, the first
+# scan flop's SI is tied low. In the other, the first two scan flops of the
+# file trade their SI nets.
+scan_cut_link = sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(1) > $(2)
+scan_swap_pair = awk 'NR == FNR { if (match($$0, /\.SI\([^)]*\)/) && found < 2) pin[++found] = substr($$0, RSTART, RLENGTH); next } \
+  match($$0, /\.SI\([^)]*\)/) && seen < 2 { seen++; $$0 = substr($$0, 1, RSTART - 1) pin[3 - seen] substr($$0, RSTART + RLENGTH) } \
+  { print }' $(1) $(1) > $(2)
+
+test-scan-sim-bank:
+	@dir=$(SCAN_SIM_DIR)/dir_bank_bad
+	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST))
+	$(call scan_bank_trace,$$dir)
+	$(call scan_cut_link,$(SCAN_BANK_NETLIST),$$dir/cut_link.v)
+	$(call scan_swap_pair,$(SCAN_BANK_NETLIST),$$dir/swapped_pair.v)
+	missed=0
+	for copy in cut_link swapped_pair; do
+	    if cmp -s $(SCAN_BANK_NETLIST) $$dir/$$copy.v; then echo "$$copy: the copy is unchanged"; missed=$$((missed + 1)); continue; fi
+	    diff $(SCAN_BANK_NETLIST) $$dir/$$copy.v || true
+	    $(call scan_expect_fail,$$dir,scan_flush_bank_tb,$$dir/$$copy.v,$$copy)
+	done
+	exit $$((missed > 0))
+
+# One bad copy of each netlist inside the top: a link of the top's own chains,
+# and one of the bank's chains in all eight banks.
+test-scan-sim-top:
+	@dir=$(SCAN_SIM_DIR)/gerfalcon_ha_bad
+	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST))
+	$(call scan_top_trace,$$dir)
+	$(call scan_cut_link,$(SCAN_TOP_NETLIST),$$dir/cut_top_link.v)
+	$(call scan_cut_link,$(SCAN_BANK_NETLIST),$$dir/cut_bank_link.v)
+	missed=0
+	$(call scan_expect_fail,$$dir,scan_flush_top_tb,$(SCAN_BANK_NETLIST) $$dir/cut_top_link.v,cut_top_link)
+	$(call scan_expect_fail,$$dir,scan_flush_top_tb,$$dir/cut_bank_link.v $(SCAN_TOP_NETLIST),cut_bank_link)
+	exit $$((missed > 0))
 
 # ----------------------------------------------------------------------------
 # Everything
