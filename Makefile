@@ -103,6 +103,9 @@ include model/model.mk
 # Simulator runs of the testbenches outside sign-off.
 include tools/sim.mk
 
+# Equivalence of the routed netlists with the RTL.
+include tools/equiv.mk
+
 # Flat timing of both levels and the SLVT share, run outside CI.
 include scripts/checks.mk
 
