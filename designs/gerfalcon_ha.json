@@ -85,7 +85,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=arrays"
+      "+test=arrays",
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

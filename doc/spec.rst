@@ -785,6 +785,12 @@ registers    reset values, read and write, read-only bits, every word
              address, unmapped addresses, the epoch field
 random       two seeds of a constrained mix with commits, rollbacks,
              reserved commands, threshold changes and a core reset
+arrays       every set, record and memory of every bank, single errors in
+             each memory, both log pairs restored, a macro write and a read
+             of the same entry five grants apart
+protocol     the three cases of section 11.4 found by the protocol models,
+             a stale clean evict, several sharers of an evicting entry and
+             every retried opcode at a full log
 ===========  ================================================================
 
 The top is built with eight banks only (section 1), so the four-bank case
@@ -884,11 +890,17 @@ restore the caches and memory on a rollback.
 
 The counterexamples map onto testbench cases as follows. History depth, set
 compare, R2, R3, R9 and the nack window are in the directory and epoch runs.
-Three cases are not in the testbench yet and stand open: a stale clean
-evict of a line that was evicted and allocated again, clean evicts that keep
-an entry with several sharers evicting, and retry of clean evict, writeback
-and invalidate with a full log. The remaining faults are rules for the home
-agent and give no case for this block.
+The protocol run holds the other three cases (TC7 to TC9 of Gerfalcon-HA
+protocol models, section 6). A clean evict and a writeback from a core
+that arrive after their line was freed and allocated again to another core
+hit and leave the new entry as it is. A victim displaced with several
+sharers stays evicting through clean evicts, writebacks and a clean evict
+from a core that is not a sharer, and its way is free only when the last
+sharer has gone. Clean evict, writeback and invalidate of entries whose flag
+is clear are retried while the log holds 512 records, complete after the
+commit, and are undone by a rollback. The first two cases also run at grant
+distances 1 to 4, and the retries at distance 1. The remaining faults are
+rules for the home agent and give no case for this block.
 
 11.5 Further checks
 -------------------

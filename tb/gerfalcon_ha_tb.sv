@@ -2319,6 +2319,393 @@ module gerfalcon_ha_tb;
   endtask
 
   // ==========================================================================
+  // Run: protocol
+  // ==========================================================================
+
+  step_t plan [$];
+
+  function automatic bit [21:0] tag_field(bit [31:0] addr);
+    return {1'b0, addr[31:11]};
+  endfunction
+
+  // The steps of the plan go to one bank, spacing grants apart. Lookups of
+  // sets 240 to 247, which stay empty, fill the gaps.
+  task automatic run_plan(int b, int spacing, string what);
+    int     ids [$];
+    int     total = (plan.size() - 1) * spacing + 1;
+    longint at    = cycle + 4;
+    for (int j = 0; j < total; j++) begin
+      if (j % spacing == 0)
+        ids.push_back(issue(j % PORTS, plan[j / spacing].op, plan[j / spacing].core, plan[j / spacing].addr, at + j));
+      else
+        void'(issue(j % PORTS, OP_LOOKUP, 0, addr_of(b, 240 + j % 8, 21'h1F_0F00), at + j));
+    end
+    foreach (ids[i]) begin
+      expect_word(ids[i], plan[i].word, $sformatf("%s, step %0d at distance %0d", what, i, spacing));
+      `CHECK(book.txns[ids[i]].granted == book.txns[ids[0]].granted + i * spacing,
+             $sformatf("%s, step %0d not granted at distance %0d", what, i, spacing));
+    end
+    plan.delete();
+    wait_idle();
+  endtask
+
+  // Way 0 of set s takes line base, read by every core of victim_sharers,
+  // and ways 1 to 3 the next three lines, read by first_core onwards. One
+  // port keeps this order, which leaves way 0 as the victim.
+  task automatic fill_set(int b, int s, bit [20:0] base, bit [31:0] victim_sharers, int first_core);
+    for (int c = 0; c < 32; c++)
+      if (victim_sharers[c]) void'(issue(0, OP_READ_SHARED, 5'(c), addr_of(b, s, base)));
+    for (int k = 1; k < 4; k++)
+      void'(issue(0, OP_READ_SHARED, 5'(first_core + k - 1), addr_of(b, s, base + 21'(k))));
+    wait_idle();
+  endtask
+
+  // Victim V, exclusive to core 1, is displaced, freed by core 1's clean
+  // evict and allocated again to core 0. A clean evict and a writeback of
+  // core 1 that arrive after that must leave core 0's entry as it is.
+  task automatic stale_clean_evict();
+    int        b  = 6;
+    int        s  = 33;
+    bit [31:0] v  = addr_of(b, s, 21'h0_1A00);
+    bit [31:0] w2 = addr_of(b, s, 21'h0_1A02);
+    bit [31:0] n  = addr_of(b, s, 21'h0_1A04);
+    bit [31:0] m  = addr_of(b, s, 21'h0_1A05);
+    int        id;
+
+    // V displaced
+    fill_set(b, s, 21'h0_1A00, one(1), 2);
+    id = issue(0, OP_READ_SHARED, 0, n);
+    expect_word(id, response_word(ST_DISPLACED, S_EXCLUSIVE, one(1), tag_field(v)), "stale evict: V displaced");
+
+    // V evicting
+    id = issue(1, OP_READ_SHARED, 0, v);
+    expect_word(id, response_word(ST_RETRY), "stale evict: read shared of V while evicting");
+    id = issue(2, OP_READ_OWN, 0, v);
+    expect_word(id, response_word(ST_RETRY), "stale evict: read own of V while evicting");
+    id = issue(3, OP_READ_SHARED, 6, m);
+    expect_word(id, response_word(ST_RETRY), "stale evict: sixth line while V is evicting");
+    id = issue(0, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1)), "stale evict: lookup of evicting V");
+
+    // freed by core 1, allocated again to core 0
+    id = issue(1, OP_CLEAN_EVICT, 1, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1)), "stale evict: clean evict of the only sharer");
+    id = issue(2, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_MISS), "stale evict: V invalid after its last sharer left");
+    id = issue(3, OP_READ_SHARED, 0, v);
+    expect_word(id, response_word(ST_ALLOCATED), "stale evict: V allocated again to core 0");
+
+    // late messages of core 1
+    id = issue(0, OP_CLEAN_EVICT, 1, v);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "stale evict: late clean evict of core 1");
+    id = issue(1, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "stale evict: core 0 kept after the late clean evict");
+    id = issue(2, OP_WRITEBACK, 1, v);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "stale evict: late writeback of core 1");
+    id = issue(3, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "stale evict: core 0 kept after the late writeback");
+    id = issue(0, OP_READ_OWN, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "stale evict: read own of core 0");
+    id = issue(1, OP_CLEAN_EVICT, 1, v);
+    expect_word(id, response_word(ST_HIT, S_MODIFIED, one(0)), "stale evict: late clean evict on a modified line");
+    id = issue(2, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_MODIFIED, one(0)), "stale evict: owner kept");
+
+    // Every request since the displacement touched way 0, so the tree now
+    // points at way 2.
+    id = issue(3, OP_READ_SHARED, 0, n);
+    expect_word(id, response_word(ST_DISPLACED, S_EXCLUSIVE, one(3), tag_field(w2)),
+                "stale evict: displacing request sent again");
+    wait_idle();
+
+    // at speed, one set for each grant distance
+    for (int d = 1; d <= 4; d++) begin
+      int        s2 = 40 + d;
+      bit [31:0] x  = addr_of(b, s2, 21'h0_1B00);
+      fill_set(b, s2, 21'h0_1B00, one(1), 2);
+      id = issue(0, OP_READ_SHARED, 0, addr_of(b, s2, 21'h0_1B04));
+      expect_word(id, response_word(ST_DISPLACED, S_EXCLUSIVE, one(1), tag_field(x)), "stale evict: X displaced");
+      plan.push_back(step(OP_CLEAN_EVICT, 1, x, response_word(ST_HIT, S_EVICTING, one(1))));
+      plan.push_back(step(OP_READ_SHARED, 0, x, response_word(ST_ALLOCATED)));
+      plan.push_back(step(OP_CLEAN_EVICT, 1, x, response_word(ST_HIT, S_EXCLUSIVE, one(0))));
+      plan.push_back(step(OP_WRITEBACK, 1, x, response_word(ST_HIT, S_EXCLUSIVE, one(0))));
+      plan.push_back(step(OP_LOOKUP, 0, x, response_word(ST_HIT, S_EXCLUSIVE, one(0))));
+      run_plan(b, d, "stale evict at speed");
+    end
+  endtask
+
+  // Victim V is shared by cores 0 to 2. Its way stays evicting through the
+  // clean evict of core 0, a clean evict of a core that holds nothing and
+  // the writeback of core 2, and is free only after core 1's clean evict.
+  task automatic evicting_sharers();
+    int        b = 1;
+    int        s = 60;
+    bit [31:0] v = addr_of(b, s, 21'h0_2B00);
+    bit [31:0] n = addr_of(b, s, 21'h0_2B04);
+    bit [31:0] m = addr_of(b, s, 21'h0_2B05);
+    bit [31:0] a [4];
+    int        id;
+    for (int k = 0; k < 4; k++) a[k] = addr_of(b, s, 21'h0_2B00 + 21'(k));
+
+    // V shared by three cores, then displaced
+    fill_set(b, s, 21'h0_2B00, 32'h0000_0007, 8);
+    id = issue(0, OP_READ_OWN, 5, n);
+    expect_word(id, response_word(ST_DISPLACED, S_SHARED, one(0) | one(1) | one(2), tag_field(v)),
+                "evicting sharers: V displaced");
+
+    // core 0 leaves
+    id = issue(1, OP_CLEAN_EVICT, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(0) | one(1) | one(2)), "evicting sharers: clean evict of core 0");
+    id = issue(2, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1) | one(2)), "evicting sharers: V evicting after core 0 left");
+    id = issue(3, OP_READ_SHARED, 0, v);
+    expect_word(id, response_word(ST_RETRY), "evicting sharers: read shared of V");
+    id = issue(0, OP_READ_OWN, 3, v);
+    expect_word(id, response_word(ST_RETRY), "evicting sharers: read own of V");
+    id = issue(1, OP_READ_OWN, 5, n);
+    expect_word(id, response_word(ST_RETRY), "evicting sharers: displacing request with two sharers left");
+    id = issue(2, OP_READ_SHARED, 6, m);
+    expect_word(id, response_word(ST_RETRY), "evicting sharers: another miss in the set");
+
+    // a core that is not a sharer, then core 2
+    id = issue(3, OP_CLEAN_EVICT, 7, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1) | one(2)), "evicting sharers: clean evict of a non-sharer");
+    id = issue(0, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1) | one(2)), "evicting sharers: non-sharer changed nothing");
+    id = issue(1, OP_WRITEBACK, 2, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1) | one(2)), "evicting sharers: writeback of core 2");
+    id = issue(2, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1)), "evicting sharers: V evicting with core 1 left");
+    id = issue(3, OP_READ_SHARED, 11, a[1]);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(8)), "evicting sharers: other line of the set served");
+    id = issue(0, OP_READ_OWN, 5, n);
+    expect_word(id, response_word(ST_RETRY), "evicting sharers: displacing request with one sharer left");
+
+    // core 1, the last sharer, frees the way
+    id = issue(1, OP_CLEAN_EVICT, 1, v);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(1)), "evicting sharers: clean evict of the last sharer");
+    id = issue(2, OP_LOOKUP, 0, v);
+    expect_word(id, response_word(ST_MISS), "evicting sharers: V invalid");
+    id = issue(3, OP_CLEAN_EVICT, 1, v);
+    expect_word(id, response_word(ST_MISS), "evicting sharers: clean evict after the way was freed");
+    id = issue(0, OP_READ_OWN, 5, n);
+    expect_word(id, response_word(ST_ALLOCATED), "evicting sharers: displacing request sent again");
+    id = issue(1, OP_LOOKUP, 0, n);
+    expect_word(id, response_word(ST_HIT, S_MODIFIED, one(5)), "evicting sharers: new line owned");
+    id = issue(2, OP_LOOKUP, 0, a[1]);
+    expect_word(id, response_word(ST_HIT, S_SHARED, one(8) | one(11)), "evicting sharers: way 1 kept");
+    id = issue(3, OP_LOOKUP, 0, a[2]);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(9)), "evicting sharers: way 2 kept");
+    id = issue(0, OP_LOOKUP, 0, a[3]);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(10)), "evicting sharers: way 3 kept");
+    wait_idle();
+
+    // at speed, four sharers, one set for each grant distance
+    for (int d = 1; d <= 4; d++) begin
+      int        s2 = 64 + d;
+      bit [31:0] x  = addr_of(b, s2, 21'h0_2C00);
+      bit [31:0] y  = addr_of(b, s2, 21'h0_2C04);
+      fill_set(b, s2, 21'h0_2C00, 32'h0000_000F, 8);
+      id = issue(1, OP_READ_OWN, 5, y);
+      expect_word(id, response_word(ST_DISPLACED, S_SHARED, 32'h0000_000F, tag_field(x)),
+                  "evicting sharers: X displaced");
+      plan.push_back(step(OP_CLEAN_EVICT, 0, x, response_word(ST_HIT, S_EVICTING, 32'h0000_000F)));
+      plan.push_back(step(OP_READ_SHARED, 6, x, response_word(ST_RETRY)));
+      plan.push_back(step(OP_CLEAN_EVICT, 1, x, response_word(ST_HIT, S_EVICTING, 32'h0000_000E)));
+      plan.push_back(step(OP_WRITEBACK, 2, x, response_word(ST_HIT, S_EVICTING, 32'h0000_000C)));
+      plan.push_back(step(OP_READ_OWN, 5, y, response_word(ST_RETRY)));
+      plan.push_back(step(OP_CLEAN_EVICT, 3, x, response_word(ST_HIT, S_EVICTING, 32'h0000_0008)));
+      plan.push_back(step(OP_READ_OWN, 5, y, response_word(ST_ALLOCATED)));
+      plan.push_back(step(OP_LOOKUP, 0, y, response_word(ST_HIT, S_MODIFIED, one(5))));
+      plan.push_back(step(OP_LOOKUP, 0, x, response_word(ST_MISS)));
+      run_plan(b, d, "evicting sharers at speed");
+    end
+
+    // an invalidate frees an evicting way with sharers left
+    begin
+      bit [31:0] x = addr_of(b, 70, 21'h0_2D00);
+      bit [31:0] y = addr_of(b, 70, 21'h0_2D04);
+      fill_set(b, 70, 21'h0_2D00, 32'h0000_0003, 8);
+      id = issue(1, OP_READ_SHARED, 5, y);
+      expect_word(id, response_word(ST_DISPLACED, S_SHARED, one(0) | one(1), tag_field(x)),
+                  "evicting sharers: X displaced for the invalidate");
+      plan.push_back(step(OP_INVALIDATE, 0, x, response_word(ST_HIT, S_EVICTING, one(0) | one(1))));
+      plan.push_back(step(OP_READ_SHARED, 5, y, response_word(ST_ALLOCATED)));
+      plan.push_back(step(OP_LOOKUP, 0, x, response_word(ST_MISS)));
+      run_plan(b, 1, "evicting sharers, invalidate");
+    end
+  endtask
+
+  // Clean evict, writeback and invalidate of entries whose flag is clear
+  // need a record, so they are retried while the log holds 512 records.
+  // After the commit they complete, and a rollback then restores them.
+  task automatic full_log_retry();
+    int        b      = 5;
+    bit [31:0] xc     = addr_of(b, 250, 21'h0_3C00);
+    bit [31:0] xw     = addr_of(b, 250, 21'h0_3C01);
+    bit [31:0] xi     = addr_of(b, 250, 21'h0_3C02);
+    bit [31:0] xs     = addr_of(b, 250, 21'h0_3C03);
+    bit [31:0] e0     = addr_of(b, 251, 21'h0_3D00);
+    bit [31:0] en     = addr_of(b, 251, 21'h0_3D04);
+    bit [31:0] xh     = addr_of(b, 252, 21'h0_3E00);
+    bit [31:0] absent = addr_of(b, 250, 21'h0_3CFF);
+    bit [31:0] count;
+    bit [31:0] hw_status;
+    bit [1:0]  code;
+    int        reports;
+    int        id;
+
+    // last epoch: shared, modified and exclusive entries, and an evicting victim
+    void'(issue(0, OP_READ_SHARED, 1, xc));
+    void'(issue(0, OP_READ_SHARED, 2, xc));
+    void'(issue(0, OP_READ_OWN, 3, xw));
+    void'(issue(0, OP_READ_SHARED, 4, xi));
+    void'(issue(0, OP_READ_SHARED, 5, xs));
+    void'(issue(0, OP_READ_SHARED, 14, xh));
+    wait_idle();
+    fill_set(b, 251, 21'h0_3D00, one(8) | one(9), 10);
+    id = issue(2, OP_READ_SHARED, 13, en);
+    expect_word(id, response_word(ST_DISPLACED, S_SHARED, one(8) | one(9), tag_field(e0)), "full log: victim displaced");
+    commit();
+    reports = model.hw_reports;
+
+    // past high-water a first update is still served
+    fill_log(b, 0, 500, 21'h0_0500);
+    wait_idle();
+    `CHECK(model.hw_reports == reports + 1, "full log: no high-water report at 448 records");
+    check_hw_events();
+    reg_read(A_HW_STATUS, hw_status);
+    `CHECK(hw_status == (32'h1 << b), $sformatf("full log: HW_STATUS %08h after high-water", hw_status));
+    id = issue(3, OP_CLEAN_EVICT, 14, xh);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(14)), "full log: clean evict above high-water");
+    fill_log(b, 125, 11, 21'h0_0500);
+    wait_idle();
+    reg_read(A_LOG_COUNT + 12'(4 * b), count);
+    `CHECK(count == LOG_DEPTH, $sformatf("full log: LOG_COUNT %0d, the setup needs 512", count));
+
+    // log full: every write of a clear flag is retried
+    id = issue(0, OP_CLEAN_EVICT, 1, xc);
+    expect_word(id, response_word(ST_RETRY), "full log: clean evict");
+    id = issue(1, OP_LOOKUP, 0, xc);
+    expect_word(id, response_word(ST_HIT, S_SHARED, one(1) | one(2)), "full log: retried clean evict changed nothing");
+    id = issue(2, OP_WRITEBACK, 3, xw);
+    expect_word(id, response_word(ST_RETRY), "full log: writeback");
+    id = issue(3, OP_LOOKUP, 0, xw);
+    expect_word(id, response_word(ST_HIT, S_MODIFIED, one(3)), "full log: retried writeback changed nothing");
+    id = issue(0, OP_INVALIDATE, 0, xi);
+    expect_word(id, response_word(ST_RETRY), "full log: invalidate");
+    id = issue(1, OP_LOOKUP, 0, xi);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(4)), "full log: retried invalidate changed nothing");
+    id = issue(2, OP_CLEAN_EVICT, 9, xs);
+    expect_word(id, response_word(ST_RETRY), "full log: clean evict of a non-sharer");
+    id = issue(3, OP_LOOKUP, 0, xs);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(5)), "full log: entry after the non-sharer's retry");
+    id = issue(0, OP_CLEAN_EVICT, 8, e0);
+    expect_word(id, response_word(ST_RETRY), "full log: clean evict of an evicting entry");
+    id = issue(1, OP_WRITEBACK, 9, e0);
+    expect_word(id, response_word(ST_RETRY), "full log: writeback of an evicting entry");
+    id = issue(2, OP_INVALIDATE, 0, e0);
+    expect_word(id, response_word(ST_RETRY), "full log: invalidate of an evicting entry");
+    id = issue(3, OP_LOOKUP, 0, e0);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(8) | one(9)), "full log: evicting entry unchanged");
+    id = issue(0, OP_READ_SHARED, 13, en);
+    expect_word(id, response_word(ST_RETRY), "full log: displacing request while the victim is evicting");
+
+    // misses write nothing
+    id = issue(1, OP_CLEAN_EVICT, 1, absent);
+    expect_word(id, response_word(ST_MISS), "full log: clean evict miss");
+    id = issue(2, OP_WRITEBACK, 1, absent);
+    expect_word(id, response_word(ST_MISS), "full log: writeback miss");
+    id = issue(3, OP_INVALIDATE, 1, absent);
+    expect_word(id, response_word(ST_MISS), "full log: invalidate miss");
+
+    // entries logged in this epoch are served
+    id = issue(0, OP_CLEAN_EVICT, 0, addr_of(b, 0, 21'h0_0500));
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "full log: clean evict of a logged entry");
+    id = issue(1, OP_WRITEBACK, 1, addr_of(b, 0, 21'h0_0501));
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)), "full log: writeback of a logged entry");
+    id = issue(2, OP_INVALIDATE, 0, addr_of(b, 0, 21'h0_0502));
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(2)), "full log: invalidate of a logged entry");
+    for (int k = 0; k < 3; k++) begin
+      id = issue(3, OP_LOOKUP, 0, addr_of(b, 0, 21'h0_0500 + 21'(k)));
+      expect_word(id, response_word(ST_MISS), "full log: logged entry removed");
+    end
+    id = issue(0, OP_READ_SHARED, 20, addr_of(b, 0, 21'h0_05FF));
+    expect_word(id, response_word(ST_ALLOCATED), "full log: allocation of a logged way");
+
+    // A retried write must not be forwarded to the next request.
+    plan.push_back(step(OP_CLEAN_EVICT, 1, xc, response_word(ST_RETRY)));
+    plan.push_back(step(OP_LOOKUP, 0, xc, response_word(ST_HIT, S_SHARED, one(1) | one(2))));
+    plan.push_back(step(OP_WRITEBACK, 3, xw, response_word(ST_RETRY)));
+    plan.push_back(step(OP_LOOKUP, 0, xw, response_word(ST_HIT, S_MODIFIED, one(3))));
+    plan.push_back(step(OP_INVALIDATE, 0, xi, response_word(ST_RETRY)));
+    plan.push_back(step(OP_LOOKUP, 0, xi, response_word(ST_HIT, S_EXCLUSIVE, one(4))));
+    run_plan(b, 1, "full log at speed");
+    reg_read(A_LOG_COUNT + 12'(4 * b), count);
+    `CHECK(count == LOG_DEPTH, $sformatf("full log: LOG_COUNT %0d after the retries", count));
+    check_registers();
+
+    // the commit drains the log, and the same requests complete
+    commit();
+    reg_read(A_HW_STATUS, hw_status);
+    `CHECK(hw_status == 0, $sformatf("full log: HW_STATUS %08h after the commit", hw_status));
+    id = issue(1, OP_CLEAN_EVICT, 1, xc);
+    expect_word(id, response_word(ST_HIT, S_SHARED, one(1) | one(2)), "drained log: clean evict");
+    id = issue(2, OP_LOOKUP, 0, xc);
+    expect_word(id, response_word(ST_HIT, S_SHARED, one(2)), "drained log: core 1 removed");
+    id = issue(3, OP_WRITEBACK, 3, xw);
+    expect_word(id, response_word(ST_HIT, S_MODIFIED, one(3)), "drained log: writeback");
+    id = issue(0, OP_LOOKUP, 0, xw);
+    expect_word(id, response_word(ST_MISS), "drained log: written-back line invalid");
+    id = issue(1, OP_INVALIDATE, 0, xi);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(4)), "drained log: invalidate");
+    id = issue(2, OP_LOOKUP, 0, xi);
+    expect_word(id, response_word(ST_MISS), "drained log: invalidated line");
+    id = issue(3, OP_CLEAN_EVICT, 9, xs);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(5)), "drained log: clean evict of a non-sharer");
+    id = issue(0, OP_LOOKUP, 0, xs);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(5)), "drained log: non-sharer changed nothing");
+    id = issue(1, OP_CLEAN_EVICT, 8, e0);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(8) | one(9)), "drained log: clean evict of the victim");
+    id = issue(2, OP_LOOKUP, 0, e0);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(9)), "drained log: victim still evicting");
+    id = issue(3, OP_WRITEBACK, 9, e0);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(9)), "drained log: writeback of the last sharer");
+    id = issue(0, OP_READ_SHARED, 13, en);
+    expect_word(id, response_word(ST_ALLOCATED), "drained log: displacing request sent again");
+    wait_idle();
+    reg_read(A_LOG_COUNT + 12'(4 * b), count);
+    `CHECK(count == 5, $sformatf("full log: LOG_COUNT %0d after the drained requests, expected 5", count));
+
+    // their records restore the epoch start
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, "full log: rollback not completed with done");
+    id = issue(1, OP_LOOKUP, 0, xc);
+    expect_word(id, response_word(ST_HIT, S_SHARED, one(1) | one(2)), "rollback: clean evict undone");
+    id = issue(2, OP_LOOKUP, 0, xw);
+    expect_word(id, response_word(ST_HIT, S_MODIFIED, one(3)), "rollback: writeback undone");
+    id = issue(3, OP_LOOKUP, 0, xi);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(4)), "rollback: invalidate undone");
+    id = issue(0, OP_LOOKUP, 0, xs);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(5)), "rollback: unchanged entry");
+    id = issue(1, OP_LOOKUP, 0, e0);
+    expect_word(id, response_word(ST_HIT, S_EVICTING, one(8) | one(9)), "rollback: victim evicting again");
+    id = issue(2, OP_LOOKUP, 0, en);
+    expect_word(id, response_word(ST_MISS), "rollback: allocation undone");
+    wait_idle();
+    check_registers();
+  endtask
+
+  task automatic test_protocol();
+    release_resets();
+    stale_clean_evict();
+    evicting_sharers();
+    full_log_retry();
+    check_hw_events();
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2346,6 +2733,7 @@ module gerfalcon_ha_tb;
       "registers":  begin cycle_limit = 300000; test_registers();   end
       "random":     begin cycle_limit = 200000; test_random();      end
       "arrays":     begin cycle_limit = 200000; test_arrays();      end
+      "protocol":   begin cycle_limit = 40000;  test_protocol();    end
       default: fail_msg($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
