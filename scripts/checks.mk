@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk   flat timing and threshold-voltage share targets
+# checks.mk   flat timing, port clocks, SLVT share and utilization
 # ------------------------------------------------------------------------------
 
 FLAT_DIR          := $(BUILD)/flat_checks
@@ -98,4 +98,106 @@ test-vt-share:
 	    echo "test-vt-share: a missing netlist passed"; failed=1
 	fi
 	echo "test-vt-share: $$([[ $$failed == 0 ]] && echo passed || echo failed)"
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Clock skew at the bank ports
+# ------------------------------------------------------------------------------
+
+PORT_DIR     := $(BUILD)/checks/port_clocks
+PORT_CORNERS := SS FF
+PORT_SKEW_PS ?= 25
+
+.PHONY: port-clocks test-port-clocks
+
+# One session for each corner, all at once, each on one thread. The inputs
+# are those of the flat timing.
+# $(call port_run,OUTPUT_DIR,CORNERS,EXTRA_ENVIRONMENT)
+define port_run
+mkdir -p $(1)
+slow_libs='$(flat_slow_libs)'
+fast_libs='$(flat_fast_libs)'
+pids=()
+for corner in $(2); do
+    libs=$$([[ $$corner == FF ]] && echo "$$fast_libs" || echo "$$slow_libs")
+    PORT_CORNER=$$corner PORT_WORK=$(1) PORT_LIBS="$$libs" PORT_MACRO_LIBS='$(flat_macro_libs)' \
+    PORT_TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+    PORT_BANK_NETLIST=$(FLAT_BANK_NETLIST) PORT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+    PORT_SKEW_PS=$(PORT_SKEW_PS) $(3) \
+        timeout 900 sta -no_splash -threads 1 -exit scripts/port_clocks.tcl \
+        > $(1)/$$corner.log 2>&1 &
+    pids+=($$!)
+done
+status=0
+for pid in $${pids[@]}; do wait $$pid || status=1; done
+for corner in $(2); do
+    echo "-- $$corner, registers and pairs in $(1)/$$corner"
+    grep -E '^(PASS|FAIL|INFO) |^port_clocks.tcl:|^(Clock insertion|instance |u_bank_)' $(1)/$$corner.log \
+        || echo "FAIL  no result in $(1)/$$corner.log"
+done
+endef
+
+# A bank whose skew fails is a finding port_clocks:INSTANCE:CORNER, which a
+# row of signoff/pending may cover. Any other failure, or a corner without
+# its closing line, fails the target.
+port-clocks:
+	@$(call port_run,$(PORT_DIR),$(PORT_CORNERS))
+	for corner in $(PORT_CORNERS); do
+	    grep -q "^port_clocks.tcl: $$corner, [0-9]* failed" $(PORT_DIR)/$$corner.log \
+	        || echo -e "port_clocks:run:$$corner\tno closing line in $(PORT_DIR)/$$corner.log"
+	    sed -nE "s/^FAIL  (u_bank_[0-9]+) $$corner (.*)/port_clocks:\1:$$corner\t\2/p; t; s/^FAIL  (.*)/port_clocks:other:$$corner\t\1/p" \
+	        $(PORT_DIR)/$$corner.log
+	done > $(PORT_DIR)/findings.tsv
+	echo "-- findings against signoff/pending"
+	flow/common/pending.sh $(PORT_DIR)/findings.tsv signoff/pending
+
+# A bound of 1 ps must fail the skew of every bank, and a bank SPEF that is
+# missing must stop the run.
+test-port-clocks:
+	@failed=0
+	$(call port_run,$(PORT_DIR)/tight,SS,PORT_SKEW_PS=1)
+	if (( status == 0 )); then echo "test-port-clocks: a 1 ps bound passed"; failed=1; fi
+	count=$$(grep -c '^FAIL  u_bank_.* |skew| ps' $(PORT_DIR)/tight/SS.log || true)
+	(( count == 8 )) || { echo "test-port-clocks: $$count of 8 banks failed the 1 ps bound"; failed=1; }
+	$(call port_run,$(PORT_DIR)/no_spef,SS,PORT_BANK_SPEF=$(PORT_DIR)/missing.spef)
+	if (( status == 0 )); then echo "test-port-clocks: a missing SPEF passed"; failed=1; fi
+	grep -q '^FAIL  missing file' $(PORT_DIR)/no_spef/SS.log || { echo "test-port-clocks: the missing SPEF was not reported"; failed=1; }
+	echo "test-port-clocks: $$([[ $$failed == 0 ]] && echo passed || echo failed)"
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+UTIL_DIR      := $(BUILD)/checks/utilization
+UTIL_TARGET   ?= 63
+UTIL_BANK_DEF ?= $(BUILD)/dir_bank/results/6_final.def
+UTIL_TOP_DEF  ?= $(BUILD)/gerfalcon_ha/results/6_final.def
+
+.PHONY: utilization test-utilization
+
+# Each level is bounded by its own placement density.
+util_run = python3 scripts/utilization.py $(addprefix --lef ,$(sort $(dir_bank_lefs) $(top_lefs))) \
+    --target $(UTIL_TARGET) --banks 8 \
+    --bank-density $(call orfs_value,dir_bank,PLACE_DENSITY) \
+    --top-density $(call orfs_value,gerfalcon_ha,PLACE_DENSITY)
+
+utilization:
+	@$(util_run) --bank-def $(UTIL_BANK_DEF) --top-def $(UTIL_TOP_DEF)
+
+# A copy of the bank's DEF with only its first 100 rows has more cells than
+# core and must fail, and so must a DEF that is missing.
+test-utilization:
+	@mkdir -p $(UTIL_DIR)
+	failed=0
+	awk '/^ROW / && ++rows > 100 { next } { print }' $(UTIL_BANK_DEF) > $(UTIL_DIR)/bank_short.def
+	if $(util_run) --bank-def $(UTIL_DIR)/bank_short.def --top-def $(UTIL_TOP_DEF) > $(UTIL_DIR)/short.log; then
+	    echo "test-utilization: the bank with 100 rows passed"; failed=1
+	fi
+	grep -q '^FAIL  dir_bank ' $(UTIL_DIR)/short.log || { echo "test-utilization: no bank figure failed"; failed=1; }
+	if $(util_run) --bank-def $(UTIL_BANK_DEF) --top-def $(UTIL_DIR)/missing.def > $(UTIL_DIR)/missing.log; then
+	    echo "test-utilization: a missing DEF passed"; failed=1
+	fi
+	grep -q '^FAIL  input DEF' $(UTIL_DIR)/missing.log || { echo "test-utilization: the missing DEF was not reported"; failed=1; }
+	echo "test-utilization: $$([[ $$failed == 0 ]] && echo passed || echo failed)"
 	exit $$failed

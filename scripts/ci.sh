@@ -50,7 +50,7 @@ declare -A background
 for level in dir_bank gerfalcon_ha; do
     (
         start=$SECONDS
-        signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+        signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
             --out "build/signoff/ci_function_$level" -j $function_jobs \
             >"$logs/function_$level.log" 2>&1
         echo "$? $((SECONDS - start))" >"$logs/function_$level.status"
@@ -78,6 +78,33 @@ step floorplan_targets      make check-floorplan
 step floorplan_check_fails  make test-check-floorplan
 step four_banks             make sim-r6
 step four_banks_check_fails make test-sim-r6
+step reset_xprop             make sim-xprop
+step reset_xprop_check_fails make test-sim-xprop
+
+# ------------------------------------------------------------------------------
+# Scan shift and equivalence of the routed netlists
+# ------------------------------------------------------------------------------
+
+step scan_shift_bank             make scan-sim-bank
+step scan_shift_top              make scan-sim-top
+step scan_shift_check_fails_bank make test-scan-sim-bank
+step scan_shift_check_fails_top  make test-scan-sim-top
+step equivalence_bank            make equiv-bank
+step equivalence_top             make equiv-top
+step equivalence_check_fails     make test-equiv-bank
+
+# ------------------------------------------------------------------------------
+# Port clocks and utilization of the routed layouts
+# ------------------------------------------------------------------------------
+
+# CI makes no sign-off extraction, so the flat session reads the top's
+# routed netlist and SPEF from the flow.
+routed_top=(FLAT_TOP_NETLIST=build/gerfalcon_ha/results/6_final.v
+            FLAT_TOP_SPEF=build/gerfalcon_ha/results/6_final.spef)
+step port_clocks             make port-clocks "${routed_top[@]}"
+step port_clocks_check_fails make test-port-clocks "${routed_top[@]}"
+step utilization             make utilization
+step utilization_check_fails make test-utilization
 
 # ------------------------------------------------------------------------------
 # Function results
