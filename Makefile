@@ -332,3 +332,37 @@ picture:
 	IMAGE_OUT=$(CURDIR)/doc/layout.png IMAGE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -threads $(THREADS) flow/common/layout_picture.tcl \
 	    > $(BUILD)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Complete sign-off, outside CI
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff
+
+SIGNOFF_DIR := build/signoff
+
+# Both levels are built to GDS with their views, each is signed off as a
+# whole, and the project's own checks then run on the sign-off extraction.
+# Every step runs, whatever an earlier one gave, and the target fails if any
+# did.
+signoff:
+	@failed=()
+	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed+=("$$name"); }
+	run flow_bank make ci-flow-bank
+	run flow_top  make ci-flow-top
+	run signoff_bank signoff run signoff/dir_bank.toml --out $(SIGNOFF_DIR)/dir_bank -j 8
+	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 4
+	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
+	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
+	run flat_timing      make flat-timing "$${extraction[@]}"
+	run port_clocks      make port-clocks "$${extraction[@]}"
+	run vt_share         make vt-share FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
+	run utilization      make utilization
+	run reset_xprop      make sim-xprop
+	run scan_shift_bank  make scan-sim-bank
+	run scan_shift_top   make scan-sim-top
+	run equivalence_bank make equiv-bank
+	run equivalence_top  make equiv-top
+	echo
+	if (( $${#failed[@]} )); then echo "signoff: failed: $${failed[*]}"; exit 1; fi
+	echo "signoff: every step passed"
