@@ -1,0 +1,16 @@
+name,figure,value
+dir_bank,bench_latency_cycles,11
+dir_bank,bench_latency_spread_cycles,0
+dir_bank,bench_lookups_per_cycle,3.254
+dir_bank,cell_area_um2,2672.47
+dir_bank,core_area_um2,10681.3
+dir_bank,die_area_um2,10729.4
+dir_bank,excepted_endpoints,0
+dir_bank,exceptions,1
+dir_bank,hold_slack_ns,0.009752
+dir_bank,period_ns,0.9
+dir_bank,power_mw,102.635
+dir_bank,setup_slack_ns,0.028728
+dir_bank,synth_cells,14549
+dir_bank,timed_endpoints,18643
+dir_bank,wire_length_um,155631
