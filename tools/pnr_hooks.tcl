@@ -20,3 +20,10 @@ proc skip_noise_repair {} {
 proc keep_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
+
+# repair_routed_hold MARGIN repairs hold to MARGIN ps, and setup where it
+# misses, on the routed layout's extracted parasitics, routing and
+# extracting again after each round.
+proc repair_routed_hold {margin} {
+    repair_routed_timing -hold_margin $margin -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
