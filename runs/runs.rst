@@ -53,7 +53,16 @@ scan_en trunk, bare taps    placement      -21.4   -1,731.0  +13.8  n/a         
 scan_en fan-out trees       placement      +28.3   0         +13.3  2 tracks on 2 edges  n/a  88,974 um2, 64%    `gerfalcon_ha_scan_enable.rst`_
 Clock trunk from the south  GDS            +46.6   0         +1.9   7 tracks on 7 edges  0    89,024 um2, 63.7%  `gerfalcon_ha_clock_to_gds.rst`_
 Clock trunk fed at the hub  GDS            +75.0   0         +5.9   5 tracks on 5 edges  0    88,993 um2, 63.7%  `gerfalcon_ha_clock_to_gds.rst`_
+Tree names, hold 10 ps      GDS            +47.8   0         +10.3  3 tracks on 3 edges  0    89,036 um2, 63.8%  `gerfalcon_ha_tree_names.rst`_
+Hold repaired to 18 ps      GDS            +49.5   0         +16.1  3 tracks on 3 edges  0    89,049 um2, 63.8%  `gerfalcon_ha_shift_hold.rst`_
+M8 and M9 widened           GDS            +33.3   0         -5.2   3 tracks on 3 edges  0    89,016 um2, 63.7%  `gerfalcon_ha_top_ir.rst`_
+Hold repaired after route   GDS            +33.6   0         +17.4  3 tracks on 3 edges  0    89,013 um2, 63.7%  `gerfalcon_ha_shift_hold.rst`_
+M6 straps every 2.7 um      GDS            +41.1   0         +16.5  4 tracks on 4 edges  0    89,046 um2, 63.8%  `gerfalcon_ha_top_ir.rst`_
+M7 straps every 5.4 um      GDS            +45.1   0         +17.1  7 tracks on 7 edges  0    89,068 um2, 63.8%  `gerfalcon_ha_top_ir.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
 .. _gerfalcon_ha_clock_to_gds.rst: gerfalcon_ha_clock_to_gds.rst
+.. _gerfalcon_ha_tree_names.rst: gerfalcon_ha_tree_names.rst
+.. _gerfalcon_ha_shift_hold.rst: gerfalcon_ha_shift_hold.rst
+.. _gerfalcon_ha_top_ir.rst: gerfalcon_ha_top_ir.rst

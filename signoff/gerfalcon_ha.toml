@@ -2,7 +2,7 @@
 # gerfalcon_ha.toml   sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include  = "signoff/gerfalcon_ha.limits.toml"
+include  = ["signoff/gerfalcon_ha.limits.toml", "signoff/gerfalcon_ha_bumps.toml"]
 design   = "designs/gerfalcon_ha.json"
 patience = 3
 
@@ -83,3 +83,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Generated files
+# ------------------------------------------------------------------------------
+
+# The bump pads, as power.sources, are written by the floorplan's grid step.
+# The committed copy must equal the one of the last build.
+[[rebuilt]]
+committed = "signoff/gerfalcon_ha_bumps.toml"
+built     = "build/gerfalcon_ha/results/bumps.toml"

@@ -107,7 +107,18 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha.sdc
 
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to 18 ps on estimated wires. Routing took about 4 ps of
+# a 10 ps margin, and flat timing in shift mode read the mesh inputs' hold
+# 7 ps below the flow's, at -1.1 ps. The stage checks ask for 10 ps after
+# routing.
+export HOLD_SLACK_MARGIN      = 18
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Hold is repaired once more on the extracted routed layout.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 
 # ------------------------------------------------------------------------------
 # Parasitics and reports

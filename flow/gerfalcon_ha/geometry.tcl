@@ -182,6 +182,11 @@ dict for {inst place} $bank_places {
 # it. The array is centred on the die.
 set bump_pitch 20.0
 
+# Each bump lands on a pad 16 um square, which is joined to the M9 strap
+# under it over the pad's whole length. Diagonal neighbours of the other
+# rail then stand 4 um off.
+set bump_pad 16.0
+
 set bump_columns [expr {int($die_width / $bump_pitch)}]
 set bump_rows    [expr {int($die_height / $bump_pitch)}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]

@@ -32,15 +32,31 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 1.2
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
+
+# The banks draw 0.82 W of the top's 0.83 W through their M5 pins, 0.12 um
+# wide, which sign-off loads at the middle of each pin. Each rail's M6 runs
+# every 2.7 um and its M7 every 5.4 um, so that the way along those pins to
+# the nearest M6 is at most 1.35 um. With M6 every 5.4 um and M7 every
+# 10.8 um the top dropped 3.2% on both rails.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7  -offset 1.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.4
 
 # Each M9 strap is centred under a column of bumps of its own rail, VDD
 # first. Both layers run to the die edge, or their ends would be trimmed back
 # to the last via, short of the outer bumps.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4  -pitch 20.0 -offset 5.0 \
-    -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 \
+#
+# M8 and M9 carry the current from the bumps, and the kit gives them 0.4 ohm
+# a square. At 1.6 um wide, with each rail's M8 every 20 um, the top dropped
+# 5.2% on VDD and 6.2% on VSS. M9 is 10 um wide, and M8 takes the layer's
+# largest width of 2 um with each rail every 10 um. VSS straps lie 5 um
+# either side of each VSS bump and VDD straps right under each VDD bump, so
+# that every pad stands over M8 of its rail.
+set m8_pitch  [expr {$bump_pitch / 2}]
+set m8_offset [expr {fmod($bump_y0 - $m8_pitch / 2, $m8_pitch)}]
+
+add_pdn_stripe -grid top -layer M8 -width 2.0  -spacing 3.0  -pitch $m8_pitch \
+    -offset $m8_offset -starts_with GROUND -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 10.0 -spacing 10.0 -pitch 40.0 \
     -offset $bump_x0 -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}

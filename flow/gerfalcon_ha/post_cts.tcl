@@ -63,7 +63,8 @@ proc tap_arrivals {bank_latency} {
 proc tap_name {head} {
     set inst [$head getInst]
     if {[[$inst getMaster] isBlock]} { return clk_core_[$inst getName] }
-    return [$inst getName]
+    regsub {_buf$} [$inst getName] {} stem
+    return $stem
 }
 
 # Early taps get delay buffers at their input, a round at a time, until
@@ -129,6 +130,12 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# The stage check reads the constraints ahead of the wire estimates, so its
+# port delays count from a register chosen on bare wires. It read setup on
+# epoch_cmd_valid 5.3 ps worse than this session did (-0.8 against +4.5 ps),
+# so setup is repaired here with 10 ps in hand.
+set ::env(SETUP_SLACK_MARGIN) 10
 
 join_fences
 detailed_placement

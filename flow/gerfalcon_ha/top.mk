@@ -15,7 +15,7 @@ top_lefs       = $(call orfs_value,$(TOP),TECH_LEF) $(call orfs_value,$(TOP),SC_
 
 top_common_scripts    = $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl layer_rc.tcl)
 top_floorplan_scripts = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl \
-                            banks.tcl pdn.tcl bumps.tcl)
+                            banks.tcl pdn.tcl bumps.tcl bank_sources.py)
 top_place_scripts     = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl \
                             repair_settings.tcl scan_enable_tree.tcl post_resize.tcl fences.tcl report_place.tcl) tools/pnr_hooks.tcl
 top_cts_scripts       = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl \
@@ -48,11 +48,15 @@ synth-top:
 # ------------------------------------------------------------------------------
 
 # Outline, banks, TSV field, fences, pins and grid all follow the bank's
-# abstract, so a new abstract redoes the floorplan.
+# abstract, so a new abstract redoes the floorplan. The grid also gives the
+# bank's own IR run its feed points, where the top's M6 straps cross the
+# bank's M5 pins, and the bumps give the top's.
 floorplan-top: synth-top
 	@$(call stage_check,$(TOP),floorplan,$(DONT_USE),$(TOP_BUILD)/synth/$(TOP).v constraints/$(TOP).sdc $(top_floorplan_scripts) flow/common/scan_swap.tcl $(top_bank_lefs) $(top_macro_libs) $(top_fast_libs))
 	$(call orfs,$(TOP)) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(TOP),2_floorplan)
+	python3 $(TOP_FLOW)/bank_sources.py --def $(TOP_RESULTS)/2_floorplan.def --lef $(filter %/dir_bank.lef,$(top_bank_lefs)) \
+	    --instance u_bank_0 --out $(TOP_RESULTS)/dir_bank_sources.toml
 	$(call stage_done,$(TOP),floorplan)
 
 # ------------------------------------------------------------------------------
@@ -97,7 +101,7 @@ groute-top: cts-top
 	$(call stage_done,$(TOP),groute)
 
 route-top: groute-top
-	@$(call stage_check,$(TOP),route,$(DONT_USE),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(top_common_scripts))
+	@$(call stage_check,$(TOP),route,$(DONT_USE),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(top_common_scripts) $(TOP_FLOW)/post_route.tcl tools/pnr_hooks.tcl)
 	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(TOP),5_route)
 	$(call stage_done,$(TOP),route)
@@ -122,49 +126,84 @@ final-top: route-top
 # Continuous integration of the top's flow
 # ------------------------------------------------------------------------------
 
-# $(call check_top_stage,STEM) checks one stage database of the top with the
-# committed functional constraints, and fails on a finding that
-# signoff/pending does not list. Warnings on names that match nothing are
-# taken from the log.
+# $(call check_top_stage,STEM,MODE) checks one stage database of the top
+# with the committed constraints of a mode, func or shift, and fails on a
+# finding that signoff/pending does not list. Warnings on names that match
+# nothing are taken from the log. A shift-mode check keeps its reports and
+# findings apart, with _shift after the stem.
+#
+# From the clock tree on, hold at FF must keep TOP_HOLD_FLOOR in hand in
+# both modes. Flat timing reads hold on the top's paths up to 7 ps worse
+# than the flow does, because it counts the banks' registers into the mean
+# clock arrival that the port delays start from, and in shift mode drops
+# those behind the banks' clock gates.
+#
+# A SPEF reader drops the inner nodes of a net whose name an instance also
+# carries, so such a pair fails the stage (check names, item instance_net).
 #
 # Once port delays count from a register's clock pin, the flow's timer lists
 # the top's unused inputs (mesh_req*_data[63:40] and some register port
 # bits) as unconstrained endpoints, which sign-off's timer does not. Input
 # ports are never endpoints of a path, so they are taken off that list, and
 # the finding stands only for what is left.
+TOP_HOLD_FLOOR := 10
+
+top_mode_sdc = constraints/$(TOP)$(if $(filter shift,$(1)),_shift).sdc
+top_check    = $(1)$(if $(filter shift,$(2)),_shift)
+
 define check_top_stage
-CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/constraints/$(TOP).sdc \
-CHECK_FINDINGS=$(CURDIR)/$(TOP_BUILD)/checks/$(1).tsv CHECK_SUMMARY=$(CURDIR)/$(TOP_BUILD)/checks/$(1).rpt \
+CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/$(call top_mode_sdc,$(2)) \
+CHECK_FINDINGS=$(CURDIR)/$(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv \
+CHECK_SUMMARY=$(CURDIR)/$(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).rpt \
     $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
-    RUN_LOG_NAME_STEM=check_$(1) > /dev/null \
-    || { tail -n 30 $(TOP_BUILD)/logs/check_$(1).log; exit 1; }
+    RUN_LOG_NAME_STEM=check_$(call top_check,$(1),$(2)) > /dev/null \
+    || { tail -n 30 $(TOP_BUILD)/logs/check_$(call top_check,$(1),$(2)).log; exit 1; }
+if [[ $(2) == shift ]]; then
+    for report in setup paths; do
+        mv $(TOP_BUILD)/reports/check_$(1)_$$report.rpt $(TOP_BUILD)/reports/check_$(1)_shift_$$report.rpt
+    done
+    sed -i 's#/func/#/shift/#' $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv
+fi
 sed -n '/^check_stage.tcl: constraints begin/,/^check_stage.tcl: constraints end/p' \
-    $(TOP_BUILD)/logs/check_$(1).log | { grep -E '$(PNR_UNMATCHED)' || true; } \
-    | sed 's/^/$(TOP):sdc:unmatched\t/' >> $(TOP_BUILD)/checks/$(1).tsv
+    $(TOP_BUILD)/logs/check_$(call top_check,$(1),$(2)).log | { grep -E '$(PNR_UNMATCHED)' || true; } \
+    | sed 's/^/$(TOP):sdc:unmatched\t/' >> $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv
 awk '/^ *- .* DIRECTION INPUT/ { print $$2 }' $(TOP_RESULTS)/$(1).def | sort > $(TOP_BUILD)/checks/$(1)_inputs.txt
 awk '/unconstrained endpoints/ { listed = 1; next } /^Warning/ { listed = 0 } listed && NF { print $$1 }' \
-    $(TOP_BUILD)/reports/check_$(1)_setup.rpt | sort > $(TOP_BUILD)/checks/$(1)_endpoints.txt
-unused=$$(comm -12 $(TOP_BUILD)/checks/$(1)_endpoints.txt $(TOP_BUILD)/checks/$(1)_inputs.txt | wc -l)
-others=$$(comm -23 $(TOP_BUILD)/checks/$(1)_endpoints.txt $(TOP_BUILD)/checks/$(1)_inputs.txt | wc -l)
+    $(TOP_BUILD)/reports/check_$(call top_check,$(1),$(2))_setup.rpt | sort > $(TOP_BUILD)/checks/$(call top_check,$(1),$(2))_endpoints.txt
+unused=$$(comm -12 $(TOP_BUILD)/checks/$(call top_check,$(1),$(2))_endpoints.txt $(TOP_BUILD)/checks/$(1)_inputs.txt | wc -l)
+others=$$(comm -23 $(TOP_BUILD)/checks/$(call top_check,$(1),$(2))_endpoints.txt $(TOP_BUILD)/checks/$(1)_inputs.txt | wc -l)
 if (( unused > 0 )); then
-    sed -i '/:constrained:check_setup\tThere are [0-9]* unconstrained endpoints/d' $(TOP_BUILD)/checks/$(1).tsv
-    (( others == 0 )) || printf '$(TOP):constrained:check_setup\t%d unconstrained endpoints\n' $$others >> $(TOP_BUILD)/checks/$(1).tsv
+    sed -i '/:constrained:check_setup\tThere are [0-9]* unconstrained endpoints/d' $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv
+    (( others == 0 )) || printf '$(TOP):constrained:check_setup\t%d unconstrained endpoints\n' $$others >> $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv
 fi
-echo "-- $(1)"
-cat $(TOP_BUILD)/checks/$(1).rpt
+if [[ $(1) != 3_place ]]; then
+    awk -v floor=$(TOP_HOLD_FLOOR) '/^hold wns fast/ && $$4 < floor { printf "$(TOP):slack:hold_floor/$(2)/fast\thold %s ps, under %s ps\n", $$4, floor }' \
+        $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).rpt >> $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv
+fi
+awk -f $(TOP_FLOW)/shared_names.awk $(TOP_RESULTS)/$(1).def | sort > $(TOP_BUILD)/checks/$(1)_shared_names.txt
+shared=$$(wc -l < $(TOP_BUILD)/checks/$(1)_shared_names.txt)
+(( shared == 0 )) || printf '$(TOP):names:instance_net\t%d instances named like a net, %s first\n' \
+    $$shared "$$(head -n 1 $(TOP_BUILD)/checks/$(1)_shared_names.txt)" >> $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv
+echo "-- $(1) $(2)"
+cat $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).rpt
 echo "unused inputs            $$unused"
-flow/common/pending.sh $(TOP_BUILD)/checks/$(1).tsv signoff/pending || status=1
+echo "instances named as nets  $$shared"
+flow/common/pending.sh $(TOP_BUILD)/checks/$(call top_check,$(1),$(2)).tsv signoff/pending || status=1
 endef
 
 # The top's whole flow at full size on the bank's current views, then the
-# checks of each stage database. The views come first, because every stage
-# of the top reads them.
+# checks of each stage database, and of the final one in shift mode too.
+# The shift-mode check runs first, since the functional check's reports
+# keep their usual names. The views come first, because every stage of the
+# top reads them.
 ci-flow-top: views-bank final-top
 	@mkdir -p $(TOP_BUILD)/checks
 	status=0
-	for stem in 3_place 4_cts 6_final; do
-	    $(call check_top_stage,$${stem})
+	for stem in 3_place 4_cts; do
+	    $(call check_top_stage,$${stem},func)
 	done
+	$(call check_top_stage,6_final,shift)
+	$(call check_top_stage,6_final,func)
 	exit $$status
 
 clean-top:

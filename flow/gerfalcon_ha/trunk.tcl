@@ -4,17 +4,25 @@
 
 source $::env(PNR_HOOKS)
 
+# ------------------------------------------------------------------------------
+# Buffers and nets
+# ------------------------------------------------------------------------------
+
+# A buffer and the net that it drives are made from one stem, the buffer
+# with _buf and the net with _net after it. A SPEF reader takes a net's
+# inner node such as clk_core_node_0:76 for a pin of an instance of that
+# name, and drops the node, so no instance may carry the name of a net.
 proc add_buffer {master name x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master ${name}_buf]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     return $inst
 }
 
 proc add_net {name driver} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     [$driver findITerm Y] connect $net
     return $net
 }
