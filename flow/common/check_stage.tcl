@@ -31,15 +31,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $results/$stage.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# The Makefile takes the warnings on names that match nothing from the log
-# between these two lines.
-if {$number >= 4} { set ::clock_tree_built 1 }
-puts "check_stage.tcl: constraints begin"
-read_sdc $::env(CHECK_SDC)
-puts "check_stage.tcl: constraints end"
-
-if {$number >= 4} { set_propagated_clock [all_clocks] }
-
 if {$number >= 6} {
     read_spef $results/$stage.spef
 } elseif {$routed} {
@@ -49,6 +40,17 @@ if {$number >= 6} {
 } else {
     estimate_parasitics -placement
 }
+
+# The constraints follow the parasitics, because the port budgets are set
+# from the registers' mean clock arrival, which the parasitics change.
+# The Makefile takes the warnings on names that match nothing from the log
+# between these two lines.
+if {$number >= 4} { set ::clock_tree_built 1 }
+puts "check_stage.tcl: constraints begin"
+read_sdc $::env(CHECK_SDC)
+puts "check_stage.tcl: constraints end"
+
+if {$number >= 4} { set_propagated_clock [all_clocks] }
 
 # ------------------------------------------------------------------------------
 # Constraints
