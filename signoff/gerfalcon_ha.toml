@@ -65,6 +65,69 @@ name  = "fakeram7_256x32"
 model = ["model/macros/fakeram7_256x32.sv"]
 
 # ------------------------------------------------------------------------------
+# Reserved bits
+# ------------------------------------------------------------------------------
+
+# The request word uses bits 39 to 0 and the response word bits 59 to 0
+# (interface 3.1 and 3.2); the rest are reserved, ignored on input and
+# driven low. Registers are word-aligned, and the write-data bits listed
+# have no register bit behind them in any word of the map (interface 6.2).
+
+[[allow]]
+what   = "unread_input"
+names  = ["mesh_req0_data[40]", "mesh_req0_data[41]", "mesh_req0_data[42]",
+          "mesh_req0_data[43]", "mesh_req0_data[44]", "mesh_req0_data[45]",
+          "mesh_req0_data[46]", "mesh_req0_data[47]", "mesh_req0_data[48]",
+          "mesh_req0_data[49]", "mesh_req0_data[50]", "mesh_req0_data[51]",
+          "mesh_req0_data[52]", "mesh_req0_data[53]", "mesh_req0_data[54]",
+          "mesh_req0_data[55]", "mesh_req0_data[56]", "mesh_req0_data[57]",
+          "mesh_req0_data[58]", "mesh_req0_data[59]", "mesh_req0_data[60]",
+          "mesh_req0_data[61]", "mesh_req0_data[62]", "mesh_req0_data[63]",
+          "mesh_req1_data[40]", "mesh_req1_data[41]", "mesh_req1_data[42]",
+          "mesh_req1_data[43]", "mesh_req1_data[44]", "mesh_req1_data[45]",
+          "mesh_req1_data[46]", "mesh_req1_data[47]", "mesh_req1_data[48]",
+          "mesh_req1_data[49]", "mesh_req1_data[50]", "mesh_req1_data[51]",
+          "mesh_req1_data[52]", "mesh_req1_data[53]", "mesh_req1_data[54]",
+          "mesh_req1_data[55]", "mesh_req1_data[56]", "mesh_req1_data[57]",
+          "mesh_req1_data[58]", "mesh_req1_data[59]", "mesh_req1_data[60]",
+          "mesh_req1_data[61]", "mesh_req1_data[62]", "mesh_req1_data[63]",
+          "mesh_req2_data[40]", "mesh_req2_data[41]", "mesh_req2_data[42]",
+          "mesh_req2_data[43]", "mesh_req2_data[44]", "mesh_req2_data[45]",
+          "mesh_req2_data[46]", "mesh_req2_data[47]", "mesh_req2_data[48]",
+          "mesh_req2_data[49]", "mesh_req2_data[50]", "mesh_req2_data[51]",
+          "mesh_req2_data[52]", "mesh_req2_data[53]", "mesh_req2_data[54]",
+          "mesh_req2_data[55]", "mesh_req2_data[56]", "mesh_req2_data[57]",
+          "mesh_req2_data[58]", "mesh_req2_data[59]", "mesh_req2_data[60]",
+          "mesh_req2_data[61]", "mesh_req2_data[62]", "mesh_req2_data[63]",
+          "mesh_req3_data[40]", "mesh_req3_data[41]", "mesh_req3_data[42]",
+          "mesh_req3_data[43]", "mesh_req3_data[44]", "mesh_req3_data[45]",
+          "mesh_req3_data[46]", "mesh_req3_data[47]", "mesh_req3_data[48]",
+          "mesh_req3_data[49]", "mesh_req3_data[50]", "mesh_req3_data[51]",
+          "mesh_req3_data[52]", "mesh_req3_data[53]", "mesh_req3_data[54]",
+          "mesh_req3_data[55]", "mesh_req3_data[56]", "mesh_req3_data[57]",
+          "mesh_req3_data[58]", "mesh_req3_data[59]", "mesh_req3_data[60]",
+          "mesh_req3_data[61]", "mesh_req3_data[62]", "mesh_req3_data[63]"]
+reason = "reserved bits 63 to 40 of each request word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[14]", "reg_wdata[15]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+          "reg_wdata[30]"]
+reason = "byte-address bits of a word-aligned register port, and write-data bits that no register holds"
+
+[[allow]]
+what   = "constant_output"
+names  = ["mesh_rsp0_data[60]", "mesh_rsp0_data[61]", "mesh_rsp0_data[62]",
+          "mesh_rsp0_data[63]", "mesh_rsp1_data[60]", "mesh_rsp1_data[61]",
+          "mesh_rsp1_data[62]", "mesh_rsp1_data[63]", "mesh_rsp2_data[60]",
+          "mesh_rsp2_data[61]", "mesh_rsp2_data[62]", "mesh_rsp2_data[63]",
+          "mesh_rsp3_data[60]", "mesh_rsp3_data[61]", "mesh_rsp3_data[62]",
+          "mesh_rsp3_data[63]"]
+reason = "reserved bits 63 to 60 of each response word, driven low"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
@@ -73,6 +136,22 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, asserted at once and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_block.acknowledge", "u_reg_port.request_level"]
+reason = "request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_address", "u_reg_port.held_wdata", "u_reg_port.held_write"]
+reason = "held while the request is up; the core side takes them once its synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_block.read_data"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held while the acknowledge is up; the register side loads it once its synchronized acknowledge has risen"
 
 # ------------------------------------------------------------------------------
 # Scan
