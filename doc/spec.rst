@@ -510,8 +510,8 @@ its own and leaves the tie net to its other loads.
 8 Floorplan
 ===========
 
-The sizes below are derived from the first synthesis, whose figures section
-8.5 compares with the estimates. Partitions route on M1 to M5, the top on M1
+The sizes below are derived from the first synthesis. Section 8.5 compares
+its figures and those of the frozen RTL with the estimates. Partitions route on M1 to M5, the top on M1
 to M7, and M8 and M9 carry power.
 
 8.1 Bank
@@ -623,56 +623,86 @@ The register port, with clk_reg and rst_reg_n, is 81 pins on the west edge
 within 60 µm of the southwest corner. At 0.37 µm a pin they fit beside the
 30 µm south strip, where reg_port is placed.
 
-8.5 Outline from synthesis
---------------------------
+8.5 Outline of the frozen RTL
+-----------------------------
 
 The table below compares the plan's estimates with the first synthesis and
-the outlines derived from it in sections 8.1 and 8.2.
+with the synthesis of the frozen RTL, and gives the outlines derived from
+them in sections 8.1 and 8.2. Cell areas count every flop as the scan flop
+that replaces it (SDFHx1, 0.3645 µm²), and no tap, fill or buffer of the
+later stages.
 
-==========================  =================  ======================
-Figure                      Estimate           First synthesis
-==========================  =================  ======================
-bank cells                  30,300             14,561
-bank flops                  3,300              3,329
-bank cell area              3,100 µm²          2,405 µm² (scan flops)
-bank outline                89 x 133 µm        89.1 x 120.42 µm
-bank utilization            63%                64.0% (floorplan)
-top cells (own)             32,000             12,329
-top outline                 262 x 590 µm       262.548 x 531.900 µm
-==========================  =================  ======================
+==========================  =================  ==================  ======================
+Figure                      Estimate           First synthesis     Frozen RTL
+==========================  =================  ==================  ======================
+bank cells                  30,300             14,561              14,549
+bank flops                  3,300              3,329               3,329
+bank cell area              3,100 µm²          2,405 µm²           2,405 µm²
+bank macro area             4,354 µm²          4,354 µm²           4,354 µm²
+bank core at 63%            11,800 µm²         10,675 µm²          10,729 µm²
+bank outline                89 x 133 µm        89.1 x 120.42 µm    89.1 x 120.42 µm
+top cells (own)             32,000             12,329              12,416
+top flops (own)             n/a                4,420               4,420
+top cell area (own)         n/a                n/a                 2,439 µm²
+top outline                 262 x 590 µm       262.548 x 531.9 µm  262.548 x 531.9 µm
+==========================  =================  ==================  ======================
+
+The frozen RTL gives 2,162 µm² of cells in synthesis, 2,405 µm² once its
+3,329 flops are scan flops, and 6,759 µm² with the macros. At 63%, macros
+counted, the core needs 10,729 µm², which at the width of 1,650 sites that
+the macro rows fix (section 8.1) is 120.4 µm, or 446 rows. The bank keeps
+its 444 rows (a core of 89.1 x 119.88 µm, 10,681 µm²), on which the frozen
+RTL starts at 63.3%, 0.3 points over the target. Two more rows would
+change no channel, and would move every bank and the die by 0.54 µm, so
+the outline stays 89.1 x 120.42 µm. The routed bank holds 17,504 cells at
+66.5%.
+
+The channels follow from the macros and are unchanged: 10 µm between the
+two halves of a way, 6 µm across the log pair, and 6.012 µm between the
+banks of a column. The top's own cells, 2,439 µm² with scan flops, fill
+the 80.028 µm spine and the 30 µm south strip at 6.3% of the top's free
+core, so the spine width is set by its buses (section 8.2) and not by its
+cells, and the die follows from the bank outline alone. The die is
+262.548 x 531.9 µm, so die_area_um2 is 139,650.
 
 The planned 272,000 cells are not reached. Against 30,000 a bank and 32,000
-at the top, synthesis gives about 14,600 cells a bank and 12,300 at the top,
-about 129,000 in all. The design is neither padded nor cut to meet the
-figure. After the clock tree, hold repair and routing the bank holds 17,342
-cells at 66.3%.
+at the top, synthesis gives about 14,500 cells a bank and 12,400 at the
+top, about 129,000 in all. The design is neither padded nor cut to meet the
+figure.
 
 9 Power
 =======
 
-A bank uses M1 and M2 rails and M5 straps over its whole outline. The M5
-straps are its supply pins and cross the macros' M4 supply pins. The top
-adds M6 and M7 straps, which reach the banks' M5 pins, and M8 and M9 straps
-of 1.6 µm or more. They are fed from a bump array centred on the die, in
-which VDD and VSS bumps alternate every 20 µm in both directions, so each
-rail has a bump every 40 µm.
+A bank uses M1 and M2 rails and M5 straps over its whole outline, 0.12 µm
+wide and 2.16 µm apart for each net. The M5 straps are its supply pins and
+cross the macros' M4 supply bars. The top adds M6 straps every 2.7 µm and
+M7 straps every 5.4 µm for each net, which reach the banks' M5 pins, M8
+straps of 2 µm every 10 µm and M9 straps of 10 µm. They are fed from a bump
+array centred on the die, in which VDD and VSS bumps alternate every 20 µm
+in both directions, so each rail has a bump every 40 µm. Each bump stands
+on a 16 µm pad over the M9 strap of its rail.
 
 The static IR-drop limit of 3% per rail is divided between the levels,
-because their drops add. The split follows from the power density of the
-estimated outlines. The macros take 37 mW in 11,800 µm², which is 3.1 W/mm²
-in a bank, and the whole block takes about 0.5 W at TT in 262 x 590 µm, over
-3 W/mm². A bank fed at all its M5 straps drops about 0.2%. A top fed from
-bumps 50 µm apart would drop about 2.6%, and the drop scales about with the
-square of the bump pitch, so 40 µm gives about 1.7%. The split is therefore
-0.5% in a bank and 2.5% at the top. The outlines from synthesis (section
-8.5) raise the density by about 11%, to 3.4 W/mm² in a bank and 3.6 W/mm²
-for the block, and the drops with it, to about 0.2% in a bank and 1.9% at
-the top, both within their shares. These figures are estimates until the
-sign-off IR runs.
+because their drops add: 0.5% in a bank and 2.5% at the top. The split
+was made from the plan's 37 mW of macro power a bank. The power runs of
+sign-off give each bank 102.6 mW at TT, of which 98.4 mW is in the
+memories (their Liberty power and the macro figures of the limits), and
+the whole block 833 mW, 6.0 W/mm² over the die. The grid was sized to that
+load, and the drops of the sign-off runs are given below.
 
-The bank's own IR run is fed where the top's M6 straps cross its M5 straps.
-The drop along the bank's M5 straps is then counted in the bank and not
-again at the top.
+=========  ==================================  =======  =======  =====
+Level      Feed                                VDD      VSS      Limit
+=========  ==================================  =======  =======  =====
+dir_bank   top M6 crossings of its M5 pins     0.42%    0.38%    0.5%
+top        bump pads on M9                     1.95%    1.90%    2.5%
+=========  ==================================  =======  =======  =====
+
+The bank's own IR run is fed where the top's M6 straps cross its M5 pins,
+at the crossings of u_bank_0, so that the drop along the bank's M5 straps
+is counted in the bank. The pairs lie 126.432 µm apart, which is not a
+multiple of the M6 pitch, so the crossings of each pair lie 2.232 µm from
+those of the next, and their number differs by about 2%. The top's IR run
+loads each bank at its M5 pins and so counts the drop along them again.
 
 10 Budgets
 ==========

@@ -30,6 +30,7 @@ Memory joints 0.144 um   detailed route  +1.6    0    +10.1  539 on 411 edges   
 M5 strips, short pins    GDS             +23.5   0    +10.1  380 on 279 edges     0      7,119 um2, 66.6%  `dir_bank_pin_access.rst`_
 Memory clock buffers     GDS             +29.8   0    +9.1   55 on 52 edges       0      7,086 um2, 66.3%  `dir_bank_first_route.rst`_
 First complete sign-off  sign-off        +40.5   0    +8.7   n/a                  0      7,086 um2, 66.3%  `dir_bank_first_signoff.rst`_
+M5 straps every 2.16 um  sign-off        +28.7   0    +9.8   n/a                  0      7,108 um2, 66.5%  `dir_bank_grid.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -37,6 +38,7 @@ First complete sign-off  sign-off        +40.5   0    +8.7   n/a                
 .. _dir_bank_pin_access.rst: dir_bank_pin_access.rst
 .. _dir_bank_first_route.rst: dir_bank_first_route.rst
 .. _dir_bank_first_signoff.rst: dir_bank_first_signoff.rst
+.. _dir_bank_grid.rst: dir_bank_grid.rst
 
 2. Top level
 ============

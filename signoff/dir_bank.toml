@@ -2,7 +2,7 @@
 # dir_bank.toml   sign-off configuration of the directory bank
 # ------------------------------------------------------------------------------
 
-include = "signoff/dir_bank.limits.toml"
+include = ["signoff/dir_bank.limits.toml", "signoff/dir_bank_sources.toml"]
 design  = "designs/dir_bank.json"
 
 [files]
@@ -86,3 +86,15 @@ files    = ["model/macros/fakeregfile_128x64.sv", "model/macros/fakeram_256x64.s
             "model/macros/fakeram7_256x32.sv", "model/cells/ICGx1_ASAP7_75t_R.sv",
             "tb/dir_bank_r6_tb.sv"]
 plusargs = ["+test=r6"]
+
+# ------------------------------------------------------------------------------
+# Supply feed
+# ------------------------------------------------------------------------------
+
+# The bank's IR run is fed where the top's M6 straps cross its M5 straps, as
+# the top's floorplan writes them. The committed copy must equal the one of
+# the last build.
+
+[[rebuilt]]
+committed = "signoff/dir_bank_sources.toml"
+built     = "build/gerfalcon_ha/results/dir_bank_sources.toml"
