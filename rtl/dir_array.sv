@@ -123,10 +123,15 @@ module dir_array (
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // The rules hold from the first reset on. A random start state that no
-  // reset has cleared yet (a gate-level run of the top) would fail them.
-  bit checks_on = 1'b0;
-  always @(posedge clk) if (reset === 1'b1) checks_on <= 1'b1;
+  // The rules hold once reset has been high for four edges in a row. From a
+  // random start (a gate-level run of the top) the reset flop's own first
+  // value can look like a reset that has cleared nothing.
+  bit [3:0] reset_history = '0;
+  bit       checks_on     = 1'b0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) checks_on <= 1'b1;
+  end
 
   one_write_source: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) $onehot0({init_write, replay_write, request_write}));
 `endif
