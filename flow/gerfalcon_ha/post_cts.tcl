@@ -13,23 +13,45 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 # The bank's registers see its clock pin's edge later by the tree inside it,
-# which the slow timing view gives as min_ and max_clock_tree_path. The
-# balance takes the midpoint, at the sharpest edge of the table.
+# which the slow timing view gives as min_ and max_clock_tree_path against
+# the slew at the pin. The balance takes the midpoint at the slew that the
+# trunk gives each bank. At the table's sharpest edge the figure fell 14 ps
+# short of the 41 ps slew at the pins, and the banks' port registers were
+# clocked up to 15 ps after the spine registers facing them.
 set bank_lib [lsearch -inline $::env(SLOW_LIB_FILES) */dir_bank_slow.lib]
 set file [open $bank_lib]
 set text [read $file]
 close $file
 set start [string first {pin("clk_core")} $text]
 set pin   [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
-set pattern {timing_type : SIDE_clock_tree_path;.*?cell_rise\([^)]*\) *\{[^"]*"([-0-9.eE+]+)[,"]}
-set bank_latency 0.0
+set pattern {timing_type : SIDE_clock_tree_path;.*?cell_rise\(([^)]*)\) *\{[^"]*"([^"]*)"}
+set ::bank_tables {}
 foreach side {min max} {
-    if {![regexp [string map [list SIDE $side] $pattern] $pin -> value]} {
+    if {![regexp [string map [list SIDE $side] $pattern] $pin -> template values]} {
         error "post_cts.tcl: no ${side}_clock_tree_path on clk_core in $bank_lib"
     }
-    set bank_latency [expr {$bank_latency + $value / 2}]
+    if {![regexp "lu_table_template\\($template\\) *\\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"" $text -> slews]} {
+        error "post_cts.tcl: no template $template in $bank_lib"
+    }
+    dict set ::bank_tables $side [list [split $slews ,] [split $values ,]]
 }
-puts [format "post_cts.tcl: bank latency %.1f ps from %s" $bank_latency [file tail $bank_lib]]
+
+proc table_value {table slew} {
+    lassign $table slews values
+    set last [expr {[llength $slews] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $slews $i]
+    set x1 [lindex $slews [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc bank_latency {iterm} {
+    set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max_rise]
+    expr {([table_value [dict get $::bank_tables min] $slew] + [table_value [dict get $::bank_tables max] $slew]) / 2}
+}
 
 # ------------------------------------------------------------------------------
 # Tap balance
@@ -46,14 +68,14 @@ proc arrival {iterm} {
     expr {($early + $late) / 2}
 }
 
-proc tap_arrivals {bank_latency} {
+proc tap_arrivals {} {
     set arrivals {}
     dict for {head pins} $::clock_taps {
         set sum 0.0
         foreach iterm $pins { set sum [expr {$sum + [arrival $iterm]}] }
         set mean [expr {$sum / [llength $pins]}]
         if {[[[$head getInst] getMaster] isBlock]} {
-            set mean [expr {$mean + $bank_latency}]
+            set mean [expr {$mean + [bank_latency $head]}]
         }
         dict set arrivals $head $mean
     }
@@ -68,8 +90,10 @@ proc tap_name {head} {
 }
 
 # Early taps get delay buffers at their input, a round at a time, until
-# every tap is within one buffer of the latest. The trunk nets are
-# dont_touch, so the buffers are wired by hand.
+# every tap is within half a buffer of the latest. The target stays that of
+# the first round, so that a tap that overshoots does not pull the others
+# up after it. The trunk nets are dont_touch, so the buffers are wired by
+# hand.
 proc pad_tap {head master} {
     set inst [$head getInst]
     set net  [$head getNet]
@@ -96,11 +120,13 @@ set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set added  0
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
-    set arrivals [tap_arrivals $bank_latency]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set arrivals [tap_arrivals]
+    if {$round == 0} {
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
     set changed 0
     dict for {head mean} $arrivals {
-        set count [expr {int(($latest - $mean) / $step)}]
+        set count [expr {int(($latest - $mean) / $step + 0.5)}]
         for {set n 0} {$n < $count} {incr n} {
             pad_tap $head $delay_master
             incr added
@@ -112,7 +138,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 global_connect
 estimate_parasitics -placement
-dict for {head mean} [tap_arrivals $bank_latency] {
+dict for {head mean} [tap_arrivals] {
     puts [format "post_cts.tcl: %-18s %7.1f ps" [tap_name $head] $mean]
 }
 puts "post_cts.tcl: $added delay buffers in [expr {$round + 1}] rounds"
