@@ -2,12 +2,12 @@
 # bumps.tcl   bump pads as sign-off power sources
 # ------------------------------------------------------------------------------
 
-# Runs after the grid is built. Every bump must sit on an M9 strap of its own
-# rail, and the list is written where the sign-off configuration can take it
-# as power.sources.
+# Runs after the grid is built. Every bump's pad must stand over M9 straps of
+# its own rail, and the list is written where the sign-off configuration can
+# take it as power.sources.
 
-# A pad feeds its strap over the pad's length, so sign-off is fed at points
-# along the strap under each pad. Sign-off makes each point a square as wide
+# A pad feeds the straps under it over the pad's length, so sign-off is fed
+# at points along each strap under each pad. Sign-off makes each point a square as wide
 # as the strap, so the points are spread until their squares cover the pad's
 # length. One point at the bump's centre would read more drop in the strap.
 
@@ -34,21 +34,25 @@ dict for {net points} $bumps {
         set under {}
         foreach strap $straps {
             lassign $strap x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set under $strap }
+            if {$x1 > $x - $bump_pad / 2 && $x0 < $x + $bump_pad / 2 && $y >= $y0 && $y <= $y1} {
+                lappend under $strap
+            }
         }
-        if {$under eq ""} {
-            error [format "bumps.tcl: %s bump at %.3f %.3f um is on no M9 strap of %s" $net $x $y $net]
+        if {[llength $under] == 0} {
+            error [format "bumps.tcl: %s bump at %.3f %.3f um has no M9 strap of %s under its pad" $net $x $y $net]
         }
 
-        lassign $under x0 y0 x1 y1
-        set width [expr {min($x1 - $x0, $bump_pad)}]
-        set steps [expr {int(ceil($bump_pad / $width - 1e-6))}]
-        set spread [expr {$steps > 1 ? ($bump_pad - $width) / ($steps - 1) : 0.0}]
-        set strap_x [expr {($x0 + $x1) / 2}]
-        for {set step 0} {$step < $steps} {incr step} {
-            set point_y [expr {$y - ($bump_pad - $width) / 2 + $step * $spread}]
-            if {$point_y < $y0 || $point_y > $y1} continue
-            lappend sources [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        foreach strap $under {
+            lassign $strap x0 y0 x1 y1
+            set width [expr {min($x1 - $x0, $bump_pad)}]
+            set steps [expr {int(ceil($bump_pad / $width - 1e-6))}]
+            set spread [expr {$steps > 1 ? ($bump_pad - $width) / ($steps - 1) : 0.0}]
+            set strap_x [expr {($x0 + $x1) / 2}]
+            for {set step 0} {$step < $steps} {incr step} {
+                set point_y [expr {$y - ($bump_pad - $width) / 2 + $step * $spread}]
+                if {$point_y < $y0 || $point_y > $y1} continue
+                lappend sources [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            }
         }
         incr count
     }

@@ -41,23 +41,29 @@ add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offs
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7  -offset 1.2
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.4
 
-# Each M9 strap is centred under a column of bumps of its own rail, VDD
-# first. Both layers run to the die edge, or their ends would be trimmed back
+# Each column of bumps stands over M9 straps of its own rail, VDD first.
+# Both layers run to the die edge, or their ends would be trimmed back
 # to the last via, short of the outer bumps.
 #
 # M8 and M9 carry the current from the bumps, and the kit gives them 0.4 ohm
 # a square. At 1.6 um wide, with each rail's M8 every 20 um, the top dropped
-# 5.2% on VDD and 6.2% on VSS. M9 is 10 um wide, and M8 takes the layer's
-# largest width of 2 um with each rail every 10 um. VSS straps lie 5 um
-# either side of each VSS bump and VDD straps right under each VDD bump, so
-# that every pad stands over M8 of its rail.
+# 5.2% on VDD and 6.2% on VSS. M8 takes the layer's largest width of 2 um
+# with each rail every 10 um. VSS straps lie 5 um either side of each VSS
+# bump and VDD straps right under each VDD bump, so that every pad stands
+# over M8 of its rail. Under each bump column M9 is four straps of 2 um, the
+# layer's largest width, 3 um apart. The grid builder dropped every second
+# strap at 1 and 2 um, though the spacing rule asks for 1 um.
 set m8_pitch  [expr {$bump_pitch / 2}]
 set m8_offset [expr {fmod($bump_y0 - $m8_pitch / 2, $m8_pitch)}]
 
 add_pdn_stripe -grid top -layer M8 -width 2.0  -spacing 3.0  -pitch $m8_pitch \
     -offset $m8_offset -starts_with GROUND -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 10.0 -spacing 10.0 -pitch 40.0 \
-    -offset $bump_x0 -starts_with POWER -extend_to_boundary
+foreach {net column_offset} [list VDD 0.0 VSS $bump_pitch] {
+    foreach strap_offset {-7.5 -2.5 2.5 7.5} {
+        add_pdn_stripe -grid top -layer M9 -nets $net -width 2.0 -pitch [expr {2 * $bump_pitch}] \
+            -offset [expr {$bump_x0 + $column_offset + $strap_offset}] -extend_to_boundary
+    }
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
