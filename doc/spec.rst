@@ -677,7 +677,8 @@ A bank uses M1 and M2 rails and M5 straps over its whole outline, 0.12 µm
 wide and 2.16 µm apart for each net. The M5 straps are its supply pins and
 cross the macros' M4 supply bars. The top adds M6 straps every 2.7 µm and
 M7 straps every 5.4 µm for each net, which reach the banks' M5 pins, M8
-straps of 2 µm every 10 µm and M9 straps of 10 µm. They are fed from a bump
+straps of 2 µm every 10 µm, and under each bump column four M9 straps of
+2 µm, 3 µm apart, 2 µm being the widest M9 that the rules allow. They are fed from a bump
 array centred on the die, in which VDD and VSS bumps alternate every 20 µm
 in both directions, so each rail has a bump every 40 µm. Each bump stands
 on a 16 µm pad over the M9 strap of its rail.
@@ -694,7 +695,7 @@ load, and the drops of the sign-off runs are given below.
 Level      Feed                                VDD      VSS      Limit
 =========  ==================================  =======  =======  =====
 dir_bank   top M6 crossings of its M5 pins     0.42%    0.38%    0.5%
-top        bump pads on M9                     1.95%    1.90%    2.5%
+top        bump pads on M9                     1.88%    1.80%    2.5%
 =========  ==================================  =======  =======  =====
 
 The bank's own IR run is fed where the top's M6 straps cross its M5 pins,

@@ -2,9 +2,9 @@
 .. dir_bank_grid.rst   bank grid pitch and its complete sign-off
 .. ============================================================================
 
-==========================================
+===========================================
 dir_bank, strap pitch and complete sign-off
-==========================================
+===========================================
 
 The first complete sign-off of the bank (``dir_bank_first_signoff.rst``)
 failed the static IR-drop check at 1.11% on VDD and 1.15% on VSS, against
@@ -81,7 +81,9 @@ The run wrote its figures to ``runs/signoff.csv``. The rtl check notes that
 222 of 11,469 compare points rest on 20,000 random cycles rather than a
 proof.
 
-The same run with the M6 feed points, ``signoff run signoff/dir_bank.toml
---record --out build/signoff/dir_bank -j 8``, ended with SIGNOFF PASS, 28
-checks passed (rebuilt now among them) and 6 not applicable. Its figures
-equal those of bank_full2 but for the drop, 0.43% on VDD and 0.39% on VSS.
+The bank's sign-off of record is the same run on the frozen RTL (commit
+c83fab4) with the final feed points, ``signoff run signoff/dir_bank.toml
+--record --out build/signoff/dir_bank -j 6``. It ended with SIGNOFF PASS,
+28 checks passed (rebuilt now among them) and 6 not applicable. Its
+figures equal those of bank_full2 but for the drop, 0.42% on VDD and 0.38%
+on VSS, and for line coverage, 99.5%.

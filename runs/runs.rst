@@ -62,6 +62,7 @@ Hold repaired after route   GDS            +33.6   0         +17.4  3 tracks on 
 M6 straps every 2.7 um      GDS            +41.1   0         +16.5  4 tracks on 4 edges  0    89,046 um2, 63.8%  `gerfalcon_ha_top_ir.rst`_
 M7 straps every 5.4 um      GDS            +45.1   0         +17.1  7 tracks on 7 edges  0    89,068 um2, 63.8%  `gerfalcon_ha_top_ir.rst`_
 Bank latency at pin slew    GDS            +42.4   0         +17.1  4 tracks on 3 edges  0    89,072 um2, 63.8%  `gerfalcon_ha_port_skew.rst`_
+M9 as 2 um straps           sign-off       +44.5   0         +15.7  4 tracks on 4 edges  0    89,073 um2, 63.8%  `gerfalcon_ha_signoff.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
@@ -70,3 +71,4 @@ Bank latency at pin slew    GDS            +42.4   0         +17.1  4 tracks on 
 .. _gerfalcon_ha_shift_hold.rst: gerfalcon_ha_shift_hold.rst
 .. _gerfalcon_ha_top_ir.rst: gerfalcon_ha_top_ir.rst
 .. _gerfalcon_ha_port_skew.rst: gerfalcon_ha_port_skew.rst
+.. _gerfalcon_ha_signoff.rst: gerfalcon_ha_signoff.rst

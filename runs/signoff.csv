@@ -14,3 +14,19 @@ dir_bank,setup_slack_ns,0.028728
 dir_bank,synth_cells,14549
 dir_bank,timed_endpoints,18643
 dir_bank,wire_length_um,155631
+gerfalcon_ha,bench_latency_cycles,11
+gerfalcon_ha,bench_latency_spread_cycles,0
+gerfalcon_ha,bench_lookups_per_cycle,3.254
+gerfalcon_ha,cell_area_um2,3020.99
+gerfalcon_ha,core_area_um2,139649
+gerfalcon_ha,die_area_um2,139649
+gerfalcon_ha,excepted_endpoints,752
+gerfalcon_ha,exceptions,17
+gerfalcon_ha,hold_slack_ns,0.015746
+gerfalcon_ha,max_delays_ns,5.4
+gerfalcon_ha,period_ns,0.9
+gerfalcon_ha,power_mw,833.386
+gerfalcon_ha,setup_slack_ns,0.0445
+gerfalcon_ha,synth_cells,12416
+gerfalcon_ha,timed_endpoints,23760
+gerfalcon_ha,wire_length_um,389135
