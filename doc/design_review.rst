@@ -14,9 +14,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding has a failing case. Findings R1 to R10 come from the
 first pass and S1 and S2 from a second pass over the revised plan, and the
-plan was fixed for them before design work began. D1 and D2 were found in
-the design itself, D1 in the layout and D2 by the epoch run of the
-testbench, and were fixed there. High marks a wrong result at
+plan was fixed for them before design work began. D1 to D5 were found in
+the design itself and fixed there: D1 in the layout, D2 by the epoch run of
+the testbench, D3 and D5 by sign-off, and D4 by the port clock check. High marks a wrong result at
 the ports or a missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
@@ -117,4 +117,20 @@ D2    High-water status cleared at the    medium    HW_STATUS clears when the co
       of the new epoch, and two waiting             the status path, and each bank
       reports of one bank merged.                   counts its waiting reports
                                                     (interface 5.2, 6.2).
+
+D3    The bank's memory clock buffers     medium    M5 straps every 2.16 µm instead     sign-off IR-drop check of the
+      at the channel row ends dropped               of 5.4 µm (specification 9).        bank, fed at the top's M6
+      1.1%, four times from the nearest                                                 crossings
+      strap along the rails.
+
+D4    The top's trunk read the bank's     medium    The bank's latency is read at the   make port-clocks, skew at
+      latency at 0 ps input slew, so                slew measured at each bank's        every bank boundary at SS
+      port registers of the banks with              clock pin (specification 5.1).      and FF
+      the slowest clock edges were
+      clocked 28.6 ps after the spine
+      registers facing them.
+
+D5    Single M9 straps of 10 µm broke     high      Four M9 straps of 2 µm under each   sign-off DRC check of the top
+      the rules' 2 µm width limit                   bump column (specification 9).
+      under every bump.
 ====  ==================================  ========  ==================================  ==============================

@@ -371,7 +371,15 @@ and hold also at FF, with an uncertainty of 25 ps for setup and 8 ps for
 hold. clk_core enters at the south edge below the spine. Its trunk runs up
 the spine and taps to each bank's clock pin and to the top's register
 groups. The top's registers are balanced against the bank's internal clock
-latency, taken from the bank's timing view.
+latency, taken from the slow timing view at the slew measured at each
+bank's clock pin.
+
+The bank's port budgets (550 ps outside, 325 ps inside and 25 ps of
+uncertainty) are all counted from one mean clock arrival, so the skew
+between a bank's port registers and the top's registers that face them must
+stay within the 25 ps of uncertainty. The port clock check holds every
+launching and capturing pair across each bank boundary to that bound at SS
+and FF.
 
 clk_reg has a period of 10 ns and is asynchronous to clk_core. It enters at
 the west edge beside the register port and clocks reg_port alone.
