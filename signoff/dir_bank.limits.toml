@@ -33,3 +33,11 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# ------------------------------------------------------------------------------
+# Outline of the frozen RTL
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # 89.1 x 120.42 um at 63% start utilization
+max    = 10730

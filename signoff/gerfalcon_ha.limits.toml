@@ -103,3 +103,11 @@ max    = 12
 [[goal]]
 figure = "bench_max_latency_spread_cycles"   # every bank and port answers alike
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline of the frozen RTL
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # 262.548 x 531.9 um, banks at 63% start utilization
+max    = 139650
