@@ -91,9 +91,10 @@ plusargs = ["+test=r6"]
 # Supply feed
 # ------------------------------------------------------------------------------
 
-# The bank's IR run is fed where the top's M6 straps cross its M5 straps, as
-# the top's floorplan writes them. The committed copy must equal the one of
-# the last build.
+# The bank's IR run is fed where the top's M6 straps cross the M5 straps of
+# u_bank_6, as the top's floorplan writes them. Of the four pairs' feeds,
+# that of pair 3 gave the largest drop. The committed copy must equal the
+# one of the last build.
 
 [[rebuilt]]
 committed = "signoff/dir_bank_sources.toml"

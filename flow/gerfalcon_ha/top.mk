@@ -56,7 +56,7 @@ floorplan-top: synth-top
 	$(call orfs,$(TOP)) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(TOP),2_floorplan)
 	python3 $(TOP_FLOW)/bank_sources.py --def $(TOP_RESULTS)/2_floorplan.def --lef $(filter %/dir_bank.lef,$(top_bank_lefs)) \
-	    --instance u_bank_0 --out $(TOP_RESULTS)/dir_bank_sources.toml
+	    --instance u_bank_6 --out $(TOP_RESULTS)/dir_bank_sources.toml
 	$(call stage_done,$(TOP),floorplan)
 
 # ------------------------------------------------------------------------------
