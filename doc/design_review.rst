@@ -14,9 +14,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding has a failing case. Findings R1 to R10 come from the
 first pass and S1 and S2 from a second pass over the revised plan, and the
-plan was fixed for them before design work began. D1 to D5 were found in
+plan was fixed for them before design work began. D1 to D9 were found in
 the design itself and fixed there: D1 in the layout, D2 by the epoch run of
-the testbench, D3 and D5 by sign-off, and D4 by the port clock check. High marks a wrong result at
+the testbench, D3 and D5 by sign-off, D4 by the port clock check, and D6
+to D9 by reading the signed-off design and its surviving mutants. High marks a wrong result at
 the ports or a missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
@@ -133,4 +134,93 @@ D4    The top's trunk read the bank's     medium    The bank's latency is read a
 D5    Single M9 straps of 10 µm broke     high      Four M9 straps of 2 µm under each   sign-off DRC check of the top
       the rules' 2 µm width limit                   bump column (specification 9).
       under every bump.
+
+D6    The pipeline model checked the      medium    The model takes the macro write     make model and make
+      planned pipeline, with the write              one edge after S5, with the         model-breaks, with a break of
+      at the S5 edge. The built bank's              one-entry history and the           the distance-5 bypass; its
+      distance-5 bypass, for an update              last-write register, as built       counterexample is a case of
+      followed five slots later by a                (specification 11.4).               the arrays run
+      read or a rollback, had only
+      directed runs.
+
+D7    A bank whose replay engine left     medium    The bank's own bench checks at      dir_bank_r6_tb in the bank's
+      reset as in a rollback pulsed                 the bank's pins that every status   sign-off mutant check (draw
+      sts_replay_done after reset, and              output stays idle from reset to     96 caught)
+      no bench looked at the bank's                 the first request
+      own pins.                                     (specification 11.2).
+
+D8    The epoch field of the record       high      Each replayed record's epoch is     epoch run, records of another
+      word was written and never read.              compared with the epoch             epoch planted through
+      A bank that missed a commit                   controller's number, sent on        ERR_INJECT target 3; mutant
+      marker, or whose log count was                ctl_epoch, and a record of          draws 11 and 29 of the bank
+      too high, replayed records of an              another epoch ends the rollback     caught (section 2)
+      earlier epoch and undid committed             failed (specification 2.5, 2.7;
+      updates, and a bank whose epoch               interface 5.3, 6.2).
+      never stepped passed every run.
+
+D9    The bank's IR run was fed at the    medium    The bank's IR run was made from     sign-off IR-drop check of the
+      crossings of u_bank_0 only, while             the feed of each pair, and the      bank, fed at the crossings of
+      the pairs' crossings differ in                configuration takes that of pair    u_bank_6
+      number by about 2%.                           3, the worst (specification 9).
 ====  ==================================  ========  ==================================  ==============================
+
+2 Review of the epoch field change
+==================================
+
+Finding D8 changes the architecture after the RTL freeze. The change to
+specification sections 2.5 and 2.7 and interface sections 4 and 5 was
+reviewed before the RTL was changed, against the requirements and the two
+specification documents alone, with no access to the RTL. The review
+accepted the change with the changes below, and found no legal sequence in
+which a correct design reports a false mismatch (a commit in progress, a
+rollback right after a commit, the first epoch, a reset of either domain,
+the record written at the marker's S4 edge, nack slots, a full log). The
+table below gives each of its findings and how it was settled.
+
+====  =========================================  ========  ==========================================
+No.   Finding                                    Severity  Settled by
+====  =========================================  ========  ==========================================
+E1    The interface defined the field as the     high      The field is the epoch of the request by
+      epoch of STATUS when the record is                   its grant order; STATUS steps later at the
+      written, which a request granted right               done event (interface 4; specification
+      after a commit contradicts.                          2.5).
+E2    No legal sequence at the ports can make    high      ERR_INJECT target 3 changes the epoch
+      a mismatch, so the compare could not be              field before encoding (interface 6.2);
+      tested.                                              epoch run cases in the newest record and
+                                                           in record 0.
+E3    ctl_epoch adds 16 pins a bank and 144      medium    Kept: a compare with the bank's own number
+      flops; the bank's own number finds the               misses a bank that skipped a commit
+      same stale records.                                  marker, whose number and log both stay
+                                                           old. ctl_epoch is held in a bank control
+                                                           flop; the pin and flop figures follow the
+                                                           new build (specification 7, 8).
+E4    The stage at which a record takes the      medium    The bank's number as it stands in the
+      epoch was not stated.                                request's S4 cycle (specification 2.5);
+                                                           epoch run, first updates two to four
+                                                           cycles after a commit.
+E5    The first replay read against the last     medium    Stated: the first replay read takes its
+      record's macro write was not stated.                 address at least two edges after the last
+                                                           record is written (specification 2.7);
+                                                           pipeline model with the write one edge
+                                                           after S5.
+E6    The reason claimed more than the compare   medium    Specification 2.5 claims only a missed
+      finds (a count too low, records before a             commit marker and a count too high, and
+      core reset, the 16-bit wrap).                        lists what is not found.
+E7    A rollback of an empty log was not         low       Stated (specification 2.7, interface
+      defined.                                             5.3); epoch run, empty logs in epoch 0
+                                                           and after a commit of a full log.
+E8    The wrap of the 16-bit number was not      low       Modulo 2^16 (interface 6.2); a wrap run
+      stated.                                              of 65,536 commits is not made.
+E9    The compare's stage and its order          low       Taken from the record word's flop after
+      against done were not given.                         correction; the failed flag is set at
+                                                           least two edges before done
+                                                           (specification 2.7).
+E10   Wording: stability of ctl_epoch, the       low       Reworded (specification 2.7, interface
+      compare on the corrected word, records               5.3). LOG_COUNT and HW_STATUS after a
+      covered.                                             failed rollback are left as specified for
+                                                           any rollback.
+E11   Test tables and models not updated.        medium    Specification 11.2 lists the new cases;
+                                                           the pipeline model carries no epoch field,
+                                                           which specification 11.4 states.
+====  =========================================  ========  ==========================================
+

@@ -269,7 +269,11 @@ check bits. The invalid codeword is all zeros.
 A log record is 96 bits. The first 64 bits hold the old entry codeword.
 The record word holds the set in bits 7:0, the way in bits 9:8, the epoch
 in bits 25:10 and the six check bits of a (32,26) SEC-DED code in bits
-31:26.
+31:26. The epoch is the number of the epoch to which the request belongs by
+its grant order (section 5.3). STATUS shows that number from the commit's
+done event on, while requests granted after the commit may already be
+logged with it. A rollback checks it against the epoch being rolled back
+(section 5.3).
 
 A request reads the four ways of its set. A single-bit error in a way read
 from the array is corrected and counted, and the request proceeds. A
@@ -315,8 +319,9 @@ Code   Event             Meaning
 =====  ================  ======================================================
 0      done              the command in progress has completed
 1      log high-water    a bank's log has reached HW_THRESHOLD records
-2      rollback failed   a log record could not be read; requests get nack
-                         until the core reset
+2      rollback failed   a log record could not be read, or belongs to
+                         another epoch; requests get nack until the core
+                         reset
 3      not used
 =====  ================  ======================================================
 
@@ -352,6 +357,15 @@ are unknown. The bank replays the rest, the rollback failed event is
 raised instead of done, and every request gets nack until the core reset.
 An old codeword is written back as it was stored, errors included, so a
 damaged one shows as uncorrectable at its next use.
+
+The epoch field of each corrected record word, from the newest record to
+record 0, must equal the epoch number of STATUS, which is the epoch being
+rolled back. A single-bit error in the field is corrected first and so
+gives done. A record of another epoch means that a bank's log count or
+epoch number is wrong. The bank still writes it back, the rollback ends
+with the rollback failed event instead of done, and every request gets nack
+until the core reset. A rollback of an empty log reads no record and ends
+with done.
 
 6 Register port
 ===============
@@ -389,18 +403,21 @@ Address    Register           Type  Reset   Content
 =========  =================  ====  ======  ====================================================
 
 The epoch number in STATUS steps at the edge at which a commit's done event
-is raised.
+is raised, and counts modulo 2^16.
 
 ERR_INJECT plants an error in the named bank, in the next write of its
 target that reaches the bank's write stage after the register write. That
 write may belong to a request that was already in flight. The error is
 planted after the write is encoded, and bits a and b of the stored word are
 inverted, only one bit where a equals b. The targets are 0 (directory
-entry, bits 0 to 63), 1 (log old codeword, bits 0 to 63) and 2 (log record
-word, bits 0 to 31). For target 2 a bit number of 32 or more plants nothing
-in the record word, but the bank still reports the write as done, so bit 31
-reads 0. Target 3 plants nothing, and so does a bank number of NUM_BANKS or
-more. Bit 31 reads 0 once the error has been planted, and stays 1 while
+entry, bits 0 to 63), 1 (log old codeword, bits 0 to 63), 2 (log record
+word, bits 0 to 31) and 3 (epoch field of the log record, bits 0 to 15). For
+target 2 a bit number of 32 or more, and for target 3 one of 16 or more,
+plants nothing, but the bank still reports the write as done, so bit 31
+reads 0. Target 3 changes the epoch before the record word is encoded, so
+the stored word has correct check bits and names another epoch, which the
+next rollback reports as failed. A bank number of NUM_BANKS or more plants
+nothing. Bit 31 reads 0 once the error has been planted, and stays 1 while
 nothing has been planted. Initialization and replay writes are never
 planted, and forwarded values are not affected.
 

@@ -229,6 +229,25 @@ bank's 16-bit epoch number and six check bits of a (32,26) code. Records 0 to
 255 lie in the first 256x64 and 256x32 pair, and records 256 to 511 in the
 second.
 
+The epoch field holds the number of the epoch to which the request belongs
+by its grant order (Gerfalcon-HA interface, section 5.3). The bank keeps its
+own 16-bit epoch number, cleared by the core reset and stepped at the commit
+marker's S4 edge, and a record takes that number as it stands in the
+request's S4 cycle. A request ahead of the marker is in S4 before that edge
+and a request behind it after, so each record carries the epoch of its
+request. The number counts modulo 2^16.
+
+The field lets a rollback find records that the log count should not cover.
+If a bank missed a commit marker, or its count were too high, the replay
+would read records of an earlier epoch, whose check bits are correct, and
+write back values from before a commit. The replay therefore checks the
+field against the epoch controller's own number (section 2.7). A count that
+is too low, records of an epoch that lies 2^16 commits back, and records of
+an earlier, rolled-back attempt at the same epoch are not found. The last
+are harmless, since they hold values from the start of the same epoch. The
+core reset clears the count and both epoch numbers but not the log, so its
+old records can only be reached through a count that is too high.
+
 2.6 Commit
 ----------
 
@@ -251,7 +270,32 @@ count-1 down to record 0, one record a cycle. It checks each record word,
 corrects a single-bit error, and writes the stored old codeword back to the
 set and way that the record names. A record word with a double-bit error
 names no usable set or way, so it is skipped and sts_replay_failed is set
-until the next core reset. After the last record the bank clears its flags
+until the next core reset.
+
+The bank also compares the epoch field of each corrected record word with
+the epoch controller's number. The epoch controller clears its number at the
+core reset and steps it at the edge at which a commit's done event is
+raised, after the marker has passed every bank, and takes no command while
+one is in progress. During a rollback its number therefore equals the epoch
+of every record that the log count covers. It reaches each bank on
+ctl_epoch through the bank's spine stage, two edges after it steps, and the
+bank holds it in a control flop. A record with another epoch sets
+sts_replay_failed until the next core reset, as a double-bit error does.
+Its set and way are still written, since after a failed rollback every
+request gets nack until the core reset, whose sweep clears the array. The
+compare is made on the record word's flop after correction and only loads
+the failed flag, so it stays off the write path, and the flag is set at
+least two edges before the done flop is loaded. ERR_INJECT target 3 changes
+the epoch field of the next record before it is encoded, which gives a
+record of another epoch with correct check bits (Gerfalcon-HA interface,
+section 6.2).
+
+The first replay read takes its address at least two edges after the
+macros have taken the last record, because the drain waits until S5 is
+empty. A log count of zero reads no record, and the done flop is loaded
+once the replay pipeline is empty.
+
+After the last record the bank clears its flags
 and count, arms the high-water report and holds sts_replay_done until
 ctl_rollback falls. A full log replays in 512 cycles, and a rollback ends
 within about 530 cycles of its acceptance.
@@ -707,11 +751,26 @@ top        bump pads on M9                     1.88%    1.80%    2.5%
 =========  ==================================  =======  =======  =====
 
 The bank's own IR run is fed where the top's M6 straps cross its M5 pins,
-at the crossings of u_bank_0, so that the drop along the bank's M5 straps
-is counted in the bank. The pairs lie 126.432 µm apart, which is not a
-multiple of the M6 pitch, so the crossings of each pair lie 2.232 µm from
-those of the next, and their number differs by about 2%. The top's IR run
-loads each bank at its M5 pins and so counts the drop along them again.
+so that the drop along the bank's M5 straps is counted in the bank. The
+pairs lie 126.432 µm apart, which is not a multiple of the M6 pitch, so the
+crossings of each pair lie 2.232 µm from those of the next, and their number
+differs by about 2%. The two banks of a pair have the same crossings in
+their own coordinates. The bank's IR run was made from the crossings of each
+pair, and the sign-off configuration takes those of pair 3 (u_bank_6), which
+gave the largest drop. The table below gives the four runs.
+
+====  ========  ===============  ========  ========
+Pair  Instance  Points VDD, VSS  VDD      VSS
+====  ========  ===============  ========  ========
+0     u_bank_0  1780, 1890       0.4206%  0.3841%
+1     u_bank_2  1779, 1890       0.4187%  0.3831%
+2     u_bank_4  1819, 1848       0.4229%  0.3786%
+3     u_bank_6  1819, 1848       0.4239%  0.3816%
+====  ========  ===============  ========  ========
+
+The spread is under 0.006 points of the supply on either rail, well inside
+the bank's 0.5% share. The top's IR run loads each bank at its M5 pins and so
+counts the drop along them again.
 
 10 Budgets
 ==========
@@ -811,7 +870,12 @@ epoch        commit boundary and grant stop, update, commit and update of one
              entry followed by a rollback, the nack window, back-to-back
              rollbacks, a log count of 511 and a full log, high-water then
              rollback then refill, events held and ordered, reserved
-             commands, a two-bit error in a record word before a rollback
+             commands, a two-bit error in a record word before a rollback,
+             a record of another epoch (ERR_INJECT target 3) in the newest
+             record and in record 0, a single-bit error in the epoch field,
+             first updates granted two to four cycles after a commit's
+             acceptance and then rolled back, empty logs rolled back in
+             epoch 0 and after a commit of a full log
 ecc          single and double errors planted in every target, forwarded
              values unchecked, a record-word error during replay, both
              counters saturating
@@ -835,7 +899,9 @@ protocol     the three cases of section 11.4 found by the protocol models,
 The top is built with eight banks only (section 1), so the four-bank case
 is run on the bank alone. A bank testbench built with GHA_FOUR_BANKS
 defined drives two lines that differ only in address bit 31 and checks that
-they keep separate entries.
+they keep separate entries. The same bench checks at the bank's own pins
+that every status output stays idle from reset until the first request,
+and that sts_ready rises once at the end of the sweep.
 
 The runs print the figures below, one line each in the form FIGURE name
 value.

@@ -25,6 +25,7 @@ module bank_write
   input  logic [63:0]            directory_mask,
   input  logic [63:0]            code_mask,
   input  logic [31:0]            record_mask,
+  input  logic [15:0]            epoch_mask,
 
   output logic [CODEWORD_W-1:0]  directory_data,
   output logic [CODEWORD_W-1:0]  log_code,
@@ -64,7 +65,7 @@ module bank_write
   );
 
   secded_32_26_encode u_encode_record (
-    .data     ({epoch, s4_way, s4_set}),
+    .data     ({epoch ^ epoch_mask, s4_way, s4_set}),
     .codeword (record_codeword)
   );
 

@@ -22,6 +22,7 @@ module dir_bank
   input  logic [1:0]       ctl_inject_target,
   input  logic [5:0]       ctl_inject_bit_a,
   input  logic [5:0]       ctl_inject_bit_b,
+  input  logic [15:0]      ctl_epoch,
 
   output logic             rsp_valid,
   output logic [59:0]      rsp_data,
@@ -117,6 +118,7 @@ module dir_bank
   logic [63:0]                directory_mask;
   logic [63:0]                code_mask;
   logic [31:0]                record_mask;
+  logic [15:0]                epoch_mask;
   logic [CODEWORD_W-1:0]      directory_data;
   logic [CODEWORD_W-1:0]      log_code;
   logic [RECORD_W-1:0]        log_record;
@@ -340,6 +342,7 @@ module dir_bank
     .directory_mask    (directory_mask),
     .code_mask         (code_mask),
     .record_mask       (record_mask),
+    .epoch_mask        (epoch_mask),
     .inject_done       (sts_inject_done)
   );
 
@@ -362,6 +365,7 @@ module dir_bank
     .directory_mask        (directory_mask),
     .code_mask             (code_mask),
     .record_mask           (record_mask),
+    .epoch_mask            (epoch_mask),
     .directory_data        (directory_data),
     .log_code              (log_code),
     .log_record            (log_record),
@@ -397,12 +401,21 @@ module dir_bank
 
   assign pipeline_busy = s0_live | s1_live | s2_live | s3_live | s4_live | s5_live;
 
+  // The epoch controller's number, held in a control flop like every other
+  // bank input, is what each replayed record must carry.
+  logic [15:0] rollback_epoch;
+
+  always_ff @(posedge clk_core) begin
+    rollback_epoch <= ctl_epoch;
+  end
+
   replay_engine u_replay (
     .clk               (clk_core),
     .reset             (reset),
     .rollback          (rollback),
     .pipeline_busy     (pipeline_busy),
     .log_count         (sts_log_count),
+    .rollback_epoch    (rollback_epoch),
     .replay_read       (replay_read),
     .replay_record     (replay_record),
     .read_code         (read_code),

@@ -17,12 +17,14 @@ module error_inject (
   output logic [63:0] directory_mask,
   output logic [63:0] code_mask,
   output logic [31:0] record_mask,
+  output logic [15:0] epoch_mask,
   output logic        inject_done
 );
 
   localparam logic [1:0] TARGET_DIRECTORY = 2'd0;
   localparam logic [1:0] TARGET_CODE      = 2'd1;
   localparam logic [1:0] TARGET_RECORD    = 2'd2;
+  localparam logic [1:0] TARGET_EPOCH     = 2'd3;
 
   logic        armed;
   logic [1:0]  target;
@@ -70,6 +72,10 @@ module error_inject (
   assign code_mask      = (armed && target == TARGET_CODE) ? flip : '0;
   assign record_mask    = (armed && target == TARGET_RECORD) ? flip[31:0] : '0;
 
-  assign planted = armed & (((target == TARGET_DIRECTORY) & directory_write) | (((target == TARGET_CODE) | (target == TARGET_RECORD)) & log_write));
+  // The epoch field is changed ahead of the encoder, so that the record word
+  // has correct check bits and names another epoch.
+  assign epoch_mask     = (armed && target == TARGET_EPOCH) ? flip[15:0] : '0;
+
+  assign planted = armed & (((target == TARGET_DIRECTORY) & directory_write) | ((target != TARGET_DIRECTORY) & log_write));
 
 endmodule

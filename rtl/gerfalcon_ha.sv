@@ -99,6 +99,7 @@ module gerfalcon_ha
   logic [NUM_BANKS-1:0][1:0]           bank_ctl_inject_target;
   logic [NUM_BANKS-1:0][5:0]           bank_ctl_inject_bit_a;
   logic [NUM_BANKS-1:0][5:0]           bank_ctl_inject_bit_b;
+  logic [NUM_BANKS-1:0][15:0]          bank_ctl_epoch;
 
   logic [NUM_BANKS-1:0]                bank_rsp_valid;
   logic [NUM_BANKS-1:0][59:0]          bank_rsp_data;
@@ -246,6 +247,7 @@ module gerfalcon_ha
       .south_ctl_inject_target     (inject_target),
       .south_ctl_inject_bit_a      (inject_bit_a),
       .south_ctl_inject_bit_b      (inject_bit_b),
+      .south_ctl_epoch             (epoch_number),
       .req_valid                   (bank_req_valid[b]),
       .req_nack                    (bank_req_nack[b]),
       .req_op                      (bank_req_op[b]),
@@ -259,6 +261,7 @@ module gerfalcon_ha
       .ctl_inject_target           (bank_ctl_inject_target[b]),
       .ctl_inject_bit_a            (bank_ctl_inject_bit_a[b]),
       .ctl_inject_bit_b            (bank_ctl_inject_bit_b[b]),
+      .ctl_epoch                   (bank_ctl_epoch[b]),
       .rsp_valid                   (bank_rsp_valid[b]),
       .rsp_data                    (bank_rsp_data[b]),
       .sts_ready                   (bank_sts_ready[b]),
@@ -306,6 +309,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[0]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[0]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[0]),
+    .ctl_epoch             (bank_ctl_epoch[0]),
     .rsp_valid             (bank_rsp_valid[0]),
     .rsp_data              (bank_rsp_data[0]),
     .sts_ready             (bank_sts_ready[0]),
@@ -337,6 +341,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[1]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[1]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[1]),
+    .ctl_epoch             (bank_ctl_epoch[1]),
     .rsp_valid             (bank_rsp_valid[1]),
     .rsp_data              (bank_rsp_data[1]),
     .sts_ready             (bank_sts_ready[1]),
@@ -368,6 +373,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[2]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[2]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[2]),
+    .ctl_epoch             (bank_ctl_epoch[2]),
     .rsp_valid             (bank_rsp_valid[2]),
     .rsp_data              (bank_rsp_data[2]),
     .sts_ready             (bank_sts_ready[2]),
@@ -399,6 +405,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[3]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[3]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[3]),
+    .ctl_epoch             (bank_ctl_epoch[3]),
     .rsp_valid             (bank_rsp_valid[3]),
     .rsp_data              (bank_rsp_data[3]),
     .sts_ready             (bank_sts_ready[3]),
@@ -430,6 +437,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[4]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[4]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[4]),
+    .ctl_epoch             (bank_ctl_epoch[4]),
     .rsp_valid             (bank_rsp_valid[4]),
     .rsp_data              (bank_rsp_data[4]),
     .sts_ready             (bank_sts_ready[4]),
@@ -461,6 +469,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[5]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[5]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[5]),
+    .ctl_epoch             (bank_ctl_epoch[5]),
     .rsp_valid             (bank_rsp_valid[5]),
     .rsp_data              (bank_rsp_data[5]),
     .sts_ready             (bank_sts_ready[5]),
@@ -492,6 +501,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[6]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[6]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[6]),
+    .ctl_epoch             (bank_ctl_epoch[6]),
     .rsp_valid             (bank_rsp_valid[6]),
     .rsp_data              (bank_rsp_data[6]),
     .sts_ready             (bank_sts_ready[6]),
@@ -523,6 +533,7 @@ module gerfalcon_ha
     .ctl_inject_target     (bank_ctl_inject_target[7]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[7]),
     .ctl_inject_bit_b      (bank_ctl_inject_bit_b[7]),
+    .ctl_epoch             (bank_ctl_epoch[7]),
     .rsp_valid             (bank_rsp_valid[7]),
     .rsp_data              (bank_rsp_data[7]),
     .sts_ready             (bank_sts_ready[7]),

@@ -11,6 +11,7 @@ module replay_engine
   input  logic                  rollback,
   input  logic                  pipeline_busy,
   input  logic [9:0]            log_count,
+  input  logic [15:0]           rollback_epoch,
 
   output logic                  replay_read,
   output logic [8:0]            replay_record,
@@ -40,6 +41,7 @@ module replay_engine
   logic [3:0]               in_flight;
   logic [RECORD_DATA_W-1:0] record;
   logic                     record_uncorrectable;
+  logic                     record_stale;
 
   // ---------------------------------------------------------------------------
   // Sequence
@@ -108,6 +110,10 @@ module replay_engine
     .uncorrectable (record_uncorrectable)
   );
 
+  // A record of another epoch is written back all the same: the rollback has
+  // failed, so every request gets nack until the core reset sweeps the array.
+  assign record_stale = record[25:10] != rollback_epoch;
+
   // The old codeword goes back as stored, errors included.
   assign replay_write = in_flight[2] & ~record_uncorrectable;
   assign replay_set   = record[7:0];
@@ -118,7 +124,7 @@ module replay_engine
     if (reset) begin
       sts_replay_failed <= 1'b0;
     end
-    else if (in_flight[2] & record_uncorrectable) begin
+    else if (in_flight[2] & (record_uncorrectable | record_stale)) begin
       sts_replay_failed <= 1'b1;
     end
   end

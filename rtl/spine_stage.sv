@@ -23,6 +23,7 @@ module spine_stage
   input  logic [1:0]       south_ctl_inject_target,
   input  logic [5:0]       south_ctl_inject_bit_a,
   input  logic [5:0]       south_ctl_inject_bit_b,
+  input  logic [15:0]      south_ctl_epoch,
 
   // to the bank
   output logic             req_valid,
@@ -38,6 +39,7 @@ module spine_stage
   output logic [1:0]       ctl_inject_target,
   output logic [5:0]       ctl_inject_bit_a,
   output logic [5:0]       ctl_inject_bit_b,
+  output logic [15:0]      ctl_epoch,
 
   // from the bank
   input  logic             rsp_valid,
@@ -103,6 +105,7 @@ module spine_stage
     ctl_inject_target <= south_ctl_inject_target;
     ctl_inject_bit_a  <= south_ctl_inject_bit_a;
     ctl_inject_bit_b  <= south_ctl_inject_bit_b;
+    ctl_epoch         <= south_ctl_epoch;
   end
 
   // ---------------------------------------------------------------------------
