@@ -82,7 +82,7 @@ floorplan-$(1): synth-$(1)
 	$$(call stage_done,$(2),floorplan)
 
 place-$(1): floorplan-$(1)
-	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb constraints/$(2).sdc flow/$(2)/config.mk flow/common/scan_stitch.tcl flow/common/place_report.tcl)
+	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb constraints/$(2).sdc flow/$(2)/config.mk $$(wildcard flow/$(2)/place_*.tcl) flow/common/scan_stitch.tcl flow/common/place_report.tcl)
 	$$(call orfs,$(2)) do-place
 	$$(call write_def,$(2),3_place)
 	$$(call stage_done,$(2),place)

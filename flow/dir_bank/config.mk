@@ -81,6 +81,7 @@ export SCAN_MAX_LENGTH = 2000
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/place_channels.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/common/place_report.tcl
 

@@ -20,3 +20,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 puts "pre_cts.tcl: [llength $::memory_clock_pins] memory clock pins taken off the clock net"
+
+# The pin channels were closed to placement by place_channels.tcl. Their
+# soft blockages stay.
+set opened 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] || [$blockage getInstance] ne "NULL"} continue
+    odb::dbBlockage_destroy $blockage
+    incr opened
+}
+puts "pre_cts.tcl: $opened pin channels opened again"
