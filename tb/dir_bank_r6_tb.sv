@@ -61,6 +61,7 @@ module dir_bank_r6_tb;
     .ctl_inject_target     (2'd3),
     .ctl_inject_bit_a      (6'd0),
     .ctl_inject_bit_b      (6'd0),
+    .ctl_epoch             (16'd0),
     .rsp_valid             (rsp_valid),
     .rsp_data              (rsp_data),
     .sts_ready             (sts_ready),
@@ -243,6 +244,67 @@ module dir_bank_r6_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Status outputs from reset to the first request
+  // ---------------------------------------------------------------------------
+
+  // Nothing is judged before three edges of reset, by which every flop of the
+  // bank has its reset value whatever state it started from.
+  localparam int RESET_EDGES = 3;
+
+  // The bank's reset flop releases at the first edge, the 128 rows enter the
+  // write register at the next 128, and sts_ready follows two edges later.
+  localparam int READY_EDGE  = 1 + 128 + 2;
+
+  int reset_edges   = 0;
+  int release_edges = 0;
+  int idle_samples  = 0;
+  bit requested     = 1'b0;
+  bit idle_faulted  = 1'b0;
+  bit ready_faulted = 1'b0;
+
+  function automatic string busy_outputs();
+    string names = "";
+    if (rsp_valid             !== 1'b0) names = {names, " rsp_valid"};
+    if (sts_log_count         !== '0)   names = {names, " sts_log_count"};
+    if (sts_highwater         !== 1'b0) names = {names, " sts_highwater"};
+    if (sts_replay_done       !== 1'b0) names = {names, " sts_replay_done"};
+    if (sts_replay_failed     !== 1'b0) names = {names, " sts_replay_failed"};
+    if (sts_ecc_corrected     !== 1'b0) names = {names, " sts_ecc_corrected"};
+    if (sts_ecc_uncorrectable !== 1'b0) names = {names, " sts_ecc_uncorrectable"};
+    if (sts_inject_done       !== 1'b0) names = {names, " sts_inject_done"};
+    return names;
+  endfunction
+
+  // The sideband is tied off here, so the first request is the first command.
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) reset_edges++;
+    else release_edges++;
+    if (req_valid === 1'b1) requested = 1'b1;
+  end
+
+  always @(negedge clk_core) begin
+    string busy;
+    bit    ready_expected;
+    if (reset_edges >= RESET_EDGES) begin
+      if (!requested) begin
+        idle_samples++;
+        busy = busy_outputs();
+        if (busy != "" && !idle_faulted) begin
+          check(1'b0, $sformatf("not idle before the first request, %0d edges after release:%s", release_edges, busy));
+          idle_faulted = 1'b1;
+        end
+      end
+
+      ready_expected = (release_edges >= READY_EDGE);
+      if (!ready_faulted && sts_ready !== ready_expected) begin
+        check(1'b0, $sformatf("sts_ready is %b %0d edges after release, expected %b (rise at edge %0d)",
+                              sts_ready, release_edges, ready_expected, READY_EDGE));
+        ready_faulted = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Test
   // ---------------------------------------------------------------------------
 
@@ -265,6 +327,9 @@ module dir_bank_r6_tb;
     rst_core_n = 1'b1;
     while (sts_ready !== 1'b1) @(negedge clk_core);
     armed = 1'b1;
+
+    // Idle after the sweep
+    repeat (8) @(negedge clk_core);
 
     // Lines 0x0000_0000 and 0x8000_0000, one request at a time
     line_a = 32'h0000_0000;
@@ -317,6 +382,7 @@ module dir_bank_r6_tb;
     // No late or extra responses
     repeat (2 * LATENCY) @(negedge clk_core);
     check(pending.size() == 0, "responses are missing");
+    check(requested && idle_samples > READY_EDGE, $sformatf("the idle watch covered only %0d edges", idle_samples));
 
     $display("%0d checks, %0d errors, %0d edges", checks, errors, edges);
     if (errors == 0 && checks > 0) $display("BENCH PASS");
