@@ -109,6 +109,9 @@ include tools/equiv.mk
 # Flat timing of both levels and the SLVT share, run outside CI.
 include scripts/checks.mk
 
+# Pin order and port budget tables of both levels.
+include scripts/tables.mk
+
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------
@@ -350,11 +353,14 @@ signoff:
 	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed+=("$$name"); }
 	run flow_bank make ci-flow-bank
 	run flow_top  make ci-flow-top
+	run pin_tables make pin-tables
 	run signoff_bank signoff run signoff/dir_bank.toml --out $(SIGNOFF_DIR)/dir_bank -j 8
 	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 4
 	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
 	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
 	run flat_timing      make flat-timing "$${extraction[@]}"
+	run budget_tables    make budget-tables BUDGET_FLAT_DIR=$(FLAT_DIR) \
+	    BUDGET_RUN='make signoff, flat timing on the sign-off extraction of $(SIGNOFF_DIR)/gerfalcon_ha'
 	run port_clocks      make port-clocks "$${extraction[@]}"
 	run vt_share         make vt-share FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
 	run utilization      make utilization

@@ -26,6 +26,7 @@ set mode     $env(FLAT_MODE)
 set corner   $env(FLAT_CORNER)
 set banks    [expr {[info exists env(FLAT_BANKS)] ? $env(FLAT_BANKS) : 8}]
 set budget   [expr {[info exists env(FLAT_BUDGET_PS)] ? $env(FLAT_BUDGET_PS) : 550}]
+set inside_budget [expr {[info exists env(FLAT_INSIDE_PS)] ? $env(FLAT_INSIDE_PS) : 325}]
 set top_sdc  [dict get {func constraints/gerfalcon_ha.sdc shift constraints/gerfalcon_ha_shift.sdc} $mode]
 
 # ------------------------------------------------------------------------------
@@ -175,6 +176,31 @@ if {$worst < 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Top ports by interface
+# ------------------------------------------------------------------------------
+
+# Reported without a verdict, since the design slack above judges every path.
+# A port set whose check the constraints turn off is reported as untimed.
+set interfaces {
+    mesh    mesh_*
+    epoch   epoch_*
+    reg     reg_*
+    scan    {scan_in* scan_out*}
+    scan_en scan_en
+    reset   {rst_core_n rst_reg_n}
+}
+foreach {interface patterns} $interfaces {
+    foreach {way direction key} {in input -from out output -to} {
+        set ports [get_ports -quiet -filter "direction == $direction" $patterns]
+        if {![llength $ports]} continue
+        set ends [find_timing_paths $key $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+        set slack untimed
+        if {[llength $ends]} { set slack [format %.1f [get_property [lindex $ends 0] slack]] }
+        puts [format "INFO  %-36s %10s" "top $interface $way $check slack ps" $slack]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Boundary paths of every bank
 # ------------------------------------------------------------------------------
 
@@ -223,6 +249,7 @@ if {$corner ne "FF"} {
     set clock  [lindex [get_clocks clk_core] 0]
     set period [sta::time_sta_ui [$clock period]]
     set limit  [expr {$budget * $period / 900.0}]
+    set inside_limit [expr {$inside_budget * $period / 900.0}]
 
     # Setup uncertainty of clk_core, as set in both modes' SDC.
     set uncertainty 25.0
@@ -247,6 +274,18 @@ if {$corner ne "FF"} {
         return $found
     }
 
+    # Required times of the rise and fall at a leaf pin, where both are timed.
+    proc required_times {leaf} {
+        set required {}
+        foreach edge {rise fall} {
+            set arrival [get_property $leaf arrival_max_$edge]
+            set slack [get_property $leaf slack_max_$edge]
+            if {abs($slack) > 1e20 || abs($arrival) > 1e20} continue
+            lappend required [expr {$arrival + $slack}]
+        }
+        return $required
+    }
+
     foreach instance $instances {
         set times {}
         dict for {pin corners} $latencies {
@@ -261,31 +300,39 @@ if {$corner ne "FF"} {
         set mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
         puts [format "INFO  %-36s %10.1f" "$instance mean clock arrival ps" $mean]
 
+        # An input's outside side ends at its loads in the bank, where the
+        # inside side begins, and an output's begins at its driver. Both sides
+        # are counted from the mean clock arrival, so with the slack they add
+        # up to the period less the uncertainty.
         foreach pattern [concat $inputs $outputs] {
             set direction [expr {$pattern in $inputs ? "input" : "output"}]
             set worst ""
+            set worst_inside ""
             set missing 0
             foreach pin [boundary_pins $instance [list $pattern] $direction] {
                 set leaves [inner_pins $instance $pin [expr {$direction eq "input" ? "input" : "output"}]]
                 if {![llength $leaves]} { incr missing; continue }
                 foreach leaf $leaves {
+                    set inside ""
+                    set arrival [tcl::mathfunc::max [get_property $leaf arrival_max_rise] \
+                                                    [get_property $leaf arrival_max_fall]]
                     if {$direction eq "input"} {
-                        set arrival [tcl::mathfunc::max [get_property $leaf arrival_max_rise] \
-                                                        [get_property $leaf arrival_max_fall]]
                         if {$arrival eq "" || abs($arrival) > 1e20} continue
                         set used [expr {$arrival - $mean}]
-                    } else {
-                        set required {}
-                        foreach edge {rise fall} {
-                            set arrival [get_property $leaf arrival_max_$edge]
-                            set slack [get_property $leaf slack_max_$edge]
-                            if {abs($slack) > 1e20 || abs($arrival) > 1e20} continue
-                            lappend required [expr {$arrival + $slack}]
+                        set required [required_times $leaf]
+                        if {[llength $required]} {
+                            set inside [expr {$mean + $period - $uncertainty - [tcl::mathfunc::min {*}$required]}]
                         }
+                    } else {
+                        set required [required_times $leaf]
                         if {![llength $required]} continue
                         set used [expr {$mean + $period - $uncertainty - [tcl::mathfunc::min {*}$required]}]
+                        set inside [expr {$arrival - $mean}]
                     }
                     if {$worst eq "" || $used > $worst} { set worst $used }
+                    if {$inside ne "" && ($worst_inside eq "" || $inside > $worst_inside)} {
+                        set worst_inside $inside
+                    }
                 }
             }
             set name "$instance $pattern outside ps"
@@ -293,6 +340,12 @@ if {$corner ne "FF"} {
                 verdict 0 $name untimed [format "<= %.0f" $limit]
             } else {
                 verdict [expr {$worst <= $limit}] $name [format %.1f $worst] [format "<= %.0f" $limit]
+            }
+            set name "$instance $pattern inside ps"
+            if {$missing || $worst_inside eq ""} {
+                verdict 0 $name untimed [format "<= %.0f" $inside_limit]
+            } else {
+                verdict [expr {$worst_inside <= $inside_limit}] $name [format %.1f $worst_inside] [format "<= %.0f" $inside_limit]
             }
         }
     }

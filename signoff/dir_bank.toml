@@ -99,3 +99,12 @@ plusargs = ["+test=r6"]
 [[rebuilt]]
 committed = "signoff/dir_bank_sources.toml"
 built     = "build/gerfalcon_ha/results/dir_bank_sources.toml"
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# The pin table is written from the routed DEF by make pin-tables.
+[[rebuilt]]
+committed = "doc/dir_bank_pins.rst"
+built     = "build/tables/dir_bank_pins.rst"

@@ -172,3 +172,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[rebuilt]]
 committed = "signoff/gerfalcon_ha_bumps.toml"
 built     = "build/gerfalcon_ha/results/bumps.toml"
+
+# The pin table is written from the routed DEF by make pin-tables.
+[[rebuilt]]
+committed = "doc/gerfalcon_ha_pins.rst"
+built     = "build/tables/gerfalcon_ha_pins.rst"

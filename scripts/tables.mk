@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------------------
+# tables.mk   pin order and port budget tables of both levels
+# ------------------------------------------------------------------------------
+
+TABLE_DIR     := $(BUILD)/tables
+TABLE_SIGNOFF := $(BUILD)/signoff
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# The DEFs are those that sign-off reads.
+PIN_BANK_DEF ?= $(BUILD)/dir_bank/final/dir_bank.def
+PIN_TOP_DEF  ?= $(BUILD)/gerfalcon_ha/final/gerfalcon_ha.def
+
+.PHONY: pin-tables
+
+pin-tables:
+	@mkdir -p $(TABLE_DIR)
+	python3 scripts/pin_table.py $(PIN_BANK_DEF) --out $(TABLE_DIR)/dir_bank_pins.rst
+	python3 scripts/pin_table.py $(PIN_TOP_DEF) --out $(TABLE_DIR)/gerfalcon_ha_pins.rst
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+BUDGET_FLAT_DIR ?= $(TABLE_DIR)/flat
+BUDGET_RUN      ?= make budget-flat on the sign-off extraction of $(TABLE_SIGNOFF)/gerfalcon_ha
+
+budget_tables = python3 scripts/budget_tables.py --logs $(1) --run '$(BUDGET_RUN)' \
+    --top-signoff $(TABLE_SIGNOFF)/gerfalcon_ha --bank-signoff $(TABLE_SIGNOFF)/dir_bank
+
+.PHONY: budget-flat budget-tables tables-doc test-budget-tables test-flat-inside
+
+# Flat timing of both modes and corners on the top's sign-off extraction, as
+# make signoff runs it, into a folder of its own.
+budget-flat test-flat-inside: FLAT_TOP_NETLIST = $(TABLE_SIGNOFF)/gerfalcon_ha/layout/final.v
+budget-flat test-flat-inside: FLAT_TOP_SPEF    = $(TABLE_SIGNOFF)/gerfalcon_ha/parasitics/$$corner.spef
+
+budget-flat:
+	@$(call flat_run,$(BUDGET_FLAT_DIR),$(FLAT_MODES),$(FLAT_CORNERS),FLAT_WORK=$(BUDGET_FLAT_DIR)/work)
+	exit $$status
+
+budget-tables:
+	@$(call budget_tables,$(BUDGET_FLAT_DIR)) --out $(TABLE_DIR)
+
+# The committed copies: both pin tables, and the budget tables pasted into
+# the budgets document.
+tables-doc: pin-tables
+	@cp $(TABLE_DIR)/dir_bank_pins.rst doc/dir_bank_pins.rst
+	cp $(TABLE_DIR)/gerfalcon_ha_pins.rst doc/gerfalcon_ha_pins.rst
+	$(call budget_tables,$(BUDGET_FLAT_DIR)) --out $(TABLE_DIR) --document doc/budgets.rst
+
+# ------------------------------------------------------------------------------
+# Tests on bad input
+# ------------------------------------------------------------------------------
+
+# Copies of the flat logs with an inside figure over its budget, with a run
+# that did not finish, and with a missing figure must each fail, and the logs
+# they were made from must pass.
+test-budget-tables:
+	@bad=$(TABLE_DIR)/test
+	rm -rf $$bad
+	for name in good over unfinished missing; do
+	    mkdir -p $$bad/$$name
+	    cp $(BUDGET_FLAT_DIR)/{func,shift}_{SS,FF}.log $$bad/$$name/
+	done
+	sed -i -E 's/^(PASS  u_bank_3 sts_\* inside ps +)[0-9.]+/\1400.0/' $$bad/over/func_SS.log
+	sed -i '/^flat_timing.tcl: /d' $$bad/unfinished/shift_FF.log
+	sed -i '/^PASS  u_bank_5 ctl_\* inside ps/d' $$bad/missing/func_SS.log
+	passed=0
+	failed=0
+	if $(call budget_tables,$$bad/good) --out $$bad/good/tables > $$bad/good.log 2>&1; then
+	    passed=$$((passed + 1))
+	else
+	    echo "good: the logs of $(BUDGET_FLAT_DIR) failed"; cat $$bad/good.log; failed=$$((failed + 1))
+	fi
+	expect() {
+	    local name=$$1 message=$$2
+	    if $(call budget_tables,$$bad/$$name) --out $$bad/$$name/tables > $$bad/$$name.log 2>&1; then
+	        echo "$$name: passed"; failed=$$((failed + 1))
+	    elif grep -qF "$$message" $$bad/$$name.log; then
+	        passed=$$((passed + 1))
+	    else
+	        echo "$$name: failed without '$$message'"; cat $$bad/$$name.log; failed=$$((failed + 1))
+	    fi
+	}
+	expect over "u_bank_3 sts_* inside 400.0 ps over 325 ps in func"
+	expect unfinished "no closing line"
+	expect missing "no line 'u_bank_5 ctl_* inside ps'"
+	echo "$$passed passed, $$failed failed"
+	exit $$((failed > 0))
+
+# An inside budget of 100 ps must fail the inside figures of flat timing and
+# leave the outside figures passing. One session, about three minutes.
+test-flat-inside:
+	@dir=$(TABLE_DIR)/flat_inside
+	$(call flat_run,$$dir,func,SS,FLAT_INSIDE_PS=100 FLAT_WORK=$$dir/work)
+	failed=0
+	if (( status == 0 )); then echo "test-flat-inside: a 100 ps inside budget passed"; failed=1; fi
+	grep -q '^FAIL  u_bank_.* inside ps' $$dir/func_SS.log || { echo "test-flat-inside: no inside figure failed"; failed=1; }
+	if grep '^FAIL  u_bank_.* outside ps' $$dir/func_SS.log; then echo "test-flat-inside: an outside figure failed"; failed=1; fi
+	echo "test-flat-inside: $$([[ $$failed == 0 ]] && echo passed || echo failed)"
+	exit $$failed
