@@ -109,6 +109,9 @@ include tools/equiv.mk
 # Flat timing of both levels and the SLVT share, run outside CI.
 include scripts/checks.mk
 
+# Hand-off views of both levels and their check.
+include scripts/handoff.mk
+
 # Pin order and port budget tables of both levels.
 include scripts/tables.mk
 
@@ -281,9 +284,9 @@ test-check-floorplan:
 	top=$(BUILD)/gerfalcon_ha/results
 	bank_lefs='$(dir_bank_lefs)'
 	top_lefs='$(top_lefs)'
-	sed -E '/^    - clk_core \+ NET/,/FIXED/s/FIXED \( [0-9]+ /FIXED ( 89004 /' $$bank/3_place.def > $(check_dir)/pin_east.def
-	awk '$$2 == "u_bank_3" && $$5 == "FIXED" { $$8 += 3000 } { print }' $$top/3_place.def > $(check_dir)/bank_moved.def
-	sed 's/^export MAX_ROUTING_LAYER *= *M5$$/export MAX_ROUTING_LAYER = M6/' flow/dir_bank/config.mk > $(check_dir)/layer_m6.mk
+	sed -f tests/cases/bank_pin_east.sed $$bank/3_place.def > $(check_dir)/pin_east.def
+	awk -f tests/cases/bank_moved.awk $$top/3_place.def > $(check_dir)/bank_moved.def
+	patch -s -p1 -r - -o - < tests/cases/bank_layer_m6.patch > $(check_dir)/layer_m6.mk
 	run() {
 	    CHECK_LEFS="$$2" CHECK_DEF=$$3 CHECK_CONFIG=$$4 CHECK_START_DEF=$$bank/2_floorplan.def \
 	        $(check_floorplan) > $(check_dir)/$$1.log 2>&1

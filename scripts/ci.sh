@@ -107,6 +107,31 @@ step utilization             make utilization
 step utilization_check_fails make test-utilization
 
 # ------------------------------------------------------------------------------
+# Pin tables and the rebuilt files of both levels
+# ------------------------------------------------------------------------------
+
+step pin_tables   make pin-tables
+step rebuilt_bank signoff run signoff/dir_bank.toml --only rebuilt \
+    --out build/signoff/ci_rebuilt_dir_bank -j 1
+step rebuilt_top  signoff run signoff/gerfalcon_ha.toml --only rebuilt \
+    --out build/signoff/ci_rebuilt_gerfalcon_ha -j 1
+
+# ------------------------------------------------------------------------------
+# Hand-off views of both levels
+# ------------------------------------------------------------------------------
+
+# CI makes no complete sign-off run, so the hand-off takes the parasitics and
+# slack of a slack-only run of each level on the routed layouts.
+slack_runs=(HANDOFF_SIGNOFF_BANK=build/signoff/ci_slack_dir_bank
+            HANDOFF_SIGNOFF_TOP=build/signoff/ci_slack_gerfalcon_ha)
+step slack_bank signoff run signoff/dir_bank.toml --only slack \
+    --out build/signoff/ci_slack_dir_bank -j "$threads"
+step slack_top  signoff run signoff/gerfalcon_ha.toml --only slack \
+    --out build/signoff/ci_slack_gerfalcon_ha -j "$threads"
+step handoff             make handoff "${slack_runs[@]}"
+step handoff_check_fails make test-check-handoff "${slack_runs[@]}"
+
+# ------------------------------------------------------------------------------
 # Function results
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,290 @@
+# ------------------------------------------------------------------------------
+# handoff.mk   hand-off views of both levels and their check
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR  := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_JOBS := 4
+
+# Sign-off runs whose parasitics the views take and whose slack the check
+# compares with. A run with --only slack serves as well.
+HANDOFF_SIGNOFF_BANK ?= $(BUILD)/signoff/dir_bank
+HANDOFF_SIGNOFF_TOP  ?= $(BUILD)/signoff/gerfalcon_ha
+
+handoff_signoff_dir_bank     = $(HANDOFF_SIGNOFF_BANK)
+handoff_signoff_gerfalcon_ha = $(HANDOFF_SIGNOFF_TOP)
+
+# Layers that each abstract closes over the die. The bank routes up to M5.
+# The top routes up to M7, and its grid reaches M9.
+handoff_layers_dir_bank     := M1 M2 M3 M4 M5
+handoff_layers_gerfalcon_ha := M1 M2 M3 M4 M5 M6 M7 M8 M9
+
+# The top's database keeps the TSV field as obstructions on these layers.
+handoff_field_gerfalcon_ha := M1 M2 M3 M4
+
+# Hardened blocks inside a level, whose hand-off Liberty it reads.
+handoff_blocks_gerfalcon_ha := dir_bank
+
+# Hand-off corner, the flow's name of its cell libraries and sign-off's name.
+handoff_corners := slow:WC:SS typical:TC:TT fast:BC:FF
+
+handoff_sram_libs = $(call orfs_value,dir_bank,ADDITIONAL_LIBS)
+
+.PHONY: handoff handoff-views check-handoff test-check-handoff
+
+# Each session runs on one thread, and at most HANDOFF_JOBS run at a time.
+handoff handoff-views check-handoff test-check-handoff: override THREADS := 1
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Every corner takes sign-off's own extraction, parasitics/SS.spef for slow,
+# TT.spef for typical and FF.spef for fast, because the slack that the check
+# compares comes from it. ASAP7 has one RC set, so the three files are alike,
+# and each corner still gets its own copy, so that every corner's set of
+# views is complete. The flow's 6_final.spef comes from another extractor.
+
+handoff_inputs = $(foreach level,dir_bank gerfalcon_ha, \
+    $(BUILD)/$(level)/results/6_final.odb $(BUILD)/$(level)/final/$(level).def \
+    $(BUILD)/$(level)/final/$(level).gds \
+    $(addprefix $(handoff_signoff_$(level))/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
+    constraints/$(level).sdc constraints/$(level)_shift.sdc flow/$(level)/layer_rc.tcl) \
+    $(wildcard flow/common/handoff_*.tcl) scripts/handoff_sdc.py scripts/handoff.mk
+
+# $(call handoff_level,LEVEL) writes the views of one level. The timing
+# models are written from the level's constraints without set_driving_cell,
+# because the model would count the driver into every arc. The arrivals
+# behind the standalone SDC come from the committed constraints of each
+# mode.
+define handoff_level
+dir=$(HANDOFF_DIR)/$(1)
+work=$(HANDOFF_WORK)/$(1)
+run=$(handoff_signoff_$(1))
+rm -rf $$dir $$work
+mkdir -p $$dir $$work
+
+cp $(BUILD)/$(1)/results/6_final.odb $$dir/$(1).odb
+cp $(BUILD)/$(1)/final/$(1).def $$dir/$(1).def
+cp $(BUILD)/$(1)/final/$(1).gds $$dir/$(1).gds
+for corner in $(handoff_corners); do
+    IFS=: read -r name cells signoff <<< "$$corner"
+    cp $$run/parasitics/$$signoff.spef $$dir/$(1)_$$name.spef
+done
+database=$$(sha256sum < $$dir/$(1).odb | cut -d ' ' -f 1)
+
+sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' constraints/$(1).sdc > $$work/$(1)_model.sdc
+if grep -n set_driving_cell $$work/$(1)_model.sdc; then exit 1; fi
+
+launch $(1) abstract flow/common/handoff_abstract.tcl HANDOFF_ODB=$(CURDIR)/$$dir/$(1).odb \
+    HANDOFF_LEF_OUT=$(CURDIR)/$$dir/$(1).lef HANDOFF_NETLIST_OUT=$(CURDIR)/$$dir/$(1).v \
+    HANDOFF_LAYERS='$(handoff_layers_$(1))'
+for corner in $(handoff_corners); do
+    IFS=: read -r name cells signoff <<< "$$corner"
+    macro_libs="$$sram_libs$(foreach block,$(handoff_blocks_$(1)), $(CURDIR)/$(HANDOFF_DIR)/$(block)/$(block)_$$name.lib)"
+    common=(HANDOFF_CELL_LIBS=$${cells}_NLDM_LIB_FILES "HANDOFF_MACRO_LIBS=$$macro_libs"
+            HANDOFF_ODB=$(CURDIR)/$$dir/$(1).odb HANDOFF_SPEF=$(CURDIR)/$$dir/$(1)_$$name.spef)
+    launch $(1) views_$$name flow/common/handoff_views.tcl "$${common[@]}" \
+        HANDOFF_SDC=$(CURDIR)/$$work/$(1)_model.sdc \
+        HANDOFF_LIBRARY=$(1)_$$name HANDOFF_LIB_OUT=$(CURDIR)/$$dir/$(1)_$$name.lib
+    for mode in func shift; do
+        launch $(1) arrivals_$${mode}_$$name flow/common/handoff_arrivals.tcl "$${common[@]}" \
+            HANDOFF_SDC=$(CURDIR)/constraints/$(1)$$([[ $$mode == shift ]] && echo _shift || true).sdc \
+            HANDOFF_ARRIVALS_OUT=$(CURDIR)/$$work/arrivals_$${mode}_$$name.tsv
+    done
+done
+settle
+
+for mode in func shift; do
+    python3 scripts/handoff_sdc.py --sdc constraints/$(1)$$([[ $$mode == shift ]] && echo _shift || true).sdc \
+        --out $$dir/$(1)_$$mode.sdc --database $$database \
+        $$(for name in slow typical fast; do echo --$$name $$work/arrivals_$${mode}_$$name.tsv; done)
+done
+
+if [[ $$(sha256sum < $$dir/$(1).odb | cut -d ' ' -f 1) != $$database ]]; then
+    echo "handoff: $(1).odb changed while its views were written"
+    exit 1
+fi
+{
+    printf 'design\t%s\n' $(1)
+    printf 'database\t%s\n' $$database
+    printf 'signoff\t%s\n' $$run
+    for file in $$(ls $$dir | grep -vx manifest.tsv); do
+        printf 'file\t%s\t%s\n' $$file $$(sha256sum < $$dir/$$file | cut -d ' ' -f 1)
+    done
+} > $$dir/manifest.tsv
+echo "handoff: $(1), $$(grep -c '^file' $$dir/manifest.tsv) files from database $${database:0:12}"
+endef
+
+# The views are written from the routed databases and the sign-off runs
+# that make signoff leaves. Neither is built here. make handoff writes the
+# views and then checks them.
+handoff: handoff-views
+	@$(MAKE) --no-print-directory check-handoff
+
+handoff-views:
+	@$(call stage_check,handoff,views,$(HANDOFF_SIGNOFF_BANK) $(HANDOFF_SIGNOFF_TOP),$(handoff_inputs))
+	start=$$SECONDS
+	sram_libs='$(handoff_sram_libs)'
+	mkdir -p $(HANDOFF_WORK)/logs
+	# session LEVEL NAME SCRIPT runs a script in the stock flow's session of a level
+	session() {
+	    $(call orfs,$$1) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs run RUN_SCRIPT=$(CURDIR)/$$3 \
+	        RUN_LOG_NAME_STEM=$$1_$$2 > /dev/null 2>&1 \
+	        || { echo "handoff: $$1 $$2 failed"; tail -n 20 $(HANDOFF_WORK)/logs/$$1_$$2.log; return 1; }
+	}
+	# launch LEVEL NAME SCRIPT VARIABLE=VALUE... starts a session in the background
+	pids=()
+	launch() {
+	    local level=$$1 name=$$2 script=$$3
+	    shift 3
+	    ( export "$$@"; session $$level $$name $$script ) &
+	    pids+=($$!)
+	    while (( $$(jobs -rp | wc -l) >= $(HANDOFF_JOBS) )); do wait -n || true; done
+	}
+	settle() {
+	    local status=0 pid
+	    for pid in "$${pids[@]}"; do wait $$pid || status=1; done
+	    pids=()
+	    if (( status )); then echo "handoff: a session failed, logs in $(HANDOFF_WORK)/logs"; exit 1; fi
+	}
+	$(call handoff_level,dir_bank)
+	$(call handoff_level,gerfalcon_ha)
+	$(call stage_done,handoff,views)
+	echo "handoff: views of both levels in $(HANDOFF_DIR), $$((SECONDS - start)) s"
+
+# ------------------------------------------------------------------------------
+# Check
+# ------------------------------------------------------------------------------
+
+handoff_libs = --slow-libs '$(call orfs_value,dir_bank,WC_NLDM_LIB_FILES)' \
+    --typical-libs '$(call orfs_value,dir_bank,TC_NLDM_LIB_FILES)' \
+    --fast-libs '$(call orfs_value,dir_bank,BC_NLDM_LIB_FILES)' \
+    --macro-libs '$(handoff_sram_libs)'
+
+# $(call handoff_facts,LEVEL) writes the names, counts and obstructions of
+# the level's hand-off database.
+define handoff_facts
+mkdir -p $(HANDOFF_WORK)/check
+FACTS_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb FACTS_OUT=$(HANDOFF_WORK)/check/$(1)_facts.tsv \
+    $(call pnr_script,scripts/handoff_facts.tcl,$(HANDOFF_WORK)/check/$(1)_facts.log)
+endef
+
+# $(call handoff_check,LEVEL,FOLDER,SIGNOFF_RUN) checks one hand-off folder.
+handoff_check = python3 scripts/check_handoff.py --level $(1) --dir $(2) --signoff $(3) \
+    --facts $(HANDOFF_WORK)/check/$(1)_facts.tsv --layers '$(handoff_layers_$(1))' \
+    --field-layers '$(handoff_field_$(1))' $(handoff_libs) \
+    $(foreach block,$(handoff_blocks_$(1)),--block $(HANDOFF_DIR)/$(block)) \
+    --work $(HANDOFF_WORK)/check --jobs $(HANDOFF_JOBS)
+
+check-handoff:
+	@start=$$SECONDS
+	status=0
+	$(call handoff_facts,dir_bank)
+	$(call handoff_facts,gerfalcon_ha)
+	$(call handoff_check,dir_bank,$(HANDOFF_DIR)/dir_bank,$(HANDOFF_SIGNOFF_BANK)) || status=1
+	$(call handoff_check,gerfalcon_ha,$(HANDOFF_DIR)/gerfalcon_ha,$(HANDOFF_SIGNOFF_TOP)) || status=1
+	echo "check-handoff: $$((SECONDS - start)) s"
+	exit $$status
+
+# Each bad copy of the bank's hand-off must fail the checks that it breaks
+# and no other, and the hand-off it was made from must pass every check. A
+# bad copy holds links to the good files, with one file replaced and its
+# line in the manifest renewed, as if it had been written so.
+test-check-handoff:
+	@test=$(HANDOFF_WORK)/test
+	good=$(HANDOFF_DIR)/dir_bank
+	rm -rf $$test
+	mkdir -p $$test
+	$(call handoff_facts,dir_bank)
+	# bad NAME FILE: $$test/NAME holds the good hand-off with FILE taken from $$test/NAME.FILE
+	bad() {
+	    mkdir $$test/$$1
+	    for file in $$good/*; do ln -s $(CURDIR)/$$file $$test/$$1/; done
+	    if cmp -s $$test/$$1.$$2 $$good/$$2; then echo "$$1: the bad $$2 equals the good one"; exit 1; fi
+	    rm $$test/$$1/$$2
+	    mv $$test/$$1.$$2 $$test/$$1/$$2
+	    [[ $$2 == manifest.tsv ]] && return
+	    rm $$test/$$1/manifest.tsv
+	    awk -v file=$$2 -v sum=$$(sha256sum < $$test/$$1/$$2 | cut -d ' ' -f 1) \
+	        'BEGIN { OFS = "\t" } $$1 == "file" && $$2 == file { $$3 = sum } { print }' \
+	        FS='\t' $$good/manifest.tsv > $$test/$$1/manifest.tsv
+	}
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/RECT  0 \([0-9.]*\) 0.192 /RECT  88.908 \1 89.1 /' \
+	    $$good/dir_bank.lef > $$test/pin_side.dir_bank.lef
+	bad pin_side dir_bank.lef
+	sed '/^  PIN ctl_commit$$/,/^  END ctl_commit$$/s/LAYER M4 ;/LAYER M3 ;/' $$good/dir_bank.lef > $$test/pin_layer.dir_bank.lef
+	bad pin_layer dir_bank.lef
+	awk '/^ *pin\("req_valid"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }' \
+	    $$good/dir_bank_typical.lib > $$test/liberty_port.dir_bank_typical.lib
+	bad liberty_port dir_bank_typical.lib
+	awk '/^  OBS$$/ { obstructions = 1 } obstructions && /^    LAYER M3 ;$$/ { getline; next } { print }' \
+	    $$good/dir_bank.lef > $$test/obstruction.dir_bank.lef
+	bad obstruction dir_bank.lef
+	cp $$good/dir_bank_slow.lib $$test/liberty_corner.dir_bank_fast.lib
+	bad liberty_corner dir_bank_fast.lib
+	sed '/^# Shift mode is defined by scan_en held high\.$$/d' $$good/dir_bank_shift.sdc > $$test/sdc_reason.dir_bank_shift.sdc
+	bad sdc_reason dir_bank_shift.sdc
+	sed 's/-max \[expr {550 + \$$outside_late}\] \$$test_inputs/-max [expr {600 + $$outside_late}] $$test_inputs/' \
+	    $$good/dir_bank_func.sdc > $$test/sdc_delay.dir_bank_func.sdc
+	bad sdc_delay dir_bank_func.sdc
+	sed 's/^\(database\t\).*/\10000000000000000000000000000000000000000000000000000000000000000/' \
+	    $$good/manifest.tsv > $$test/database.manifest.tsv
+	bad database manifest.tsv
+	mkdir -p $$test/signoff_figure.run
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_shift_TT_ns"]; json.dump(report, open(sys.argv[2], "w"))' \
+	    $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
+	run() {
+	    $(call handoff_check,dir_bank,$$2,$$3) > $$test/$$1.log 2>&1
+	}
+	run good $$good $(HANDOFF_SIGNOFF_BANK) || true
+	passed=0
+	failed=0
+	# expect NAME CHECKS FOLDER RUN, with the checks that must fail separated by commas
+	expect() {
+	    local name=$$1 check checks
+	    IFS=, read -ra checks <<< "$$2"
+	    if run $$name $$3 $$4; then
+	        echo "$$name: passed every check"
+	        failed=$$((failed + 1))
+	        return
+	    fi
+	    if (( $$(grep -c '^FAIL  ' $$test/$$name.log) != $${#checks[@]} )); then
+	        echo "$$name: other checks than '$$2' failed:"
+	        grep '^FAIL  ' $$test/$$name.log
+	        failed=$$((failed + 1))
+	        return
+	    fi
+	    for check in "$${checks[@]}"; do
+	        if ! grep -q "^FAIL  $$check " $$test/$$name.log; then
+	            echo "$$name: '$$check' did not fail"
+	            failed=$$((failed + 1))
+	            return
+	        elif ! grep -q "^PASS  $$check " $$test/good.log; then
+	            echo "$$name: '$$check' does not pass on the good hand-off"
+	            failed=$$((failed + 1))
+	            return
+	        fi
+	    done
+	    grep '^FAIL  ' $$test/$$name.log | sed "s/^/$$name: /"
+	    passed=$$((passed + 1))
+	}
+	if grep -q '^FAIL  ' $$test/good.log; then
+	    echo "good: the hand-off fails:"
+	    grep -A1 '^FAIL  ' $$test/good.log
+	    failed=$$((failed + 1))
+	else
+	    passed=$$((passed + 1))
+	fi
+	expect pin_side       "lef pins"          $$test/pin_side       $(HANDOFF_SIGNOFF_BANK)
+	expect pin_layer      "lef pins"          $$test/pin_layer      $(HANDOFF_SIGNOFF_BANK)
+	expect obstruction    "lef obstructions"  $$test/obstruction    $(HANDOFF_SIGNOFF_BANK)
+	expect liberty_port   "liberty ports"     $$test/liberty_port   $(HANDOFF_SIGNOFF_BANK)
+	expect liberty_corner "liberty corners"   $$test/liberty_corner $(HANDOFF_SIGNOFF_BANK)
+	expect sdc_reason     "sdc"               $$test/sdc_reason     $(HANDOFF_SIGNOFF_BANK)
+	expect sdc_delay      "slack"             $$test/sdc_delay      $(HANDOFF_SIGNOFF_BANK)
+	expect database       "manifest"          $$test/database       $(HANDOFF_SIGNOFF_BANK)
+	expect signoff_figure "slack"             $$good                $$test/signoff_figure.run
+	expect signoff_absent "signoff run,slack" $$good                $$test/absent.run
+	echo "$$passed passed, $$failed failed"
+	exit $$((failed > 0))
