@@ -62,7 +62,8 @@ flat-timing:
 	exit $$status
 
 # A budget of 100 ps must fail the bank's port checks, and a bank SPEF that
-# is missing must stop the run. Both runs must end with a failure.
+# is missing must stop the run. Both runs must end with a failure. The two bad
+# inputs are settings of the run and have no case file under tests/cases.
 test-flat-timing:
 	@failed=0
 	$(call flat_run,$(FLAT_DIR)/tight,func,SS,FLAT_BUDGET_PS=100)
@@ -88,7 +89,7 @@ vt-share:
 test-vt-share:
 	@mkdir -p $(FLAT_DIR)
 	failed=0
-	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(FLAT_BANK_NETLIST) > $(FLAT_DIR)/bank_slvt.v
+	sed -f tests/cases/bank_all_slvt.sed $(FLAT_BANK_NETLIST) > $(FLAT_DIR)/bank_slvt.v
 	if python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) --banks 8 \
 	    dir_bank=$(FLAT_DIR)/bank_slvt.v gerfalcon_ha=$(FLAT_TOP_NETLIST); then
 	    echo "test-vt-share: the SLVT copy passed"; failed=1
@@ -152,7 +153,8 @@ port-clocks:
 	flow/common/pending.sh $(PORT_DIR)/findings.tsv signoff/pending
 
 # A bound of 1 ps must fail the skew of every bank, and a bank SPEF that is
-# missing must stop the run.
+# missing must stop the run. Both are settings of the run and have no case
+# file under tests/cases.
 test-port-clocks:
 	@failed=0
 	$(call port_run,$(PORT_DIR)/tight,SS,PORT_SKEW_PS=1)
@@ -190,7 +192,7 @@ utilization:
 test-utilization:
 	@mkdir -p $(UTIL_DIR)
 	failed=0
-	awk '/^ROW / && ++rows > 100 { next } { print }' $(UTIL_BANK_DEF) > $(UTIL_DIR)/bank_short.def
+	awk -f tests/cases/bank_100_rows.awk $(UTIL_BANK_DEF) > $(UTIL_DIR)/bank_short.def
 	if $(util_run) --bank-def $(UTIL_DIR)/bank_short.def --top-def $(UTIL_TOP_DEF) > $(UTIL_DIR)/short.log; then
 	    echo "test-utilization: the bank with 100 rows passed"; failed=1
 	fi

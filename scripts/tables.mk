@@ -65,9 +65,9 @@ test-budget-tables:
 	    mkdir -p $$bad/$$name
 	    cp $(BUDGET_FLAT_DIR)/{func,shift}_{SS,FF}.log $$bad/$$name/
 	done
-	sed -i -E 's/^(PASS  u_bank_3 sts_\* inside ps +)[0-9.]+/\1400.0/' $$bad/over/func_SS.log
-	sed -i '/^flat_timing.tcl: /d' $$bad/unfinished/shift_FF.log
-	sed -i '/^PASS  u_bank_5 ctl_\* inside ps/d' $$bad/missing/func_SS.log
+	sed -i -f tests/cases/flat_log_over_budget.sed $$bad/over/func_SS.log
+	sed -i -f tests/cases/flat_log_unfinished.sed $$bad/unfinished/shift_FF.log
+	sed -i -f tests/cases/flat_log_missing_figure.sed $$bad/missing/func_SS.log
 	passed=0
 	failed=0
 	if $(call budget_tables,$$bad/good) --out $$bad/good/tables > $$bad/good.log 2>&1; then
