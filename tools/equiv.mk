@@ -108,7 +108,7 @@ test-equiv-bank: SYNTH_STAGES = $(abspath $(EQUIV_DIR))/dir_bank_bad/in/stages
 test-equiv-bank:
 	@$(call equiv_bank_inputs,$(EQUIV_DIR)/dir_bank_bad,$(BUILD)/dir_bank/results/6_final.v)
 	mv $$job/in/dir_bank_net.v $$job/dir_bank_good.v
-	sed '0,/^ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $$job/dir_bank_good.v > $$job/in/dir_bank_net.v
+	sed -f tests/cases/bank_xor_to_xnor.sed $$job/dir_bank_good.v > $$job/in/dir_bank_net.v
 	diff $$job/dir_bank_good.v $$job/in/dir_bank_net.v && { echo "test-equiv-bank: no XOR2x2 to change"; exit 1; } || true
 	$(call equiv_run,$$job)
 	if [[ $$status == 1 ]]; then echo "test-equiv-bank: the changed gate is found, as it must be"

@@ -40,12 +40,12 @@ sim-xprop:
 	then echo "sim-xprop: pass"; else echo "sim-xprop: FAIL, see $(SIM_DIR)/poppy/xprop.log"; exit 1; fi
 
 # The same check must fail on a reset synchronizer without its asynchronous
-# clear, which leaves every gated output unknown until a clock edge.
+# clear, which leaves every gated output unknown until a clock edge. Patched
+# copies go to standard output, because patch refuses an output path through
+# the build link.
 test-sim-xprop:
 	@mkdir -p $(SIM_DIR)/poppy/xprop_bad
-	sed 's/ or negedge rst_n//' rtl/reset_sync.sv > $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv
-	if cmp -s rtl/reset_sync.sv $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv; then \
-	  echo "test-sim-xprop: the clear was not removed from the copy"; exit 1; fi
+	patch -s -p1 -r - -o - < tests/cases/reset_sync_no_clear.patch > $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv
 	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -f rtl/files_models.f -f rtl/files_bank.f \
 	  $$(grep -vx rtl/reset_sync.sv rtl/files_top.f) $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv tb/xprop_tb.sv \
 	  --top xprop_tb > $(SIM_DIR)/poppy/xprop_bad/xprop.log 2>&1 || true
@@ -89,7 +89,7 @@ sim-r6:
 # The same bench must fail on a bank whose tag is one bit short.
 test-sim-r6:
 	@mkdir -p $(SIM_DIR)/r6_short
-	sed 's/TAG_W            = 24 - BANK_BITS;/TAG_W            = 21;/' rtl/gha_pkg.sv > $(SIM_DIR)/r6_short/gha_pkg.sv
+	patch -s -p1 -r - -o - < tests/cases/bank_tag_short.patch > $(SIM_DIR)/r6_short/gha_pkg.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DGHA_FOUR_BANKS=1 \
 	  --top-module dir_bank_r6_tb -Mdir $(SIM_DIR)/r6_short/obj -o bench --build-jobs $(SIM_THREADS) \
@@ -182,20 +182,13 @@ scan-sim-top:
 	$(call scan_flush,$$dir,scan_flush_top_tb,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),flush)
 	$(call scan_verdict,scan-sim-top,$$dir/flush.log)
 
-# Bad copies keep the chain record of the routed netlist. In one, the first
-# scan flop's SI is tied low. In the other, the first two scan flops of the
-# file trade their SI nets.
-scan_cut_link = sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(1) > $(2)
-scan_swap_pair = awk 'NR == FNR { if (match($$0, /\.SI\([^)]*\)/) && found < 2) pin[++found] = substr($$0, RSTART, RLENGTH); next } \
-  match($$0, /\.SI\([^)]*\)/) && seen < 2 { seen++; $$0 = substr($$0, 1, RSTART - 1) pin[3 - seen] substr($$0, RSTART + RLENGTH) } \
-  { print }' $(1) $(1) > $(2)
-
+# Bad copies keep the chain record of the routed netlist.
 test-scan-sim-bank:
 	@dir=$(SCAN_SIM_DIR)/dir_bank_bad
 	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST))
 	$(call scan_bank_trace,$$dir)
-	$(call scan_cut_link,$(SCAN_BANK_NETLIST),$$dir/cut_link.v)
-	$(call scan_swap_pair,$(SCAN_BANK_NETLIST),$$dir/swapped_pair.v)
+	sed -f tests/cases/scan_cut_link.sed $(SCAN_BANK_NETLIST) > $$dir/cut_link.v
+	awk -f tests/cases/scan_swap_pair.awk $(SCAN_BANK_NETLIST) $(SCAN_BANK_NETLIST) > $$dir/swapped_pair.v
 	missed=0
 	for copy in cut_link swapped_pair; do
 	    if cmp -s $(SCAN_BANK_NETLIST) $$dir/$$copy.v; then echo "$$copy: the copy is unchanged"; missed=$$((missed + 1)); continue; fi
@@ -210,8 +203,8 @@ test-scan-sim-top:
 	@dir=$(SCAN_SIM_DIR)/gerfalcon_ha_bad
 	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST))
 	$(call scan_top_trace,$$dir)
-	$(call scan_cut_link,$(SCAN_TOP_NETLIST),$$dir/cut_top_link.v)
-	$(call scan_cut_link,$(SCAN_BANK_NETLIST),$$dir/cut_bank_link.v)
+	sed -f tests/cases/scan_cut_link.sed $(SCAN_TOP_NETLIST) > $$dir/cut_top_link.v
+	sed -f tests/cases/scan_cut_link.sed $(SCAN_BANK_NETLIST) > $$dir/cut_bank_link.v
 	missed=0
 	$(call scan_expect_fail,$$dir,scan_flush_top_tb,$(SCAN_BANK_NETLIST) $$dir/cut_top_link.v,cut_top_link)
 	$(call scan_expect_fail,$$dir,scan_flush_top_tb,$$dir/cut_bank_link.v $(SCAN_TOP_NETLIST),cut_bank_link)
