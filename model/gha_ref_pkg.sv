@@ -67,6 +67,7 @@ package gha_ref_pkg;
     entry_t     old;
     bit [63:0]  old_flips;
     bit [31:0]  word_flips;
+    bit [15:0]  epoch_flips;
     bit [7:0]   set;
     bit [1:0]   way;
     bit [15:0]  epoch;
@@ -356,12 +357,13 @@ package gha_ref_pkg;
           status = ST_RETRY;
         end else begin
           record_t rec;
-          rec.old        = seen[way];
-          rec.set        = set[7:0];
-          rec.way        = way[1:0];
-          rec.epoch      = epoch;
-          rec.old_flips  = plant(b, 1);
-          rec.word_flips = 32'(plant(b, 2));
+          rec.old         = seen[way];
+          rec.set         = set[7:0];
+          rec.way         = way[1:0];
+          rec.epoch       = epoch;
+          rec.old_flips   = plant(b, 1);
+          rec.word_flips  = 32'(plant(b, 2));
+          rec.epoch_flips = 16'(plant(b, 3));
           bk.log_records[bk.log_count] = rec;
           bk.log_count++;
           bk.logged[set][way] = 1;
@@ -397,19 +399,24 @@ package gha_ref_pkg;
     endfunction
 
     // Replays every log from newest to oldest. A record word that cannot be
-    // read makes the rollback fail. The count of such records is left in a
-    // member, because Verilator folded a returned flag to zero here.
+    // read, or a corrected one that names another epoch, makes the rollback
+    // fail. The counts are left in members, because Verilator folded a
+    // returned flag to zero here.
     int unreadable_records;
+    int stale_records;
 
     function void rollback();
       record_t rec;
       unreadable_records = 0;
+      stale_records      = 0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         for (int i = bank[b].log_count - 1; i >= 0; i--) begin
           rec = bank[b].log_records[i];
           if ($countones(rec.word_flips) >= 2) begin
             unreadable_records++;
           end else begin
+            // a record of another epoch is still written back
+            if ((rec.epoch ^ rec.epoch_flips) != epoch) stale_records++;
             bank[b].dir[rec.set][rec.way]     = rec.old;
             bank[b].flips[rec.set][rec.way]   = rec.old_flips;
             bank[b].written[rec.set][rec.way] = -1000;

@@ -353,10 +353,10 @@ module gerfalcon_ha_tb;
   function automatic void apply_rollback();
     bit failed;
     model.rollback();
-    failed = model.unreadable_records != 0;
+    failed = model.unreadable_records != 0 || model.stale_records != 0;
     `CHECK(failed == (rollback_code == EV_ROLLBACK_FAILED),
-          $sformatf("rollback accepted at %0d ended with event %0d, model expects %s", rollback_a,
-                    rollback_code, failed ? "rollback failed" : "done"));
+          $sformatf("rollback accepted at %0d ended with event %0d, model expects event %0d", rollback_a,
+                    rollback_code, failed ? EV_ROLLBACK_FAILED : EV_DONE));
     rollback_due = 0;
   endfunction
 
@@ -1244,14 +1244,19 @@ module gerfalcon_ha_tb;
 
   task automatic test_epoch();
     release_resets();
+    test_empty_rollbacks();
     test_commit_boundary();
     test_update_commit_update();
+    test_distance_five();
+    test_first_updates_after_commit();
     test_rollback_window();
     test_log_full();
     test_high_water_refill();
     test_event_order();
     test_reserved_commands();
+    test_epoch_field_error();
     test_rollback_failed();
+    test_stale_records();
     wait_idle();
     check_registers();
   endtask
@@ -1505,6 +1510,241 @@ module gerfalcon_ha_tb;
     commit();
   endtask
 
+  // Cases of the pipeline model at distance 5, where a write and a read meet
+  // at one macro edge (Gerfalcon-HA specification, section 11.4): an update
+  // granted zero to five cycles before a rollback's acceptance is undone,
+  // and two updates of one entry five cycles apart log once and are undone
+  // together.
+  task automatic test_distance_five();
+    int        b = 4;
+    int        id;
+    int        first;
+    int        second;
+    longint    a;
+    longint    at;
+    bit [31:0] y = addr_of(b, 99, 21'h0_2655);
+    for (int d = 0; d <= 5; d++) begin
+      bit [31:0] x = addr_of(b, 90 + d, 21'h0_2600 + 21'(d));
+      id = issue(0, OP_READ_SHARED, 1, x);
+      expect_word(id, response_word(ST_ALLOCATED), "distance 5 setup");
+      wait_idle();
+      commit();
+      at = cycle + 8;
+      id = issue(1, OP_READ_OWN, 2, x, at - d - 1);
+      command(CMD_ROLLBACK, a, at);
+      `CHECK(a == at, "rollback not accepted in the planned cycle");
+      wait_command();
+      `CHECK(cmd_done_code == EV_DONE,
+             $sformatf("rollback %0d cycles after an update ended with event %0d", d, cmd_done_code));
+      expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)), "update ahead of the rollback");
+      `CHECK(book.txns[id].granted == a - d,
+             $sformatf("update granted at %0d, rollback accepted at %0d, planned distance %0d",
+                       book.txns[id].granted, a, d));
+      id = issue(2, OP_LOOKUP, 0, x);
+      expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)),
+                  $sformatf("entry updated %0d cycles before the rollback restored", d));
+      wait_idle();
+    end
+
+    // two updates of one entry at distance 5 log once
+    commit();
+    at     = cycle + 4;
+    first  = issue(0, OP_READ_SHARED, 9, y, at);
+    second = issue(1, OP_READ_OWN, 10, y, at + 5);
+    expect_word(first, response_word(ST_ALLOCATED), "first update at distance 5");
+    expect_word(second, response_word(ST_HIT, S_EXCLUSIVE, one(9)), "second update of one entry at distance 5");
+    `CHECK(book.txns[second].granted == book.txns[first].granted + 5, "second update not at distance 5");
+    wait_idle();
+    `CHECK(model.bank[b].log_count == 1, "log count after two updates of one entry at distance 5");
+    reg_check(A_LOG_COUNT + 12'(4 * b));
+    rollback();
+    `CHECK(cmd_done_code == EV_DONE, "rollback of two updates at distance 5 did not complete");
+    id = issue(2, OP_LOOKUP, 0, y);
+    expect_word(id, response_word(ST_MISS), "both updates at distance 5 rolled back");
+    wait_idle();
+  endtask
+
+  // Empty logs read no record: one right after the core reset, in epoch 0,
+  // and one after the commit of a full log, whose records of the old epoch
+  // stay in the log macros.
+  task automatic test_empty_rollbacks();
+    bit [1:0]  code;
+    bit [31:0] status;
+    int        b = 7;
+    int        id;
+    reg_read(A_STATUS, status);
+    `CHECK(status[31:16] == 16'd0, $sformatf("epoch %0d right after the core reset", status[31:16]));
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, $sformatf("rollback of empty logs in epoch 0 ended with event %0d", code));
+
+    // full log, commit, rollback
+    fill_log(b, 100, LOG_DEPTH, 21'h0_4800);
+    wait_idle();
+    `CHECK(model.bank[b].log_count == LOG_DEPTH, "empty rollback: the setup log is not full");
+    reg_check(A_LOG_COUNT + 12'(4 * b));
+    commit();
+    reg_check(A_LOG_COUNT + 12'(4 * b));
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, $sformatf("rollback of empty logs after a full log ended with event %0d", code));
+    id = issue(1, OP_LOOKUP, 0, addr_of(b, 100, 21'h0_4800));
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(0)), "committed entry after an empty rollback");
+    id = issue(2, OP_LOOKUP, 0, addr_of(b, 227, 21'h0_4803));
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(31)), "last entry of the full log after an empty rollback");
+    wait_idle();
+  endtask
+
+  // First updates granted two, three and four cycles after a commit's
+  // acceptance belong to the new epoch, in four banks. A write granted in
+  // cycle a belongs to the old one and stays after the rollback.
+  task automatic test_first_updates_after_commit();
+    bit [1:0]  code;
+    longint    a;
+    longint    at;
+    int        ids [PORTS][3];
+    int        old_ids [PORTS];
+    int        id;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 4; k++)
+        void'(issue(p, OP_READ_SHARED, 1, addr_of(2 * p, 60 + k, 21'h0_4400)));
+    wait_idle();
+    commit();
+
+    at = cycle + 8;
+    for (int p = 0; p < PORTS; p++) begin
+      old_ids[p] = issue(p, OP_READ_OWN, 2, addr_of(2 * p, 63, 21'h0_4400), at - 1);
+      for (int k = 0; k < 3; k++)
+        ids[p][k] = issue(p, OP_READ_OWN, 5'(3 + k), addr_of(2 * p, 60 + k, 21'h0_4400), at + 1 + k);
+    end
+    command(CMD_COMMIT, a, at);
+    `CHECK(a == at, "commit not accepted in the planned cycle");
+    wait_command();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_word(old_ids[p], response_word(ST_HIT, S_EXCLUSIVE, one(1)), "update granted with the commit");
+      `CHECK(book.txns[old_ids[p]].granted == a,
+             $sformatf("old-epoch update granted at %0d, commit accepted at %0d", book.txns[old_ids[p]].granted, a));
+      for (int k = 0; k < 3; k++) begin
+        expect_word(ids[p][k], response_word(ST_HIT, S_EXCLUSIVE, one(1)), "first update after the commit");
+        `CHECK(book.txns[ids[p][k]].granted == a + 2 + k,
+               $sformatf("first update granted at %0d, planned %0d", book.txns[ids[p][k]].granted, a + 2 + k));
+      end
+    end
+    wait_idle();
+    reg_check(A_LOG_COUNT);
+
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, $sformatf("rollback of updates right behind the commit ended with event %0d", code));
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        id = issue(p, OP_LOOKUP, 0, addr_of(2 * p, 60 + k, 21'h0_4400));
+        expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)),
+                    $sformatf("bank %0d entry granted %0d cycles after the commit restored", 2 * p, 2 + k));
+      end
+      id = issue(p, OP_LOOKUP, 0, addr_of(2 * p, 63, 21'h0_4400));
+      expect_word(id, response_word(ST_HIT, S_MODIFIED, one(2)), "update granted with the commit kept");
+    end
+    wait_idle();
+  endtask
+
+  // Single errors at both ends of the epoch field are corrected before the
+  // compare, so the rollback completes.
+  task automatic test_epoch_field_error();
+    bit [1:0] code;
+    int       id;
+    commit();
+    fill_log(3, 40, 3, 21'h0_4300);
+    wait_idle();
+    reg_write_task(A_ERR_INJECT, inject(3, 2, 10, 10));
+    id = issue(0, OP_READ_SHARED, 6, addr_of(3, 41, 21'h0_4300));
+    expect_word(id, response_word(ST_ALLOCATED), "append with bit 10 of its record word planted");
+    reg_write_task(A_ERR_INJECT, inject(7, 2, 25, 25));
+    id = issue(1, OP_READ_SHARED, 6, addr_of(7, 240, 21'h0_4300));
+    expect_word(id, response_word(ST_ALLOCATED), "append with bit 25 of its record word planted");
+    wait_idle();
+    reg_check(A_ERR_INJECT);
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, $sformatf("rollback with a single error in the epoch field ended with event %0d", code));
+    id = issue(2, OP_LOOKUP, 0, addr_of(3, 41, 21'h0_4300));
+    expect_word(id, response_word(ST_MISS), "replay through a corrected epoch field");
+    id = issue(3, OP_LOOKUP, 0, addr_of(7, 240, 21'h0_4300));
+    expect_word(id, response_word(ST_MISS), "replay through a corrected epoch field");
+    wait_idle();
+  endtask
+
+  // After a failed rollback every request gets nack and no command is taken
+  // until the core reset. The swept array is then served as usual. The log
+  // macros still hold records of the failed epoch, and rollbacks in epoch 0
+  // must read none of them.
+  task automatic expect_failed_until_reset(bit [1:0] code, string what);
+    bit [1:0] done_code;
+    int       id;
+    `CHECK(code == EV_ROLLBACK_FAILED, $sformatf("%s: rollback ended with event %0d", what, code));
+    traffic(3);
+    cycles(30);
+    traffic(0);
+    wait_idle();
+    reg_check(A_STATUS);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      id = issue(b % PORTS, OP_READ_OWN, 5'(b), addr_of(b, 9, 21'h0_4E00));
+      expect_word(id, response_word(ST_NACK), $sformatf("%s: request to bank %0d", what, b));
+    end
+    cycles(20);
+    pulse_reset(1, 0, 31.007);
+    wait_link();
+    reg_check(A_STATUS);
+    run_command(CMD_ROLLBACK, done_code);
+    `CHECK(done_code == EV_DONE, $sformatf("%s: empty rollback after the core reset ended with event %0d", what,
+                                           done_code));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      id = issue(b % PORTS, OP_READ_OWN, 5'(b), addr_of(b, 9, 21'h0_4E00));
+      expect_word(id, response_word(ST_ALLOCATED), $sformatf("%s: bank %0d after the core reset", what, b));
+    end
+    wait_idle();
+    run_command(CMD_ROLLBACK, done_code);
+    `CHECK(done_code == EV_DONE, $sformatf("%s: rollback in epoch 0 after the core reset ended with event %0d",
+                                           what, done_code));
+    id = issue(0, OP_LOOKUP, 0, addr_of(0, 9, 21'h0_4E00));
+    expect_word(id, response_word(ST_MISS), $sformatf("%s: allocation rolled back after the core reset", what));
+    wait_idle();
+  endtask
+
+  // ERR_INJECT target 3 gives a record of another epoch with correct check
+  // bits: one bit in the newest record of bank 6, then two bits in record 0
+  // of bank 1, which is replayed last.
+  task automatic test_stale_records();
+    bit [1:0] code;
+    int       id;
+
+    // newest record of bank 6, one bit
+    commit();
+    fill_log(6, 20, 5, 21'h0_4000);
+    fill_log(2, 20, 3, 21'h0_4000);
+    wait_idle();
+    reg_write_task(A_ERR_INJECT, inject(6, 3, 3, 3));
+    reg_check(A_ERR_INJECT);
+    id = issue(0, OP_READ_OWN, 9, addr_of(6, 22, 21'h0_4100));
+    expect_word(id, response_word(ST_ALLOCATED), "append with its epoch changed");
+    wait_idle();
+    reg_check(A_ERR_INJECT);
+    reg_check(A_LOG_COUNT + 12'd24);
+    `CHECK(model.bank[6].log_count == 6 && model.bank[6].log_records[5].epoch_flips == 16'h0008,
+           "stale record: the setup did not plant the newest record");
+    run_command(CMD_ROLLBACK, code);
+    expect_failed_until_reset(code, "record of another epoch in the newest record");
+
+    // record 0 of bank 1, two bits, in epoch 2
+    commit();
+    commit();
+    reg_write_task(A_ERR_INJECT, inject(1, 3, 0, 15));
+    fill_log(1, 30, 6, 21'h0_4200);
+    fill_log(5, 30, 2, 21'h0_4200);
+    wait_idle();
+    reg_check(A_ERR_INJECT);
+    `CHECK(model.bank[1].log_count == 6 && model.bank[1].log_records[0].epoch_flips == 16'h8001,
+           "stale record: the setup did not plant record 0");
+    run_command(CMD_ROLLBACK, code);
+    expect_failed_until_reset(code, "record of another epoch in record 0");
+  endtask
+
   // ==========================================================================
   // Run: ecc
   // ==========================================================================
@@ -1585,6 +1825,19 @@ module gerfalcon_ha_tb;
     expect_word(id, response_word(ST_MISS), "replay with a corrected record word");
     wait_idle();
     check_registers();
+
+    // target 3 with both bits past the epoch field: the arm is used up and
+    // nothing is planted
+    reg_write_task(A_ERR_INJECT, inject(4, 3, 16, 40));
+    reg_check(A_ERR_INJECT);
+    fill_log(4, 50, 3, 21'h0_0F10);
+    wait_idle();
+    reg_check(A_ERR_INJECT);
+    rollback();
+    `CHECK(cmd_done_code == EV_DONE, "rollback after target 3 beyond the epoch field did not complete");
+    id = issue(2, OP_LOOKUP, 0, addr_of(4, 50, 21'h0_0F10));
+    expect_word(id, response_word(ST_MISS), "replay after target 3 beyond the epoch field");
+    wait_idle();
 
     // single error in a logged old codeword shows after the rollback
     reg_write_task(A_ERR_INJECT, inject(6, 1, 20, 20));
@@ -2726,7 +2979,7 @@ module gerfalcon_ha_tb;
       "workload":   begin cycle_limit = 40000;  test_workload();    end
       "latency":    begin cycle_limit = 20000;  test_latency();     end
       "directory":  begin cycle_limit = 60000;  test_directory();   end
-      "epoch":      begin cycle_limit = 60000;  test_epoch();       end
+      "epoch":      begin cycle_limit = 70000;  test_epoch();       end
       "ecc":        begin cycle_limit = 200000; test_ecc();         end
       "reset_core": begin cycle_limit = 60000;  test_reset_core();  end
       "reset_reg":  begin cycle_limit = 400000; test_reset_reg();   end
