@@ -135,13 +135,15 @@ D5    Single M9 straps of 10 µm broke     high      Four M9 straps of 2 µm und
       the rules' 2 µm width limit                   bump column (specification 9).
       under every bump.
 
-D6    The pipeline model checked the      medium    The model takes the macro write     make model and make
-      planned pipeline, with the write              one edge after S5, with the         model-breaks, with a break of
-      at the S5 edge. The built bank's              one-entry history and the           the distance-5 bypass; its
-      distance-5 bypass, for an update              last-write register, as built       counterexample is a case of
-      followed five slots later by a                (specification 11.4).               the arrays run
-      read or a rollback, had only
-      directed runs.
+D6    The pipeline model checked the      medium    The model takes the macro write     make model (pass, 5,362,640
+      planned pipeline, with the write              one edge after S5, with the         states) and make model-breaks,
+      at the S5 edge. The built bank's              one-entry history, the              whose BREAK_NO_LAST_WRITE
+      distance-5 bypass, for an update              last-write register and the         gives a counterexample; the
+      followed five slots later by a                replay as built (specification      arrays run's read of each
+      read or a rollback, had only                  11.4).                              macro at distance 5, and the
+      directed runs.                                                                    epoch run's updates zero to
+                                                                                        five cycles before a rollback
+                                                                                        and two updates at distance 5
 
 D7    A bank whose replay engine left     medium    The bank's own bench checks at      dir_bank_r6_tb in the bank's
       reset as in a rollback pulsed                 the bank's pins that every status   sign-off mutant check (draw

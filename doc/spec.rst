@@ -927,9 +927,10 @@ Two Murphi models are checked, at the smallest size at which requests
 collide. The message model has two cores, two lines that compete for one way
 of one bank, and commit and rollback, and a message that a state does not
 expect is an error in it. The pipeline model follows one bank cycle by cycle,
-with S0 to S5, the S4 and S5 flops, the write history, the flags, the
-pseudo-LRU bits and the log, and only the stalls and bypasses that this
-document states. Both check ownership, data (every entry after a rollback
+with S0 to S5, the macro write one edge after S5, the S4 and S5 flops, the
+write history, the last-write register, the flags, the pseudo-LRU bits, the
+log and the replay, and only the stalls and bypasses that this document
+states. Both check ownership, data (every entry after a rollback
 equals its value at the start of the epoch), order and deadlock. They run
 with make model, outside CI. A model that runs past five minutes is cut
 down, and section 11.4 states what it then leaves out. Each counterexample
@@ -939,29 +940,38 @@ becomes a testbench case.
 ---------------------------
 
 Both models run with rumur on four threads, compiled with gcc -O2 -mcx16,
-and pass. The table below gives their size and run time.
+and pass. The table below gives their size and run time, measured while a
+layout run held eight of the machine's fifteen cores.
 
 ==========  ====================================================  ==========  ======
 Model       Size                                                  States      Time
 ==========  ====================================================  ==========  ======
-messages    2 cores, 2 lines competing for one way, one bank,     7,875,990   151 s
+messages    2 cores, 2 lines competing for one way, one bank,     7,875,990   230 s
             commit and one rollback
-pipeline    S0 to S5 cycle by cycle, one set of 2 ways with 3     4,538,196   99 s
-            tags and one entry of another set, a log of one
-            record, high-water threshold 1
+pipeline    S0 to S5 and the macro write cycle by cycle, with     5,362,640   209 s
+            the replay; one set of 2 ways with 3 tags and one
+            entry of another set, a log of one record,
+            high-water threshold 1
 ==========  ====================================================  ==========  ======
 
-The pipeline model is cut down to fit five minutes. Its log holds one record
-and it leaves out read shared. With read shared it passed in 800 s, and with
-a two-record log it reached 48 million states without an error before it was
-stopped. It models the pipeline as planned, with the write at the S5 edge and
-a two-entry history. The built bank takes the write one edge later and adds
-a bypass for distance 5 (section 2.2), which the model does not cover; the
-testbench runs the distances 1 to 5 on the RTL.
+The pipeline model follows the bank as built (section 2.2). The macros take
+a write one edge after S5, the S2 flop takes the last-write register for a
+read at distance 5, the S3 merge takes the S4 flop, the S5 flop and the
+one-entry write history at distances 2 to 4, and the replay starts once no
+live slot is left in S0 to S5. It is cut down to fit five minutes: its log
+holds one record, so the order of several replayed records is not checked,
+and it leaves out read shared, lookup, writeback and invalidate, sharer
+vectors, error correction, planted errors and the record word's epoch field,
+four ways, more than one bank and the sweep after reset. Copies with read
+shared and with a two-record log were run only on an earlier model of the
+planned pipeline, with the write at the S5 edge: with read shared it passed
+in 800 s, and with a two-record log it reached 48 million states without an
+error before it was stopped.
 
 Each model carries named faults, off by default, and make model-breaks
 turns each on in turn and fails unless it gives a counterexample. The
-faults are a history of one entry, forwarding that ignores the set, a log of
+faults are a merge without the write history, an S2 flop without the
+last-write register (distance 5), forwarding that ignores the set, a log of
 the array value (R2), tables changed at S5 (R3), no re-arm after a rollback
 (R9), a home agent that grants on nack, an eviction ended by one invalidate,
 reordered messages to one core, a commit with transactions open, and a home
@@ -970,14 +980,15 @@ agent that holds retried requests. Every one gives a counterexample.
 Writing the models settled the rules below, which this document and the
 interface follow.
 
-- A read and a write of one macro row at the same edge return the old row.
+- A read and a write of one macro row at the same edge return the old row,
+  so a read at distance 5 takes the last-write register.
 - Forwarding compares set and way.
 - Clean evict, writeback and invalidate of an entry whose flag is clear need
   a record, so they are answered retry when the log is full.
 - A clean evict or writeback of an evicting entry removes that core and keeps
   the state evicting, and the entry turns invalid with its last sharer.
-- The replay starts once the last accepted request has passed S5. The S5 flop
-  and the write history need no clearing at rollback.
+- The replay starts once no live slot is left in S0 to S5. The S5 flop, the
+  write history and the last-write register need no clearing at rollback.
 - The record written at the marker's S4 edge by the request ahead of it
   belongs to the old epoch.
 
@@ -995,6 +1006,11 @@ restore the caches and memory on a rollback.
 
 The counterexamples map onto testbench cases as follows. History depth, set
 compare, R2, R3, R9 and the nack window are in the directory and epoch runs.
+The counterexample of the distance-5 fault, an allocation read back five
+grants later, is the arrays run's read of every directory macro at distance
+5. The epoch run holds the model's distance-5 covers: an update granted zero
+to five cycles before a rollback's acceptance is undone, and two updates of
+one entry five cycles apart log once and roll back together.
 The protocol run holds the other three cases (TC7 to TC9 of Gerfalcon-HA
 protocol models, section 6). A clean evict and a writeback from a core
 that arrive after their line was freed and allocated again to another core

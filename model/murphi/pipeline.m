@@ -2,9 +2,7 @@
 -- pipeline.m   Gerfalcon-HA bank pipeline, cycle by cycle
 -- ============================================================================
 -- Cut to finish in under five minutes on four threads: the log holds one
--- record and set 0 sees read own and clean evict only. With read shared
--- added the check takes about 13 minutes, and with a two-record log it does
--- not finish in 15.
+-- record and set 0 sees read own and clean evict only.
 
 const
   WAYS:          2;
@@ -13,9 +11,10 @@ const
   HW_THRESHOLD:  1;
 
   -- deliberate breaks, all false for the design
-  BREAK_SHORT_HISTORY:  false;   -- write history holds one entry, not two
+  BREAK_NO_HISTORY:     false;   -- S3 merge ignores the write history
+  BREAK_NO_LAST_WRITE:  false;   -- S2 flop ignores the last-write register
   BREAK_WAY_COMPARE:    false;   -- forwarding matches the way and ignores the set
-  BREAK_LOG_ARRAY:      false;   -- record takes the array value, not the forwarded one
+  BREAK_LOG_ARRAY:      false;   -- record takes the S2 flop value, not the forwarded one
   BREAK_LATE_TABLES:    false;   -- flags, pseudo-LRU bits and log count change at S5
   BREAK_NO_REARM:       false;   -- rollback leaves the high-water report disarmed
 
@@ -31,9 +30,10 @@ type
   Kind:      enum { Bubble, Request, Other, Marker };
   Address:   0..LOG_SIZE-1;
   Count:     0..LOG_SIZE;
-  Distance:  0..4;
-  Phase:     enum { Serving, Draining, Replaying };
-  Cycles:    0..5+LOG_SIZE;
+  Distance:  0..5;                 -- 0 for the array
+  Sources:   array [Place] of Distance;
+  Engine:    enum { Idle, Drain, Read, Flush, Done };
+  Cycles:    0..12+LOG_SIZE;
 
   Outcome: record
     status:    Status;
@@ -49,24 +49,31 @@ type
   Stage: record
     kind:      Kind;
     read:      Entries;
+    source:    Sources;           -- only for the covers
+    raw:       Entries;           -- only for BREAK_LOG_ARRAY
   end;
 
   Flop: record
     kind:      Kind;
     result:    Outcome;
-    crossing:  Distance;          -- only for the covers
+    source:    Distance;          -- only for the covers
   end;
 
   Write: record
     valid:     boolean;
     place:     Place;
     value:     Entry;
-    marker:    boolean;
   end;
 
   LogRecord: record
     place:     Place;
     old:       Entry;
+  end;
+
+  LogWrite: record
+    valid:     boolean;
+    address:   Address;
+    entry:     LogRecord;
   end;
 
   Tables: record
@@ -86,12 +93,26 @@ var
   s3:            Stage;
   s4:            Flop;
   s5:            Write;
-  history:       array [0..1] of Write;
+  s5Live:        boolean;
+  history:       Write;
+  writeRegister: Write;
+  lastWrite:     Write;
   directory:     Entries;
   tables:        Tables;
+  logWrite:      LogWrite;
   log:           array [Address] of LogRecord;
-  phase:         Phase;
-  replay:        Count;
+
+  -- ----------------------------------------------------------------------------
+  -- rollback and replay
+  -- ----------------------------------------------------------------------------
+  rollingBack:   boolean;         -- ctl_rollback, every slot granted is nacked
+  rollback:      boolean;         -- bank input flop of ctl_rollback
+  engine:        Engine;
+  remaining:     Count;
+  inFlight:      array [0..3] of boolean;
+  fetchAddress:  Address;
+  readout:       LogRecord;
+  readCode:      LogRecord;
   rollbackAge:   Cycles;
 
   -- ----------------------------------------------------------------------------
@@ -117,6 +138,8 @@ procedure Fill(var s: Stage; kind: Kind);
 begin
   s.kind := kind;
   undefine s.read;
+  undefine s.source;
+  undefine s.raw;
 end;
 
 procedure NoWrite(var w: Write);
@@ -124,7 +147,18 @@ begin
   w.valid := false;
   undefine w.place;
   undefine w.value;
-  w.marker := false;
+end;
+
+procedure NoLogWrite(var w: LogWrite);
+begin
+  w.valid := false;
+  undefine w.address;
+  undefine w.entry;
+end;
+
+function Live(kind: Kind): boolean;
+begin
+  return kind = Request | kind = Other;
 end;
 
 function InSet(kind: Kind; p: Place): boolean;
@@ -142,7 +176,7 @@ end;
 
 function Writes(f: Flop; p: Place): boolean;
 begin
-  return (f.kind = Request | f.kind = Other) & f.result.write & Matches(f.result.place, p);
+  return Live(f.kind) & f.result.write & Matches(f.result.place, p);
 end;
 
 function Holds(w: Write; p: Place): boolean;
@@ -150,15 +184,10 @@ begin
   return w.valid & Matches(w.place, p);
 end;
 
-function Busy(s: Stage): boolean;
-begin
-  return s.kind != Bubble;
-end;
-
 function CommandBusy(): boolean;
 begin
-  return phase != Serving | s0.kind = Marker | s1.kind = Marker | s2.kind = Marker
-       | s3.kind = Marker | s4.kind = Marker;
+  return rollingBack | engine != Idle | s0.kind = Marker | s1.kind = Marker
+       | s2.kind = Marker | s3.kind = Marker | s4.kind = Marker;
 end;
 
 -- ============================================================================
@@ -289,6 +318,13 @@ begin
   end;
 end;
 
+procedure Store(var e: Entries; w: Write);
+begin
+  if w.valid then
+    e[w.place] := w.value;
+  end;
+end;
+
 procedure Forget();
 begin
   reported := false;
@@ -304,17 +340,32 @@ end;
 
 procedure Edge(input: Kind; op: Op; tag: Tag);
 var
-  drained:  boolean;
-  code:     Op;
+  busy:     boolean;
+  count:    Count;
+  wasBack:  boolean;
   read:     Entries;
+  next2:    Stage;
+  next3:    Stage;
+  code:     Op;
   view:     Entries;
+  source:   Sources;
   mine:     Outcome;
   theirs:   Outcome;
   next4:    Flop;
-  p:        Place;
+  request:  Write;
+  replay:   Write;
+  flight:   array [0..3] of boolean;
 begin
-  drained := phase = Draining & !Busy(s0) & !Busy(s1) & !Busy(s2) & !Busy(s3)
-           & s4.kind = Bubble;
+  busy := Live(s0.kind) | Live(s1.kind) | Live(s2.kind) | Live(s3.kind)
+        | Live(s4.kind) | s5Live;
+  count := tables.count;
+  wasBack := rollingBack;
+  flight := inFlight;
+
+  if rollingBack then
+    assert rollbackAge < 12 + tables.count "rollback done within twelve cycles and the replay";
+    rollbackAge := rollbackAge + 1;
+  end;
 
   -- S1: the macros take the address at this edge and return the rows
   -- as they stood before it, so a write at this edge is not seen
@@ -325,45 +376,66 @@ begin
     end;
   end;
 
-  if phase != Serving then
-    assert rollbackAge < 5 + LOG_SIZE "rollback done within five cycles and the replay";
-    rollbackAge := rollbackAge + 1;
+  -- S2 flop: the last-write register holds the write that the macros took
+  -- at the S1 edge, which the read missed (distance 5)
+  next2 := s1;
+  for q: Place do
+    if InSet(s1.kind, q) then
+      next2.source[q] := 0;
+      if Holds(lastWrite, q) & !BREAK_NO_LAST_WRITE then
+        next2.read[q] := lastWrite.value;
+        next2.source[q] := 5;
+      end;
+    end;
   end;
 
-  -- S4 forwarding, newest first
+  -- S3 merge of distances 2 to 4, newest first
+  next3 := s2;
+  for q: Place do
+    if InSet(s2.kind, q) then
+      if Writes(s4, q) then
+        next3.read[q] := s4.result.value;
+        next3.source[q] := 2;
+      elsif Holds(s5, q) then
+        next3.read[q] := s5.value;
+        next3.source[q] := 3;
+      elsif Holds(history, q) & !BREAK_NO_HISTORY then
+        next3.read[q] := history.value;
+        next3.source[q] := 4;
+      end;
+    end;
+  end;
+  if BREAK_LOG_ARRAY then
+    next3.raw := s2.read;
+  end;
+
+  -- S4: the slot one ahead, then compare, update, victim, flag test
   next4.kind := s3.kind;
   undefine next4.result;
-  next4.crossing := 0;
-  if s3.kind = Request | s3.kind = Other then
+  next4.source := 0;
+  if Live(s3.kind) then
     if s3.kind = Other then
       code := Toggle;
     else
       code := op;
     end;
-    undefine view;
+    view := s3.read;
+    source := s3.source;
     for q: Place do
       if InSet(s3.kind, q) then
         if Writes(s4, q) then
           view[q] := s4.result.value;
-        elsif Holds(s5, q) then
-          view[q] := s5.value;
-        elsif Holds(history[0], q) then
-          view[q] := history[0].value;
-        elsif Holds(history[1], q) & !BREAK_SHORT_HISTORY then
-          view[q] := history[1].value;
-        else
-          view[q] := s3.read[q];
+          source[q] := 1;
         end;
         assert view[q] = shadow[q] "request sees the sequential entry";
       end;
     end;
 
-    -- S4 compare, update, victim, flag test
     assert tables.plru = shadowTables.plru & tables.flag = shadowTables.flag
          & tables.count = shadowTables.count "request sees the sequential tables";
     Decide(code, tag, view, tables, mine);
     if BREAK_LOG_ARRAY & mine.write then
-      mine.old := s3.read[mine.place];
+      mine.old := s3.raw[mine.place];
     end;
     Decide(code, tag, shadow, shadowTables, theirs);
     next4.result := mine;
@@ -371,54 +443,71 @@ begin
     undefine theirs.old;
     assert next4.result = theirs "request gets the sequential outcome";
     next4.result := mine;
+    if mine.write then
+      next4.source := source[mine.place];
+    end;
     Apply(shadow, theirs);
     Update(shadowTables, theirs);
-
-    -- distance back to an update of the same entry across a commit marker
-    if mine.append then
-      p := mine.place;
-      if Holds(s5, p) & s4.kind = Marker then
-        next4.crossing := 2;
-      elsif Holds(history[0], p) & !Writes(s4, p) & !Holds(s5, p)
-          & (s4.kind = Marker | s5.marker) then
-        next4.crossing := 3;
-      elsif Holds(history[1], p) & !Writes(s4, p) & !Holds(s5, p) & !Holds(history[0], p)
-          & (s4.kind = Marker | s5.marker | history[0].marker) then
-        next4.crossing := 4;
-      end;
-    end;
   end;
 
-  -- S5 edge: directory and log capture the S4 flop
-  if s4.kind = Request | s4.kind = Other then
-    Apply(directory, s4.result);
-    if s4.result.append then
-      assert !written[s4.result.address] "log record written twice";
-      written[s4.result.address] := true;
-      log[s4.result.address].place := s4.result.place;
-      log[s4.result.address].old := s4.result.old;
-    end;
-    if BREAK_LATE_TABLES then
-      Update(tables, s4.result);
-    end;
+  -- replay reads of the log, data before any write at this edge
+  NoWrite(replay);
+  if inFlight[2] then
+    replay.valid := true;
+    replay.place := readCode.place;
+    replay.value := readCode.old;
+  end;
+  if inFlight[1] then
+    readCode := readout;
+  else
+    undefine readCode;
+  end;
+  if inFlight[0] then
+    readout := log[fetchAddress];
+  else
+    undefine readout;
   end;
 
-  -- S5 flop and write history
-  history[1] := history[0];
-  history[0] := s5;
-  NoWrite(s5);
-  if s4.kind = Request | s4.kind = Other then
-    if s4.result.write then
-      s5.valid := true;
-      s5.place := s4.result.place;
-      s5.value := s4.result.value;
-    end;
+  -- macros take the write registers, one edge after S5
+  Store(directory, writeRegister);
+  if logWrite.valid then
+    log[logWrite.address] := logWrite.entry;
   end;
-  s5.marker := s4.kind = Marker;
+  lastWrite := writeRegister;
+  history := s5;
+  if BREAK_LATE_TABLES & Live(s4.kind) then
+    Update(tables, s4.result);
+  end;
+
+  -- S5 edge: write registers and S5 flop
+  NoWrite(request);
+  if Live(s4.kind) & s4.result.write then
+    request.valid := true;
+    request.place := s4.result.place;
+    request.value := s4.result.value;
+  end;
+  if replay.valid then
+    writeRegister := replay;
+  else
+    writeRegister := request;
+  end;
+  s5 := request;
+  s5Live := Live(s4.kind);
+
+  -- the log register takes a replay read ahead of an append, which is lost
+  NoLogWrite(logWrite);
+  if engine != Read & Live(s4.kind) & s4.result.append then
+    assert !written[s4.result.address] "log record written twice";
+    written[s4.result.address] := true;
+    logWrite.valid := true;
+    logWrite.address := s4.result.address;
+    logWrite.entry.place := s4.result.place;
+    logWrite.entry.old := s4.result.old;
+  end;
 
   -- S4 edge: flags, pseudo-LRU bits, log count, record address
   s4 := next4;
-  if s4.kind = Request | s4.kind = Other then
+  if Live(s4.kind) then
     if !BREAK_LATE_TABLES then
       Update(tables, s4.result);
     end;
@@ -434,31 +523,57 @@ begin
     epochStart := shadow;
   end;
 
-  -- replay, newest record first, once every accepted request has left S5
-  if drained then
-    phase := Replaying;
-    replay := tables.count;
+  -- replay engine, newest record first, once no live slot is left in S0 to S5
+  for i: 1..3 do
+    inFlight[4 - i] := inFlight[3 - i];
   end;
-  if phase = Replaying then
-    if replay > 0 then
-      directory[log[replay - 1].place] := log[replay - 1].old;
-      replay := replay - 1;
+  inFlight[0] := engine = Read;
+  if engine = Read then
+    fetchAddress := remaining - 1;
+  else
+    undefine fetchAddress;
+  end;
+  switch engine
+  case Idle:
+    if rollback then
+      engine := Drain;
     end;
-    if replay = 0 then
+  case Drain:
+    if !busy then
+      remaining := count;
+      if count = 0 then
+        engine := Flush;
+      else
+        engine := Read;
+      end;
+    end;
+  case Read:
+    remaining := remaining - 1;
+    if remaining = 0 then
+      engine := Flush;
+    end;
+  case Flush:
+    if forall i: 0..3 do !flight[i] end then
       assert directory = epochStart "replay restores the epoch start";
+      engine := Done;
       ClearLog(tables, !BREAK_NO_REARM);
       ClearLog(shadowTables, true);
       Forget();
       shadow := epochStart;
-      phase := Serving;
-      undefine replay;
+      rollingBack := false;
+      undefine remaining;
       undefine rollbackAge;
     end;
+  case Done:
+    if !rollback then
+      engine := Idle;
+    end;
   end;
+  rollback := wasBack;
 
   -- S0 to S3
-  s3 := s2;
-  s2 := s1;
+  s3 := next3;
+  s2 := next2;
   s1 := s0;
   s1.read := read;
   Fill(s0, input);
@@ -476,17 +591,28 @@ begin
   Fill(s3, Bubble);
   s4.kind := Bubble;
   undefine s4.result;
-  s4.crossing := 0;
+  s4.source := 0;
   NoWrite(s5);
-  NoWrite(history[0]);
-  NoWrite(history[1]);
+  s5Live := false;
+  NoWrite(history);
+  NoWrite(writeRegister);
+  NoWrite(lastWrite);
   for p: Place do
     MakeInvalid(directory[p]);
   end;
   tables.plru := 0;
   ClearLog(tables, true);
-  phase := Serving;
-  undefine replay;
+  NoLogWrite(logWrite);
+  rollingBack := false;
+  rollback := false;
+  engine := Idle;
+  undefine remaining;
+  for i: 0..3 do
+    inFlight[i] := false;
+  end;
+  undefine fetchAddress;
+  undefine readout;
+  undefine readCode;
   undefine rollbackAge;
   shadow := directory;
   shadowTables := tables;
@@ -505,7 +631,7 @@ begin
   elsif input = Marker then
     return !CommandBusy();
   end;
-  return phase = Serving;
+  return !rollingBack;
 end;
 
 -- A request takes its opcode and tag when it reaches S4, because no stage
@@ -536,7 +662,7 @@ rule "rollback accepted"
   !CommandBusy()
 ==>
 begin
-  phase := Draining;
+  rollingBack := true;
   rollbackAge := 0;
 end;
 
@@ -548,6 +674,7 @@ procedure Pending(var now: Entries; var place: array [Address] of Place;
                   var old: array [Address] of Entry);
 begin
   now := directory;
+  Store(now, writeRegister);
   for r: Address do
     if isundefined(log[r].place) then
       undefine place[r];
@@ -557,7 +684,11 @@ begin
       old[r] := log[r].old;
     end;
   end;
-  if s4.kind = Request | s4.kind = Other then
+  if logWrite.valid then
+    place[logWrite.address] := logWrite.entry.place;
+    old[logWrite.address] := logWrite.entry.old;
+  end;
+  if Live(s4.kind) then
     Apply(now, s4.result);
     if s4.result.append then
       place[s4.result.address] := s4.result.place;
@@ -570,7 +701,7 @@ function SequentialDirectory(): boolean;
 var now: Entries; place: array [Address] of Place; old: array [Address] of Entry;
 begin
   Pending(now, place, old);
-  return phase = Replaying | now = shadow;
+  return engine = Read | engine = Flush | now = shadow;
 end;
 
 function LogExact(): boolean;
@@ -586,7 +717,7 @@ begin
   Pending(now, place, old);
   return forall p: Place do
            tables.flag[p] = exists r: Address do r < tables.count & place[r] = p end
-           & (directory[p] != epochStart[p] -> tables.flag[p])
+           & (now[p] != epochStart[p] -> tables.flag[p])
          end;
 end;
 
@@ -606,9 +737,14 @@ cover "displaced"                         s4.kind = Request & s4.result.status =
 cover "retry on evicting"                 s4.kind = Request & s4.result.status = Retry;
 cover "retry on full log"                 s4.kind = Request & s4.result.status = LogFull;
 cover "other set full log"                s4.kind = Other & s4.result.status = LogFull;
-cover "rollback of a full log"            phase = Draining & tables.count = LOG_SIZE;
-cover "update, commit, update at distance 2"  s4.crossing = 2;
-cover "update, commit, update at distance 3"  s4.crossing = 3;
-cover "update, commit, update at distance 4"  s4.crossing = 4;
+cover "rollback of a full log"            engine = Read & tables.count = LOG_SIZE;
+cover "rollback five slots after an update"
+  rollingBack & engine = Idle & !rollback & Live(s4.kind) & s4.result.append;
 cover "same entry back to back"
-  s4.kind = Request & s4.result.write & Holds(s5, s4.result.place) & !s4.result.append;
+  Live(s4.kind) & s4.result.write & !s4.result.append & s4.source = 1;
+cover "same entry at distance 5"
+  Live(s4.kind) & s4.result.write & !s4.result.append & s4.source = 5;
+cover "update, commit, update at distance 2"  Live(s4.kind) & s4.result.append & s4.source = 2;
+cover "update, commit, update at distance 3"  Live(s4.kind) & s4.result.append & s4.source = 3;
+cover "update, commit, update at distance 4"  Live(s4.kind) & s4.result.append & s4.source = 4;
+cover "update, commit, update at distance 5"  Live(s4.kind) & s4.result.append & s4.source = 5;
