@@ -14,10 +14,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding has a failing case. Findings R1 to R10 come from the
 first pass and S1 and S2 from a second pass over the revised plan, and the
-plan was fixed for them before design work began. D1 to D9 were found in
+plan was fixed for them before design work began. D1 to D10 were found in
 the design itself and fixed there: D1 in the layout, D2 by the epoch run of
 the testbench, D3 and D5 by sign-off, D4 by the port clock check, and D6
-to D9 by reading the signed-off design and its surviving mutants. High marks a wrong result at
+to D10 by reading the signed-off design and its surviving mutants. High marks a wrong result at
 the ports or a missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
@@ -146,24 +146,37 @@ D6    The pipeline model checked the      medium    The model takes the macro wr
                                                                                         and two updates at distance 5
 
 D7    A bank whose replay engine left     medium    The bank's own bench checks at      dir_bank_r6_tb in the bank's
-      reset as in a rollback pulsed                 the bank's pins that every status   sign-off mutant check (draw
-      sts_replay_done after reset, and              output stays idle from reset to     96 caught)
-      no bench looked at the bank's                 the first request
-      own pins.                                     (specification 11.2).
+      reset as in a rollback pulsed                 the bank's pins that every status   sign-off mutant check: the
+      sts_replay_done after reset, and              output stays idle from reset to     mutation, draw 97 since the
+      no bench looked at the bank's                 the first request                   epoch change, is caught by
+      own pins.                                     (specification 11.2).               test=r6; at a release the
+                                                                                        extra bench does not count
+                                                                                        and it survives there
 
 D8    The epoch field of the record       high      Each replayed record's epoch is     epoch run, records of another
       word was written and never read.              compared with the epoch             epoch planted through
-      A bank that missed a commit                   controller's number, sent on        ERR_INJECT target 3; mutant
-      marker, or whose log count was                ctl_epoch, and a record of          draws 11 and 29 of the bank
-      too high, replayed records of an              another epoch ends the rollback     caught (section 2)
-      earlier epoch and undid committed             failed (specification 2.5, 2.7;
-      updates, and a bank whose epoch               interface 5.3, 6.2).
-      never stepped passed every run.
+      A bank that missed a commit                   controller's number, sent on        ERR_INJECT target 3; the
+      marker, or whose log count was                ctl_epoch, and a record of          bank's sign-off mutant check
+      too high, replayed records of an              another epoch ends the rollback     catches draw 11 (the epoch
+      earlier epoch and undid committed             failed (specification 2.5, 2.7;     never steps) by test=epoch;
+      updates, and a bank whose epoch               interface 5.3, 6.2).                draw 29's fault (bit 13 stuck
+      never stepped passed every run.                                                   at 1) is no longer drawn and
+                                                                                        make test-sim-epoch shows it
+                                                                                        and draw 11 caught
 
 D9    The bank's IR run was fed at the    medium    The bank's IR run was made from     sign-off IR-drop check of the
       crossings of u_bank_0 only, while             the feed of each pair, and the      bank, fed at the crossings of
       the pairs' crossings differ in                configuration takes that of pair    u_bank_6
       number by about 2%.                           3, the worst (specification 9).
+
+D10   Once the epoch compare was in, a    medium    The epoch run also plants two       epoch run; make test-sim-epoch
+      record decoder that never flagged             bits outside the epoch field (a     with the decoder's flag tied
+      a double-bit error survived: the              set bit and a check bit) in each    low
+      only double error of the epoch                bank's first record of an epoch,
+      run reached into the epoch field,             which only the decoder's flag can
+      and the compare failed the                    report (specification 11.2).
+      rollback in its place (bank draw
+      23, top draw 20).
 ====  ==================================  ========  ==================================  ==============================
 
 2 Review of the epoch field change

@@ -870,12 +870,15 @@ epoch        commit boundary and grant stop, update, commit and update of one
              entry followed by a rollback, the nack window, back-to-back
              rollbacks, a log count of 511 and a full log, high-water then
              rollback then refill, events held and ordered, reserved
-             commands, a two-bit error in a record word before a rollback,
-             a record of another epoch (ERR_INJECT target 3) in the newest
-             record and in record 0, a single-bit error in the epoch field,
-             first updates granted two to four cycles after a commit's
-             acceptance and then rolled back, empty logs rolled back in
-             epoch 0 and after a commit of a full log
+             commands, a two-bit error in a record word before a rollback
+             (once reaching into the epoch field, and in every bank once
+             outside it), a record of another epoch (ERR_INJECT target 3)
+             in the newest record and in record 0, a single-bit error in
+             the epoch field, first updates granted two to four cycles
+             after a commit's acceptance and then rolled back, updates
+             granted zero to five cycles before a rollback's acceptance,
+             two updates of one entry five cycles apart, empty logs rolled
+             back in epoch 0 and after a commit of a full log
 ecc          single and double errors planted in every target, forwarded
              values unchecked, a record-word error during replay, both
              counters saturating

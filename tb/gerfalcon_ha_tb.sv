@@ -1255,7 +1255,8 @@ module gerfalcon_ha_tb;
     test_event_order();
     test_reserved_commands();
     test_epoch_field_error();
-    test_rollback_failed();
+    test_rollback_failed(4, 3, 17);
+    for (int b = 0; b < NUM_BANKS; b++) test_rollback_failed(b, 5, 28);
     test_stale_records();
     wait_idle();
     check_registers();
@@ -1478,21 +1479,26 @@ module gerfalcon_ha_tb;
     check_registers();
   endtask
 
-  // A record word with a two-bit error: rollback failed, nack until reset.
-  task automatic test_rollback_failed();
+  // A record word of bank b with a two-bit error at bit_a and bit_b:
+  // rollback failed, nack until reset. Bits 3 and 17 reach into the epoch
+  // field, so the epoch compare sees them too; bits 5 and 28 (a set bit and
+  // a check bit) leave the field as it was, so only the decoder's
+  // uncorrectable flag can fail the rollback, which is run in every bank.
+  task automatic test_rollback_failed(int b, int bit_a, int bit_b);
     bit [1:0] code;
     int       id;
     commit();
-    reg_write_task(A_ERR_INJECT, 32'h8000_0000 | (32'd17 << 16) | (32'd3 << 8) | (32'd2 << 4) | 32'd4);
+    reg_write_task(A_ERR_INJECT, inject(b, 2, bit_a, bit_b));
     reg_check(A_ERR_INJECT);
-    fill_log(4, 10, 5, 21'h0_0D00);
-    fill_log(0, 10, 3, 21'h0_0D00);
+    fill_log(b, 10, 5, 21'h0_0D00);
+    fill_log(b ^ 4, 10, 3, 21'h0_0D00);
     wait_idle();
     reg_check(A_ERR_INJECT);
     traffic(3);
     cycles(20);
     run_command(CMD_ROLLBACK, code);
-    `CHECK(code == EV_ROLLBACK_FAILED, "rollback with a damaged record word did not fail");
+    `CHECK(code == EV_ROLLBACK_FAILED, $sformatf("rollback with bits %0d and %0d of a record word in bank %0d planted did not fail",
+                                                 bit_a, bit_b, b));
     cycles(30);
     traffic(0);
     wait_idle();
@@ -1505,7 +1511,7 @@ module gerfalcon_ha_tb;
     pulse_reset(1, 0, 31.007);
     wait_link();
     reg_check(A_STATUS);
-    id = issue(0, OP_READ_SHARED, 1, addr_of(4, 10, 21'h0_0D00));
+    id = issue(0, OP_READ_SHARED, 1, addr_of(b, 10, 21'h0_0D00));
     expect_word(id, response_word(ST_ALLOCATED), "request after the core reset");
     commit();
   endtask
@@ -2979,7 +2985,7 @@ module gerfalcon_ha_tb;
       "workload":   begin cycle_limit = 40000;  test_workload();    end
       "latency":    begin cycle_limit = 20000;  test_latency();     end
       "directory":  begin cycle_limit = 60000;  test_directory();   end
-      "epoch":      begin cycle_limit = 70000;  test_epoch();       end
+      "epoch":      begin cycle_limit = 100000; test_epoch();       end
       "ecc":        begin cycle_limit = 200000; test_ecc();         end
       "reset_core": begin cycle_limit = 60000;  test_reset_core();  end
       "reset_reg":  begin cycle_limit = 400000; test_reset_reg();   end
