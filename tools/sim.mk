@@ -100,6 +100,34 @@ test-sim-r6:
 	else echo "test-sim-r6: the short tag was not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Faults of the epoch field and the record decoder, design review D8 and D10
+# ----------------------------------------------------------------------------
+
+# The epoch run must fail on each fault below: CASE:FILE applies
+# tests/cases/CASE.sed to rtl/FILE.sv. A case whose edit changes nothing fails.
+EPOCH_FAULTS := epoch_never_steps:log_control epoch_bit13_stuck:log_control \
+                replay_no_uncorrectable:secded_32_26_decode
+
+.PHONY: test-sim-epoch
+
+test-sim-epoch:
+	@mkdir -p $(SIM_DIR)/epoch_faults
+	failed=0; \
+	for fault in $(EPOCH_FAULTS); do \
+	  name=$${fault%%:*}; file=rtl/$${fault#*:}.sv; dir=$(SIM_DIR)/epoch_faults/$$name; \
+	  mkdir -p $$dir; \
+	  sed -f tests/cases/$$name.sed $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then echo "test-sim-epoch: $$name changed nothing"; failed=1; continue; fi; \
+	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	    $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $$file) $$dir/$$(basename $$file) \
+	    -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,epoch) > $$dir/epoch.log 2>&1 || true; \
+	  if grep -qx 'BENCH FAIL' $$dir/epoch.log; then \
+	    echo "test-sim-epoch: $$name fails the epoch run, as it must: $$(grep -m1 ERROR $$dir/epoch.log | cut -c1-160)"; \
+	  else echo "test-sim-epoch: $$name was not caught, see $$dir/epoch.log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlists
 # ----------------------------------------------------------------------------
 
