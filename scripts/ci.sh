@@ -80,6 +80,8 @@ step four_banks             make sim-r6
 step four_banks_check_fails make test-sim-r6
 step reset_xprop             make sim-xprop
 step reset_xprop_check_fails make test-sim-xprop
+step epoch_faults            make test-sim-epoch
+step model_breaks_check_fails make test-model-breaks
 
 # ------------------------------------------------------------------------------
 # Scan shift and equivalence of the routed netlists
