@@ -210,30 +210,24 @@ test-check-handoff:
 	        'BEGIN { OFS = "\t" } $$1 == "file" && $$2 == file { $$3 = sum } { print }' \
 	        FS='\t' $$good/manifest.tsv > $$test/$$1/manifest.tsv
 	}
-	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/RECT  0 \([0-9.]*\) 0.192 /RECT  88.908 \1 89.1 /' \
-	    $$good/dir_bank.lef > $$test/pin_side.dir_bank.lef
+	sed -f tests/cases/handoff_pin_side.sed $$good/dir_bank.lef > $$test/pin_side.dir_bank.lef
 	bad pin_side dir_bank.lef
-	sed '/^  PIN ctl_commit$$/,/^  END ctl_commit$$/s/LAYER M4 ;/LAYER M3 ;/' $$good/dir_bank.lef > $$test/pin_layer.dir_bank.lef
+	sed -f tests/cases/handoff_pin_layer.sed $$good/dir_bank.lef > $$test/pin_layer.dir_bank.lef
 	bad pin_layer dir_bank.lef
-	awk '/^ *pin\("req_valid"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } { print }' \
-	    $$good/dir_bank_typical.lib > $$test/liberty_port.dir_bank_typical.lib
+	awk -f tests/cases/handoff_liberty_port.awk $$good/dir_bank_typical.lib > $$test/liberty_port.dir_bank_typical.lib
 	bad liberty_port dir_bank_typical.lib
-	awk '/^  OBS$$/ { obstructions = 1 } obstructions && /^    LAYER M3 ;$$/ { getline; next } { print }' \
-	    $$good/dir_bank.lef > $$test/obstruction.dir_bank.lef
+	awk -f tests/cases/handoff_obstruction.awk $$good/dir_bank.lef > $$test/obstruction.dir_bank.lef
 	bad obstruction dir_bank.lef
 	cp $$good/dir_bank_slow.lib $$test/liberty_corner.dir_bank_fast.lib
 	bad liberty_corner dir_bank_fast.lib
-	sed '/^# Shift mode is defined by scan_en held high\.$$/d' $$good/dir_bank_shift.sdc > $$test/sdc_reason.dir_bank_shift.sdc
+	sed -f tests/cases/handoff_sdc_reason.sed $$good/dir_bank_shift.sdc > $$test/sdc_reason.dir_bank_shift.sdc
 	bad sdc_reason dir_bank_shift.sdc
-	sed 's/-max \[expr {550 + \$$outside_late}\] \$$test_inputs/-max [expr {600 + $$outside_late}] $$test_inputs/' \
-	    $$good/dir_bank_func.sdc > $$test/sdc_delay.dir_bank_func.sdc
+	sed -f tests/cases/handoff_sdc_delay.sed $$good/dir_bank_func.sdc > $$test/sdc_delay.dir_bank_func.sdc
 	bad sdc_delay dir_bank_func.sdc
-	sed 's/^\(database\t\).*/\10000000000000000000000000000000000000000000000000000000000000000/' \
-	    $$good/manifest.tsv > $$test/database.manifest.tsv
+	sed -f tests/cases/handoff_database.sed $$good/manifest.tsv > $$test/database.manifest.tsv
 	bad database manifest.tsv
 	mkdir -p $$test/signoff_figure.run
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"]["hold_slack_shift_TT_ns"]; json.dump(report, open(sys.argv[2], "w"))' \
-	    $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
+	python3 tests/cases/handoff_signoff_figure.py $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
 	run() {
 	    $(call handoff_check,dir_bank,$$2,$$3) > $$test/$$1.log 2>&1
 	}

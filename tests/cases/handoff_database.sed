@@ -1,0 +1,2 @@
+# Fails the hand-off check "manifest", because the manifest names another database.
+s/^\(database\t\).*/\10000000000000000000000000000000000000000000000000000000000000000/
