@@ -358,7 +358,7 @@ signoff:
 	run flow_top  make ci-flow-top
 	run pin_tables make pin-tables
 	run signoff_bank signoff run signoff/dir_bank.toml --out $(SIGNOFF_DIR)/dir_bank -j 8
-	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 4
+	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 8
 	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
 	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
 	run flat_timing      make flat-timing "$${extraction[@]}"

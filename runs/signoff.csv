@@ -2,22 +2,22 @@ name,figure,value
 dir_bank,bench_latency_cycles,11
 dir_bank,bench_latency_spread_cycles,0
 dir_bank,bench_lookups_per_cycle,3.254
-dir_bank,cell_area_um2,2672.47
+dir_bank,cell_area_um2,2658.72
 dir_bank,core_area_um2,10681.3
 dir_bank,die_area_um2,10729.4
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.009752
+dir_bank,hold_slack_ns,0.010203
 dir_bank,period_ns,0.9
-dir_bank,power_mw,102.635
-dir_bank,setup_slack_ns,0.028728
-dir_bank,synth_cells,14549
-dir_bank,timed_endpoints,18643
-dir_bank,wire_length_um,155631
+dir_bank,power_mw,102.577
+dir_bank,setup_slack_ns,0.033972
+dir_bank,synth_cells,15380
+dir_bank,timed_endpoints,18723
+dir_bank,wire_length_um,156956
 gerfalcon_ha,bench_latency_cycles,11
 gerfalcon_ha,bench_latency_spread_cycles,0
 gerfalcon_ha,bench_lookups_per_cycle,3.254
-gerfalcon_ha,cell_area_um2,3020.99
+gerfalcon_ha,cell_area_um2,3110.37
 gerfalcon_ha,core_area_um2,139649
 gerfalcon_ha,die_area_um2,139649
 gerfalcon_ha,excepted_endpoints,752
@@ -27,6 +27,6 @@ gerfalcon_ha,max_delays_ns,5.4
 gerfalcon_ha,period_ns,0.9
 gerfalcon_ha,power_mw,833.386
 gerfalcon_ha,setup_slack_ns,0.0445
-gerfalcon_ha,synth_cells,12416
-gerfalcon_ha,timed_endpoints,23760
-gerfalcon_ha,wire_length_um,389135
+gerfalcon_ha,synth_cells,13014
+gerfalcon_ha,timed_endpoints,24656
+gerfalcon_ha,wire_length_um,401700
