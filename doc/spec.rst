@@ -552,19 +552,21 @@ Chains          Flops
 2N+3            top, clk_reg
 ==============  ===========================================================
 
-A bank's 3,329 flops give two chains of 1,665 and 1,664. The top's
-clk_core flops, mostly the credit FIFOs and the spine stages, are estimated
-at about 4,500 and fit in three chains. The bank's scan_out is tied low in
-the RTL until the chains are stitched. The tie net can also feed constant
-flop inputs, so the stitch moves each scan_out port onto a net and buffer of
-its own and leaves the tie net to its other loads.
+A bank's 3,345 flops give two chains of 1,673 and 1,672. The top's clk_core
+flops, mostly the credit FIFOs and the spine stages, were estimated at about
+4,500 and fit in three chains, which the stitch fills with 1,490 flops each.
+The bank's scan_out is tied low in the RTL until the chains are stitched.
+The tie net can also feed constant flop inputs, so the stitch moves each
+scan_out port onto a net and buffer of its own and leaves the tie net to its
+other loads.
 
 8 Floorplan
 ===========
 
 The sizes below are derived from the first synthesis. Section 8.5 compares
-its figures and those of the frozen RTL with the estimates. Partitions route on M1 to M5, the top on M1
-to M7, and M8 and M9 carry power.
+its figures, those of the frozen RTL and those of the epoch reader with the
+estimates. Partitions route on M1 to M5, the top on M1 to M7, and M8 and M9
+carry power.
 
 8.1 Bank
 --------
@@ -594,12 +596,12 @@ south edges, so the outline is 89.1 x 120.42 µm. This is 1.35:1 rather than
 the estimated 1.5:1. The bank came out smaller than estimated while the row
 length is set by the macros, so the start utilization shortens the height
 against the estimated 133 µm and leaves the width. The floorplan reads 64.0%
-once the flops are scan flops and the taps are in, and the routed bank holds
-17,342 cells, its macros included, at 66.3%.
+once the flops are scan flops and the taps are in. The routed bank of the
+current RTL holds 18,232 cells, its macros included, at 66.4% (section 8.5).
 
 The datapath fills the middle band, which is about 36 µm tall between the
-log macros. The bank's 151 pins (152 with four banks) lie on M4 on the
-spine-facing edge beside it, four tracks apart, from 45.8 to 74.6 µm above
+log macros. The bank's 167 pins (168 with four banks) lie on M4 on the
+spine-facing edge beside it, four tracks apart, from 44.3 to 76.1 µm above
 the bank's south edge.
 
 The nets of each channel leave through its mouth on M3 and M5. The
@@ -660,7 +662,7 @@ on M1 to M4, and it is kept clear of rails. Buses cross it on M5 to M7 and
 their repeaters stand outside it.
 
 The field lies in front of the pin band of u_bank_2, the west bank of the
-second pair, whose pins span y = 202.2 to 231.0 µm. Its wires leave through
+second pair, whose pins span y = 200.7 to 232.6 µm. Its wires leave through
 the 10 µm strip between the field and the west column and cross the field on
 M5 to M7.
 
@@ -675,29 +677,30 @@ The register port, with clk_reg and rst_reg_n, is 81 pins on the west edge
 within 60 µm of the southwest corner. At 0.37 µm a pin they fit beside the
 30 µm south strip, where reg_port is placed.
 
-8.5 Outline of the frozen RTL
------------------------------
+8.5 Outline of the frozen RTL and the epoch change
+--------------------------------------------------
 
-The table below compares the plan's estimates with the first synthesis and
-with the synthesis of the frozen RTL, and gives the outlines derived from
-them in sections 8.1 and 8.2. Cell areas count every flop as the scan flop
-that replaces it (SDFHx1, 0.3645 µm²), and no tap, fill or buffer of the
-later stages.
+The table below compares the plan's estimates with the first synthesis,
+with the synthesis of the frozen RTL and with that of the epoch reader, the
+frozen RTL with ctl_epoch and the replay's epoch compare (section 2.7). It
+gives the outlines derived from them in sections 8.1 and 8.2. Cell areas
+count every flop as the scan flop that replaces it (SDFHx1, 0.3645 µm²),
+and no tap, fill or buffer of the later stages.
 
-==========================  =================  ==================  ======================
-Figure                      Estimate           First synthesis     Frozen RTL
-==========================  =================  ==================  ======================
-bank cells                  30,300             14,561              14,549
-bank flops                  3,300              3,329               3,329
-bank cell area              3,100 µm²          2,405 µm²           2,405 µm²
-bank macro area             4,354 µm²          4,354 µm²           4,354 µm²
-bank core at 63%            11,800 µm²         10,675 µm²          10,729 µm²
-bank outline                89 x 133 µm        89.1 x 120.42 µm    89.1 x 120.42 µm
-top cells (own)             32,000             12,329              12,416
-top flops (own)             n/a                4,420               4,420
-top cell area (own)         n/a                n/a                 2,439 µm²
-top outline                 262 x 590 µm       262.548 x 531.9 µm  262.548 x 531.9 µm
-==========================  =================  ==================  ======================
+==========================  =================  ==================  ==================  ==================
+Figure                      Estimate           First synthesis     Frozen RTL          Epoch reader
+==========================  =================  ==================  ==================  ==================
+bank cells                  30,300             14,561              14,549              15,380
+bank flops                  3,300              3,329               3,329               3,345
+bank cell area              3,100 µm²          2,405 µm²           2,405 µm²           2,407 µm²
+bank macro area             4,354 µm²          4,354 µm²           4,354 µm²           4,354 µm²
+bank core at 63%            11,800 µm²         10,675 µm²          10,729 µm²          10,731 µm²
+bank outline                89 x 133 µm        89.1 x 120.42 µm    89.1 x 120.42 µm    89.1 x 120.42 µm
+top cells (own)             32,000             12,329              12,416              13,014
+top flops (own)             n/a                4,420               4,420               4,548
+top cell area (own)         n/a                n/a                 2,439 µm²           2,516 µm²
+top outline                 262 x 590 µm       262.548 x 531.9 µm  262.548 x 531.9 µm  262.548 x 531.9 µm
+==========================  =================  ==================  ==================  ==================
 
 The frozen RTL gives 2,162 µm² of cells in synthesis, 2,405 µm² once its
 3,329 flops are scan flops, and 6,759 µm² with the macros. At 63%, macros
@@ -706,21 +709,32 @@ the macro rows fix (section 8.1) is 120.4 µm, or 446 rows. The bank keeps
 its 444 rows (a core of 89.1 x 119.88 µm, 10,681 µm²), on which the frozen
 RTL starts at 63.3%, 0.3 points over the target. Two more rows would
 change no channel, and would move every bank and the die by 0.54 µm, so
-the outline stays 89.1 x 120.42 µm. The routed bank holds 17,504 cells at
-66.5%.
+the outline stays 89.1 x 120.42 µm. The routed bank of the frozen RTL held
+17,504 cells at 66.5%.
+
+The epoch reader adds 16 flops to the bank, which hold ctl_epoch, and the
+compare in the replay. Its bank gives 2,163 µm² of cells in synthesis, 2,407
+µm² once its 3,345 flops are scan flops, and 6,761 µm² with the macros. At
+63% the core would need 10,731 µm², 120.44 µm at the same width, or 447
+rows. On the kept 444 rows it starts at 63.3%, as the frozen RTL did, so the
+outline still holds at 89.1 x 120.42 µm and no bank or die edge moves. The
+routed bank holds 18,232 cells, its macros included, at 66.4%.
 
 The channels follow from the macros and are unchanged: 10 µm between the
 two halves of a way, 6 µm across the log pair, and 6.012 µm between the
 banks of a column. The top's own cells, 2,439 µm² with scan flops, fill
 the 80.028 µm spine and the 30 µm south strip at 6.3% of the top's free
 core, so the spine width is set by its buses (section 8.2) and not by its
-cells, and the die follows from the bank outline alone. The die is
-262.548 x 531.9 µm, so die_area_um2 is 139,650.
+cells, and the die follows from the bank outline alone. The epoch reader
+adds 128 flops to the top, the ctl_epoch stage of each of the eight spine
+stages, and brings the top's own cells to 2,516 µm², which leaves the spine
+and the die as they are. The die is 262.548 x 531.9 µm, so die_area_um2 is
+139,650.
 
 The planned 272,000 cells are not reached. Against 30,000 a bank and 32,000
-at the top, synthesis gives about 14,500 cells a bank and 12,400 at the
-top, about 129,000 in all. The design is neither padded nor cut to meet the
-figure.
+at the top, synthesis of the epoch reader gives 15,380 cells a bank and
+13,014 at the top, about 136,000 in all (about 129,000 for the frozen RTL).
+The design is neither padded nor cut to meet the figure.
 
 9 Power
 =======
@@ -759,14 +773,14 @@ their own coordinates. The bank's IR run was made from the crossings of each
 pair, and the sign-off configuration takes those of pair 3 (u_bank_6), which
 gave the largest drop. The table below gives the four runs.
 
-====  ========  ===============  ========  ========
-Pair  Instance  Points VDD, VSS  VDD      VSS
-====  ========  ===============  ========  ========
-0     u_bank_0  1780, 1890       0.4206%  0.3841%
-1     u_bank_2  1779, 1890       0.4187%  0.3831%
-2     u_bank_4  1819, 1848       0.4229%  0.3786%
-3     u_bank_6  1819, 1848       0.4239%  0.3816%
-====  ========  ===============  ========  ========
+====  ========  ==========  ==========  ========  ========
+Pair  Instance  VDD points  VSS points  VDD drop  VSS drop
+====  ========  ==========  ==========  ========  ========
+0     u_bank_0  1,780       1,890       0.4206%   0.3841%
+1     u_bank_2  1,779       1,890       0.4187%   0.3831%
+2     u_bank_4  1,819       1,848       0.4229%   0.3786%
+3     u_bank_6  1,819       1,848       0.4239%   0.3816%
+====  ========  ==========  ==========  ========  ========
 
 The spread is under 0.006 points of the supply on either rail, well inside
 the bank's 0.5% share. The top's IR run loads each bank at its M5 pins and so

@@ -26,12 +26,12 @@ CONFIG was a copy of signoff/dir_bank.toml that includes the pair's feed
 in place of signoff/dir_bank_sources.toml. All four passed.
 
 ====  ========  ===============  ========  ========  =================================
-Pair  Instance  Points VDD, VSS  VDD      VSS       Worst place
+Pair  Instance  Points VDD, VSS  VDD       VSS       Worst place
 ====  ========  ===============  ========  ========  =================================
-0     u_bank_0  1780, 1890       0.4206%  0.3841%  clkbuf_memory_2 (14.202, 32.4)
-1     u_bank_2  1779, 1890       0.4187%  0.3831%  clkbuf_memory_6 (14.202, 88.56)
-2     u_bank_4  1819, 1848       0.4229%  0.3786%  clkbuf_memory_6 (14.202, 88.56)
-3     u_bank_6  1819, 1848       0.4239%  0.3816%  clkbuf_memory_2 (14.202, 32.4)
+0     u_bank_0  1780, 1890       0.4206%   0.3841%   clkbuf_memory_2 (14.202, 32.4)
+1     u_bank_2  1779, 1890       0.4187%   0.3831%   clkbuf_memory_6 (14.202, 88.56)
+2     u_bank_4  1819, 1848       0.4229%   0.3786%   clkbuf_memory_6 (14.202, 88.56)
+3     u_bank_6  1819, 1848       0.4239%   0.3816%   clkbuf_memory_2 (14.202, 32.4)
 ====  ========  ===============  ========  ========  =================================
 
 The worst place is that of VDD. The drop is set by the memory clock buffers'

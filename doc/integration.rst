@@ -1,0 +1,447 @@
+.. ============================================================================
+.. integration.rst   what chip integration provides and can expect
+.. ============================================================================
+
+=================================
+Gerfalcon-HA integration notes
+=================================
+
+1 Block
+=======
+
+Gerfalcon-HA is delivered to chip integration as one hardened block,
+gerfalcon_ha, of 262.548 x 531.9 µm in ASAP7. It holds eight copies of the
+hardened bank partition dir_bank (89.1 x 120.42 µm, u_bank_0 to u_bank_7)
+around a vertical spine. Its ports and their protocol are given in the
+Gerfalcon-HA interface, and its outline, pins, grid and bumps in the
+Gerfalcon-HA floorplan note. It runs on clk_core at 900 ps and on clk_reg at
+10 ns, in the modes func and shift.
+
+Setup is closed at SS (0.63 V, 100 C), hold at FF (0.77 V, 0 C), and power
+and static IR drop are taken at TT (0.7 V, 25 C). Times are in ps unless a
+unit is given.
+
+The figures come from the build of commit ad76236, whose sign-off run of
+record the README names in section 1. Section 11 gives the run behind each
+figure.
+
+2 Clocks
+========
+
+2.1 Clock pins
+--------------
+
+The block has two clock pins, which are listed below. The two clocks are
+asynchronous, and chip integration need not relate their phases.
+
+=========  ===========================  =======  ==========  ===========================
+Clock      Pin                          func     shift       Uncertainty, setup and hold
+=========  ===========================  =======  ==========  ===========================
+clk_core   south edge, M5, x = 131.292  900 ps   10 ns       25 and 8
+clk_reg    west edge, M4, y = 16.668    10 ns    10 ns       25 and 8
+=========  ===========================  =======  ==========  ===========================
+
+clk_core drives the top's 4,474 clk_core registers and the clock pins of
+the eight banks through a trunk in the spine. clk_reg drives the 74
+registers of the register port alone. The insertion delays below assume a
+BUFx4_ASAP7_75t_R driving each clock pin, as every other input.
+
+2.2 Insertion delay at the top's registers
+------------------------------------------
+
+Each register's arrival is taken midway between its early and late
+arrival, with the 5% derates of the constraints. The arrivals over all the
+top's registers are given below.
+
+=========  =========  ======================  ======================  ======================
+Clock      Registers  SS mean (range)         TT mean (range)         FF mean (range)
+=========  =========  ======================  ======================  ======================
+clk_core   4,474      431.7 (418.6 to 442.2)  327.0 (318.7 to 334.0)  267.2 (258.9 to 274.9)
+clk_reg    74         178.6 (177.1 to 179.8)  125.5 (124.2 to 126.7)  96.3 (94.9 to 97.6)
+=========  =========  ======================  ======================  ======================
+
+The registers behind the top's ports arrive as below.
+
+===============  ===========================  =========  ================  ================
+Ports            Registers                    Count      SS                FF
+===============  ===========================  =========  ================  ================
+mesh_req*        mesh ingress units           1,540      418.6 to 434.5    261.9 to 274.9
+mesh_rsp*        response crossbar egress     244        418.6 to 427.3    261.9 to 268.2
+epoch_*          epoch controller             64         422.5 to 439.8    264.1 to 272.1
+reg_*            register port                74         177.1 to 179.8    94.9 to 97.6
+===============  ===========================  =========  ================  ================
+
+Every port delay of the block counts from the mean arrival of its clock.
+The chip's tree must therefore treat the block's clk_core pin as a sink
+with an insertion delay of 431.7 ps at SS and 267.2 ps at FF, and clock its
+own registers that face the block at that mean. The delay changes by 164.5
+ps between SS and FF, so a chip tree that is balanced at one corner is
+offset at the other by the difference between its own change and the
+block's. Timing must be closed at both corners with the numbers of the
+hand-off constraints (section 10). The same holds for clk_reg with 178.6 ps
+at SS and 96.3 ps at FF.
+
+The top's clk_core registers lie within 23.6 ps of each other at SS, and
+those on port paths within 13.1 ps of the mean.
+
+2.3 Clocks at the banks
+-----------------------
+
+The bank clock pins lie inside the block and are balanced by its trunk, so
+chip integration has nothing to balance there. The figures below let the
+balance be judged. The mean clock arrival is that of every register of the
+bank, from the top's clock port, in the flat timing run at SS. The skew is
+that of every launching and capturing pair across the bank's boundary,
+which the bank's budgets bound by the 25 ps of setup uncertainty
+(Gerfalcon-HA specification, section 5.1). In the bank's own sign-off run
+its registers lie 186.8 ps behind its clock pin at SS and 100.5 ps at FF.
+
+=========  ==========================  ==================
+Bank       Mean register arrival, SS   Worst skew, SS/FF
+=========  ==========================  ==================
+u_bank_0   438.7                       8.1 / 13.8
+u_bank_1   436.7                       10.6 / 16.2
+u_bank_2   434.4                       14.8 / 19.3
+u_bank_3   433.0                       15.6 / 20.4
+u_bank_4   428.0                       6.8 / 13.8
+u_bank_5   443.0                       17.1 / 5.9
+u_bank_6   421.1                       13.5 / 17.3
+u_bank_7   439.7                       14.5 / 10.7
+=========  ==========================  ==================
+
+u_bank_6, whose clock pin sees the slowest edge, is clocked earliest,
+because the trunk is balanced to each bank's latency at its own pin slew.
+
+3 Resets
+========
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the block. The chip can drive them from any source
+and needs no synchronizer of its own. Their minimum lengths are given
+below (Gerfalcon-HA specification, section 6.2).
+
+===========  ================================  ====================================
+Reset        Minimum low time                  Held low while it is low
+===========  ================================  ====================================
+rst_core_n   3 clk_core cycles and             mesh_link_up, every mesh_req<p>_credit
+             3 clk_reg cycles                  and mesh_rsp<p>_valid,
+                                               epoch_cmd_ready, epoch_evt_valid,
+                                               reg_ack
+rst_reg_n    3 clk_reg cycles                  reg_ack
+===========  ================================  ====================================
+
+The outputs go low from the edge of the reset on. Both resets may be
+asserted together, and their order of release is free. After rst_core_n
+rises the banks clear their directories in about 140 cycles, and then
+mesh_link_up rises and stays high until the next core reset. The mesh
+stops must send nothing while it is low. The register port works during
+that time.
+
+Each reset has an input delay of 0 on its own clock and a maximum delay of
+900 ps from the pin, without clock latency, less the output delay where it
+reaches a port. Removal and hold are not checked. At SS rst_core_n keeps
++870.9 ps of slack against its bound and rst_reg_n +845.3 ps.
+
+4 Register port crossing
+========================
+
+The register port is a four-phase handshake on clk_reg (Gerfalcon-HA
+interface, section 6). The request crosses into clk_core and the
+acknowledge back into clk_reg, each through a two-flop synchronizer, while
+address, write data and the write flag stay in the register port's flops.
+The master must hold reg_write, reg_addr and reg_wdata stable from the
+rise of reg_req until reg_ack is high, and must wait for reg_ack to fall
+before it raises reg_req again. reg_rdata is valid while reg_ack is high.
+reg_ack rises within about six clk_reg cycles of reg_req, against the 12
+that the interface allows (Gerfalcon-HA specification, section 5.2).
+
+The paths between the two clocks carry the block's only timing exception
+of the crossing. They are bounded to 900 ps without clock latency in both
+directions, and hold is not checked across. scan_en reaches the clk_reg
+scan flops under a bound of 4.5 ns of its own. The chip's timing must keep
+these exceptions, which the hand-off constraints carry.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+The block has 20 scan chains, from scan_in[k] to scan_out[k], which hold
+31,298 flops. Each chain holds flops of one clock, so no shift path crosses
+between the clocks. The ten synchronizer flops, six of the resets and four
+of the register handshake, stand on no chain. The chains are listed below.
+
+======  ================  ========  ======  =========  =================================
+Chains  Flops             Clock     Pins    Inverting  Content
+======  ================  ========  ======  =========  =================================
+2b      1,673             clk_core  south   yes        u_bank_b, b = 0 to 7, first chain
+2b+1    1,672             clk_core  south   no         u_bank_b, second chain
+16      1,490             clk_core  south   no         top, clk_core flops
+17      1,490             clk_core  south   no         top, clk_core flops
+18      1,490             clk_core  south   no         top, clk_core flops
+19      68                clk_reg   west    no         register port
+======  ================  ========  ======  =========  =================================
+
+An inverting chain delivers at scan_out the complement of what entered at
+scan_in. The longest chain takes 16.73 µs to load at the 10 ns shift
+period.
+
+5.2 Modes and scan_en
+---------------------
+
+In shift mode scan_en is held at 1 and both clocks run at 10 ns. scan_en
+is then a constant, and the timing of its change lies in functional mode.
+There it has an input delay of 90 ps against the mean arrival of clk_core,
+so that it reaches every scan flop and every bank's scan_en pin within the
+900 ps cycle. It keeps +138.2 ps of setup at SS and +60.2 ps of hold at FF.
+scan_en must change only with both clocks at the shift period.
+
+The chain ports are timed in shift mode with 4.0 ns outside, 40% of the
+period, for every chain. In functional mode the clk_core chain ports keep
+360 ps and the clk_reg chain 4.0 ns, and their setup is not checked, since
+they carry data only while scan_en is high. Capture has not been
+simulated, and the project has made no test patterns.
+
+6 Power
+=======
+
+6.1 Power at TT
+---------------
+
+The power runs of sign-off use the activity of the testbench's workload,
+uniform random requests on all four ports at the saturated rate over
+10,053 ns, without cell delays, so glitch power is left out. The results
+are given below, with the current of each rail at 0.7 V.
+
+================  ==========  ================  =========================
+Level             Power       Of it, memories   Current per rail
+================  ==========  ================  =========================
+dir_bank          102.6 mW    98.4 mW           147 mA
+gerfalcon_ha      833.3 mW    787 mW            1.19 A
+================  ==========  ================  =========================
+
+The banks draw 820.6 mW of the top's power, each with its own run's
+figure, and the top's own cells 12.7 mW. The block draws 6.0 W/mm² over
+its die.
+
+6.2 Bumps and supply
+--------------------
+
+The block is supplied through the bump array of the Gerfalcon-HA floorplan
+note, section 5. Chip integration must provide a pad 16 µm square at every
+bump, over the M9 straps of its rail, because the pads are not drawn in
+the block's layout. The rails are given below.
+
+=====  =====  =========================  ================  ===================
+Rail   Bumps  First bump                 Pitch on a rail   Mean current a bump
+=====  =====  =========================  ================  ===================
+VDD    91     (11.274, 15.95)            40 µm             13.1 mA
+VSS    78     (31.274, 35.95)            40 µm             15.3 mA
+=====  =====  =========================  ================  ===================
+
+In the DEF the VDD and VSS pins are the ends of the M9 straps at the
+north and south edges.
+
+6.3 Static IR drop
+------------------
+
+The static IR-drop limit is 3% of the supply on each rail, counted from the
+bumps, which the runs hold at 0.7 V. It is shared as 0.5% in a bank and
+2.5% at the top, because the drops of the two levels add. The measured
+drops are given below.
+
+============  ===========================  ===============  ===============  =====
+Level         Feed                         VDD              VSS              Share
+============  ===========================  ===============  ===============  =====
+dir_bank      top's M6 crossings of its    0.42% (2.97 mV)  0.38% (2.67 mV)  0.5%
+              M5 pins at u_bank_6
+gerfalcon_ha  bump pads on M9              1.88% (13.2 mV)  1.80% (12.6 mV)  2.5%
+both          sum                          2.31%            2.19%            3%
+============  ===========================  ===============  ===============  =====
+
+The bank's worst point is its memory clock buffer clkbuf_memory_6 on both
+rails. The top's worst points lie in u_bank_0 on VDD, at (67.534, 90.209),
+and in u_bank_5 on VSS, at (195.423, 343.074). The top's run loads each
+bank at its M5 pins and so counts the drop along them a second time, and
+the sum is therefore on the safe side.
+
+7 Port timing
+=============
+
+The port budgets are those of the Gerfalcon-HA specification, section
+10.1, and Gerfalcon-HA port budgets gives them with their use. Every input
+is driven by a BUFx4_ASAP7_75t_R and every output sees 10 fF. Every delay
+counts from the mean clock arrival of its clock (section 2.2), and every
+minimum is 0. The budgets are given below.
+
+======================  =========  ============  ============  ================
+Ports                   Clock      func, max     shift, max    Note
+======================  =========  ============  ============  ================
+mesh_*                  clk_core   360           4,000         in and out
+epoch_*                 clk_core   495           5,500         in and out
+reg_*                   clk_reg    4,500         4,500         in and out
+scan_en                 clk_core   90            held at 1     input
+chain ports 0 to 18     clk_core   360           4,000         hold only in func
+chain ports 19          clk_reg    4,000         4,000         hold only in func
+rst_core_n, rst_reg_n   own clock  0             0             900 ps bound
+======================  =========  ============  ============  ================
+
+Gerfalcon-HA port budgets tabulates the slack at each port, and its tables
+were last written from the flat timing of an earlier build. In sign-off
+the epoch command inputs hold the block's worst setup slack, +47.1 ps of
+the 380 ps that their 495 ps outside leaves inside. The worst hold slack,
++15.4 ps, lies on a scan path between two flops of spine stage 2. The mesh
+inputs keep +18.3 ps of hold, the least of any input, because they reach
+their ingress flops through the port buffer alone.
+
+Sign-off times the top with the banks as their timing views. Flat timing
+of both levels, on the same extraction with the bank's own netlist and
+parasitics, closes with +29.9 ps of setup and +10.6 ps of hold in func, and
++169.6 ps and +10.6 ps in shift. The bank ports use 82 to 249 ps of their
+550 ps outside.
+
+8 TSV field
+===========
+
+The field for the stacked cache die is 36 x 36 µm, its stress keep-out
+included, at x = 101.274 to 137.274 and y = 194.76 to 230.76 (Gerfalcon-HA
+specification, section 8.3). The block places no TSV. It keeps the field
+free of cells and of wires and supply shapes on M1 to M4. The layers
+above are not kept free. Signal wires cross the field on M5 to M7 (267,
+190 and 120 nets) with their repeaters outside it, and supply straps cross
+it on M5 to M9. The final DEF of this build holds the field's placement
+blockage but not its routing blockages on M1 to M4, which the routed
+database keeps (section 12).
+
+9 Typical-only memory views
+===========================
+
+The fakeram memories have a typical Liberty view alone. The flow and
+sign-off use it at every corner, with the memories' cell delays derated by
+10% early and late. The figures below rest on those views and are
+estimates.
+
+===========================================  ===============================
+Figure                                       Value
+===========================================  ===============================
+bank setup slack at a memory pin, SS         +386.0 or more
+bank hold slack at a memory pin, FF          +16.0 or more
+memory power                                 98.4 mW a bank, 787 mW in all
+power, currents and IR drops of section 6    as given there
+===========================================  ===============================
+
+The bank's ports are driven and captured by flops, so no port arc of the
+bank's timing views passes a memory pin, and the top's timing does not rest
+on the memory views.
+
+10 Hand-off views
+=================
+
+``make handoff`` writes the views of each level into build/handoff/LEVEL,
+for gerfalcon_ha and for dir_bank, with a manifest of their checksums. They
+are listed below.
+
+==============  ==========================  ======================================
+View            File                        Content
+==============  ==========================  ======================================
+database        LEVEL.odb                   the routed layout in the router's own
+                                            format, which other tools read
+                                            through the DEF
+DEF             LEVEL.def                   the routed layout
+GDS             LEVEL.gds                   the layout, with the bank's GDS inside
+                                            the top's and the memories as empty
+                                            cells
+LEF             LEVEL.lef                   the abstract, which closes every
+                                            layer over the die, M1 to M9 at the
+                                            top and M1 to M5 in the bank
+Liberty         LEVEL_slow.lib,             one timing view for each corner
+                LEVEL_typical.lib,
+                LEVEL_fast.lib
+netlist         LEVEL.v                     the routed netlist without fill, decap
+                                            and tap cells
+SPEF            LEVEL_slow.spef,            sign-off's extraction, one copy for
+                LEVEL_typical.spef,         each corner
+                LEVEL_fast.spef
+SDC             LEVEL_func.sdc,             one standalone file for each mode,
+                LEVEL_shift.sdc             whose port delays carry the mean
+                                            clock arrival of each corner as
+                                            numbers
+==============  ==========================  ======================================
+
+The chip routes nothing across the block, because the top's abstract
+closes all its layers. The timing views are written from the constraints
+without their driving cell, so that no arc counts the assumed driver. The
+standalone constraints hold plain SDC commands alone, and their port
+delays hold only for the layout they were written from. The kit has one
+set of RC rules, so the three SPEF files are alike and the corners differ
+in their cells alone. The figures of this document come from the sign-off
+runs and were not read back from the hand-off views.
+
+11 Runs behind the figures
+==========================
+
+The figures of this document come from the runs below. ``make signoff``
+has been run as one command from a clean checkout, and this build is that
+of the run of record. A run named signoff:NAME is one of its two sign-off
+runs, and a run named make TARGET is one of the project's own checks, which
+it runs on the top's sign-off extraction.
+
+===============================  ===============================================
+Run                              Figures
+===============================  ===============================================
+signoff:gerfalcon_ha             insertion delays and their ranges, clock
+                                 skew and port skew of the top, worst port
+                                 slacks and reset slacks, top power, top IR
+                                 drop, DRC windows
+signoff:dir_bank                 bank power and memory power, bank IR drop
+                                 fed at the crossings of u_bank_6, slack at
+                                 memory pins, the bank's own clock latency
+make port-clocks                 worst skew across each bank boundary
+make flat-timing                 flat slacks of both levels, bank port use,
+                                 mean clock arrival at each bank's registers
+chain trace of make              chain lengths, clocks and inversion, on the
+scan-sim-top                     routed netlists of this build
+final DEF of each level          pins, bumps and TSV field, as in the
+                                 Gerfalcon-HA floorplan note
+===============================  ===============================================
+
+The scan shift simulation of every chain
+through both levels (make scan-sim-bank and make scan-sim-top) runs in
+``make signoff`` on this build, and both runs passed.
+
+12 Known limits
+===============
+
+The limits below were known when this document was written.
+
+* The bank's IR run is fed at the crossings of u_bank_6, in pair 3, which
+  gave the largest drop of the four pairs (Gerfalcon-HA specification,
+  section 9). The top's IR run loads each bank at its M5 pins and so counts
+  the drop along them a second time.
+* The design has about 136,000 cells against the plan's 272,000
+  (Gerfalcon-HA specification, section 8.5). It is neither padded nor cut.
+* The release bars of the sign-off command are run on this build, and
+  README section 1 gives their result.
+* The memories have no layout, so the GDS is incomplete and LVS traced
+  wires to the memories' pins only. The kit has no LVS deck, so no device
+  was extracted.
+* Sign-off's DRC deck ran on 292 of the top's 1,458 windows, and did not
+  judge 411,419 markers in 16 rules that the kit's stock blocks break too.
+  The chip's own run must cover the rest.
+* The bump pads are not drawn, and current density is not judged.
+* Crosstalk is neither constrained nor checked.
+* The final DEF, and so the hand-off DEF, has no routing blockage over the
+  TSV field, although the routed database and the abstract keep it. The
+  routed layout keeps the field clear on M1 to M4, but a tool that reads
+  the DEF alone would not be kept out of it.
+* The equivalence proofs match registers freely rather than one to one and
+  let an X of the reference take either value, and the top's run has the
+  glitch and crossing rules off.
+* The scan shift simulation has no delays and tests shift alone, not
+  capture.
+* The replay now reads the epoch field of the log record word. Two mutants
+  survive the testbench, and both change timing only: draw 5 of the bank,
+  an inverted clock of a pseudo-LRU clock gate, and draw 27 of the top, an
+  inverted write clock of one directory macro. At a release the bank's
+  draw 97 survives as well, because an extra bench does not count there.
