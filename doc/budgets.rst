@@ -55,49 +55,49 @@ delay of 4,500 ps. In shift mode it is held at 1.
 In func mode the ports have the budgets and the worst slack below, in ps. The
 budgets are the maximum port delays of the sign-off run
 (build/signoff/gerfalcon_ha/timing/func/SS/effective.sdc), and the slack comes
-from the flat timing logs build/tables/flat/func_SS.log and func_FF.log,
-written by make budget-flat on the sign-off extraction of
+from the flat timing logs build/flat_checks/func_SS.log and func_FF.log,
+written by make signoff, flat timing on the sign-off extraction of
 build/signoff/gerfalcon_ha.
 
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
-mesh ports      ``mesh_*``                     in   clk_core                  360        175.8         9.1  -
-mesh ports      ``mesh_*``                     out  clk_core                  360        216.2        78.3  -
-epoch sideband  ``epoch_*``                    in   clk_core                  495         45.1        12.8  -
-epoch sideband  ``epoch_*``                    out  clk_core                  495         83.5        96.0  -
-register port   ``reg_*``                      in   clk_reg                 4,500      4,668.3        39.2  -
-register port   ``reg_*``                      out  clk_reg                 4,500      5,188.4        83.0  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        17.5  no setup check
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       107.3  no setup check
-scan enable     ``scan_en``                    in   clk_core                   90        135.2        47.0  max delay 4,500 to clk_reg, no hold check to clk_reg
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        825.0   not timed  max delay 900, no hold check
+mesh ports      ``mesh_*``                     in   clk_core                  360        193.4        15.1  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        217.2        70.0  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495         43.5        23.4  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        131.9        91.6  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,831.4        42.7  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,135.7        89.6  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        22.2  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       115.7  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90        134.5        57.8  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        845.3   not timed  max delay 900, no hold check
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 
 In shift mode the ports have the budgets and the worst slack below, in ps. The
 budgets are the maximum port delays of the sign-off run
 (build/signoff/gerfalcon_ha/timing/shift/SS/effective.sdc), and the slack
-comes from the flat timing logs build/tables/flat/shift_SS.log and
-shift_FF.log, written by make budget-flat on the sign-off extraction of
-build/signoff/gerfalcon_ha.
+comes from the flat timing logs build/flat_checks/shift_SS.log and
+shift_FF.log, written by make signoff, flat timing on the sign-off extraction
+of build/signoff/gerfalcon_ha.
 
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
-mesh ports      ``mesh_*``                     in   clk_core            4,000      5,641.3         7.0  -
-mesh ports      ``mesh_*``                     out  clk_core            4,000      5,670.7        80.4  -
-epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,145.6        10.7  -
-epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,173.1        98.0  -
-register port   ``reg_*``                      in   clk_reg             4,500      4,668.3        39.2  -
-register port   ``reg_*``                      out  clk_reg             4,500      5,188.4        83.0  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,304.7        17.5  -
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,279.3       109.4  -
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,655.9        13.5  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,674.6        71.6  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,141.0        21.8  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,224.3        93.3  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,831.4        42.7  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,135.7        89.6  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,651.2        21.1  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,358.5       117.3  -
 scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        825.0   not timed  max delay 900, no hold check
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        845.3   not timed  max delay 900, no hold check
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 
-The worst slack of the whole design is 32.1 ps for setup and 9.1 ps for hold
-in func mode, and 146.7 ps and 7.0 ps in shift mode.
+The worst slack of the whole design is 29.9 ps for setup and 10.6 ps for hold
+in func mode, and 169.6 ps and 10.6 ps in shift mode.
 
 Every port has a minimum delay of 0 ps in both modes.
 
@@ -147,51 +147,51 @@ inside   bank pin and its flop                                   325  3,611
 
 In func mode each instance used the outside and inside delays below at SS, in
 ps, counted from the mean clock arrival at its registers. Each figure is the
-worst of the group's pins. They come from build/tables/flat/func_SS.log,
-written by make budget-flat on the sign-off extraction of
+worst of the group's pins. They come from build/flat_checks/func_SS.log,
+written by make signoff, flat timing on the sign-off extraction of
 build/signoff/gerfalcon_ha.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       436.9    175.9   181.3    165.4   198.9    118.6   203.2    101.9   272.8
-u_bank_1       450.0    158.4   182.0    147.7   201.3    125.6   202.9    127.8   274.7
-u_bank_2       444.2    238.3   198.0    215.3   208.7    139.8   201.8    141.3   263.3
-u_bank_3       443.6    202.5   195.2    214.1   208.5    150.0   200.1    133.8   268.0
-u_bank_4       438.5    205.9   191.5    159.1   204.7    145.7   202.7    141.9   270.7
-u_bank_5       436.8    198.8   194.1    209.8   205.5    146.1   203.1    137.7   267.0
-u_bank_6       434.7    218.6   187.7    220.1   202.4    110.8   203.5    104.9   269.6
-u_bank_7       430.1    232.9   186.6    223.2   201.4    122.7   200.1    104.7   264.2
+u_bank_0       438.7    167.5   214.0    166.3   237.9    109.5   220.2     82.4   263.2
+u_bank_1       436.7    178.5   188.4    196.7   235.9    111.6   215.6    114.1   263.5
+u_bank_2       434.4    249.0   225.9    227.2   243.4    133.5   215.2    109.8   259.9
+u_bank_3       433.0    217.3   220.3    223.2   243.7    131.6   217.7    117.6   258.7
+u_bank_4       428.0    219.6   225.0    201.4   242.2    116.2   216.3    104.7   262.0
+u_bank_5       443.0    199.4   189.9    188.2   242.4    134.3   216.8    136.7   262.6
+u_bank_6       421.1    225.4   214.1    226.1   237.2    111.6   214.7     96.8   261.1
+u_bank_7       439.7    191.3   190.2    205.5   238.6    124.3   215.7    113.5   258.2
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 238.3 ps
-(u_bank_2, ``req_*``), 43% of 550 ps, and the largest inside use is 274.7 ps
-(u_bank_1, ``sts_*``), 85% of 325 ps.
+Every figure is within its budget. The largest outside use is 249.0 ps
+(u_bank_2, ``req_*``), 45% of 550 ps, and the largest inside use is 263.5 ps
+(u_bank_1, ``sts_*``), 81% of 325 ps.
 
 In shift mode each instance used the outside and inside delays below at SS, in
 ps, counted from the mean clock arrival at its registers. Each figure is the
-worst of the group's pins. They come from build/tables/flat/shift_SS.log,
-written by make budget-flat on the sign-off extraction of
+worst of the group's pins. They come from build/flat_checks/shift_SS.log,
+written by make signoff, flat timing on the sign-off extraction of
 build/signoff/gerfalcon_ha.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       431.3    181.6   175.6    171.1   193.2    112.9   208.9     96.2   278.5
-u_bank_1       444.4    164.0   176.3    153.4   195.6    119.9   208.6    122.1   280.4
-u_bank_2       438.5    244.0   192.3    221.0   203.1    134.2   207.5    135.6   269.0
-u_bank_3       437.9    208.2   189.5    219.8   202.8    144.3   205.8    128.1   273.7
-u_bank_4       432.8    211.6   185.8    164.8   199.0    140.0   208.4    136.3   276.4
-u_bank_5       431.1    204.5   188.4    215.4   199.8    140.4   208.7    132.0   272.7
-u_bank_6       429.0    224.3   182.0    225.8   196.7    105.2   209.1     99.2   275.3
-u_bank_7       424.4    238.5   180.9    228.9   195.8    117.0   205.8     99.0   269.9
+u_bank_0       435.3    170.8   210.6    169.6   234.5    106.2   223.6     79.0   266.5
+u_bank_1       433.3    181.9   185.0    200.1   232.6    108.2   218.9    110.7   266.8
+u_bank_2       431.0    252.3   222.6    230.6   240.0    130.1   218.6    106.4   263.2
+u_bank_3       429.6    220.7   216.9    226.5   240.3    128.3   221.1    114.2   262.1
+u_bank_4       424.7    222.9   221.7    204.8   238.9    112.9   219.6    101.4   265.3
+u_bank_5       439.6    202.8   186.5    191.6   239.0    130.9   220.1    133.4   265.9
+u_bank_6       417.8    228.8   210.8    229.5   233.9    108.2   218.1     93.4   264.5
+u_bank_7       436.3    194.6   186.8    208.9   235.3    121.0   219.0    110.1   261.5
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 244.0 ps
-(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 280.4 ps
-(u_bank_1, ``sts_*``), 8% of 3,611 ps.
+Every figure is within its budget. The largest outside use is 252.3 ps
+(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 266.8 ps
+(u_bank_1, ``sts_*``), 7% of 3,611 ps.
 
-Hold at FF through the bank ports has a worst slack of 27.4 ps (u_bank_2
+Hold at FF through the bank ports has a worst slack of 36.0 ps (u_bank_7
 outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank

@@ -287,8 +287,8 @@ chain ports 19          clk_reg    4,000         4,000         hold only in func
 rst_core_n, rst_reg_n   own clock  0             0             900 ps bound
 ======================  =========  ============  ============  ================
 
-Gerfalcon-HA port budgets tabulates the slack at each port, and its tables
-were last written from the flat timing of an earlier build. In sign-off
+Gerfalcon-HA port budgets tabulates the slack at each port, from the flat
+timing of this build. In sign-off
 the epoch command inputs hold the block's worst setup slack, +47.1 ps of
 the 380 ps that their 495 ps outside leaves inside. The worst hold slack,
 +15.4 ps, lies on a scan path between two flops of spine stage 2. The mesh

@@ -22,11 +22,11 @@ gerfalcon_ha,core_area_um2,139649
 gerfalcon_ha,die_area_um2,139649
 gerfalcon_ha,excepted_endpoints,752
 gerfalcon_ha,exceptions,17
-gerfalcon_ha,hold_slack_ns,0.015746
+gerfalcon_ha,hold_slack_ns,0.015366
 gerfalcon_ha,max_delays_ns,5.4
 gerfalcon_ha,period_ns,0.9
-gerfalcon_ha,power_mw,833.386
-gerfalcon_ha,setup_slack_ns,0.0445
+gerfalcon_ha,power_mw,833.275
+gerfalcon_ha,setup_slack_ns,0.047069
 gerfalcon_ha,synth_cells,13014
 gerfalcon_ha,timed_endpoints,24656
 gerfalcon_ha,wire_length_um,401700
