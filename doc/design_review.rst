@@ -145,13 +145,16 @@ D6    The pipeline model checked the      medium    The model takes the macro wr
                                                                                         five cycles before a rollback
                                                                                         and two updates at distance 5
 
-D7    A bank whose replay engine left     medium    The bank's own bench checks at      dir_bank_r6_tb in the bank's
-      reset as in a rollback pulsed                 the bank's pins that every status   sign-off mutant check: the
-      sts_replay_done after reset, and              output stays idle from reset to     mutation, draw 97 since the
-      no bench looked at the bank's                 the first request                   epoch change, is caught by
-      own pins.                                     (specification 11.2).               test=r6; at a release the
-                                                                                        extra bench does not count
-                                                                                        and it survives there
+D7    A bank whose replay engine left     medium    The bank's own bench checks at      dir_bank_r6_tb (test=r6), and
+      reset as in a rollback pulsed                 the bank's pins that every status   the replay status assertion
+      sts_replay_done after reset, and              output stays idle from reset to     in the epoch controller,
+      no bench looked at the bank's                 the first request. The epoch        which fails the workload run on
+      own pins.                                     controller asserts, in simulation   draw 97's fault (case
+                                                    only, that the replay done and      rollback_resets_high, make
+                                                    failed levels from the banks stay   test-sim-replay-status).
+                                                    low outside a rollback and from     release mutant run: pending
+                                                    reset to the first rollback
+                                                    (specification 11.2).
 
 D8    The epoch field of the record       high      Each replayed record's epoch is     epoch run, records of another
       word was written and never read.              compared with the epoch             epoch planted through

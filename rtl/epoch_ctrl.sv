@@ -312,4 +312,28 @@ module epoch_ctrl
       bank_replay_done[b] && $past(bank_replay_done[b]) |-> $stable(bank_replay_failed[b]));
   end
 
+`ifndef SYNTHESIS
+  // Review finding D7. A bank reports replay done or failed only in a
+  // rollback and for the five edges that its level takes to fall after
+  // the completion, never from reset to the first rollback. A failed level
+  // may stay until the core reset.
+  localparam int REPLAY_FALL_EDGES = 5;
+
+  int replay_tail;
+  always @(posedge clk_core) begin
+    if (rst_n !== 1'b1)       replay_tail <= 0;
+    else if (rollback_active) replay_tail <= REPLAY_FALL_EDGES;
+    else if (replay_tail > 0) replay_tail <= replay_tail - 1;
+  end
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_replay_status
+    replay_done_in_rollback: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
+      bank_replay_done[b] |-> rollback_active || replay_tail > 0)
+      else $error("bank %0d reports replay done outside a rollback", b);
+    replay_failed_in_rollback: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
+      bank_replay_failed[b] |-> rollback_active || replay_tail > 0 || rollback_failed)
+      else $error("bank %0d reports replay failed outside a rollback", b);
+  end
+`endif
+
 endmodule
