@@ -128,6 +128,31 @@ test-sim-epoch:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Replay status outside a rollback, design review D7
+# ----------------------------------------------------------------------------
+
+# The workload run must fail the replay status check on a bank whose rollback
+# flop resets high, which is draw 97 of the bank's mutant check.
+REPLAY_FAULT      := rollback_resets_high
+REPLAY_FAULT_FILE := rtl/bank_input.sv
+REPLAY_FAULT_TEXT := reports replay done outside a rollback
+
+.PHONY: test-sim-replay-status
+
+test-sim-replay-status:
+	@dir=$(SIM_DIR)/replay_status/$(REPLAY_FAULT); mkdir -p $$dir; \
+	sed -f tests/cases/$(REPLAY_FAULT).sed $(REPLAY_FAULT_FILE) > $$dir/$(notdir $(REPLAY_FAULT_FILE)); \
+	if cmp -s $(REPLAY_FAULT_FILE) $$dir/$(notdir $(REPLAY_FAULT_FILE)); then \
+	  echo "test-sim-replay-status: $(REPLAY_FAULT) changed nothing"; exit 1; fi; \
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $(REPLAY_FAULT_FILE)) \
+	  $$dir/$(notdir $(REPLAY_FAULT_FILE)) -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,workload) \
+	  > $$dir/workload.log 2>&1 || true; \
+	if grep -q '$(REPLAY_FAULT_TEXT)' $$dir/workload.log; then \
+	  echo "test-sim-replay-status: $(REPLAY_FAULT) fails the workload run, as it must: $$(grep -m1 ERROR $$dir/workload.log)"; \
+	else echo "test-sim-replay-status: $(REPLAY_FAULT) was not caught by the replay status check, see $$dir/workload.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlists
 # ----------------------------------------------------------------------------
 
