@@ -151,7 +151,7 @@ $(addsuffix -bank,synth floorplan place channels cts groute route final views ci
 .PHONY: cts-bank groute-bank route-bank final-bank
 
 cts-bank: place-bank
-	@$(call stage_check,dir_bank,cts,$(DONT_USE),$(bank_results)/3_place.odb constraints/dir_bank.sdc $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl)
+	@$(call stage_check,dir_bank,cts,$(DONT_USE),$(bank_results)/3_place.odb constraints/dir_bank.sdc $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl flow/common/spare_cells.tcl)
 	$(call orfs,dir_bank) do-cts
 	$(call write_def,dir_bank,4_cts)
 	$(call stage_done,dir_bank,cts)

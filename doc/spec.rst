@@ -736,6 +736,73 @@ at the top, synthesis of the epoch reader gives 15,380 cells a bank and
 13,014 at the top, about 136,000 in all (about 129,000 for the frozen RTL).
 The design is neither padded nor cut to meet the figure.
 
+8.6 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a logic fix found after
+tape-out can be made in the metal layers alone. Every cluster holds the
+same thirteen cells and one tie cell, listed in the table below. The gates
+are of the drive strengths that the logic uses for a few loads over 20 µm.
+The library has no 2:1 mux, so an AO22x2 with one of the cluster's
+inverters on the select serves as one.
+
+=========================  ====================  =====
+Instances                  Cell                  Count
+=========================  ====================  =====
+spare_cNN_inv0, _inv1      INVx2_ASAP7_75t_R     2
+spare_cNN_buf0             BUFx4f_ASAP7_75t_R    1
+spare_cNN_nand0, _nand1    NAND2x2_ASAP7_75t_R   2
+spare_cNN_nor0, _nor1      NOR2x2_ASAP7_75t_R    2
+spare_cNN_aoi0             AOI22x1_ASAP7_75t_R   1
+spare_cNN_oai0             OAI22x1_ASAP7_75t_R   1
+spare_cNN_xor0             XOR2x2_ASAP7_75t_R    1
+spare_cNN_mux0             AO22x2_ASAP7_75t_R    1
+spare_cNN_dff0, _dff1      DFFHQNx2_ASAP7_75t_R  2
+spare_cNN_tie              TIELOx1_ASAP7_75t_R   1
+=========================  ====================  =====
+
+NN is the cluster's number at its level. Every input of a cluster is tied
+low by its own tie cell, on the net spare_cNN_tie_lo, and every output is
+left open. The gates and the tie cell are dont_touch, so that no repair
+sizes, moves into a buffer chain or removes them. A fix connects a spare
+by rewiring its inputs from the tie net and its output to the logic.
+
+The spare flops have no reset and no scan. Their clock pin is joined to
+the clock port's net before the clock tree is built, on the clock of the
+nearest flop that the port clocks directly (clk_core, or clk_reg beside the
+register port), so that the tree builder puts them on the local clock
+tree and a fix needs no clock wiring. They are left out of the scan chains
+because a flop whose D input is tied adds no test coverage and a used spare
+would change a chain's length. They are not dont_touch, because the tree
+builder cannot take a dont_touch sink. A fix that needs a reset gates D
+with a spare NAND2 or NOR2.
+
+The clusters are placed by the flow after placement, at the start of the
+clock tree step, and legalized there, so that the spare flops join the tree.
+Every logic cell must have a cluster within 25 µm, the reach of a short
+metal fix on M2 to M4 without a repeater. The placement step plans for 22
+µm, which leaves 3 µm for the cells that the clock tree and repair add
+later. Clusters stand first at fixed places and then wherever the step still
+finds a logic cell out of reach, as follows.
+
+* In the bank, twelve clusters stand in two rows of six across the middle
+  band (y = 42.288 to 78.12 µm), where about four fifths of the logic lies.
+  Two more reach the pin end at the west edge, north and south of the band.
+* At the top, one cluster stands at the centre of each spine stage fence,
+  eight along the south strip, one beside the epoch controller and one
+  beside the register port. The others follow the buses and repeaters up
+  the spine.
+
+The bank's logic lies densely in its middle band, so its 14 clusters, 182
+spare cells, are 1.1% of its 16,973 logic cells at placement, close to the
+usual 1%. The top's own logic is spread thinly over the 80 x 500 µm spine
+and the 262.5 x 30 µm south strip, about 48,000 µm², so reach and not count
+sets the number there: 52 clusters, 676 spare cells, 3.7% of the top's
+18,050 logic cells at placement, in about 80 µm² of cells. The clusters of
+each level, with their positions in the routed layout, are listed in the
+tables that the build generates from the final DEF (the Gerfalcon-HA
+floorplan note points to them).
+
 9 Power
 =======
 
@@ -865,8 +932,19 @@ the bank and epoch RTL is written.
 The self-checking top-level testbench drives the mesh stops, the sideband
 master and the register master, and compares every output with the
 reference model. Its mesh-stop model checks each response against the slot
-it reserved at the credit pulse, from the first cycle after link-up. The
-runs are listed below.
+it reserved at the credit pulse, from the first cycle after link-up.
+
+The epoch controller also carries an assertion, for simulation only, that no
+bank reports replay done or replay failed where these levels enter it
+outside a rollback, and so from the core reset to the first rollback, since
+no port shows them (review finding D7). A rollback counts from the edge at
+which rollback_active rises to five edges after it falls at the completion,
+by which ctl_rollback has fallen at the bank and the bank's done level has
+come back down its spine stage. After a rollback failed event the failed
+level may stay high until the core reset. A failed assertion fails the run
+of the testbench like any of its own checks.
+
+The runs are listed below.
 
 ===========  ================================================================
 Run          Content

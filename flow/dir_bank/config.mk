@@ -96,6 +96,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BANK_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(BANK_FLOW)/post_cts.tcl
 
+# Spare clusters are placed by pre_cts.tcl, once the pin channels are open:
+# two rows of four across the middle band, one in each channel of the
+# memory rows, and wherever else a logic cell would be more than 22 um from
+# one (Gerfalcon-HA specification, section 8.6).
+export SPARE_CELLS_TCL = $(REPO)/flow/common/spare_cells.tcl
+export SPARE_RADIUS    = 22
+export SPARE_BANDS     = {4.248 42.288 89.1 78.12 4 2} \
+                         {12.608 0.288 22.608 33.888 1 1} {39.482 0.288 49.482 33.888 1 1} \
+                         {74.716 0.288 80.73 42.288 1 1} {12.608 86.52 22.608 120.12 1 1} \
+                         {39.482 86.52 49.482 120.12 1 1} {74.716 78.12 80.73 120.12 1 1}
+
 # Hold is repaired to 10 ps rather than 0, because flat timing at the top can
 # read a block's inner hold a few ps worse than the block's own run.
 export HOLD_SLACK_MARGIN = 10

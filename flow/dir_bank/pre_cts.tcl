@@ -30,3 +30,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     incr opened
 }
 puts "pre_cts.tcl: $opened pin channels opened again"
+
+# Spare clusters, with the channels open
+source $::env(SPARE_CELLS_TCL)

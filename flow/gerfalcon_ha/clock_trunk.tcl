@@ -11,6 +11,9 @@
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] trunk.tcl]
 
+# Spare clusters first, so that their flops hang on the taps
+source $::env(SPARE_CELLS_TCL)
+
 set db   [ord::get_db]
 set port [$block findBTerm clk_core]
 

@@ -107,6 +107,16 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha.sdc
 
+# Spare clusters are placed by clock_trunk.tcl ahead of the trunk: one in
+# every spine stage fence, eight along the south strip, one beside the
+# epoch controller and one beside the register port, and wherever else a
+# logic cell would be more than 22 um from one (Gerfalcon-HA
+# specification, section 8.6).
+export SPARE_CELLS_TCL = $(REPO)/flow/common/spare_cells.tcl
+export SPARE_RADIUS    = 22
+export SPARE_BANDS     = {0 0 262.548 30 8 1}
+export SPARE_BESIDE    = u_epoch_ctrl u_reg_port
+
 # Hold is repaired to 18 ps on estimated wires. Routing took about 4 ps of
 # a 10 ps margin, and flat timing in shift mode read the mesh inputs' hold
 # 7 ps below the flow's, at -1.1 ps. The stage checks ask for 10 ps after

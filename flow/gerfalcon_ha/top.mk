@@ -78,7 +78,7 @@ place-top: floorplan-top
 # ------------------------------------------------------------------------------
 
 cts-top: place-top
-	@$(call stage_check,$(TOP),cts,$(DONT_USE),$(TOP_RESULTS)/3_place.odb constraints/$(TOP).sdc $(top_cts_scripts))
+	@$(call stage_check,$(TOP),cts,$(DONT_USE),$(TOP_RESULTS)/3_place.odb constraints/$(TOP).sdc $(top_cts_scripts) flow/common/spare_cells.tcl)
 	$(call orfs,$(TOP)) do-cts
 	$(call write_def,$(TOP),4_cts)
 	grep -E '^post_cts.tcl|^clock_trunk.tcl|^trunk.tcl' $(TOP_BUILD)/logs/4_1_cts.log
