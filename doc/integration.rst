@@ -310,9 +310,9 @@ specification, section 8.3). The block places no TSV. It keeps the field
 free of cells and of wires and supply shapes on M1 to M4. The layers
 above are not kept free. Signal wires cross the field on M5 to M7 (267,
 190 and 120 nets) with their repeaters outside it, and supply straps cross
-it on M5 to M9. The final DEF of this build holds the field's placement
-blockage but not its routing blockages on M1 to M4, which the routed
-database keeps (section 12).
+it on M5 to M9. The final DEF, and so the hand-off DEF, holds the field's
+placement blockage and its routing blockages on M1 to M4, as the routed
+database does.
 
 9 Typical-only memory views
 ===========================
@@ -431,10 +431,6 @@ The limits below were known when this document was written.
   The chip's own run must cover the rest.
 * The bump pads are not drawn, and current density is not judged.
 * Crosstalk is neither constrained nor checked.
-* The final DEF, and so the hand-off DEF, has no routing blockage over the
-  TSV field, although the routed database and the abstract keep it. The
-  routed layout keeps the field clear on M1 to M4, but a tool that reads
-  the DEF alone would not be kept out of it.
 * The equivalence proofs match registers freely rather than one to one and
   let an X of the reference take either value, and the top's run has the
   glitch and crossing rules off.

@@ -170,6 +170,17 @@ def read_def(path):
     result["connected"] = connected
 
     result["layers"] = set(re.findall(r"(?:ROUTED|NEW|LAYER)\s+(M\d+)\b", pins_text + special + nets))
+
+    blockages = []
+    match = re.search(r"^BLOCKAGES \d+ ;\s*$(.*?)^END BLOCKAGES\s*$", text, re.M | re.S)
+    for statement in match.group(1).split(";") if match else []:
+        layer = re.match(r"\s*- LAYER (\S+)", statement)
+        if not layer:
+            continue
+        for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            ax, ay, bx, by = (int(value) / dbu for value in corners)
+            blockages.append((layer.group(1), min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)))
+    result["blockages"] = blockages
     return result
 
 
@@ -636,6 +647,24 @@ class Checks:
         routing = sorted((layer for layer in closed if re.fullmatch(r"M\d+", layer)), key=lambda name: int(name[1:]))
         return faults, f"{', '.join(routing) or 'no layer'} closed, {kept} database obstructions kept"
 
+    def def_blockages(self):
+        layers = self.options.field_layers.split()
+        if not layers:
+            return [], f"no keep-out layers given for {self.level}"
+        blockages = self.defn()["blockages"]
+        obstructions = [(layer, *box) for layer, *box in self.facts()["obstructions"] if layer in layers]
+        faults = [f"the database has no obstruction on {layer}, so the DEF cannot be checked against it"
+                  for layer in layers if layer not in {other for other, *_ in obstructions}]
+        for layer, x0, y0, x1, y1 in obstructions:
+            covered = any(other == layer and bx0 <= x0 + EDGE_UM and by0 <= y0 + EDGE_UM
+                          and bx1 >= x1 - EDGE_UM and by1 >= y1 - EDGE_UM
+                          for other, bx0, by0, bx1, by1 in blockages)
+            if not covered:
+                faults.append(f"no LAYER blockage on {layer} covers the database's obstruction "
+                              f"{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}")
+        boxes = sorted({" ".join(f"{value:.3f}" for value in box) for _, *box in obstructions})
+        return faults, f"{', '.join(layers)} blocked over {' and '.join(boxes) or 'nothing'}"
+
     def liberty_ports(self):
         ports = self.netlist()["ports"]
         faults = []
@@ -773,7 +802,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="sign-off run with report.json")
     parser.add_argument("--facts", required=True, help="facts of the database (handoff_facts.tcl)")
     parser.add_argument("--layers", default="", help="layers that the abstract must close")
-    parser.add_argument("--field-layers", default="", help="layers of the database's own obstructions")
+    parser.add_argument("--field-layers", default="",
+                        help="layers of the database's own obstructions, which the DEF must block too")
     for corner in CORNERS:
         parser.add_argument(f"--{corner}-libs", required=True, help=f"cell libraries at the {corner} corner")
     parser.add_argument("--macro-libs", default="", help="memory views, read at every corner")
@@ -793,6 +823,7 @@ def main():
     checks.run("spef nets", checks.spef_nets)
     checks.run("lef pins", checks.lef_pins)
     checks.run("lef obstructions", checks.lef_obstructions)
+    checks.run("def blockages", checks.def_blockages)
     checks.run("liberty ports", checks.liberty_ports)
     checks.run("liberty corners", checks.liberty_corners)
     checks.run("sdc", checks.sdc)

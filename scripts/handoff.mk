@@ -19,7 +19,8 @@ handoff_signoff_gerfalcon_ha = $(HANDOFF_SIGNOFF_TOP)
 handoff_layers_dir_bank     := M1 M2 M3 M4 M5
 handoff_layers_gerfalcon_ha := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
-# The top's database keeps the TSV field as obstructions on these layers.
+# The top's database keeps the TSV field as obstructions on these layers,
+# and its DEF as blockages on them.
 handoff_field_gerfalcon_ha := M1 M2 M3 M4
 
 # Hardened blocks inside a level, whose hand-off Liberty it reads.
@@ -187,28 +188,32 @@ check-handoff:
 	echo "check-handoff: $$((SECONDS - start)) s"
 	exit $$status
 
-# Each bad copy of the bank's hand-off must fail the checks that it breaks
+# Each bad copy of a level's hand-off must fail the checks that it breaks
 # and no other, and the hand-off it was made from must pass every check. A
 # bad copy holds links to the good files, with one file replaced and its
-# line in the manifest renewed, as if it had been written so.
+# line in the manifest renewed, as if it had been written so. A changed DEF
+# is not the one that the sign-off run read, so it fails that check too.
 test-check-handoff:
 	@test=$(HANDOFF_WORK)/test
 	good=$(HANDOFF_DIR)/dir_bank
+	top=$(HANDOFF_DIR)/gerfalcon_ha
 	rm -rf $$test
 	mkdir -p $$test
 	$(call handoff_facts,dir_bank)
-	# bad NAME FILE: $$test/NAME holds the good hand-off with FILE taken from $$test/NAME.FILE
+	$(call handoff_facts,gerfalcon_ha)
+	# bad NAME FILE [GOOD]: $$test/NAME holds GOOD, the bank's by default, with FILE from $$test/NAME.FILE
 	bad() {
+	    local from=$${3:-$$good}
 	    mkdir $$test/$$1
-	    for file in $$good/*; do ln -s $(CURDIR)/$$file $$test/$$1/; done
-	    if cmp -s $$test/$$1.$$2 $$good/$$2; then echo "$$1: the bad $$2 equals the good one"; exit 1; fi
+	    for file in $$from/*; do ln -s $(CURDIR)/$$file $$test/$$1/; done
+	    if cmp -s $$test/$$1.$$2 $$from/$$2; then echo "$$1: the bad $$2 equals the good one"; exit 1; fi
 	    rm $$test/$$1/$$2
 	    mv $$test/$$1.$$2 $$test/$$1/$$2
 	    [[ $$2 == manifest.tsv ]] && return
 	    rm $$test/$$1/manifest.tsv
 	    awk -v file=$$2 -v sum=$$(sha256sum < $$test/$$1/$$2 | cut -d ' ' -f 1) \
 	        'BEGIN { OFS = "\t" } $$1 == "file" && $$2 == file { $$3 = sum } { print }' \
-	        FS='\t' $$good/manifest.tsv > $$test/$$1/manifest.tsv
+	        FS='\t' $$from/manifest.tsv > $$test/$$1/manifest.tsv
 	}
 	sed -f tests/cases/handoff_pin_side.sed $$good/dir_bank.lef > $$test/pin_side.dir_bank.lef
 	bad pin_side dir_bank.lef
@@ -226,19 +231,27 @@ test-check-handoff:
 	bad sdc_delay dir_bank_func.sdc
 	sed -f tests/cases/handoff_database.sed $$good/manifest.tsv > $$test/database.manifest.tsv
 	bad database manifest.tsv
+	sed -f tests/cases/handoff_field_blockage.sed $$top/gerfalcon_ha.def > $$test/field_blockage.gerfalcon_ha.def
+	bad field_blockage gerfalcon_ha.def $$top
 	mkdir -p $$test/signoff_figure.run
 	python3 tests/cases/handoff_signoff_figure.py $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
+	# run NAME FOLDER RUN [LEVEL] checks FOLDER as the hand-off of LEVEL, the bank by default
 	run() {
-	    $(call handoff_check,dir_bank,$$2,$$3) > $$test/$$1.log 2>&1
+	    if [[ $${4:-dir_bank} == gerfalcon_ha ]]; then
+	        $(call handoff_check,gerfalcon_ha,$$2,$$3) > $$test/$$1.log 2>&1
+	    else
+	        $(call handoff_check,dir_bank,$$2,$$3) > $$test/$$1.log 2>&1
+	    fi
 	}
-	run good $$good $(HANDOFF_SIGNOFF_BANK) || true
+	run good_dir_bank $$good $(HANDOFF_SIGNOFF_BANK) || true
+	run good_gerfalcon_ha $$top $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha || true
 	passed=0
 	failed=0
-	# expect NAME CHECKS FOLDER RUN, with the checks that must fail separated by commas
+	# expect NAME CHECKS FOLDER RUN [LEVEL], with the checks that must fail separated by commas
 	expect() {
-	    local name=$$1 check checks
+	    local name=$$1 reference=$$test/good_$${5:-dir_bank}.log check checks
 	    IFS=, read -ra checks <<< "$$2"
-	    if run $$name $$3 $$4; then
+	    if run $$name $$3 $$4 $$5; then
 	        echo "$$name: passed every check"
 	        failed=$$((failed + 1))
 	        return
@@ -254,7 +267,7 @@ test-check-handoff:
 	            echo "$$name: '$$check' did not fail"
 	            failed=$$((failed + 1))
 	            return
-	        elif ! grep -q "^PASS  $$check " $$test/good.log; then
+	        elif ! grep -q "^PASS  $$check " $$reference; then
 	            echo "$$name: '$$check' does not pass on the good hand-off"
 	            failed=$$((failed + 1))
 	            return
@@ -263,22 +276,25 @@ test-check-handoff:
 	    grep '^FAIL  ' $$test/$$name.log | sed "s/^/$$name: /"
 	    passed=$$((passed + 1))
 	}
-	if grep -q '^FAIL  ' $$test/good.log; then
-	    echo "good: the hand-off fails:"
-	    grep -A1 '^FAIL  ' $$test/good.log
-	    failed=$$((failed + 1))
-	else
-	    passed=$$((passed + 1))
-	fi
-	expect pin_side       "lef pins"          $$test/pin_side       $(HANDOFF_SIGNOFF_BANK)
-	expect pin_layer      "lef pins"          $$test/pin_layer      $(HANDOFF_SIGNOFF_BANK)
-	expect obstruction    "lef obstructions"  $$test/obstruction    $(HANDOFF_SIGNOFF_BANK)
-	expect liberty_port   "liberty ports"     $$test/liberty_port   $(HANDOFF_SIGNOFF_BANK)
-	expect liberty_corner "liberty corners"   $$test/liberty_corner $(HANDOFF_SIGNOFF_BANK)
-	expect sdc_reason     "sdc"               $$test/sdc_reason     $(HANDOFF_SIGNOFF_BANK)
-	expect sdc_delay      "slack"             $$test/sdc_delay      $(HANDOFF_SIGNOFF_BANK)
-	expect database       "manifest"          $$test/database       $(HANDOFF_SIGNOFF_BANK)
-	expect signoff_figure "slack"             $$good                $$test/signoff_figure.run
-	expect signoff_absent "signoff run,slack" $$good                $$test/absent.run
+	for name in good_dir_bank good_gerfalcon_ha; do
+	    if grep -q '^FAIL  ' $$test/$$name.log; then
+	        echo "$$name: the hand-off fails:"
+	        grep -A1 '^FAIL  ' $$test/$$name.log
+	        failed=$$((failed + 1))
+	    else
+	        passed=$$((passed + 1))
+	    fi
+	done
+	expect pin_side       "lef pins"                  $$test/pin_side       $(HANDOFF_SIGNOFF_BANK)
+	expect pin_layer      "lef pins"                  $$test/pin_layer      $(HANDOFF_SIGNOFF_BANK)
+	expect obstruction    "lef obstructions"          $$test/obstruction    $(HANDOFF_SIGNOFF_BANK)
+	expect liberty_port   "liberty ports"             $$test/liberty_port   $(HANDOFF_SIGNOFF_BANK)
+	expect liberty_corner "liberty corners"           $$test/liberty_corner $(HANDOFF_SIGNOFF_BANK)
+	expect sdc_reason     "sdc"                       $$test/sdc_reason     $(HANDOFF_SIGNOFF_BANK)
+	expect sdc_delay      "slack"                     $$test/sdc_delay      $(HANDOFF_SIGNOFF_BANK)
+	expect database       "manifest"                  $$test/database       $(HANDOFF_SIGNOFF_BANK)
+	expect signoff_figure "slack"                     $$good                $$test/signoff_figure.run
+	expect signoff_absent "signoff run,slack"         $$good                $$test/absent.run
+	expect field_blockage "signoff run,def blockages" $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))

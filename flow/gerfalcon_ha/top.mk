@@ -113,9 +113,19 @@ route-top: groute-top
 # The sign-off configuration reads the final DEF and GDS from final/. The
 # GDS takes the bank's own GDS where the bank has reached it. Until then the
 # bank cell is left empty in it.
+#
+# The final report deletes every routing obstruction after it saves
+# 6_final.odb and before it writes 6_final.def. The DEF is written again
+# from 6_final.odb, so that it keeps the TSV field's keep-outs on M1 to M4,
+# and before the GDS, which takes no routing blockage from it. It is
+# written in a session of the stock flow, because the router heads a DEF
+# with its own name only there.
 final-top: route-top
-	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) $(wildcard $(BUILD)/dir_bank/final/dir_bank.gds))
-	$(call orfs,$(TOP)) do-finish do-gds
+	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) flow/common/write_def.tcl $(wildcard $(BUILD)/dir_bank/final/dir_bank.gds))
+	$(call orfs,$(TOP)) do-finish
+	DEF_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb DEF_OUT=$(CURDIR)/$(TOP_RESULTS)/6_final.def \
+	    $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=6_final_def > /dev/null
+	$(call orfs,$(TOP)) do-gds
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/$(TOP).def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/$(TOP).gds
