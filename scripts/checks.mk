@@ -49,13 +49,33 @@ for mode in $(2); do
 done
 status=0
 for pid in $${pids[@]}; do wait $$pid || status=1; done
+$(call flat_results,$(1),$(2),$(3))
+endef
+
+# The verdicts of each log. A log without its worst path fails the run.
+# $(call flat_results,OUTPUT_DIR,MODES,CORNERS)
+define flat_results
 for mode in $(2); do
     for corner in $(3); do
+        log=$(1)/$${mode}_$$corner.log
         echo "-- $$mode $$corner"
-        grep -E '^(PASS|FAIL|INFO) |^flat_timing.tcl:' $(1)/$${mode}_$$corner.log || echo "FAIL  no result in $(1)/$${mode}_$$corner.log"
+        grep -E '^(PASS|FAIL|INFO) |^flat_timing.tcl:' $$log | grep -Ev '^flat_timing.tcl: worst path (begin|end)$$' \
+            || echo "FAIL  no result in $$log"
+        $(call flat_path_found,$$log) || { echo "FAIL  no worst path in $$log"; status=1; }
     done
 done
 endef
+
+# Succeeds where a log has its worst path section, with both ends and the
+# slack inside, and the summary line after it.
+# $(call flat_path_found,LOG)
+flat_path_found = awk '/^flat_timing.tcl: worst path begin$$/ { inside = 1 } \
+    inside && /^Startpoint: / { start = 1 } \
+    inside && /^Endpoint: / { end = 1 } \
+    inside && / slack \((MET|VIOLATED)\)$$/ { slack = 1 } \
+    inside && /^flat_timing.tcl: worst path end$$/ { closed = 1; inside = 0 } \
+    /^INFO  worst (setup|hold) path: / { summary = 1 } \
+    END { exit !(start && end && slack && closed && summary) }' $(1)
 
 flat-timing:
 	@$(call flat_run,$(FLAT_DIR),$(FLAT_MODES),$(FLAT_CORNERS))
@@ -63,12 +83,22 @@ flat-timing:
 
 # A budget of 100 ps must fail the bank's port checks, and a bank SPEF that
 # is missing must stop the run. Both runs must end with a failure. The two bad
-# inputs are settings of the run and have no case file under tests/cases.
+# inputs are settings of the run and have no case file under tests/cases. The
+# log of the first, with its worst path cut out, must fail the results.
 test-flat-timing:
 	@failed=0
 	$(call flat_run,$(FLAT_DIR)/tight,func,SS,FLAT_BUDGET_PS=100)
 	if (( status == 0 )); then echo "test-flat-timing: a 100 ps budget passed"; failed=1; fi
 	grep -q '^FAIL  u_bank_.* outside ps' $(FLAT_DIR)/tight/func_SS.log || { echo "test-flat-timing: no budget check failed"; failed=1; }
+	$(call flat_path_found,$(FLAT_DIR)/tight/func_SS.log) || { echo "test-flat-timing: the tight run has no worst path"; failed=1; }
+
+	mkdir -p $(FLAT_DIR)/no_path
+	sed '/^flat_timing.tcl: worst path begin$$/,/^flat_timing.tcl: worst path end$$/d' \
+	    $(FLAT_DIR)/tight/func_SS.log > $(FLAT_DIR)/no_path/func_SS.log
+	status=0
+	$(call flat_results,$(FLAT_DIR)/no_path,func,SS)
+	if (( status == 0 )); then echo "test-flat-timing: a log without its worst path passed"; failed=1; fi
+
 	$(call flat_run,$(FLAT_DIR)/no_spef,func,SS,FLAT_BANK_SPEF=$(FLAT_DIR)/missing.spef)
 	if (( status == 0 )); then echo "test-flat-timing: a missing SPEF passed"; failed=1; fi
 	grep -q '^FAIL  missing file' $(FLAT_DIR)/no_spef/func_SS.log || { echo "test-flat-timing: the missing SPEF was not reported"; failed=1; }

@@ -176,6 +176,34 @@ if {$worst < 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Worst path
+# ------------------------------------------------------------------------------
+
+# Later timing queries can free a path end, so all of its properties are
+# read before the report.
+set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+if {$path ne ""} {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set path_slack [get_property $path slack]
+    set crossed {}
+    foreach point [get_property $path points] {
+        if {[regexp {^(u_bank_\d+)/} [get_full_name [get_property $point pin]] -> instance]
+                && $instance ni $crossed} {
+            lappend crossed $instance
+        }
+    }
+
+    puts "flat_timing.tcl: worst path begin"
+    report_checks -from $start -to $end -path_delay $side -format full_clock_expanded \
+        -fields {input_pins slew cap} -digits 1
+    puts "flat_timing.tcl: worst path end"
+    puts [format "INFO  worst %s path: %s -> %s via %s, slack %+.1f ps" $check \
+        [get_full_name $start] [get_full_name $end] \
+        [expr {[llength $crossed] ? [join $crossed " and "] : "the top only"}] $path_slack]
+}
+
+# ------------------------------------------------------------------------------
 # Top ports by interface
 # ------------------------------------------------------------------------------
 
