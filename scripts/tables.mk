@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# tables.mk   pin order and port budget tables of both levels
+# tables.mk   pin, spare cell and port budget tables of both levels
 # ------------------------------------------------------------------------------
 
 TABLE_DIR     := $(BUILD)/tables
@@ -21,6 +21,28 @@ pin-tables:
 	python3 scripts/pin_table.py $(PIN_TOP_DEF) --out $(TABLE_DIR)/gerfalcon_ha_pins.rst
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+SPARE_BANK_DEF ?= $(BUILD)/dir_bank/results/6_final.def
+SPARE_TOP_DEF  ?= $(BUILD)/gerfalcon_ha/results/6_final.def
+SPARE_LIMIT    ?= 25
+
+# The bank's middle band lies between its log memories. The top's stage
+# fences and south strip are regions of its own DEF.
+spare_bank_options = --limit $(SPARE_LIMIT) --region 'middle band=0,42.288,89.1,78.12' --outside channel
+spare_top_options  = --limit $(SPARE_LIMIT) --outside spine
+
+.PHONY: spare-tables
+
+spare-tables:
+	@mkdir -p $(TABLE_DIR)
+	python3 scripts/spare_table.py $(SPARE_BANK_DEF) --lef $(dir_bank_lefs) $(spare_bank_options) \
+	    --out $(TABLE_DIR)/dir_bank_spares.rst
+	python3 scripts/spare_table.py $(SPARE_TOP_DEF) --lef $(top_lefs) $(spare_top_options) \
+	    --out $(TABLE_DIR)/gerfalcon_ha_spares.rst
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
@@ -30,7 +52,7 @@ BUDGET_RUN      ?= make budget-flat on the sign-off extraction of $(TABLE_SIGNOF
 budget_tables = python3 scripts/budget_tables.py --logs $(1) --run '$(BUDGET_RUN)' \
     --top-signoff $(TABLE_SIGNOFF)/gerfalcon_ha --bank-signoff $(TABLE_SIGNOFF)/dir_bank
 
-.PHONY: budget-flat budget-tables tables-doc test-budget-tables test-flat-inside
+.PHONY: budget-flat budget-tables tables-doc test-budget-tables test-flat-inside test-spare-table
 
 # Flat timing of both modes and corners on the top's sign-off extraction, as
 # make signoff runs it, into a folder of its own.
@@ -102,3 +124,47 @@ test-flat-inside:
 	if grep '^FAIL  u_bank_.* outside ps' $$dir/func_SS.log; then echo "test-flat-inside: an outside figure failed"; failed=1; fi
 	echo "test-flat-inside: $$([[ $$failed == 0 ]] && echo passed || echo failed)"
 	exit $$failed
+
+# Copies of the bank's DEF without components, without spares, without a tie
+# cell or a role, with a spare unplaced, with a TIEHI as tie cell and with
+# every cluster moved to the origin must each fail, as must a DEF that is not
+# there, and the DEF they were made from must pass. The bad copies are
+# removed once checked, because each is as large as the bank's DEF.
+test-spare-table:
+	@dir=$(TABLE_DIR)/spare_test
+	good=$(SPARE_BANK_DEF)
+	lefs='$(dir_bank_lefs)'
+	rm -rf $$dir
+	mkdir -p $$dir
+	spares() {
+	    python3 scripts/spare_table.py $$1 --lef $$lefs $(spare_bank_options) --out $$dir/$$2.rst > $$dir/$$2.log 2>&1
+	}
+	passed=0
+	failed=0
+	if spares $$good good; then
+	    passed=$$((passed + 1))
+	else
+	    echo "good: $$good failed"; cat $$dir/good.log; failed=$$((failed + 1))
+	fi
+	expect() {
+	    local name=$$1 message=$$2 def=$$dir/$$1.def
+	    if [[ -f tests/cases/spares_$$name.sed ]]; then sed -f tests/cases/spares_$$name.sed $$good > $$def; fi
+	    if spares $$def $$name; then
+	        echo "$$name: passed"; failed=$$((failed + 1))
+	    elif grep -qF "$$message" $$dir/$$name.log; then
+	        passed=$$((passed + 1))
+	    else
+	        echo "$$name: failed without '$$message'"; cat $$dir/$$name.log; failed=$$((failed + 1))
+	    fi
+	    rm -f $$def
+	}
+	expect unreadable "cannot read $$dir/unreadable.def"
+	expect no_components "no COMPONENTS section"
+	expect none "no spare cell"
+	expect no_tie "cluster c00 lacks spare_c00_tie"
+	expect no_role "cluster c00 lacks spare_c00_xor0"
+	expect unplaced "spare_c00_nand0 is UNPLACED, not PLACED or FIXED"
+	expect tie_high "spare_c00_tie is TIEHIx1_ASAP7_75t_"
+	expect far "exceeds the limit of"
+	echo "$$passed passed, $$failed failed"
+	exit $$((failed > 0))
