@@ -785,23 +785,24 @@ metal fix on M2 to M4 without a repeater. The placement step plans for 22
 later. Clusters stand first at fixed places and then wherever the step still
 finds a logic cell out of reach, as follows.
 
-* In the bank, twelve clusters stand in two rows of six across the middle
-  band (y = 42.288 to 78.12 µm), where about four fifths of the logic lies.
-  Two more reach the pin end at the west edge, north and south of the band.
+* In the bank, eight clusters stand in two rows of four across the middle
+  band (y = 42.288 to 78.12 µm), where about four fifths of the logic lies,
+  and one in each of the six channels of the memory rows, where the
+  memories' input and hold buffers stand.
 * At the top, one cluster stands at the centre of each spine stage fence,
   eight along the south strip, one beside the epoch controller and one
   beside the register port. The others follow the buses and repeaters up
   the spine.
 
 The bank's logic lies densely in its middle band, so its 14 clusters, 182
-spare cells, are 1.1% of its 16,973 logic cells at placement, close to the
-usual 1%. The top's own logic is spread thinly over the 80 x 500 µm spine
-and the 262.5 x 30 µm south strip, about 48,000 µm², so reach and not count
-sets the number there: 52 clusters, 676 spare cells, 3.7% of the top's
-18,050 logic cells at placement, in about 80 µm² of cells. The clusters of
-each level, with their positions in the routed layout, are listed in the
-tables that the build generates from the final DEF (the Gerfalcon-HA
-floorplan note points to them).
+spare cells and 14 tie cells in 29 µm², are 1.1% of the 16,973 logic cells
+that the clock tree step finds, close to the usual 1%. The top's own logic
+is spread thinly over the 80 x 500 µm spine and the 262.5 x 30 µm south
+strip, about 48,000 µm², so reach and not count sets the number there: 55
+clusters, 715 spare cells and 55 tie cells in 114 µm², 4.2% of the top's
+17,228 logic cells. The clusters of each level, with their positions in the
+routed layout and the distance from every logic cell to the nearest one, are
+listed in the spare cell tables that the build generates from the final DEF.
 
 9 Power
 =======

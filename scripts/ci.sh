@@ -81,6 +81,7 @@ step four_banks_check_fails make test-sim-r6
 step reset_xprop             make sim-xprop
 step reset_xprop_check_fails make test-sim-xprop
 step epoch_faults            make test-sim-epoch
+step replay_status_fault     make test-sim-replay-status
 step model_breaks_check_fails make test-model-breaks
 
 # ------------------------------------------------------------------------------
@@ -109,10 +110,12 @@ step utilization             make utilization
 step utilization_check_fails make test-utilization
 
 # ------------------------------------------------------------------------------
-# Pin tables and the rebuilt files of both levels
+# Pin and spare cell tables and the rebuilt files of both levels
 # ------------------------------------------------------------------------------
 
 step pin_tables   make pin-tables
+step spare_tables make spare-tables
+step spare_table_check_fails make test-spare-table
 step rebuilt_bank signoff run signoff/dir_bank.toml --only rebuilt \
     --out build/signoff/ci_rebuilt_dir_bank -j 1
 step rebuilt_top  signoff run signoff/gerfalcon_ha.toml --only rebuilt \

@@ -68,9 +68,11 @@ budget-tables:
 
 # The committed copies: both pin tables, and the budget tables pasted into
 # the budgets document.
-tables-doc: pin-tables
+tables-doc: pin-tables spare-tables
 	@cp $(TABLE_DIR)/dir_bank_pins.rst doc/dir_bank_pins.rst
 	cp $(TABLE_DIR)/gerfalcon_ha_pins.rst doc/gerfalcon_ha_pins.rst
+	cp $(TABLE_DIR)/dir_bank_spares.rst doc/dir_bank_spares.rst
+	cp $(TABLE_DIR)/gerfalcon_ha_spares.rst doc/gerfalcon_ha_spares.rst
 	$(call budget_tables,$(BUDGET_FLAT_DIR)) --out $(TABLE_DIR) --document doc/budgets.rst
 
 # ------------------------------------------------------------------------------

@@ -108,3 +108,8 @@ built     = "build/gerfalcon_ha/results/dir_bank_sources.toml"
 [[rebuilt]]
 committed = "doc/dir_bank_pins.rst"
 built     = "build/tables/dir_bank_pins.rst"
+
+# The spare cell table is written from the routed DEF by make spare-tables.
+[[rebuilt]]
+committed = "doc/dir_bank_spares.rst"
+built     = "build/tables/dir_bank_spares.rst"

@@ -177,3 +177,8 @@ built     = "build/gerfalcon_ha/results/bumps.toml"
 [[rebuilt]]
 committed = "doc/gerfalcon_ha_pins.rst"
 built     = "build/tables/gerfalcon_ha_pins.rst"
+
+# The spare cell table is written from the routed DEF by make spare-tables.
+[[rebuilt]]
+committed = "doc/gerfalcon_ha_spares.rst"
+built     = "build/tables/gerfalcon_ha_spares.rst"
