@@ -327,17 +327,41 @@ tools-present:
 	@$(call tools_present)
 
 # ------------------------------------------------------------------------------
-# Layout picture of the README
+# Layout pictures of the floorplan note
 # ------------------------------------------------------------------------------
 
 .PHONY: picture
 
-# doc/layout.png is made from the top's routed layout by this target.
+PICTURE_DIR  ?= doc
+PICTURE_SIZE ?= 2000
+
+# Debian's python3-pil serves the system's interpreter, which need not be the
+# first python3 on the path.
+PICTURE_PYTHON ?= /usr/bin/python3
+
+picture_work := $(BUILD)/picture
+
+# The bank's abstract is read from the build that is drawn.
+picture_top_lefs = $(patsubst %/dir_bank.lef,$(abspath $(BUILD))/dir_bank/views/dir_bank.lef,$(top_lefs))
+
+# $(call layout_picture,LEVEL,LEFS,PNG) draws the routed layout of one level
+# with its outlines.
+define layout_picture
+IMAGE_LEFS='$(2)' IMAGE_DEF=$(BUILD)/$(1)/results/6_final.def IMAGE_SIZE=$(PICTURE_SIZE) \
+IMAGE_OUT=$(abspath $(picture_work))/$(1).png IMAGE_SHAPES=$(picture_work)/$(1).tsv \
+QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+    flow/common/layout_picture.tcl > $(picture_work)/$(1).log 2>&1 \
+    || { tail -n 20 $(picture_work)/$(1).log; exit 1; }
+grep '^layout_picture.tcl:' $(picture_work)/$(1).log
+$(PICTURE_PYTHON) flow/common/label_picture.py --layout $(picture_work)/$(1).png \
+    --shapes $(picture_work)/$(1).tsv --out $(PICTURE_DIR)/$(3) | tee -a $(picture_work)/$(1).log
+endef
+
+# The top's and the bank's routed layouts, drawn for the floorplan note
 picture:
-	IMAGE_LEFS='$(top_lefs)' IMAGE_DEF=$(BUILD)/gerfalcon_ha/results/6_final.def \
-	IMAGE_OUT=$(CURDIR)/doc/layout.png IMAGE_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash -threads $(THREADS) flow/common/layout_picture.tcl \
-	    > $(BUILD)/picture.log 2>&1
+	@mkdir -p $(picture_work) $(PICTURE_DIR)
+	$(call layout_picture,gerfalcon_ha,$(picture_top_lefs),layout.png)
+	$(call layout_picture,dir_bank,$(dir_bank_lefs),dir_bank_layout.png)
 
 # ------------------------------------------------------------------------------
 # Complete sign-off, outside CI
@@ -357,6 +381,7 @@ signoff:
 	run flow_bank make ci-flow-bank
 	run flow_top  make ci-flow-top
 	run pin_tables make pin-tables
+	run spare_tables make spare-tables
 	run signoff_bank signoff run signoff/dir_bank.toml --out $(SIGNOFF_DIR)/dir_bank -j 8
 	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 8
 	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v

@@ -121,11 +121,12 @@ Port buffers and repair cells may stand there too.
 The field for the stacked cache die is 36 x 36 µm, keep-out included, and
 centred at (119.274, 212.76) (Gerfalcon-HA specification, section 8.3).
 Its routing keep-out is the field itself, x = 101.274 to 137.274 and
-y = 194.76 to 230.76, on M1 to M4. The placement blockage is widened to whole sites and rows, x = 101.25 to
-137.322 and y = 194.67 to 230.85 (36.072 x 36.18 µm), and the rows under it
-are cut, so no rail crosses it. Note that the routing keep-outs stand in
-the routed database and the routed DEF but not in the final DEF of this
-build, which keeps only the placement blockage.
+y = 194.76 to 230.76, on M1 to M4. The placement blockage is widened to
+whole sites and rows, x = 101.25 to 137.322 and y = 194.67 to 230.85
+(36.072 x 36.18 µm), and the rows under it are cut, so no rail crosses it.
+The final DEF, and the hand-off DEF copied from it, carry the routing
+keep-out as a layer blockage on each of M1 to M4 beside the placement
+blockage.
 
 No cell stands in the field, and it holds no wire or supply shape on M1 to
 M4. The layers in the table below cross it.
@@ -211,6 +212,13 @@ The register files are 33.6 µm tall and the log memories 42 µm, so the
 middle band between the log memories runs from y = 42.288 to 78.12, and
 the pin band lies inside it.
 
+The bank's routed layout is shown below. It is drawn in the same way as
+the top's picture of section 6, and each memory is outlined in white under
+its instance name.
+
+.. image:: dir_bank_layout.png
+   :alt: routed bank, twelve memories in a south and a north row around the datapath
+
 4 Power grid
 ============
 
@@ -271,10 +279,29 @@ along each strap under its pad.
 6 Layout
 ========
 
-The picture below was drawn with ``make picture`` from the routed top level
-of this build. The spine's buses and the south strip carry most of the
+The picture below is drawn by ``make picture`` from the final DEF of the
+top level, and the bank's picture in section 3 from the bank's. Supply
+nets, fill cells and placement blockages are hidden, and the routed layout
+is dimmed so that the outlines stand out. Each picture is about 2,000 pixels
+on its long side. The spine's buses and the south strip carry most of the
 top's wiring, and the four spine stage fences of each column stand beside
 the bank pin bands.
+
+The outlines are taken from the DEF as listed below.
+
+==================  =======  ======================  ==========================================
+Outline             Colour   Label                   Taken from
+==================  =======  ======================  ==========================================
+bank or memory      white    instance name           the block instances
+spine stage fence   yellow   stage 0 to stage 7      the fences spine_stage_0 to spine_stage_7
+south strip         orange   south strip             the region south_strip
+TSV field           cyan     TSV field               the hard placement blockage inside the die
+spare cluster       magenta  c00, c01 and so on      the cells spare_cNN_*
+==================  =======  ======================  ==========================================
+
+A cluster's outline encloses every cell of its number NN and is grown by
+1 µm on each side. A level without spare cells gets no cluster outline,
+which the picture's log notes.
 
 .. image:: layout.png
    :alt: routed top level, eight banks in two columns around the spine
