@@ -187,6 +187,27 @@ from y = 44.268 to 76.14 in the bank, in the order rsp_*, sts_*,
 scan_out*, clk_core, rst_core_n, scan_en, scan_in*, ctl_* and req_* from
 the south.
 
+2.6 Spare cells
+---------------
+
+The top's own logic holds 55 clusters of spare cells (Gerfalcon-HA
+specification, section 8.6). They stand where the table below gives,
+and the spare cell table of gerfalcon_ha lists each cluster's position.
+
+=========================  ========  ==========================================
+Place                      Clusters  Position
+=========================  ========  ==========================================
+spine stage fences         8         centre of each fence, members of its group
+south strip                8         y = 15, every 32.8 µm from x = 16.4
+beside the epoch           1         the mean position of u_epoch_ctrl's cells
+controller
+beside the register port   1         the mean position of u_reg_port's cells
+spine                      37        wherever a logic cell was farther than
+                                     22 µm from a cluster at the clock tree step
+=========================  ========  ==========================================
+
+No logic cell of the routed top lies farther than 21.8 µm from a cluster.
+
 3 Bank
 ======
 
@@ -211,6 +232,13 @@ The south row starts at y = 0.288 and the north row ends at y = 120.12.
 The register files are 33.6 µm tall and the log memories 42 µm, so the
 middle band between the log memories runs from y = 42.288 to 78.12, and
 the pin band lies inside it.
+
+The bank holds 14 clusters of spare cells. Eight stand in two rows of four
+across the middle band, at y = 51.2 and 69.2 µm, and one stands in the
+middle of each of the six channels of the memory rows, where the memories'
+input and hold buffers stand. No logic cell of the routed bank lies farther
+than 21.9 µm from a cluster, and the spare cell table of dir_bank lists each
+cluster's position.
 
 The bank's routed layout is shown below. It is drawn in the same way as
 the top's picture of section 6, and each memory is outlined in white under

@@ -410,7 +410,42 @@ The scan shift simulation of every chain
 through both levels (make scan-sim-bank and make scan-sim-top) runs in
 ``make signoff`` on this build, and both runs passed.
 
-12 Known limits
+12 Spare cells
+==============
+
+Both levels carry clusters of spare cells for a metal-only fix (Gerfalcon-HA
+specification, section 8.6). Every cluster holds the same cells, with all
+inputs tied low by its own tie cell on the net spare_cNN_tie_lo and all
+outputs open, and every instance is named spare_cNN_ROLE. A dir_bank holds
+14 clusters and the top's own logic 55, so the block holds 167 in all. The
+table below counts the cells of one bank, of the top's own logic and of the
+whole block with its eight banks.
+
+====================  ======  =======  ======  ==================================
+Cell                    Bank  Top own   Block  Use
+====================  ======  =======  ======  ==================================
+INVx2_ASAP7_75t_R         28      110     334  inverter, or the select of the mux
+BUFx4f_ASAP7_75t_R        14       55     167  buffer
+NAND2x2_ASAP7_75t_R       28      110     334  2-input NAND
+NOR2x2_ASAP7_75t_R        28      110     334  2-input NOR
+AOI22x1_ASAP7_75t_R       14       55     167  AND-OR-invert
+OAI22x1_ASAP7_75t_R       14       55     167  OR-AND-invert
+XOR2x2_ASAP7_75t_R        14       55     167  exclusive OR
+AO22x2_ASAP7_75t_R        14       55     167  2:1 mux with an inverter
+DFFHQNx2_ASAP7_75t_R      28      110     334  flop on the local clock tree
+TIELOx1_ASAP7_75t_R       14       55     167  tie of the cluster's inputs
+====================  ======  =======  ======  ==================================
+
+The gates and tie cells are dont_touch in the layout databases. The spare
+flops have no reset and no scan, and hang on the local clock tree (clk_core,
+or clk_reg beside the register port), so a fix that uses one needs no clock
+wiring. Every logic cell of either level has a cluster within 25 µm of it.
+The position of every cluster, the cells nearest each and the largest
+distance are given in the spare cell tables of dir_bank and gerfalcon_ha,
+which the build writes from the routed DEF. These figures come from the
+build of release 1.1.
+
+13 Known limits
 ===============
 
 The limits below were known when this document was written.
