@@ -91,7 +91,8 @@ for corner in $(handoff_corners); do
     for mode in func shift; do
         launch $(1) arrivals_$${mode}_$$name flow/common/handoff_arrivals.tcl "$${common[@]}" \
             HANDOFF_SDC=$(CURDIR)/constraints/$(1)$$([[ $$mode == shift ]] && echo _shift || true).sdc \
-            HANDOFF_ARRIVALS_OUT=$(CURDIR)/$$work/arrivals_$${mode}_$$name.tsv
+            HANDOFF_ARRIVALS_OUT=$(CURDIR)/$$work/arrivals_$${mode}_$$name.tsv \
+            HANDOFF_SIGNOFF_SDC=$(CURDIR)/$(handoff_signoff_$(1))/timing/$$mode/$$signoff/effective.sdc
     done
 done
 settle

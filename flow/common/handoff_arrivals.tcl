@@ -35,6 +35,19 @@ read_spef $::env(HANDOFF_SPEF)
 # Reference pins
 # ------------------------------------------------------------------------------
 
+# The register nearest the mean arrival is a near tie among many, so a
+# session with other views can pick another one a ps away. The pin that
+# sign-off's own session chose for each clock is taken from its effective
+# constraints.
+set signoff_pins [dict create]
+set effective [open $::env(HANDOFF_SIGNOFF_SDC)]
+foreach line [split [read $effective] "\n"] {
+    if {[regexp {set_input_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        if {![dict exists $signoff_pins $clock]} { dict set signoff_pins $clock $pin }
+    }
+}
+close $effective
+
 set channel [open $::env(HANDOFF_ARRIVALS_OUT) w]
 set found 0
 foreach name [lsort [info globals]] {
@@ -42,6 +55,10 @@ foreach name [lsort [info globals]] {
     lassign [set ::$name] clock_flag clock pin_flag pin
     if {$clock_flag ne "-clock" || $pin_flag ne "-reference_pin"} continue
 
+    if {![dict exists $signoff_pins $clock]} {
+        error "handoff_arrivals.tcl: $::env(HANDOFF_SIGNOFF_SDC) gives no reference pin for $clock"
+    }
+    set pin [get_pins [dict get $signoff_pins $clock]]
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
