@@ -152,9 +152,10 @@ D7    A bank whose replay engine left     medium    The bank's own bench checks 
       own pins.                                     controller asserts, in simulation   draw 97's fault (case
                                                     only, that the replay done and      rollback_resets_high, make
                                                     failed levels from the banks stay   test-sim-replay-status).
-                                                    low outside a rollback and from     release mutant run: pending
-                                                    reset to the first rollback
-                                                    (specification 11.2).
+                                                    low outside a rollback and from     At release 1.1 the bank's
+                                                    reset to the first rollback         release run catches draw 97 by
+                                                    (specification 11.2).               test=latency (signoff:
+                                                                                        release_dir_bank)
 
 D8    The epoch field of the record       high      Each replayed record's epoch is     epoch run, records of another
       word was written and never read.              compared with the epoch             epoch planted through
@@ -180,6 +181,30 @@ D10   Once the epoch compare was in, a    medium    The epoch run also plants tw
       and the compare failed the                    report (specification 11.2).
       rollback in its place (bank draw
       23, top draw 20).
+
+D11   Neither level had spare cells, so   medium    Clusters of thirteen spare gates    make spare-tables, in CI and
+      any logic fix after tape-out                  and flops with their own tie cell,  make signoff, with make
+      needed new base layers at both                placed at the start of the clock    test-spare-table; equivalence,
+      levels and in all eight bank                  tree step so that every logic cell  scan shift, gate-level runs
+      copies.                                       has one within 25 µm                and sign-off with the spares
+                                                    (specification 8.6).                in
+
+D12   The final DEF of the top, and so    medium    The final stage writes the DEF      hand-off check 'def
+      the hand-off DEF, lost the TSV                again from the final database,      blockages', failed by the case
+      field's routing blockages on M1 to            which keeps them (floorplan note    handoff_field_blockage in make
+      M4, which the stock final report              2.4).                               test-check-handoff
+      deletes before writing it.
+
+D13   Flat timing printed a path only     low       Every run prints its worst path     make flat-timing; make
+      when one failed, so its worst path            with stages, clock arrivals, banks  test-flat-timing with the path
+      of each mode and corner was never             crossed and slack, and fails        section cut out
+      named.                                        without it.
+
+D14   The layout picture was 360 pixels   low       make picture draws both levels at   pictures of the floorplan
+      wide, so its fences, TSV field and            2,000 pixels with labelled          note, sections 3 and 6, from
+      pin bands could not be told apart.            outlines of banks, memories,        the release build
+                                                    fences, the south strip, the TSV
+                                                    field and the spare clusters.
 ====  ==================================  ========  ==================================  ==============================
 
 2 Review of the epoch field change

@@ -16,10 +16,10 @@ Gerfalcon-HA specification, sections 8 and 9. This note gives them as they
 stand in the built layout, in µm from the southwest corner of each level's
 outline.
 
-The figures come from the build of commit ad76236, whose sign-off run of
-record the README names in section 1. They are read from the final DEF of
-each level, with the routing keep-outs of section 2.4 from the top's routed
-DEF, the bump list that the top's grid step writes for sign-off, and the
+The figures come from the build of release 1.1 (commit 93bda66), whose
+sign-off run of record the README names in section 1, except the counts of
+wires across the TSV field in section 2.4, which are those of release 1.0
+(commit ad76236). They are read from the final DEF of each level, the bump list that the top's grid step writes for sign-off, and the
 bank's LEF abstract. These are the layouts that the sign-off runs
 signoff:gerfalcon_ha and signoff:dir_bank read. The outlines are given
 below.

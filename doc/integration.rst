@@ -21,9 +21,11 @@ Setup is closed at SS (0.63 V, 100 C), hold at FF (0.77 V, 0 C), and power
 and static IR drop are taken at TT (0.7 V, 25 C). Times are in ps unless a
 unit is given.
 
-The figures come from the build of commit ad76236, whose sign-off run of
-record the README names in section 1. Section 11 gives the run behind each
-figure.
+The figures come from the build of release 1.0 (commit ad76236), whose
+sign-off run of record the README names, except those of section 12,
+which come from release 1.1 (commit 93bda66). Release 1.1 changed the
+layouts by the spare cells and the top's DEF by the TSV field's routing
+blockages alone. Section 11 gives the run behind each figure.
 
 2 Clocks
 ========
