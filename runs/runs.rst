@@ -32,6 +32,8 @@ Memory clock buffers     GDS             +29.8   0    +9.1   55 on 52 edges     
 First complete sign-off  sign-off        +40.5   0    +8.7   n/a                  0      7,086 um2, 66.3%  `dir_bank_first_signoff.rst`_
 M5 straps every 2.16 um  sign-off        +28.7   0    +9.8   n/a                  0      7,108 um2, 66.5%  `dir_bank_grid.rst`_
 Epoch reader, of record  sign-off        +34.0   0    +10.2  544 on 384 edges     0      7,095 um2, 66.4%  `release_1_signoff.rst`_
+Spares ahead of DP       GDS             +31.3   0    +9.1   n/a                  0      7,135 um2, 66.8%  `release_1_1_signoff.rst`_
+Spares at the tree       sign-off        +39.4   0    +11.4  176 on 155 edges     0      7,141 um2, 66.9%  `release_1_1_signoff.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -41,6 +43,7 @@ Epoch reader, of record  sign-off        +34.0   0    +10.2  544 on 384 edges   
 .. _dir_bank_first_signoff.rst: dir_bank_first_signoff.rst
 .. _dir_bank_grid.rst: dir_bank_grid.rst
 .. _release_1_signoff.rst: release_1_signoff.rst
+.. _release_1_1_signoff.rst: release_1_1_signoff.rst
 
 2. Top level
 ============
@@ -66,6 +69,8 @@ M7 straps every 5.4 um      GDS            +45.1   0         +17.1  7 tracks on 
 Bank latency at pin slew    GDS            +42.4   0         +17.1  4 tracks on 3 edges  0    89,072 um2, 63.8%  `gerfalcon_ha_port_skew.rst`_
 M9 as 2 um straps           sign-off       +44.5   0         +15.7  4 tracks on 4 edges  0    89,073 um2, 63.8%  `gerfalcon_ha_signoff.rst`_
 Epoch reader, of record     sign-off       +47.1   0         +15.4  10 on 10 edges       0    89,163 um2, 63.8%  `release_1_signoff.rst`_
+Spares ahead of DP          sign-off       +52.3   0         +17.3  n/a                  0    89,212 um2, 63.9%  `release_1_1_signoff.rst`_
+Spares at the tree, record  sign-off       +31.7   0         +17.3  6 on 6 edges         0    89,248 um2, 63.9%  `release_1_1_signoff.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
