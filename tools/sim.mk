@@ -7,8 +7,10 @@ SIM_THREADS ?= 8
 SIM_PERIOD  ?= 0.9
 # random_N runs +test=random +seed=N
 SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2 arrays protocol
-SIM_RTL     := -f rtl/files_models.f -f rtl/files_bank.f -f rtl/files_top.f
-SIM_SOURCES := $(shell cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f tb/bench.f 2>/dev/null)
+# SIM_ROOT names a patched copy of rtl/, tb/ and model/ (make eco-source).
+SIM_ROOT    ?=
+SIM_RTL     := -f $(SIM_ROOT)rtl/files_models.f -f $(SIM_ROOT)rtl/files_bank.f -f $(SIM_ROOT)rtl/files_top.f
+SIM_SOURCES := $(shell cat $(SIM_ROOT)rtl/files_models.f $(SIM_ROOT)rtl/files_bank.f $(SIM_ROOT)rtl/files_top.f $(SIM_ROOT)tb/bench.f 2>/dev/null)
 
 sim_args = $(if $(filter random_%,$1),+test=random +seed=$(patsubst random_%,%,$1),+test=$1) +period_ns=$(SIM_PERIOD)
 
@@ -26,7 +28,7 @@ endef
 
 sim-%:
 	@mkdir -p $(SIM_DIR)/poppy
-	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_RTL) -f tb/bench.f \
+	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f \
 	  --top gerfalcon_ha_tb $(call sim_args,$*) > $(SIM_DIR)/poppy/$*.log 2>&1; \
 	  echo $$? > $(SIM_DIR)/poppy/$*.log.status
 	$(call sim_verdict,sim-$*,$(SIM_DIR)/poppy/$*.log)
@@ -62,7 +64,7 @@ $(SIM_DIR)/verilator/obj/bench: $(SIM_SOURCES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --top-module gerfalcon_ha_tb -Mdir $(SIM_DIR)/verilator/obj -o bench --build-jobs $(SIM_THREADS) \
-	  $(SIM_RTL) -f tb/bench.f -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/verilator/build.log 2>&1
+	  $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/verilator/build.log 2>&1
 
 sim-verilator: $(SIM_DIR)/verilator/obj/bench
 
@@ -80,7 +82,7 @@ sim-r6:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DGHA_FOUR_BANKS=1 \
 	  --top-module dir_bank_r6_tb -Mdir $(SIM_DIR)/r6/obj -o bench --build-jobs $(SIM_THREADS) \
-	  -f rtl/files_models.f -f rtl/files_bank.f tb/dir_bank_r6_tb.sv \
+	  -f $(SIM_ROOT)rtl/files_models.f -f $(SIM_ROOT)rtl/files_bank.f $(SIM_ROOT)tb/dir_bank_r6_tb.sv \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/r6/build.log 2>&1
 	-$(SIM_DIR)/r6/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6/r6.log 2>&1; \
 	  echo $$? > $(SIM_DIR)/r6/r6.log.status
