@@ -115,6 +115,9 @@ include scripts/handoff.mk
 # Pin order and port budget tables of both levels.
 include scripts/tables.mk
 
+# Release 1.2: patched copy of the sources and the bank's metal-only change.
+include eco/eco.mk
+
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------

@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------------------
+# eco.mk   patched copy of the sources for release 1.2
+# ------------------------------------------------------------------------------
+
+ECO_DIR     := $(BUILD)/eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_TREES   := rtl tb model
+
+.PHONY: eco-source
+
+# The copy holds rtl/, tb/ and model/ with the patches applied in that order.
+# Its file lists name the copied files, so that a list can be given from the
+# project's root as it is for the base.
+eco-source:
+	@$(call stage_check,eco,source,$(ECO_PATCHES),$(ECO_PATCHES) $$(git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_TREES) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do
+	    patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch
+	done
+	if find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep .; then exit 1; fi
+	for list in $$(find $(ECO_SOURCE) -name '*.f'); do
+	    sed -i 's|^\([a-z]\)|$(ECO_SOURCE)/\1|' $$list
+	done
+	echo "eco-source: $(ECO_PATCHES) applied to a copy in $(ECO_SOURCE)"
+	$(call stage_done,eco,source)
+
+# ------------------------------------------------------------------------------
+# Bank, metal-only patch on the routed base
+# ------------------------------------------------------------------------------
+
+eco_bank_dir     := $(BUILD)/dir_bank_eco
+eco_bank_results := $(eco_bank_dir)/results
+eco_bank_work    := $(eco_bank_dir)/work
+eco_bank_flow    := flow/dir_bank_eco/config.mk flow/dir_bank_eco/patch.tcl \
+                    flow/dir_bank_eco/eco_route.tcl flow/dir_bank_eco/splice_def.py \
+                    flow/dir_bank_eco/eco_database.tcl
+
+$(addsuffix -bank,eco eco-views): override THREADS := 8
+
+.PHONY: eco-bank
+
+# The patch is wired and routed on the base's final database, spliced into
+# the DEF of the edit, read back as the fill stage's database of the eco
+# variant, and finished there like the base.
+eco-bank: final-bank
+	@$(call stage_check,dir_bank_eco,final,,$(bank_results)/6_final.odb $(bank_results)/6_final.def $(bank_results)/6_1_fill.sdc $(eco_bank_flow) $(bank_flow))
+	rm -rf $(eco_bank_dir)/results $(eco_bank_dir)/logs $(eco_bank_dir)/reports $(eco_bank_work)
+	mkdir -p $(eco_bank_results) $(eco_bank_work) $(eco_bank_dir)/logs
+	ECO_WORK=$(CURDIR)/$(eco_bank_work) ECO_BASE_ODB=$(CURDIR)/$(bank_results)/6_final.odb \
+	    $(call orfs,dir_bank_eco) run RUN_SCRIPT=$(CURDIR)/flow/dir_bank_eco/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=eco_route > /dev/null \
+	    || { tail -n 30 $(eco_bank_dir)/logs/eco_route.log; exit 1; }
+	grep '^eco_route.tcl:' $(eco_bank_dir)/logs/eco_route.log
+	python3 flow/dir_bank_eco/splice_def.py --base $(bank_results)/6_final.def \
+	    --edit $(eco_bank_work)/edit.def --routed $(eco_bank_work)/routed.def \
+	    --touched $(eco_bank_work)/touched.txt --out $(eco_bank_work)/patched.def
+	ECO_DEF=$(CURDIR)/$(eco_bank_work)/patched.def ECO_ODB=$(CURDIR)/$(eco_bank_results)/6_1_fill.odb \
+	    $(call orfs,dir_bank_eco) run RUN_SCRIPT=$(CURDIR)/flow/dir_bank_eco/eco_database.tcl \
+	    RUN_LOG_NAME_STEM=eco_database > /dev/null \
+	    || { tail -n 30 $(eco_bank_dir)/logs/eco_database.log; exit 1; }
+	cp $(bank_results)/6_1_fill.sdc $(eco_bank_results)/6_1_fill.sdc
+	$(call orfs,dir_bank_eco) do-6_report do-gds
+	$(call write_def,dir_bank_eco,6_final)
+	mkdir -p $(eco_bank_dir)/final
+	cp $(eco_bank_results)/6_final.def $(eco_bank_dir)/final/dir_bank.def
+	cp $(eco_bank_results)/6_final.gds $(eco_bank_dir)/final/dir_bank.gds
+	$(call stage_done,dir_bank_eco,final)
