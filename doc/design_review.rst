@@ -17,8 +17,12 @@ first pass and S1 and S2 from a second pass over the revised plan, and the
 plan was fixed for them before design work began. D1 to D10 were found in
 the design itself and fixed there: D1 in the layout, D2 by the epoch run of
 the testbench, D3 and D5 by sign-off, D4 by the port clock check, and D6
-to D10 by reading the signed-off design and its surviving mutants. High marks a wrong result at
-the ports or a missed target, and medium a fault that costs margin. Section
+to D10 by reading the signed-off design and its surviving mutants. D11 to
+D14 came from reading release 1.0 and were fixed in release 1.1. N1 to N5
+were found by reading release 1.1 (section 3), and P1 to P5 in the review
+of the plan for release 1.2 (section 4), which was changed for them. High
+marks a wrong result at the
+ports or a missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
 specification.
@@ -267,3 +271,103 @@ E11   Test tables and models not updated.        medium    Specification 11.2 li
                                                            which specification 11.4 states.
 ====  =========================================  ========  ==========================================
 
+3 Findings on release 1.1
+=========================
+
+The findings below come from reading release 1.1 (release commit 93bda66),
+its status, run record, spare cell tables and pictures and the bank's S3
+logic, with no flow run. Release 1.2 fixes N1, N2, N4 and N5, and N3 is
+open. The table below gives each finding and its fix.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+N1    A request with opcode 6 or 7 that   medium    Status 7, unsupported, with every   unsupported run of the top
+      hit was answered hit with the                 field zero and nothing changed,     testbench and the case of
+      entry's state and sharers and                 made in the metal layers on the     opcodes 6 and 7 in
+      moved the set's pseudo-LRU bits.              spare cells of release 1.1          dir_bank_r6_tb, equivalence of
+      The requester could not tell that             (specification 12, interface 3.1    the patched netlist, and
+      it was not understood, and the                and 3.4).                           sign-off of the ECO at both
+      next miss in a full set displaced                                                 levels
+      another way.
+
+N2    The bank's final and hand-off DEF   medium    The patched bank's DEF is written   hand-off check 'def blockages'
+      lacked the twelve M5 routing                  from its database with the          of the bank, failed by the
+      blockages of its routed database,             blockages. The base flow stays as   case handoff_bank_m5_blockage
+      so a tool that routes from the DEF            released (specification 12.4).      in make test-check-handoff
+      could use M5 where the database
+      forbids it.
+
+N3    Top setup fell from +47.1 to +31.7  medium    Pin the hold repair of the          Open. Release 1.2 keeps the
+      ps on the path from                           sideband inputs in a release that   top's layout of release 1.1,
+      epoch_cmd_valid into                          may change the top's base layers.   so the margin is not yet
+      u_epoch_ctrl.command_ready. Its                                                   recovered
+      data path is 15.4 ps longer and
+      holds a 46 ps hold buffer, and a
+      trial layout of the same RTL gave
+      +52.3 ps, so the margin rests on
+      where hold repair lands.
+
+N4    The top's row of runs/signoff.csv   low       The record is renewed from          runs/signoff.csv renewed with
+      was renewed from a run of eight               complete runs of both levels.       --record from complete runs of
+      checks, and the complete record                                                   the ECO levels, and the record
+      run was stopped during DRC.                                                       check of the release run
+
+N5    The integration and floorplan       low       Each note gives the figures of the  the integration notes and the
+      notes gave release 1.0's clock,               release that it ships with and      floorplan note of release 1.2,
+      scan, power, IR and TSV wire                  names the run of each.              each figure with the run that
+      figures, so an integrator read                                                    gave it
+      figures of a layout that was not
+      shipped.
+====  ==================================  ========  ==================================  ==============================
+
+4 Review of the release 1.2 plan
+================================
+
+The plan for release 1.2 was reviewed against the requirements and the
+released design, for faults in operation, at limits and mode changes, and
+against the budgets. Each finding was checked against the files that it
+names, and the plan was changed for all five. The table below gives them.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+P1    The top's flow merges the bank's    high      The top's GDS is streamed again     levels and LVS checks of the
+      GDS when it builds, so a top built            from its unchanged database with    top's ECO sign-off, and the
+      against the base bank would ship              the patched bank's GDS, and the     hand-off check of the top
+      release 1.1's bank, and the top's             top's ECO sign-off reads the
+      sign-off would read that GDS.                 patched bank's netlist, views and
+      Either LVS would fail or a GDS                GDS (specification 12.5).
+      without the fix would be released.
+
+P2    During a rollback, or after a       medium    The flag is set from the S2 live    unsupported run, opcodes 6 and
+      failed one, slots are valid but               bit and the opcode (specification   7 during a rollback and after
+      not live. A flag set from the S2              12.2).                              a failed one
+      valid bit would be set by opcode 6
+      or 7 in such a slot and force
+      status 7 instead of nack.
+
+P3    Detailed routing on the routed      medium    Every untouched net is held as it   nets_rerouted goal of the
+      bank moves neighbouring wires and             was and the routes of the touched   frozen check, make
+      clock trunks, so the bank's clock             nets are spliced back, so only      eco-compare-views, and flat
+      latency and port arcs would shift             those are rerouted. The patched     timing and port clocks on the
+      under a frozen top that cannot be             views' clock latency and port arcs  ECO build
+      rebalanced, with flat hold at +9.9            are compared with the base views
+      ps and port skew at 13.6 of 25 ps.            (specification 12.4, 12.5).
+
+P4    The spare flop's input comes from   medium    Each new path is timed at SS and    hold at FF in the bank's ECO
+      S2 flops through two or three                 FF on the base before its cluster   sign-off, and flat timing of
+      gates and its output reaches S4               is chosen, a spare flop near the    the ECO build
+      flops through one or two. Short               S4 flops' clock leaf is taken
+      paths of this kind needed hold                where one is in reach, and spare
+      buffers in the bank, and a                    buffers and inverter pairs are
+      metal-only change can add no cell.            kept for hold delay (specification
+                                                    12.4).
+
+P5    CI proved each level's last routed  low       CI builds both variants, proves     .ci/run on the release commit
+      netlist against rtl/, so the                  the base against rtl/ and the
+      patched bank would be proved                  patched netlist against the
+      against release 1.1's RTL and                 patched copy, and runs the
+      fail, or be left out of CI.                   testbench on the patched copy
+                                                    (specification 12.7).
+====  ==================================  ========  ==================================  ==============================

@@ -106,8 +106,12 @@ Code   Opcode          Effect on the entry of the line
 3      clean evict     removes the core from the sharers
 4      writeback       removes the core from the sharers
 5      invalidate      makes the entry invalid
-6, 7   reserved        handled as lookup
+6, 7   unsupported     none, answered unsupported (section 3.4)
 =====  ==============  ===================================================
+
+Opcodes 6 and 7 are answered unsupported from release 1.2 on. Up to release
+1.1 they were handled as lookups, so a hit returned the entry's state and
+sharers and moved the set's pseudo-LRU bits.
 
 3.2 Response word
 -----------------
@@ -140,7 +144,7 @@ Code   Status          Fields used
 4      retry           none
 5      uncorrectable   none
 6      miss            none
-7      not used
+7      unsupported     none
 =====  ==============  ===================================================
 
 3.3 Entry states
@@ -191,14 +195,20 @@ clean evict      miss                   miss
 writeback        hit or miss            as clean evict
 invalidate       hit                    hit, entry invalid
 invalidate       miss                   miss
+6 or 7           any                    unsupported, no change
 ===============  =====================  ===========================================
+
+Where more than one outcome applies, a request is answered with the first
+of nack (section 5.3), unsupported, uncorrectable (section 4) and retry, and
+otherwise as the table gives. An unsupported request is thus never answered
+retry, not even at an evicting entry or a full log.
 
 The victim of a full set is chosen by the set's pseudo-LRU tree. Its three
 bits start at zero. Bit 0 selects ways 0 and 1 (0) or ways 2 and 3 (1), bit 1
 selects way 0 (0) or way 1 (1), and bit 2 selects way 2 (0) or way 3 (1). A
 request that hits, allocates or displaces way w makes the bits on w's path
-point away from w. A request answered miss, retry, nack or uncorrectable
-leaves them unchanged.
+point away from w. A request answered miss, retry, nack, uncorrectable or
+unsupported leaves them unchanged.
 
 A displaced line stays in its evicting entry until the home agent has
 removed its sharers by writeback or clean evict on their behalf, or by
@@ -215,7 +225,7 @@ the displacing request must send it again once the way is free.
 
 A request writes its entry when it hits with opcodes 1 to 5 (even where the
 value does not change), allocates, or displaces. Lookups and the statuses
-miss, retry, nack and uncorrectable write nothing.
+miss, retry, nack, uncorrectable and unsupported write nothing.
 
 Each bank keeps a flag for each of its 1,024 entries and a log of up to 512
 records. When a request writes an entry whose flag is clear, the bank
@@ -254,6 +264,10 @@ two requests to one entry, same epoch        the first writer logs, the second f
                                              flag set and does not log
 two misses to one full set, back to back     the first displaces the pseudo-LRU victim,
                                              the second gets retry
+an unsupported request and another request   the unsupported request reads the set as a
+to its set, back to back (distance 1 to 4)   lookup does, an earlier write forwarded, and
+                                             updates nothing, so a later request sees the
+                                             entries, flags and pseudo-LRU bits unchanged
 a request and a commit                       requests granted before the commit marker
                                              belong to the old epoch, later ones to the new
 a request and a rollback                     see section 5.3
@@ -284,6 +298,10 @@ ECC_UNCORRECT. Such a set answers uncorrectable until the way is rewritten,
 by the replay of a rollback where the entry was logged in that epoch, or by
 the sweep after a core reset. A way whose value is forwarded from a recent
 write is not checked.
+
+A request with opcode 6 or 7 reads and checks its set as a lookup does, and
+counts in ECC_CORRECTED and ECC_UNCORRECT as a lookup would. Its status stays
+unsupported (section 3.4).
 
 Errors can be planted through the ERR_INJECT register (section 6).
 
@@ -399,7 +417,7 @@ Address    Register           Type  Reset   Content
                                             31 armed
 0x020+4b   LOG_COUNT b        RO    0       9:0 records in bank b's log
 0x040+4b   ECC_CORRECTED b    RO    0       15:0 requests with a corrected way, saturating
-0x060+4b   ECC_UNCORRECT. b   RO    0       15:0 requests answered uncorrectable, saturating
+0x060+4b   ECC_UNCORRECT. b   RO    0       15:0 requests with an uncorrectable way, saturating
 =========  =================  ====  ======  ====================================================
 
 The epoch number in STATUS steps at the edge at which a commit's done event

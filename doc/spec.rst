@@ -35,7 +35,9 @@ count is set by the sizing parameter NUM_BANKS, 8 as planned and 4 as the
 accepted lower size, which is selected by defining GHA_FOUR_BANKS. The top
 names its eight bank instances one by one and is built with eight banks
 only, so the four-bank size is built and tested at the bank level. Figures
-in this document are for eight banks unless both are given.
+in this document are for eight banks unless both are given. Release 1.2
+answers the opcodes 6 and 7 as unsupported, by a change in the bank's metal
+layers (section 12).
 
 1.1 Names
 ---------
@@ -156,15 +158,15 @@ Distance  A's read     Merge  P's new value
 The S4 flop, the S5 flop, a one-entry write history and the last-write
 register are thus both necessary and sufficient. The first three hold the
 set, the way and the new value of one write each. At S3 each of the four
-ways takes the newest matching value, in the order S4 flop, S5 flop,
-history entry, and else the checked value from the S2 flop. At S4 a way that
-the slot one ahead writes in the same set takes that slot's new value
-instead. Its tag match against A was found in that slot's own S4 cycle, so
-only a select is left in the S4 loop. Only slots that write an entry load a
-valid write (Gerfalcon-HA interface, section 3.5), so lookups, misses,
-retries and nacks do not forward. A forwarded value has not been through the
-array, so it is not checked, and a way that takes one ignores the error
-status of its array read.
+ways takes the newest matching value, in the order S4 flop, S5 flop, history
+entry, and else the checked value from the S2 flop. At S4 a way that the
+slot one ahead writes in the same set takes that slot's new value instead.
+Its tag match against A was found in that slot's own S4 cycle, so only a
+select is left in the S4 loop. Only slots that write an entry load a valid
+write (Gerfalcon-HA interface, section 3.5), so lookups, unsupported
+requests, misses, retries and nacks do not forward. A forwarded value has
+not been through the array, so it is not checked, and a way that takes one
+ignores the error status of its array read.
 
 The last-write register holds every codeword that the macros take, from
 requests, replay and initialization alike. The S2 flop takes it in place of
@@ -803,6 +805,7 @@ clusters, 715 spare cells and 55 tie cells in 114 µm², 4.2% of the top's
 17,228 logic cells. The clusters of each level, with their positions in the
 routed layout and the distance from every logic cell to the nearest one, are
 listed in the spare cell tables that the build generates from the final DEF.
+Section 12.4 gives the first fix made on them.
 
 9 Power
 =======
@@ -990,6 +993,11 @@ arrays       every set, record and memory of every bank, single errors in
 protocol     the three cases of section 11.4 found by the protocol models,
              a stale clean evict, several sharers of an evicting entry and
              every retried opcode at a full log
+unsupported  opcodes 6 and 7 at a hit, a miss, a hit on an evicting entry
+             and a full set, back to back to one set before and after a
+             write, during a rollback, after a failed one and during the
+             replay, at a full log, on an entry with a corrected and one with
+             an uncorrectable error, through every port to every bank
 ===========  ================================================================
 
 The top is built with eight banks only (section 1), so the four-bank case
@@ -997,7 +1005,10 @@ is run on the bank alone. A bank testbench built with GHA_FOUR_BANKS
 defined drives two lines that differ only in address bit 31 and checks that
 they keep separate entries. The same bench checks at the bank's own pins
 that every status output stays idle from reset until the first request,
-and that sts_ready rises once at the end of the sweep.
+and that sts_ready rises once at the end of the sweep. From release 1.2 it
+also sends opcodes 6 and 7 and checks their status. The unsupported run and
+this case come with the testbench patch of release 1.2, so they run on the
+patched copy of the sources (section 12.3).
 
 The runs print the figures below, one line each in the form FIGURE name
 value.
@@ -1132,3 +1143,147 @@ covers the rest.
   output is unknown at any time.
 - Flat timing across both levels with extracted parasitics is compared with
   the bank budgets of section 10.2.
+
+12 Release 1.2
+==============
+
+Release 1.2 answers the opcodes 6 and 7 as unsupported (design review
+finding N1). Release 1.1, signed off at both levels, is the base. The change
+is made in the bank's metal layers on the spare cells of section 8.6, as a
+logic fix after tape-out would be, and the top's layout is not touched. The
+figures of the patched bank and of its sign-off are given in the run record
+of release 1.2.
+
+12.1 Function
+-------------
+
+A request with opcode 6 or 7 is answered with status 7, unsupported, and
+every other field zero. It writes no entry, sets no logged flag, appends no
+record and leaves the pseudo-LRU bits of its set as they were. A nack,
+during a rollback or after a failed one, takes precedence over it, and it
+takes precedence over uncorrectable, retry, hit and miss. The set is still
+read and checked, so sts_ecc_corrected and sts_ecc_uncorrectable pulse as
+for a lookup. The latency does not change, and neither does the top's RTL.
+Up to release 1.1 these opcodes were handled as lookups. The outcome at the
+ports is given in the Gerfalcon-HA interface, sections 3.1 to 3.5.
+
+12.2 RTL
+--------
+
+The bank gains one S3 register in bank_check, u_check.s3_unsupported, which
+is loaded with s2_live & (op[2:1] == 2'b11) from the S2 slot. In bank_update
+the status takes STATUS_UNSUPPORTED (3'd7 in gha_pkg) right after the nack
+case, and the pseudo-LRU update is masked with the register ahead of the S4
+flop s4_plru_update. The request one slot behind at the same set therefore
+finds no update to forward (section 2.3). Writes and appends need no mask,
+because opcodes 6 and 7 decode as none of the opcodes that write.
+
+The register is set from the live bit and not from the valid bit. Slots
+granted during a rollback or after a failed one are valid but not live, and
+a flag taken from the valid bit would be set in such a slot and could force
+status 7 over its nack in the patched gates (finding P2). Like the spare
+flop that holds it, the register has no reset. It needs none, because the
+S2 live bit is low in reset and every use of the register is qualified by
+the S3 live bit.
+
+12.3 Sources and builds
+-----------------------
+
+The directories rtl/, tb/ and model/ and the flow stay as release 1.1 left
+them, so make still builds release 1.1's database, which is the base of the
+change. The changes to the RTL, the reference model and the testbench are
+patches in eco/. make eco-source copies rtl/, tb/ and model/ to
+build/eco/source/ and applies the patches there, and every step of release
+1.2 reads that copy.
+
+12.4 Metal-only change of the bank
+----------------------------------
+
+make eco-bank runs a stage of its own on the base's routed bank database,
+in the build folder build/dir_bank_eco. It connects spare gates and one
+spare flop of the clusters near the S3 logic. The flop holds
+s3_unsupported, its input is formed from S2 flops and its output is folded
+into the status and pseudo-LRU logic by moving base pins onto the new nets.
+The inputs of the spares that are used are cut from their tie cell. No cell
+is added, removed, moved or resized.
+
+The new paths are short, from S2 flops through a few gates into the spare
+flop and from it through one or two gates into S4 flops, and paths of this
+kind needed hold buffers in the base. A metal-only change cannot add a
+buffer, so every new path is timed at SS and FF on the base before its
+cluster is chosen. The spare flop is taken near the clock leaf of the S4
+flops where one is in reach, and the cluster's spare buffer and inverter
+pairs are kept as hold delay (finding P4).
+
+The router moves neighbouring wires and clock trunks when it runs on a
+routed block, which would shift the bank's clock latency and port arcs
+under a top that cannot be rebalanced. Every net that the patch does not
+touch is therefore held as it was, the touched nets alone are routed, and
+their wiring is spliced back into the patched database (finding P3). The
+patched DEF is written from that database with the bank's twelve M5 routing
+blockages, which the base's DEF lacks (finding N2).
+
+12.5 Views and the top
+----------------------
+
+The bank's views are rebuilt from the patched database: the LEF, the
+Liberty views at slow, typical and fast, each corner in a session of its
+own, the netlist and the GDS. Pins and obstructions must equal those of the
+base. make eco-compare-views compares the clock latency and the port arcs
+of the patched views with the base views and reports each difference. The
+top is frozen, so these differences are judged by flat timing and the port
+clock check (section 5.1) of the ECO build before the top is signed off.
+
+The top's layout is that of release 1.1, built against the base bank's
+views, and is not touched. Its GDS is streamed again from that database
+with the patched bank's GDS in place of the base one (make eco-gds-top), so
+that the shipped top holds the fix. The top's sign-off of the ECO reads the
+patched bank's netlist, views and GDS (finding P1).
+
+12.6 Sign-off
+-------------
+
+Each level has a sign-off configuration of its own for the ECO, with the
+same locked limits as release 1.1. Its frozen table holds the level to its
+start, as listed below.
+
+============  ==============================================================
+Level         Kept as at the start
+============  ==============================================================
+dir_bank      ports, clock tree, placement, base layers, pins, pin order,
+              outline and the routing layers that the patch does not use
+gerfalcon_ha  every item and every routing layer
+============  ==============================================================
+
+Both configurations carry the goals below.
+
+=============  ===========================================
+Goal           Bound
+=============  ===========================================
+cells_added    0
+cells_removed  0
+cells_moved    0
+cells_resized  0
+nets_rerouted  at most the number of nets that the patch
+               touches
+=============  ===========================================
+
+12.7 Checks
+-----------
+
+The checks below are made on release 1.2 besides its sign-off.
+
+* The patched netlist is proved equivalent to the synthesis of the patched
+  RTL and to the patched RTL. Proved against release 1.1's RTL it must fail
+  at the status and pseudo-LRU points, and the run record of release 1.2
+  quotes that failure.
+* Timing at SS and FF with the constraints of release 1.1 keeps a slack of
+  zero or more at both levels, hold at FF in the bank included, and so does
+  flat timing of the ECO build.
+* The new register is in no scan chain, so scan does not cover its faults.
+  The chains are unchanged.
+* The unsupported run of the top testbench and the case in the bank bench
+  run on the patched copy of the sources (section 11.2).
+* CI builds the base and the patched variant, proves the base against rtl/
+  and the patched netlist against the patched copy, and runs the testbench
+  on the patched copy (finding P5).
