@@ -47,6 +47,7 @@ PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 def read_lefs(paths):
     masters = {}
+    pins = {}
     for path in paths:
         try:
             with open(path) as lef:
@@ -59,7 +60,12 @@ def read_lefs(paths):
                 raise InputError(f"LEF {path}: macro {name} has no SIZE")
             found = re.search(r"^\s*CLASS\s+([A-Z]+)", body, re.MULTILINE)
             masters[name] = (found.group(1) if found else "CORE", float(size.group(1)), float(size.group(2)))
-    return masters
+            pins[name] = {}
+            for pin, text in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", body, re.MULTILINE | re.DOTALL):
+                direction = re.search(r"^\s*DIRECTION\s+(\w+)", text, re.MULTILINE)
+                use = re.search(r"^\s*USE\s+(\w+)", text, re.MULTILINE)
+                pins[name][pin] = (direction.group(1) if direction else "INPUT", use.group(1) if use else "SIGNAL")
+    return masters, pins
 
 
 def statements(lines):
@@ -74,9 +80,10 @@ def read_def(path):
         raise InputError(f"cannot read {path}: {error.strerror}")
     design = units = None
     sections = {}
+    nets = None
 
-    # A DEF gives its REGIONS ahead of its COMPONENTS, so reading stops at the
-    # end of the components and skips the wiring.
+    # Only the connections of the NETS section are kept, and only for nets
+    # that reach a spare cell, because the wiring makes up most of the file.
     with handle:
         try:
             for line in handle:
@@ -96,8 +103,9 @@ def read_def(path):
                     else:
                         raise InputError(f"{path}: {words[0]} without END {words[0]}")
                     sections[words[0]] = body
-                    if words[0] == "COMPONENTS":
-                        break
+                elif words[0] == "NETS" and len(words) > 1:
+                    nets = read_nets(handle, path)
+                    break
         except UnicodeDecodeError:
             raise InputError(f"cannot read {path}: not a text file")
     if design is None or units is None:
@@ -110,7 +118,37 @@ def read_def(path):
         components = read_components(sections["COMPONENTS"])
     except (ValueError, IndexError) as error:
         raise InputError(f"{path}: unparsed REGIONS or COMPONENTS ({error})")
-    return design, units, regions, components
+    if nets is None:
+        raise InputError(f"{path}: no NETS section")
+    return design, units, regions, components, nets
+
+
+def read_nets(handle, path):
+    nets = {}
+    words = None
+    for line in handle:
+        start = line.lstrip()
+        if start.startswith("END NETS"):
+            return nets
+        if start.startswith("- "):
+            words = []
+        if words is None:
+            continue
+        words += line.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+        if "+" in words or ";" in words:
+            end = min(words.index(mark) for mark in ("+", ";") if mark in words)
+            name, connections = words[1], []
+            index = 2
+            while index < end:
+                if words[index] != "(" or index + 3 >= len(words) or ")" not in words[index + 2:index + 5]:
+                    raise InputError(f"{path}: unparsed connection of net {name} near '{' '.join(words[index:index + 4])}'")
+                close = words.index(")", index)
+                connections.append((words[index + 1], words[index + 2]))
+                index = close + 1
+            if any(component.startswith("spare_") for component, _ in connections):
+                nets[name] = connections
+            words = None
+    raise InputError(f"{path}: NETS without END NETS")
 
 
 def read_regions(lines, units):
@@ -214,6 +252,54 @@ def build_clusters(spares, masters, units):
     return listed
 
 
+def find_used(clusters, nets, pins):
+    """Marks the gates that a fix has taken, and returns them with their nets."""
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+
+    problems = []
+    used = []
+    for cluster in clusters:
+        cluster["used"] = []
+        tie = cluster["cells"]["tie"]
+        tie_outputs = [pin for pin, (direction, _) in pins[tie["master"]].items() if direction == "OUTPUT"]
+        tie_net = next((net_of[(tie["name"], pin)] for pin in tie_outputs if (tie["name"], pin) in net_of), None)
+        for role in ROLES[:-1]:
+            component = cluster["cells"][role]
+            name = component["name"]
+            inputs, outputs = [], []
+            for pin, (direction, use) in sorted(pins[component["master"]].items()):
+                if use in ("POWER", "GROUND", "CLOCK"):
+                    continue
+                if direction == "INPUT":
+                    inputs.append(pin)
+                elif direction == "OUTPUT":
+                    outputs.append(pin)
+            for pin in inputs:
+                if (name, pin) not in net_of:
+                    problems.append(f"input {pin} of {name} is on no net")
+            moved = [pin for pin in inputs if (name, pin) in net_of and net_of[(name, pin)] != tie_net]
+            loaded = [pin for pin in outputs
+                      if any(connection != (name, pin) for connection in nets.get(net_of.get((name, pin)), []))]
+            if not moved and not loaded:
+                continue
+            for pin in inputs:
+                if net_of.get((name, pin)) == tie_net:
+                    problems.append(f"{name} is used but its input {pin} stays on the tie net {tie_net}")
+            cluster["used"].append(role)
+            used.append({"cluster": cluster["name"], "role": role, "master": component["master"],
+                         "pins": [(pin, net_of.get((name, pin), "-")) for pin in inputs + outputs]})
+    if problems:
+        raise InputError("\n".join(problems))
+    return used
+
+
+def has_unused(cluster):
+    return len(cluster.get("used", [])) < len(ROLES) - 1
+
+
 def region_of(point, regions, outside):
     x, y = point
     for region in regions:
@@ -232,10 +318,13 @@ def measure(logic, clusters, masters, units):
         if component["status"] not in ("PLACED", "FIXED"):
             raise InputError(f"logic cell {component['name']} is {component['status']}")
     points = [cluster["centre"] for cluster in clusters]
+    open_clusters = [index for index, cluster in enumerate(clusters) if has_unused(cluster)]
+    if not open_clusters:
+        raise InputError("every gate of every cluster is used")
     distances = []
     for component in logic:
         x, y = centre(cell_box(component, masters, units))
-        nearest = min(range(len(points)), key=lambda index: (points[index][0] - x) ** 2 + (points[index][1] - y) ** 2)
+        nearest = min(open_clusters, key=lambda index: (points[index][0] - x) ** 2 + (points[index][1] - y) ** 2)
         distances.append((math.dist(points[nearest], (x, y)), nearest, component["name"]))
     return distances
 
@@ -256,8 +345,9 @@ def share(part, whole):
     return f"{100 * part / whole:.1f} %" if whole else "-"
 
 
-def write_table(def_path, design, regions, outside, clusters, logic, distances, radius, limit):
+def write_table(def_path, design, regions, outside, clusters, logic, distances, radius, limit, used):
     spare_count = sum(len(cluster["cells"]) for cluster in clusters)
+    used_up = [cluster["name"] for cluster in clusters if not has_unused(cluster)]
     title = f"{design} spare cells"
     lines = [
         ".. " + "=" * 76,
@@ -283,6 +373,10 @@ def write_table(def_path, design, regions, outside, clusters, logic, distances, 
         "from the origin of the DEF." + (
             f" Its region is the first of the regions below that holds the position, or else the {outside}."
             if regions else f" No region is defined, so every cluster stands in the {outside}."))
+    if used:
+        lines.append("")
+        lines += wrap(f"{len(used)} of the spare gates are used by a fix and are listed in section 4. The "
+                      "table of clusters below counts them in its column Used.")
     lines.append("")
     if regions:
         lines += wrap("The regions are taken from the DEF and from the generator's options, in this order.")
@@ -300,10 +394,11 @@ def write_table(def_path, design, regions, outside, clusters, logic, distances, 
     rows = []
     for cluster in clusters:
         box = cluster["box"]
-        rows.append([cluster["name"], len(cluster["cells"]), pair(*cluster["centre"]),
-                     f"{pair(box[0], box[1])} to {pair(box[2], box[3])}",
+        rows.append([cluster["name"], len(cluster["cells"])] + ([len(cluster["used"])] if used else []) +
+                    [pair(*cluster["centre"]), f"{pair(box[0], box[1])} to {pair(box[2], box[3])}",
                      region_of(cluster["centre"], regions, outside)])
-    lines += simple_table(["Cluster", "Cells", "Position (µm)", "Bounding box (µm)", "Region"], rows, right={1})
+    header = ["Cluster", "Cells"] + (["Used"] if used else []) + ["Position (µm)", "Bounding box (µm)", "Region"]
+    lines += simple_table(header, rows, right={1, 2} if used else {1})
     lines.append("")
 
     # Cell mix
@@ -343,11 +438,23 @@ def write_table(def_path, design, regions, outside, clusters, logic, distances, 
         "position, in a straight line. Filler, decap and tap cells, the spare cells and "
         f"the blocks are not logic cells. The largest distance must not exceed {um(limit)} µm. "
         "The figures are given below.")
+    if used:
+        lines.append("")
+        lines += wrap(
+            "A cluster counts for as long as it has a gate that is not used, so each distance is "
+            "measured to the nearest cluster that still has one. " + (
+                f"The clusters {', '.join(used_up)} have no unused gate and are not counted."
+                if len(used_up) > 1 else f"Cluster {used_up[0]} has no unused gate and is not counted."
+                if used_up else "Every cluster still has an unused gate."))
     lines.append("")
     rows = [
         ["Logic cells", f"{len(logic):,}"],
         ["Spare cells", f"{spare_count:,}"],
         ["Spare cells per logic cell", share(spare_count, len(logic))],
+    ] + ([
+        ["Used spare cells", f"{len(used):,}"],
+        ["Unused spare cells per logic cell", share(spare_count - len(used), len(logic))],
+    ] if used else []) + [
         ["Largest distance", f"{um(worst[0])} µm"],
         ["Cell at the largest distance", f"{worst[2]} (nearest {clusters[worst[1]]['name']})"],
         ["Mean distance", f"{um(sum(d for d, _, _ in distances) / len(distances))} µm"],
@@ -367,6 +474,24 @@ def write_table(def_path, design, regions, outside, clusters, logic, distances, 
         rows.append([cluster["name"], f"{len(near):,}", um(max(near)) if near else "-"])
     lines += simple_table(["Cluster", "Logic cells", "Farthest (µm)"], rows, right={1, 2})
     lines.append("")
+
+    # Used gates
+    if used:
+        lines += ["4 Used spare cells", "==================", ""]
+        lines += wrap(
+            "A spare gate is used when one of its inputs has left its cluster's tie net or its "
+            "output drives a load. Every input of a used gate must have left the tie net. The "
+            "clock pins of the spare flops are on the clock tree from the start and are not "
+            "counted. The used gates are listed below with the net of each pin.")
+        lines.append("")
+        rows = []
+        for cell in used:
+            for number, (pin, net) in enumerate(cell["pins"]):
+                first = number == 0
+                rows.append([cell["cluster"] if first else "", cell["role"] if first else "",
+                             cell["master"] if first else "", pin, net])
+        lines += simple_table(["Cluster", "Role", "Master", "Pin", "Net"], rows)
+        lines.append("")
     return "\n".join(lines)
 
 
@@ -396,30 +521,35 @@ def main():
     args = parser.parse_args()
 
     try:
-        masters = read_lefs(args.lef)
-        design, units, regions, components = read_def(args.def_path)
+        masters, pins = read_lefs(args.lef)
+        design, units, regions, components, nets = read_def(args.def_path)
         spares, logic = sort_components(components, masters)
         if not spares:
             raise InputError(f"{args.def_path}: no spare cell (spare_cNN_ROLE) among {len(components)} components")
         if not logic:
             raise InputError(f"{args.def_path}: no logic cell to cover")
         clusters = build_clusters(spares, masters, units)
+        used = find_used(clusters, nets, pins)
         distances = measure(logic, clusters, masters, units)
         worst = max(distances)
         if worst[0] > args.limit:
             beyond = sum(1 for distance, _, _ in distances if distance > args.limit)
+            used_up = [cluster["name"] for cluster in clusters if not has_unused(cluster)]
             raise InputError(f"largest distance {um(worst[0])} um, from {worst[2]} to cluster "
                              f"{clusters[worst[1]]['name']}, exceeds the limit of {um(args.limit)} um "
-                             f"({beyond} of {len(distances)} logic cells beyond it)")
+                             f"({beyond} of {len(distances)} logic cells beyond it)" +
+                             (f", with every gate of {', '.join(used_up)} used" if used_up else ""))
         text = write_table(args.def_path, design, regions + args.region, args.outside, clusters, logic,
-                           distances, args.radius, args.limit)
+                           distances, args.radius, args.limit, used)
     except InputError as error:
         for line in str(error).splitlines():
             print(f"spare_table.py: {line}", file=sys.stderr)
         return 1
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"spare_table.py: {len(clusters)} clusters of {design}, largest distance {um(worst[0])} um, in {args.out}")
+    print(f"spare_table.py: {len(clusters)} clusters of {design}, {len(used)} of "
+          f"{len(clusters) * (len(ROLES) - 1)} spare gates used, "
+          f"largest distance {um(worst[0])} um, in {args.out}")
     return 0
 
 

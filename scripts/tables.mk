@@ -130,7 +130,9 @@ test-flat-inside:
 # Copies of the bank's DEF without components, without spares, without a tie
 # cell or a role, with a spare unplaced, with a TIEHI as tie cell and with
 # every cluster moved to the origin must each fail, as must a DEF that is not
-# there, and the DEF they were made from must pass. The bad copies are
+# there, and the DEF they were made from must pass. A copy with a spare gate
+# rewired must list it as used, and fail when one input stays tied. A cluster
+# whose every gate is used must drop out of the distances. The copies are
 # removed once checked, because each is as large as the bank's DEF.
 test-spare-table:
 	@dir=$(TABLE_DIR)/spare_test
@@ -168,5 +170,25 @@ test-spare-table:
 	expect unplaced "spare_c00_nand0 is UNPLACED, not PLACED or FIXED"
 	expect tie_high "spare_c00_tie is TIEHIx1_ASAP7_75t_"
 	expect far "exceeds the limit of"
+	expect used_tied "spare_c00_nand0 is used but its input B stays on the tie net spare_c00_tie_lo"
+	expect used_up "exceeds the limit of 25.00 um (385 of 18248 logic cells beyond it), with every gate of c00 used"
+	largest() { grep '^Largest distance ' $$dir/$$1.rst; }
+	listed() {
+	    local name=$$1 def=$$dir/$$1.def
+	    shift
+	    sed -f tests/cases/spares_$$name.sed $$good > $$def
+	    if ! spares $$def $$name; then
+	        echo "$$name: failed"; cat $$dir/$$name.log; failed=$$((failed + 1))
+	    elif ! tr '\n' ' ' < $$dir/$$name.rst | grep -qF -- "$$1"; then
+	        echo "$$name: the table lacks '$$1'"; failed=$$((failed + 1))
+	    elif [[ $$2 == moved && "$$(largest $$name)" == "$$(largest good)" ]]; then
+	        echo "$$name: the largest distance did not change"; failed=$$((failed + 1))
+	    else
+	        passed=$$((passed + 1))
+	    fi
+	    rm -f $$def
+	}
+	listed used "c00      nand0  NAND2x2_ASAP7_75t_R  A    _0001_" same
+	listed used_reach "Cluster c01 has no unused gate and is not counted." moved
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))
