@@ -115,6 +115,9 @@ include scripts/handoff.mk
 # Pin order and port budget tables of both levels.
 include scripts/tables.mk
 
+# Bank views of a patched layout against the base's.
+include scripts/views.mk
+
 # Release 1.2: patched copy of the sources and the bank's metal-only change.
 include eco/eco.mk
 
@@ -205,27 +208,32 @@ view_database    = $(bank_results)/$(view_stem_$(BANK_VIEW_STAGE)).odb
 # The views' constraints are the bank's without set_driving_cell, because the
 # timing model would count the clock port's driver into every arc. Each
 # corner is written in a session of its own.
+# $(call bank_views,LEVEL,DATABASE,SPEF,DIR,TREE) writes the LEF and the three
+# Liberty views of one bank database into DIR.
+define bank_views
+mkdir -p $(4)
+sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' constraints/dir_bank.sdc > $(4)/dir_bank_views.sdc
+if grep -n set_driving_cell $(4)/dir_bank_views.sdc; then exit 1; fi
+for corner in slow:WC typical:TC fast:BC; do
+    name=$${corner%%:*}
+    lef=$$([[ $$name == slow ]] && echo $(CURDIR)/$(4)/dir_bank.lef || true)
+    VIEW_LIBS=$${corner#*:}_NLDM_LIB_FILES VIEW_ODB=$(CURDIR)/$(2) \
+    VIEW_SDC=$(CURDIR)/$(4)/dir_bank_views.sdc VIEW_TREE=$(5) \
+    VIEW_SPEF=$(if $(3),$(CURDIR)/$(3)) \
+    VIEW_LIBRARY=dir_bank_$$name VIEW_LIB_OUT=$(CURDIR)/$(4)/dir_bank_$$name.lib \
+    VIEW_LEF_OUT=$$lef \
+        $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+        RUN_LOG_NAME_STEM=views_$$name > /dev/null \
+        || { tail -n 30 $(BUILD)/$(1)/logs/views_$$name.log; exit 1; }
+done
+python3 flow/common/check_views.py --cell dir_bank --lef $(4)/dir_bank.lef \
+    --pin-layer M4 --supply-layer M5 --obstructions M1,M2,M3,M4,M5 \
+    $(addprefix $(4)/dir_bank_,slow.lib typical.lib fast.lib)
+endef
+
 views-bank: $(BANK_VIEW_STAGE)-bank
 	@$(call stage_check,dir_bank,views,$(BANK_VIEW_STAGE),$(view_database) constraints/dir_bank.sdc flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
-	mkdir -p $(view_dir)
-	sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' constraints/dir_bank.sdc > $(view_dir)/dir_bank_views.sdc
-	if grep -n set_driving_cell $(view_dir)/dir_bank_views.sdc; then exit 1; fi
-	for corner in slow:WC typical:TC fast:BC; do
-	    name=$${corner%%:*}
-	    lef=$$([[ $$name == slow ]] && echo $(CURDIR)/$(view_dir)/dir_bank.lef || true)
-	    VIEW_LIBS=$${corner#*:}_NLDM_LIB_FILES VIEW_ODB=$(CURDIR)/$(view_database) \
-	    VIEW_SDC=$(CURDIR)/$(view_dir)/dir_bank_views.sdc \
-	    VIEW_TREE=$(if $(filter place,$(BANK_VIEW_STAGE)),0,1) \
-	    VIEW_SPEF=$(if $(filter final,$(BANK_VIEW_STAGE)),$(CURDIR)/$(bank_results)/6_final.spef) \
-	    VIEW_LIBRARY=dir_bank_$$name VIEW_LIB_OUT=$(CURDIR)/$(view_dir)/dir_bank_$$name.lib \
-	    VIEW_LEF_OUT=$$lef \
-	        $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
-	        RUN_LOG_NAME_STEM=views_$$name > /dev/null \
-	        || { tail -n 30 $(bank_dir)/logs/views_$$name.log; exit 1; }
-	done
-	python3 flow/common/check_views.py --cell dir_bank --lef $(view_dir)/dir_bank.lef \
-	    --pin-layer M4 --supply-layer M5 --obstructions M1,M2,M3,M4,M5 \
-	    $(addprefix $(view_dir)/dir_bank_,slow.lib typical.lib fast.lib)
+	$(call bank_views,dir_bank,$(view_database),$(if $(filter final,$(BANK_VIEW_STAGE)),$(bank_results)/6_final.spef),$(view_dir),$(if $(filter place,$(BANK_VIEW_STAGE)),0,1))
 	echo "views-bank: views of $(view_database) in $(view_dir)"
 	$(call stage_done,dir_bank,views)
 

@@ -68,3 +68,46 @@ eco-bank: final-bank
 	cp $(eco_bank_results)/6_final.def $(eco_bank_dir)/final/dir_bank.def
 	cp $(eco_bank_results)/6_final.gds $(eco_bank_dir)/final/dir_bank.gds
 	$(call stage_done,dir_bank_eco,final)
+
+# ------------------------------------------------------------------------------
+# Bank, synthesis of the patched RTL and views of the patched layout
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-synth-bank eco-views-bank
+
+# The patched layout is not made from this netlist. Sign-off's equivalence
+# compares the two, register by register.
+eco-synth-bank: eco-source
+	@$(call stage_check,dir_bank_eco,synth,$(DONT_USE) $(dir_bank_libs),$(ECO_SOURCE)/rtl/files_bank.f $$(cat $(ECO_SOURCE)/rtl/files_bank.f) constraints/dir_bank.sdc tools/synth.tcl)
+	$(call synthesize,dir_bank,$(ECO_SOURCE)/rtl/files_bank.f,constraints/dir_bank.sdc,$(eco_bank_dir)/synth,$(dir_bank_libs),$(dir_bank_macro_libs),$(dir_bank_lefs),$(DONT_USE))
+	$(call stage_done,dir_bank_eco,synth)
+
+eco_view_dir := $(eco_bank_dir)/views
+
+eco-views-bank: eco-bank
+	@$(call stage_check,dir_bank_eco,views,,$(eco_bank_results)/6_final.odb $(eco_bank_results)/6_final.spef constraints/dir_bank.sdc flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
+	$(call bank_views,dir_bank_eco,$(eco_bank_results)/6_final.odb,$(eco_bank_results)/6_final.spef,$(eco_view_dir),1)
+	echo "eco-views-bank: views of $(eco_bank_results)/6_final.odb in $(eco_view_dir)"
+	$(call stage_done,dir_bank_eco,views)
+
+# ------------------------------------------------------------------------------
+# Bank, patched views against the base's, and the tables of the patch
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-compare-views eco-tables
+
+# Every difference is reported. The top is timed again on the patched views
+# at its sign-off and in flat timing, so a difference fails here only above
+# 2 ps, a fifth of the frozen top's smallest margin (flat hold, +9.9 ps in
+# release 1.1).
+eco-compare-views: eco-views-bank views-bank
+	@$(MAKE) --no-print-directory compare-views VIEWS_BASE=$(view_dir) VIEWS_NEW=$(eco_view_dir) \
+	    VIEWS_TOLERANCE_PS=2.0 VIEWS_REPORT=$(eco_bank_dir)/reports/compare_views.rst
+
+# The pin table of the patched bank must equal the base's, and its spare
+# table marks the cells that the patch uses.
+eco-tables: eco-bank
+	@mkdir -p $(TABLE_DIR)
+	python3 scripts/pin_table.py $(eco_bank_dir)/final/dir_bank.def --out $(TABLE_DIR)/dir_bank_eco_pins.rst
+	python3 scripts/spare_table.py $(eco_bank_results)/6_final.def --lef $(dir_bank_lefs) $(spare_bank_options) \
+	    --out $(TABLE_DIR)/dir_bank_eco_spares.rst
