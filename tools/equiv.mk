@@ -83,13 +83,14 @@ endef
 
 equiv_bank_libs = $(dir_bank_libs) $(dir_bank_macro_libs)
 
-# $(call equiv_bank_inputs,DIR,NETLIST)
+# $(call equiv_bank_inputs,DIR,NETLIST[,FILE_LIST]) proves NETLIST against the
+# RTL of FILE_LIST, by default the base's.
 define equiv_bank_inputs
 $(call equiv_folder,$(1))
 $(call equiv_netlist,$(2),$$job/in/dir_bank_net.v)
-$(call equiv_synthesis,dir_bank,$(BANK_FILES),constraints/dir_bank.sdc,$(1),$(dir_bank_libs),$(dir_bank_macro_libs),$(dir_bank_lefs))
+$(call equiv_synthesis,dir_bank,$(or $(3),$(BANK_FILES)),constraints/dir_bank.sdc,$(1),$(dir_bank_libs),$(dir_bank_macro_libs),$(dir_bank_lefs))
 $(SYNTH) ref --top dir_bank $(addprefix --lib ,$(equiv_bank_libs)) --remove-port scan_out \
-    --findings $$job/in/findings.txt -o $$job/in/dir_bank_ref.v $$(cat $(BANK_FILES)) > $$job/ref.log 2>&1 \
+    --findings $$job/in/findings.txt -o $$job/in/dir_bank_ref.v $$(cat $(or $(3),$(BANK_FILES))) > $$job/ref.log 2>&1 \
     || { tail -n 20 $$job/ref.log; exit 1; }
 $(call equiv_job,$$job/job.yaml,dir_bank,$(equiv_bank_libs),clk_core)
 endef
@@ -137,3 +138,30 @@ equiv-top:
 	$(call equiv_run,$$job)
 	echo "equiv-top: exit $$status after $$((SECONDS - start)) s, see $$job/run.log"
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Patched bank of release 1.2
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-equiv-bank test-eco-equiv-base-rtl
+
+eco-equiv-bank test-eco-equiv-base-rtl: override THREADS := $(EQUIV_THREADS)
+
+# The patched netlist against the patched copy of the RTL
+eco-equiv-bank: SYNTH_STAGES = $(abspath $(EQUIV_DIR))/dir_bank_eco/in/stages
+eco-equiv-bank: eco-source
+	@$(call equiv_bank_inputs,$(EQUIV_DIR)/dir_bank_eco,$(BUILD)/dir_bank_eco/results/6_final.v,$(ECO_SOURCE)/rtl/files_bank.f)
+	start=$$SECONDS
+	$(call equiv_run,$$job)
+	echo "eco-equiv-bank: exit $$status after $$((SECONDS - start)) s, see $$job/run.log"
+	exit $$status
+
+# The same netlist against release 1.1's RTL, which serves opcodes 6 and 7
+# as lookups, must be found not equivalent. Only exit 1 counts.
+test-eco-equiv-base-rtl: SYNTH_STAGES = $(abspath $(EQUIV_DIR))/dir_bank_eco_base/in/stages
+test-eco-equiv-base-rtl:
+	@$(call equiv_bank_inputs,$(EQUIV_DIR)/dir_bank_eco_base,$(BUILD)/dir_bank_eco/results/6_final.v)
+	$(call equiv_run,$$job)
+	grep -h -A12 'Verdict:' $$job/run.log | head -n 24
+	if [[ $$status == 1 ]]; then echo "test-eco-equiv-base-rtl: the patched netlist differs from release 1.1's RTL, as it must"
+	else echo "test-eco-equiv-base-rtl: exit $$status against release 1.1's RTL, not 1"; exit 1; fi
