@@ -39,6 +39,7 @@ eco_bank_flow    := flow/dir_bank_eco/config.mk flow/dir_bank_eco/patch.tcl \
                     flow/dir_bank_eco/eco_database.tcl
 
 $(addsuffix -bank,eco eco-views): override THREADS := 8
+eco-gds-top eco-synth-top: override THREADS := 4
 
 .PHONY: eco-bank
 
@@ -111,3 +112,37 @@ eco-tables: eco-bank
 	python3 scripts/pin_table.py $(eco_bank_dir)/final/dir_bank.def --out $(TABLE_DIR)/dir_bank_eco_pins.rst
 	python3 scripts/spare_table.py $(eco_bank_results)/6_final.def --lef $(dir_bank_lefs) $(spare_bank_options) \
 	    --out $(TABLE_DIR)/dir_bank_eco_spares.rst
+
+# ------------------------------------------------------------------------------
+# Top, base layout with the patched bank's GDS
+# ------------------------------------------------------------------------------
+
+eco_top_dir     := $(BUILD)/gerfalcon_ha_eco
+eco_top_results := $(eco_top_dir)/results
+
+.PHONY: eco-gds-top eco-synth-top
+
+# The top's final database and DEF are copied from the base unchanged, and
+# the GDS is merged again from that DEF.
+eco-gds-top: final-top eco-bank
+	@$(call stage_check,gerfalcon_ha_eco,gds,,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(eco_bank_dir)/final/dir_bank.gds flow/gerfalcon_ha_eco/config.mk)
+	rm -rf $(eco_top_dir)/results $(eco_top_dir)/objects $(eco_top_dir)/final
+	mkdir -p $(eco_top_results) $(eco_top_dir)/logs $(eco_top_dir)/final
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(eco_top_results)/
+	$(call orfs,gerfalcon_ha_eco) do-gds
+	cmp $(TOP_RESULTS)/6_final.def $(eco_top_results)/6_final.def
+	cp $(eco_top_results)/6_final.def $(eco_top_dir)/final/gerfalcon_ha.def
+	cp $(eco_top_results)/6_final.gds $(eco_top_dir)/final/gerfalcon_ha.gds
+	grep -q 'dir_bank_eco/final/dir_bank.gds' $(eco_top_dir)/logs/6_1_merge.log \
+	    || { echo "eco-gds-top: the merge did not read the patched bank's GDS"; exit 1; }
+	$(call stage_done,gerfalcon_ha_eco,gds)
+
+# The top's RTL is unchanged, and the bank stays a black box, so this
+# netlist differs from the base's only if the patched package does.
+eco-synth-top: export SYNTH_BLACKBOXES = dir_bank
+eco-synth-top: eco-source
+	@mkdir -p $(eco_top_dir)/synth
+	{ echo $(ECO_SOURCE)/rtl/gha_pkg.sv; grep -vx '$(ECO_SOURCE)/rtl/gha_pkg.sv' $(ECO_SOURCE)/rtl/files_top.f; } > $(eco_top_dir)/synth/files.f
+	$(call stage_check,gerfalcon_ha_eco,synth,$(DONT_USE) $(top_libs) $(top_macro_libs),$(eco_top_dir)/synth/files.f $$(cat $(eco_top_dir)/synth/files.f) constraints/gerfalcon_ha.sdc tools/synth.tcl)
+	$(call synthesize,gerfalcon_ha,$(eco_top_dir)/synth/files.f,constraints/gerfalcon_ha.sdc,$(eco_top_dir)/synth,$(top_libs),$(top_macro_libs),$(top_lefs),$(DONT_USE))
+	$(call stage_done,gerfalcon_ha_eco,synth)
