@@ -160,8 +160,8 @@ test-sim-replay-status:
 
 SCAN_SIM_DIR      ?= $(BUILD)/scan_sim
 SCAN_SIM_THREADS  ?= 4
-SCAN_BANK_NETLIST := $(BUILD)/dir_bank/results/6_final.v
-SCAN_TOP_NETLIST  := $(BUILD)/gerfalcon_ha/results/6_final.v
+SCAN_BANK_NETLIST ?= $(BUILD)/dir_bank/results/6_final.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/gerfalcon_ha/results/6_final.v
 SCAN_BANK_LOG     := $(BUILD)/dir_bank/logs/3_3_place_gp.log
 SCAN_TOP_LOG      := $(BUILD)/gerfalcon_ha/logs/3_3_place_gp.log
 scan_macros       := model/macros/fakeram_256x64.sv model/macros/fakeram7_256x32.sv model/macros/fakeregfile_128x64.sv
