@@ -146,3 +146,54 @@ eco-synth-top: eco-source
 	$(call stage_check,gerfalcon_ha_eco,synth,$(DONT_USE) $(top_libs) $(top_macro_libs),$(eco_top_dir)/synth/files.f $$(cat $(eco_top_dir)/synth/files.f) constraints/gerfalcon_ha.sdc tools/synth.tcl)
 	$(call synthesize,gerfalcon_ha,$(eco_top_dir)/synth/files.f,constraints/gerfalcon_ha.sdc,$(eco_top_dir)/synth,$(top_libs),$(top_macro_libs),$(top_lefs),$(DONT_USE))
 	$(call stage_done,gerfalcon_ha_eco,synth)
+
+# ------------------------------------------------------------------------------
+# Base of the patch
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-base-check test-eco-base-check
+
+# The final DEFs that a build of release 1.1 (commit 93bda66) wrote, in a
+# clean clone with an empty build folder. The base built here must equal
+# them, or the patch is not made on release 1.1.
+ECO_BASE_SUMS := eco/release_1_1.sha256
+
+eco-base-check:
+	@sha256sum --check --strict $(ECO_BASE_SUMS)
+
+# A copy of the sums with the bank's DEF swapped for one with a line
+# changed must fail the check.
+test-eco-base-check:
+	@dir=$(ECO_DIR)/base_check_test
+	rm -rf $$dir
+	mkdir -p $$dir
+	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN changed ;/' $(BUILD)/dir_bank/final/dir_bank.def > $$dir/dir_bank.def
+	sed 's|build/dir_bank/final/dir_bank.def|$(ECO_DIR)/base_check_test/dir_bank.def|' $(ECO_BASE_SUMS) > $$dir/sums
+	if sha256sum --check --strict $$dir/sums > $$dir/check.log 2>&1; then
+	    echo "test-eco-base-check: a changed DEF passed"; exit 1
+	fi
+	grep FAILED $$dir/check.log
+	echo "test-eco-base-check: the changed DEF fails, as it must"
+
+# ------------------------------------------------------------------------------
+# Choice of the clusters
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-plan
+
+ECO_PLAN_SIGNOFF ?= $(BUILD)/signoff/dir_bank
+
+# The base's timing at the pins that the patch joins, and each cluster's
+# distances and flop clock, at SS and FF with sign-off's parasitics. The
+# clusters in flow/dir_bank_eco/config.mk were chosen from this table.
+eco-plan: final-bank
+	@mkdir -p $(eco_bank_dir)/plan
+	for corner in SS:WC FF:BC; do
+	    PLAN_CORNER=$${corner%%:*} PLAN_LIBS=$${corner#*:}_NLDM_LIB_FILES \
+	    PLAN_ODB=$(CURDIR)/$(bank_results)/6_final.odb PLAN_SDC=$(CURDIR)/constraints/dir_bank.sdc \
+	    PLAN_SPEF=$(CURDIR)/$(ECO_PLAN_SIGNOFF)/parasitics/$${corner%%:*}.spef \
+	        $(call orfs,dir_bank) LOG_DIR=$(CURDIR)/$(eco_bank_dir)/plan run \
+	        RUN_SCRIPT=$(CURDIR)/flow/dir_bank_eco/eco_plan.tcl RUN_LOG_NAME_STEM=plan_$${corner%%:*} > /dev/null \
+	        || { tail -n 20 $(eco_bank_dir)/plan/plan_$${corner%%:*}.log; exit 1; }
+	    grep '^eco_plan.tcl:' $(eco_bank_dir)/plan/plan_$${corner%%:*}.log
+	done

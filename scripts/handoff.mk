@@ -6,10 +6,18 @@ HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_JOBS := 4
 
+# Release 1.2 hands off the patched bank and the top that holds it. The
+# base's layouts and runs can be handed off by setting these four.
+HANDOFF_BANK_BUILD ?= $(BUILD)/dir_bank_eco
+HANDOFF_TOP_BUILD  ?= $(BUILD)/gerfalcon_ha_eco
+
+handoff_build_dir_bank     = $(HANDOFF_BANK_BUILD)
+handoff_build_gerfalcon_ha = $(HANDOFF_TOP_BUILD)
+
 # Sign-off runs whose parasitics the views take and whose slack the check
 # compares with. A run with --only slack serves as well.
-HANDOFF_SIGNOFF_BANK ?= $(BUILD)/signoff/dir_bank
-HANDOFF_SIGNOFF_TOP  ?= $(BUILD)/signoff/gerfalcon_ha
+HANDOFF_SIGNOFF_BANK ?= $(BUILD)/signoff/dir_bank_eco
+HANDOFF_SIGNOFF_TOP  ?= $(BUILD)/signoff/gerfalcon_ha_eco
 
 handoff_signoff_dir_bank     = $(HANDOFF_SIGNOFF_BANK)
 handoff_signoff_gerfalcon_ha = $(HANDOFF_SIGNOFF_TOP)
@@ -20,7 +28,9 @@ handoff_layers_dir_bank     := M1 M2 M3 M4 M5
 handoff_layers_gerfalcon_ha := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
 # The top's database keeps the TSV field as obstructions on these layers,
-# and its DEF as blockages on them.
+# and its DEF as blockages on them. The bank's keeps twelve M5 blockages at
+# the edges of its memory channels, which the patched bank's DEF carries.
+handoff_field_dir_bank     := M5
 handoff_field_gerfalcon_ha := M1 M2 M3 M4
 
 # Hardened blocks inside a level, whose hand-off Liberty it reads.
@@ -47,8 +57,8 @@ handoff handoff-views check-handoff test-check-handoff: override THREADS := 1
 # views is complete. The flow's 6_final.spef comes from another extractor.
 
 handoff_inputs = $(foreach level,dir_bank gerfalcon_ha, \
-    $(BUILD)/$(level)/results/6_final.odb $(BUILD)/$(level)/final/$(level).def \
-    $(BUILD)/$(level)/final/$(level).gds \
+    $(handoff_build_$(level))/results/6_final.odb $(handoff_build_$(level))/final/$(level).def \
+    $(handoff_build_$(level))/final/$(level).gds \
     $(addprefix $(handoff_signoff_$(level))/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
     constraints/$(level).sdc constraints/$(level)_shift.sdc flow/$(level)/layer_rc.tcl) \
     $(wildcard flow/common/handoff_*.tcl) scripts/handoff_sdc.py scripts/handoff.mk
@@ -65,9 +75,9 @@ run=$(handoff_signoff_$(1))
 rm -rf $$dir $$work
 mkdir -p $$dir $$work
 
-cp $(BUILD)/$(1)/results/6_final.odb $$dir/$(1).odb
-cp $(BUILD)/$(1)/final/$(1).def $$dir/$(1).def
-cp $(BUILD)/$(1)/final/$(1).gds $$dir/$(1).gds
+cp $(handoff_build_$(1))/results/6_final.odb $$dir/$(1).odb
+cp $(handoff_build_$(1))/final/$(1).def $$dir/$(1).def
+cp $(handoff_build_$(1))/final/$(1).gds $$dir/$(1).gds
 for corner in $(handoff_corners); do
     IFS=: read -r name cells signoff <<< "$$corner"
     cp $$run/parasitics/$$signoff.spef $$dir/$(1)_$$name.spef
@@ -125,7 +135,7 @@ handoff: handoff-views
 	@$(MAKE) --no-print-directory check-handoff
 
 handoff-views:
-	@$(call stage_check,handoff,views,$(HANDOFF_SIGNOFF_BANK) $(HANDOFF_SIGNOFF_TOP),$(handoff_inputs))
+	@$(call stage_check,handoff,views,$(HANDOFF_BANK_BUILD) $(HANDOFF_TOP_BUILD) $(HANDOFF_SIGNOFF_BANK) $(HANDOFF_SIGNOFF_TOP),$(handoff_inputs))
 	start=$$SECONDS
 	sram_libs='$(handoff_sram_libs)'
 	mkdir -p $(HANDOFF_WORK)/logs
@@ -234,6 +244,8 @@ test-check-handoff:
 	bad database manifest.tsv
 	sed -f tests/cases/handoff_field_blockage.sed $$top/gerfalcon_ha.def > $$test/field_blockage.gerfalcon_ha.def
 	bad field_blockage gerfalcon_ha.def $$top
+	sed -f tests/cases/handoff_bank_m5_blockage.sed $$good/dir_bank.def > $$test/bank_blockage.dir_bank.def
+	bad bank_blockage dir_bank.def
 	mkdir -p $$test/signoff_figure.run
 	python3 tests/cases/handoff_signoff_figure.py $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
 	# run NAME FOLDER RUN [LEVEL] checks FOLDER as the hand-off of LEVEL, the bank by default
@@ -297,5 +309,6 @@ test-check-handoff:
 	expect signoff_figure "slack"                     $$good                $$test/signoff_figure.run
 	expect signoff_absent "signoff run,slack"         $$good                $$test/absent.run
 	expect field_blockage "signoff run,def blockages" $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha
+	expect bank_blockage  "signoff run,def blockages" $$test/bank_blockage  $(HANDOFF_SIGNOFF_BANK)
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))
