@@ -87,6 +87,8 @@ step eco_equivalence_bank    make eco-equiv-bank
 step eco_equivalence_base_rtl_fails make test-eco-equiv-base-rtl
 step eco_reset_xprop         make sim-xprop SIM_ROOT=build/eco/source/ SIM_DIR=build/eco/tb
 step eco_four_banks          make sim-r6 SIM_ROOT=build/eco/source/ SIM_DIR=build/eco/tb
+step eco_scan_shift_top      make scan-sim-top SCAN_BANK_NETLIST=build/dir_bank_eco/results/6_final.v \
+    SCAN_SIM_DIR=build/eco/scan_sim
 step eco_scan_shift_bank     make scan-sim-bank SCAN_BANK_NETLIST=build/dir_bank_eco/results/6_final.v \
     SCAN_SIM_DIR=build/eco/scan_sim
 
