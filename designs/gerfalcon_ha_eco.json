@@ -86,8 +86,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=arrays",
-      "+test=protocol",
-      "+test=unsupported"
+      "+test=protocol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,6 +4,10 @@
 
 include  = ["signoff/gerfalcon_ha.limits.toml", "signoff/gerfalcon_ha_bumps.toml"]
 design   = "designs/gerfalcon_ha_eco.json"
+
+# The top's bench keeps release 1.1's twelve runs on the patched copy, the
+# most that sign-off takes. The run of opcodes 6 and 7, which drives them
+# through this bench at every port, is signed off with the bank.
 patience = 3
 
 [files]
