@@ -407,6 +407,7 @@ signoff:
 	            FLAT_BANK_SPEF=$(BUILD)/dir_bank_eco/results/6_final.spef)
 	run flat_timing      make flat-timing "$${extraction[@]}"
 	run budget_tables    make budget-tables BUDGET_FLAT_DIR=$(FLAT_DIR) \
+	    BUDGET_SIGNOFF_TOP=$(SIGNOFF_DIR)/gerfalcon_ha_eco BUDGET_SIGNOFF_BANK=$(SIGNOFF_DIR)/dir_bank_eco \
 	    BUDGET_RUN='make signoff, flat timing on the sign-off extraction of $(SIGNOFF_DIR)/gerfalcon_ha_eco'
 	run port_clocks      make port-clocks "$${extraction[@]}"
 	run vt_share         make vt-share "$${extraction[@]}"

@@ -49,8 +49,12 @@ spare-tables:
 BUDGET_FLAT_DIR ?= $(TABLE_DIR)/flat
 BUDGET_RUN      ?= make budget-flat on the sign-off extraction of $(TABLE_SIGNOFF)/gerfalcon_ha
 
+# Sign-off runs whose budgets and figures the tables quote
+BUDGET_SIGNOFF_TOP  ?= $(TABLE_SIGNOFF)/gerfalcon_ha
+BUDGET_SIGNOFF_BANK ?= $(TABLE_SIGNOFF)/dir_bank
+
 budget_tables = python3 scripts/budget_tables.py --logs $(1) --run '$(BUDGET_RUN)' \
-    --top-signoff $(TABLE_SIGNOFF)/gerfalcon_ha --bank-signoff $(TABLE_SIGNOFF)/dir_bank
+    --top-signoff $(BUDGET_SIGNOFF_TOP) --bank-signoff $(BUDGET_SIGNOFF_BANK)
 
 .PHONY: budget-flat budget-tables tables-doc test-budget-tables test-flat-inside test-spare-table
 
