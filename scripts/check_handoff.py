@@ -547,7 +547,7 @@ class Checks:
 
     def signoff_run(self):
         report = json.load(open(os.path.join(self.options.signoff, "report.json")))
-        key = f"build/{self.level}/final/{self.level}.def"
+        key = self.options.signoff_def or f"build/{self.level}/final/{self.level}.def"
         recorded = report.get("inputs", {}).get(key)
         faults = []
         if recorded is None:
@@ -801,6 +801,8 @@ def main():
     parser.add_argument("--dir", required=True, help="hand-off folder of the level")
     parser.add_argument("--signoff", required=True, help="sign-off run with report.json")
     parser.add_argument("--facts", required=True, help="facts of the database (handoff_facts.tcl)")
+    parser.add_argument("--signoff-def", default="",
+                        help="the DEF as the sign-off configuration names it, build/LEVEL/final/LEVEL.def by default")
     parser.add_argument("--layers", default="", help="layers that the abstract must close")
     parser.add_argument("--field-layers", default="",
                         help="layers of the database's own obstructions, which the DEF must block too")

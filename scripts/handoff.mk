@@ -184,6 +184,7 @@ endef
 
 # $(call handoff_check,LEVEL,FOLDER,SIGNOFF_RUN) checks one hand-off folder.
 handoff_check = python3 scripts/check_handoff.py --level $(1) --dir $(2) --signoff $(3) \
+    --signoff-def $(handoff_build_$(1))/final/$(1).def \
     --facts $(HANDOFF_WORK)/check/$(1)_facts.tsv --layers '$(handoff_layers_$(1))' \
     --field-layers '$(handoff_field_$(1))' $(handoff_libs) \
     $(foreach block,$(handoff_blocks_$(1)),--block $(HANDOFF_DIR)/$(block)) \
