@@ -16,13 +16,15 @@ Gerfalcon-HA specification, sections 8 and 9. This note gives them as they
 stand in the built layout, in µm from the southwest corner of each level's
 outline.
 
-The figures come from the build of release 1.1 (commit 93bda66), whose
-sign-off run of record the README names in section 1, except the counts of
-wires across the TSV field in section 2.4, which are those of release 1.0
-(commit ad76236). They are read from the final DEF of each level, the bump list that the top's grid step writes for sign-off, and the
-bank's LEF abstract. These are the layouts that the sign-off runs
-signoff:gerfalcon_ha and signoff:dir_bank read. The outlines are given
-below.
+The figures come from the build of release 1.2, which changes the bank in
+its metal layers alone on release 1.1 (commit 93bda66). The top's final DEF
+in that build is byte-identical to release 1.1's, and the change keeps the
+bank's outline, pins and placement, so most figures are the same as
+release 1.1's. They are read again from this build all the same: from the
+final DEF of each level, the bump list that the top's grid step writes for
+sign-off, and the bank's LEF abstract. These are the layouts that the
+sign-off runs signoff:gerfalcon_ha_eco and signoff:dir_bank_eco read. The
+outlines are given below.
 
 ============  ==================  ======================  ================  ==============
 Level         Outline             Core                    Signal routing    Supply layers
@@ -129,17 +131,23 @@ keep-out as a layer blockage on each of M1 to M4 beside the placement
 blockage.
 
 No cell stands in the field, and it holds no wire or supply shape on M1 to
-M4. The layers in the table below cross it.
+M4. The layers in the table below cross it. A net is counted on a layer
+where the metal of one of its wires on that layer, at its drawn width,
+overlaps the field.
 
 =====  ======================================  ==========================
 Layer  Signal nets with wire in the field      Supply straps across it
 =====  ======================================  ==========================
-M5     267                                     14
-M6     190                                     27
-M7     120                                     14
+M5     244                                     14
+M6     172                                     27
+M7     110                                     14
 M8     none                                    8
 M9     none                                    7
 =====  ======================================  ==========================
+
+One of the M7 nets (net5575) runs along the field's west edge at x =
+101.264 and enters it by 6 nm. The counts are taken from the top's final
+DEF of release 1.2, which is that of release 1.1.
 
 The field lies in front of u_bank_2's pin band. That bank's wires leave
 through fence 2, between the field and the west column.
@@ -207,6 +215,8 @@ spine                      37        wherever a logic cell was farther than
 =========================  ========  ==========================================
 
 No logic cell of the routed top lies farther than 21.8 µm from a cluster.
+Release 1.2 uses none of the top's spare cells. Its patch uses seven spare
+cells in each bank, in the bank's clusters c04 and c05 (section 3).
 
 3 Bank
 ======
@@ -236,13 +246,26 @@ the pin band lies inside it.
 The bank holds 14 clusters of spare cells. Eight stand in two rows of four
 across the middle band, at y = 51.2 and 69.2 µm, and one stands in the
 middle of each of the six channels of the memory rows, where the memories'
-input and hold buffers stand. No logic cell of the routed bank lies farther
-than 21.9 µm from a cluster, and the spare cell table of dir_bank lists each
+input and hold buffers stand. The spare cell table of dir_bank lists each
 cluster's position.
+
+The patch of release 1.2 uses seven of these cells, all in the two western
+clusters of the row at y = 69.2 µm. They are listed below.
+
+========  ===============  ===================================
+Cluster   Position (µm)    Cells used
+========  ===============  ===================================
+c04       (14.90, 69.12)   nand0, nor0, mux0 and dff0
+c05       (36.02, 68.85)   nand1, inv0 and nor0
+========  ===============  ===================================
+
+Every cluster keeps an unused gate, and no logic cell of the patched bank
+lies farther than 21.9 µm from a cluster that has one.
 
 The bank's routed layout is shown below. It is drawn in the same way as
 the top's picture of section 6, and each memory is outlined in white under
-its instance name.
+its instance name. The picture was drawn from release 1.1's bank, and the
+patch of release 1.2 changes the wiring of 15 nets in it.
 
 .. image:: dir_bank_layout.png
    :alt: routed bank, twelve memories in a south and a north row around the datapath
