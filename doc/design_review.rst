@@ -20,7 +20,8 @@ the testbench, D3 and D5 by sign-off, D4 by the port clock check, and D6
 to D10 by reading the signed-off design and its surviving mutants. D11 to
 D14 came from reading release 1.0 and were fixed in release 1.1. N1 to N5
 were found by reading release 1.1 (section 3), and P1 to P5 in the review
-of the plan for release 1.2 (section 4), which was changed for them. High
+of the plan for release 1.2 (section 4), which was changed for them, and
+P6 while its testbench was written. High
 marks a wrong result at the
 ports or a missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
@@ -370,4 +371,12 @@ P5    CI proved each level's last routed  low       CI builds both variants, pro
       against release 1.1's RTL and                 patched copy, and runs the
       fail, or be left out of CI.                   testbench on the patched copy
                                                     (specification 12.7).
+
+P6    The reference model counted a       medium    The model counts such a request     unsupported run, its ECC case
+      request with both a corrected and             in both counters, as interface      with both kinds of error in one
+      an uncorrectable way as                       section 4 gives and the RTL does    set
+      uncorrectable only, which no run              (eco/model.patch).
+      of release 1.1 reached. It was
+      found while the unsupported
+      cases were written.
 ====  ==================================  ========  ==================================  ==============================

@@ -34,6 +34,9 @@ M5 straps every 2.16 um  sign-off        +28.7   0    +9.8   n/a                
 Epoch reader, of record  sign-off        +34.0   0    +10.2  544 on 384 edges     0      7,095 um2, 66.4%  `release_1_signoff.rst`_
 Spares ahead of DP       GDS             +31.3   0    +9.1   n/a                  0      7,135 um2, 66.8%  `release_1_1_signoff.rst`_
 Spares at the tree       sign-off        +39.4   0    +11.4  176 on 155 edges     0      7,141 um2, 66.9%  `release_1_1_signoff.rst`_
+Patch, all in c04        ECO route       -83.2   n/a  +8.5   n/a                  0      7,141 um2, 66.9%  `release_1_2_eco.rst`_
+Patch, flop in c05       ECO route       n/a     n/a  n/a    n/a                  1      7,141 um2, 66.9%  `release_1_2_eco.rst`_
+Patch c04/c05, record    sign-off        +40.1   0    +11.3  n/a                  0      7,141 um2, 66.9%  `release_1_2_eco.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -44,6 +47,7 @@ Spares at the tree       sign-off        +39.4   0    +11.4  176 on 155 edges   
 .. _dir_bank_grid.rst: dir_bank_grid.rst
 .. _release_1_signoff.rst: release_1_signoff.rst
 .. _release_1_1_signoff.rst: release_1_1_signoff.rst
+.. _release_1_2_eco.rst: release_1_2_eco.rst
 
 2. Top level
 ============
@@ -71,6 +75,7 @@ M9 as 2 um straps           sign-off       +44.5   0         +15.7  4 tracks on 
 Epoch reader, of record     sign-off       +47.1   0         +15.4  10 on 10 edges       0    89,163 um2, 63.8%  `release_1_signoff.rst`_
 Spares ahead of DP          sign-off       +52.3   0         +17.3  n/a                  0    89,212 um2, 63.9%  `release_1_1_signoff.rst`_
 Spares at the tree, record  sign-off       +31.7   0         +17.3  6 on 6 edges         0    89,248 um2, 63.9%  `release_1_1_signoff.rst`_
+Patched bank, record        sign-off       +31.7   0         +17.3  n/a                  0    89,248 um2, 63.9%  `release_1_2_eco.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
