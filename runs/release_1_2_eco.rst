@@ -128,7 +128,44 @@ patched RTL. Against release 1.1's RTL it fails, as it must
    diagnosis: registers without partner (none found): candidate spare_c04_dff0
    Verdict: NOT-EQUIVALENT (exit 1)
 
-5. Margins
+5. Release runs
+===============
+
+A clean clone of commit cb1780d, with ``build/`` linked to an empty cache
+folder, ran ``make signoff THREADS=8`` as one command (107 minutes). The
+release runs started on the same build, the bank's once its ECO sign-off
+had passed and the top's beside the top's sign-off, on six workers each.
+``make handoff`` and its test ran on commit 2da0bfb in the same build
+folder, once ``make signoff`` had ended. The final DEFs equal the trial
+build's byte for byte.
+
+=======================================  ==========================================
+Step                                     Result
+=======================================  ==========================================
+base check against release 1.1           both final DEFs OK
+``signoff:dir_bank_eco``                 SIGNOFF PASS, 31 checks, record among them
+``signoff:gerfalcon_ha_eco``             SIGNOFF PASS, 32 checks, levels and record
+                                         among them
+flat timing, both modes at SS and FF     func +35.0 / +9.9 ps, shift +134.0 /
+                                         +10.5 ps
+port clocks                              worst skew 11.6 ps at SS, 13.6 ps at FF
+equivalence                              patched netlist equivalent to the patched
+                                         RTL; not equivalent to release 1.1's
+``signoff run --release``, bank          SIGNOFF PASS, 31 checks
+``signoff run --release``, top           SIGNOFF PASS, 32 checks
+``make handoff``                         13 of 13 items at each level
+``make test-check-handoff``              14 passed, 0 failed
+=======================================  ==========================================
+
+Before it, a CI dry run (``.ci/run`` in a clean clone of 4c6d1bf, empty
+HOME, at nice 10 beside the trial sign-off runs) passed 54 of 57 checks in
+68 minutes and failed three: the hand-off check looked for the base's DEF
+path in the ECO runs, the test of that check failed with it, and the top's
+ECO function run had thirteen bench runs. All three were fixed before the
+release, and a second dry run, on c0ad459, passed 57 of 57 checks in 47
+minutes.
+
+6. Margins
 ==========
 
 The margins of release 1.1 stay positive. Each that moved is explained by
@@ -164,7 +201,7 @@ corner (``make eco-compare-views``, 648 rows over 0.01 ps, none over the 2
 ps tolerance). Every untouched net equals the base's, so these come from
 the 15 rerouted nets, on those paths or beside them.
 
-6. Not done or limited
+7. Not done or limited
 ======================
 
 * The nack of a bank that is not ready (reset sweep) cannot be reached
