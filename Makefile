@@ -115,12 +115,6 @@ include scripts/handoff.mk
 # Pin order and port budget tables of both levels.
 include scripts/tables.mk
 
-# Bank views of a patched layout against the base's.
-include scripts/views.mk
-
-# Release 1.2: patched copy of the sources and the bank's metal-only change.
-include eco/eco.mk
-
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------
@@ -181,9 +175,17 @@ route-bank: groute-bank
 	$(call stage_done,dir_bank,route)
 
 # The sign-off configuration reads the final DEF and GDS from final/.
+# The final report deletes every routing obstruction after it saves
+# 6_final.odb and before it writes 6_final.def. The DEF is written again from
+# 6_final.odb, so that it keeps the twelve M5 blockages along the memories'
+# pin edges, in a session of the stock flow, which heads the DEF with the
+# router's own name.
 final-bank: route-bank
-	@$(call stage_check,dir_bank,final,$(DONT_USE),$(bank_results)/5_route.odb $(bank_results)/5_route.sdc $(bank_flow))
-	$(call orfs,dir_bank) do-finish do-gds
+	@$(call stage_check,dir_bank,final,$(DONT_USE),$(bank_results)/5_route.odb $(bank_results)/5_route.sdc $(bank_flow) flow/common/write_def.tcl)
+	$(call orfs,dir_bank) do-finish
+	DEF_ODB=$(CURDIR)/$(bank_results)/6_final.odb DEF_OUT=$(CURDIR)/$(bank_results)/6_final.def \
+	    $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=6_final_def > /dev/null
+	$(call orfs,dir_bank) do-gds
 	mkdir -p $(bank_dir)/final
 	cp $(bank_results)/6_final.def $(bank_dir)/final/dir_bank.def
 	cp $(bank_results)/6_final.gds $(bank_dir)/final/dir_bank.gds
@@ -382,44 +384,31 @@ picture:
 
 SIGNOFF_DIR := build/signoff
 
-# Both levels of the base are built to GDS with their views and checked
-# against release 1.1's final DEFs, which were signed off with that release.
-# The bank's patch and the top that holds it are built on them, each ECO
-# level is signed off as a whole, and the project's own checks then run on
-# the ECO build and sign-off's extraction. Every step runs, whatever an
-# earlier one gave, and the target fails if any did.
+# Both levels are built to GDS with their views, each is signed off as a
+# whole, and the project's own checks then run on the sign-off extraction.
+# Every step runs, whatever an earlier one gave, and the target fails if any
+# did.
 signoff:
 	@failed=()
 	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed+=("$$name"); }
 	run flow_bank make ci-flow-bank
 	run flow_top  make ci-flow-top
-	run base      make eco-base-check
-	run eco_bank  make eco-bank eco-views-bank eco-synth-bank
-	run eco_top   make eco-gds-top eco-synth-top
-	run eco_views make eco-compare-views
 	run pin_tables make pin-tables
-	run spare_tables make spare-tables eco-tables
-	run signoff_bank signoff run signoff/dir_bank_eco.toml --out $(SIGNOFF_DIR)/dir_bank_eco -j 8
-	run signoff_top  signoff run signoff/gerfalcon_ha_eco.toml --out $(SIGNOFF_DIR)/gerfalcon_ha_eco -j 8
-	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha_eco/layout/final.v
-	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha_eco/parasitics/$$$$corner.spef'
-	            FLAT_BANK_NETLIST=$(BUILD)/dir_bank_eco/results/6_final.v
-	            FLAT_BANK_SPEF=$(BUILD)/dir_bank_eco/results/6_final.spef)
+	run spare_tables make spare-tables
+	run signoff_bank signoff run signoff/dir_bank.toml --out $(SIGNOFF_DIR)/dir_bank -j 8
+	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 8
+	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
+	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
 	run flat_timing      make flat-timing "$${extraction[@]}"
 	run budget_tables    make budget-tables BUDGET_FLAT_DIR=$(FLAT_DIR) \
-	    BUDGET_SIGNOFF_TOP=$(SIGNOFF_DIR)/gerfalcon_ha_eco BUDGET_SIGNOFF_BANK=$(SIGNOFF_DIR)/dir_bank_eco \
-	    BUDGET_RUN='make signoff, flat timing on the sign-off extraction of $(SIGNOFF_DIR)/gerfalcon_ha_eco'
+	    BUDGET_RUN='make signoff, flat timing on the sign-off extraction of $(SIGNOFF_DIR)/gerfalcon_ha'
 	run port_clocks      make port-clocks "$${extraction[@]}"
-	run vt_share         make vt-share "$${extraction[@]}"
-	run utilization      make utilization UTIL_BANK_DEF=$(BUILD)/dir_bank_eco/results/6_final.def \
-	    UTIL_TOP_DEF=$(BUILD)/gerfalcon_ha_eco/results/6_final.def
-	run reset_xprop      make sim-xprop SIM_ROOT=$(ECO_SOURCE)/ SIM_DIR=$(ECO_DIR)/tb
-	run scan_shift_bank  make scan-sim-bank SCAN_BANK_NETLIST=$(BUILD)/dir_bank_eco/results/6_final.v \
-	    SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
-	run scan_shift_top   make scan-sim-top SCAN_BANK_NETLIST=$(BUILD)/dir_bank_eco/results/6_final.v \
-	    SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
-	run equivalence_bank make eco-equiv-bank
-	run equivalence_base_rtl_fails make test-eco-equiv-base-rtl
+	run vt_share         make vt-share FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
+	run utilization      make utilization
+	run reset_xprop      make sim-xprop
+	run scan_shift_bank  make scan-sim-bank
+	run scan_shift_top   make scan-sim-top
+	run equivalence_bank make equiv-bank
 	run equivalence_top  make equiv-top
 	echo
 	if (( $${#failed[@]} )); then echo "signoff: failed: $${failed[*]}"; exit 1; fi

@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=arrays"
+      "+test=arrays",
+      "+test=unsupported"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,6 +36,7 @@ module bank_check
   output logic                        s3_read_own,
   output logic                        s3_evict,
   output logic                        s3_invalidate,
+  output logic                        s3_unsupported,
   output logic                        s3_same_set_ahead,
   output entry_t [3:0]                s3_base,
   output logic [3:0]                  s3_base_valid,
@@ -120,6 +121,7 @@ module bank_check
       s3_commit        <= 1'b0;
       s3_corrected     <= '0;
       s3_uncorrectable <= '0;
+      s3_unsupported   <= 1'b0;
     end
     else begin
       s3_valid         <= s2_valid;
@@ -127,6 +129,7 @@ module bank_check
       s3_commit        <= s2_commit;
       s3_corrected     <= corrected & ~forwarded & {4{s2_live}};
       s3_uncorrectable <= uncorrectable & ~forwarded & {4{s2_live}};
+      s3_unsupported   <= s2_live & (s2_request.op[2:1] == 2'b11);
     end
   end
 

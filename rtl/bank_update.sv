@@ -17,6 +17,7 @@ module bank_update
   input  logic                   s3_read_own,
   input  logic                   s3_evict,
   input  logic                   s3_invalidate,
+  input  logic                   s3_unsupported,
   input  logic                   s3_same_set_ahead,
   input  entry_t [3:0]           s3_base,
   input  logic [3:0]             s3_base_valid,
@@ -186,11 +187,14 @@ module bank_update
   assign proceed     = s3_live & ~uncorrectable;
   assign write       = proceed & wants_write & ~log_retry;
   assign append      = proceed & needs_record & ~log_full;
-  assign plru_update = proceed & (hit_any | allocate | displace) & ~read_retry & ~log_retry;
+  assign plru_update = proceed & (hit_any | allocate | displace) & ~read_retry & ~log_retry & ~s3_unsupported;
 
   always_comb begin
     if (!s3_live) begin
       status = STATUS_NACK;
+    end
+    else if (s3_unsupported) begin
+      status = STATUS_UNSUPPORTED;
     end
     else if (uncorrectable) begin
       status = STATUS_UNCORRECTABLE;

@@ -82,6 +82,7 @@ module dir_bank
   logic                       s3_read_own;
   logic                       s3_evict;
   logic                       s3_invalidate;
+  logic                       s3_unsupported;
   logic                       s3_same_set_ahead;
   entry_t [3:0]               s3_base;
   logic [3:0]                 s3_base_valid;
@@ -229,6 +230,7 @@ module dir_bank
     .s3_read_own       (s3_read_own),
     .s3_evict          (s3_evict),
     .s3_invalidate     (s3_invalidate),
+    .s3_unsupported    (s3_unsupported),
     .s3_same_set_ahead (s3_same_set_ahead),
     .s3_base           (s3_base),
     .s3_base_valid     (s3_base_valid),
@@ -295,6 +297,7 @@ module dir_bank
     .s3_read_own       (s3_read_own),
     .s3_evict          (s3_evict),
     .s3_invalidate     (s3_invalidate),
+    .s3_unsupported    (s3_unsupported),
     .s3_same_set_ahead (s3_same_set_ahead),
     .s3_base           (s3_base),
     .s3_base_valid     (s3_base_valid),

@@ -41,6 +41,7 @@ package gha_pkg;
   localparam logic [2:0] STATUS_RETRY         = 3'd4;
   localparam logic [2:0] STATUS_UNCORRECTABLE = 3'd5;
   localparam logic [2:0] STATUS_MISS          = 3'd6;
+  localparam logic [2:0] STATUS_UNSUPPORTED   = 3'd7;
 
   // ---------------------------------------------------------------------------
   // Entry states

@@ -44,21 +44,16 @@ step() {
 # ------------------------------------------------------------------------------
 
 # The bench runs with the whole design at either level; the bank's mutants
-# are drawn from its own RTL, the top's from all of it. Each level's run on
-# the base is followed by its run on the patched copy of release 1.2, so
-# that two such runs go side by side.
+# are drawn from its own RTL, the top's from all of it.
 function_jobs=4
-make -s eco-source >"$logs/eco_source.log" 2>&1 || echo "eco-source failed" >>"$logs/eco_source.log"
 declare -A background
 for level in dir_bank gerfalcon_ha; do
     (
-        for variant in "$level" "${level}_eco"; do
-            start=$SECONDS
-            signoff run "signoff/$variant.toml" --only lock,design,bench,coverage,mutants \
-                --out "build/signoff/ci_function_$variant" -j $function_jobs \
-                >"$logs/function_$variant.log" 2>&1
-            echo "$? $((SECONDS - start))" >"$logs/function_$variant.status"
-        done
+        start=$SECONDS
+        signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+            --out "build/signoff/ci_function_$level" -j $function_jobs \
+            >"$logs/function_$level.log" 2>&1
+        echo "$? $((SECONDS - start))" >"$logs/function_$level.status"
     ) &
     background[$level]=$!
 done
@@ -70,27 +65,6 @@ done
 step lock      signoff lock
 step flow_bank make ci-flow-bank THREADS="$threads"
 step flow_top  make ci-flow-top  THREADS="$threads"
-
-# ------------------------------------------------------------------------------
-# Release 1.2: the base, the bank's metal-only patch and the top that holds it
-# ------------------------------------------------------------------------------
-
-step eco_base                make eco-base-check
-step eco_base_check_fails    make test-eco-base-check
-step eco_source              make eco-source
-step eco_flow_bank           make eco-bank eco-views-bank eco-synth-bank
-step eco_flow_top            make eco-gds-top eco-synth-top
-step eco_views               make eco-compare-views
-step eco_views_check_fails   make test-compare-views
-step eco_tables              make eco-tables
-step eco_equivalence_bank    make eco-equiv-bank
-step eco_equivalence_base_rtl_fails make test-eco-equiv-base-rtl
-step eco_reset_xprop         make sim-xprop SIM_ROOT=build/eco/source/ SIM_DIR=build/eco/tb
-step eco_four_banks          make sim-r6 SIM_ROOT=build/eco/source/ SIM_DIR=build/eco/tb
-step eco_scan_shift_top      make scan-sim-top SCAN_BANK_NETLIST=build/dir_bank_eco/results/6_final.v \
-    SCAN_SIM_DIR=build/eco/scan_sim
-step eco_scan_shift_bank     make scan-sim-bank SCAN_BANK_NETLIST=build/dir_bank_eco/results/6_final.v \
-    SCAN_SIM_DIR=build/eco/scan_sim
 
 # ------------------------------------------------------------------------------
 # Constraints and taps on the placed layouts, and the floorplan targets
@@ -132,8 +106,6 @@ routed_top=(FLAT_TOP_NETLIST=build/gerfalcon_ha/results/6_final.v
             FLAT_TOP_SPEF=build/gerfalcon_ha/results/6_final.spef)
 step port_clocks             make port-clocks "${routed_top[@]}"
 step port_clocks_check_fails make test-port-clocks "${routed_top[@]}"
-step eco_port_clocks         make port-clocks "${routed_top[@]}" FLAT_DIR=build/eco/flat_checks \
-    FLAT_BANK_NETLIST=build/dir_bank_eco/results/6_final.v FLAT_BANK_SPEF=build/dir_bank_eco/results/6_final.spef
 step utilization             make utilization
 step utilization_check_fails make test-utilization
 
@@ -148,29 +120,19 @@ step rebuilt_bank signoff run signoff/dir_bank.toml --only rebuilt \
     --out build/signoff/ci_rebuilt_dir_bank -j 1
 step rebuilt_top  signoff run signoff/gerfalcon_ha.toml --only rebuilt \
     --out build/signoff/ci_rebuilt_gerfalcon_ha -j 1
-step eco_rebuilt_bank signoff run signoff/dir_bank_eco.toml --only rebuilt \
-    --out build/signoff/ci_rebuilt_dir_bank_eco -j 1
-step eco_rebuilt_top  signoff run signoff/gerfalcon_ha_eco.toml --only rebuilt \
-    --out build/signoff/ci_rebuilt_gerfalcon_ha_eco -j 1
 
 # ------------------------------------------------------------------------------
 # Hand-off views of both levels
 # ------------------------------------------------------------------------------
 
-# CI makes no complete sign-off run, so the hand-off of release 1.2, the
-# patched bank and the top that holds it, takes the parasitics and slack of
-# a slack-only run of each ECO level on the routed layouts. The base's
-# levels get a slack-only run too.
-slack_runs=(HANDOFF_SIGNOFF_BANK=build/signoff/ci_slack_dir_bank_eco
-            HANDOFF_SIGNOFF_TOP=build/signoff/ci_slack_gerfalcon_ha_eco)
+# CI makes no complete sign-off run, so the hand-off takes the parasitics and
+# slack of a slack-only run of each level on the routed layouts.
+slack_runs=(HANDOFF_SIGNOFF_BANK=build/signoff/ci_slack_dir_bank
+            HANDOFF_SIGNOFF_TOP=build/signoff/ci_slack_gerfalcon_ha)
 step slack_bank signoff run signoff/dir_bank.toml --only slack \
     --out build/signoff/ci_slack_dir_bank -j "$threads"
 step slack_top  signoff run signoff/gerfalcon_ha.toml --only slack \
     --out build/signoff/ci_slack_gerfalcon_ha -j "$threads"
-step eco_slack_bank signoff run signoff/dir_bank_eco.toml --only slack \
-    --out build/signoff/ci_slack_dir_bank_eco -j "$threads"
-step eco_slack_top  signoff run signoff/gerfalcon_ha_eco.toml --only slack \
-    --out build/signoff/ci_slack_gerfalcon_ha_eco -j "$threads"
 step handoff             make handoff "${slack_runs[@]}"
 step handoff_check_fails make test-check-handoff "${slack_runs[@]}"
 
@@ -180,15 +142,13 @@ step handoff_check_fails make test-check-handoff "${slack_runs[@]}"
 
 for level in dir_bank gerfalcon_ha; do
     wait "${background[$level]}"
-    for variant in "$level" "${level}_eco"; do
-        if [[ -f $logs/function_$variant.status ]]; then
-            read -r status seconds <"$logs/function_$variant.status"
-        else
-            status=1
-            seconds=0
-        fi
-        record "function_$variant" "$status" "$seconds"
-    done
+    if [[ -f $logs/function_$level.status ]]; then
+        read -r status seconds <"$logs/function_$level.status"
+    else
+        status=1
+        seconds=0
+    fi
+    record "function_$level" "$status" "$seconds"
 done
 
 # ------------------------------------------------------------------------------

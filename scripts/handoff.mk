@@ -6,18 +6,17 @@ HANDOFF_DIR  := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_JOBS := 4
 
-# Release 1.2 hands off the patched bank and the top that holds it. The
-# base's layouts and runs can be handed off by setting these four.
-HANDOFF_BANK_BUILD ?= $(BUILD)/dir_bank_eco
-HANDOFF_TOP_BUILD  ?= $(BUILD)/gerfalcon_ha_eco
+# Builds whose layouts are handed off
+HANDOFF_BANK_BUILD ?= $(BUILD)/dir_bank
+HANDOFF_TOP_BUILD  ?= $(BUILD)/gerfalcon_ha
 
 handoff_build_dir_bank     = $(HANDOFF_BANK_BUILD)
 handoff_build_gerfalcon_ha = $(HANDOFF_TOP_BUILD)
 
 # Sign-off runs whose parasitics the views take and whose slack the check
 # compares with. A run with --only slack serves as well.
-HANDOFF_SIGNOFF_BANK ?= $(BUILD)/signoff/dir_bank_eco
-HANDOFF_SIGNOFF_TOP  ?= $(BUILD)/signoff/gerfalcon_ha_eco
+HANDOFF_SIGNOFF_BANK ?= $(BUILD)/signoff/dir_bank
+HANDOFF_SIGNOFF_TOP  ?= $(BUILD)/signoff/gerfalcon_ha
 
 handoff_signoff_dir_bank     = $(HANDOFF_SIGNOFF_BANK)
 handoff_signoff_gerfalcon_ha = $(HANDOFF_SIGNOFF_TOP)
@@ -29,7 +28,7 @@ handoff_layers_gerfalcon_ha := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
 # The top's database keeps the TSV field as obstructions on these layers,
 # and its DEF as blockages on them. The bank's keeps twelve M5 blockages at
-# the edges of its memory channels, which the patched bank's DEF carries.
+# the edges of its memory channels, which its final DEF carries.
 handoff_field_dir_bank     := M5
 handoff_field_gerfalcon_ha := M1 M2 M3 M4
 

@@ -17,6 +17,13 @@ module dir_bank_r6_tb;
   localparam int TAG_BITS   = 32 - TAG_LOW;
 
   localparam int LATENCY    = 5;
+
+  // Release 1.2: opcodes 6 and 7 are answered unsupported, status 7 with
+  // every other field zero, and change nothing. Named here, so that the
+  // bench does not rest on the RTL package for it.
+  localparam logic [2:0] OP_UNSUPPORTED_6 = 3'd6;
+  localparam logic [2:0] OP_UNSUPPORTED_7 = 3'd7;
+  localparam logic [2:0] RSP_UNSUPPORTED  = 3'd7;
   localparam int EDGE_LIMIT = 3000;
 
   // ---------------------------------------------------------------------------
@@ -146,7 +153,8 @@ module dir_bank_r6_tb;
     end
   endfunction
 
-  // Lookup and read own are the only opcodes modelled.
+  // Lookup, read own and the unsupported opcodes 6 and 7 are the only
+  // opcodes modelled.
   function automatic logic [59:0] predict(logic [2:0] op, int core, logic [7:0] set, logic [21:0] tag);
     logic [31:0] owner    = 32'h1 << core;
     int          hit      = -1;
@@ -160,6 +168,9 @@ module dir_bank_r6_tb;
       if (directory[set][w].state == STATE_INVALID) free = w;
       if (directory[set][w].state == STATE_EVICTING) evicting = 1'b1;
     end
+
+    // no write, no pseudo-LRU update
+    if (op == OP_UNSUPPORTED_6 || op == OP_UNSUPPORTED_7) return response(RSP_UNSUPPORTED);
 
     if (op == OP_LOOKUP) begin
       if (hit < 0) return response(STATUS_MISS);
@@ -313,7 +324,24 @@ module dir_bank_r6_tb;
   logic [31:0] line_c;
   logic [31:0] line_d;
   logic [31:0] line_e;
+  logic [31:0] line_u [6];
   string       test_name = "r6";
+
+  // No entry is planted with an error here, so no request, a lookup or an
+  // unsupported one, may raise an ECC status pulse.
+  bit ecc_faulted = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (armed && !ecc_faulted && (sts_ecc_corrected !== 1'b0 || sts_ecc_uncorrectable !== 1'b0)) begin
+      check(1'b0, $sformatf("ECC status pulse (corrected %b, uncorrectable %b) with no error planted",
+                            sts_ecc_corrected, sts_ecc_uncorrectable));
+      ecc_faulted = 1'b1;
+    end
+  end
+
+  function automatic logic [31:0] line_at(int set, int tag);
+    return (32'(tag) << TAG_LOW) | (32'(set) << SET_LOW);
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -377,6 +405,48 @@ module dir_bank_r6_tb;
     send("lookup A2 after displacement", OP_LOOKUP, 0, line_a);
     drain();
     send("read own E2 again, set still full", OP_READ_OWN, 5, line_e);
+    drain();
+
+    // Release 1.2: opcodes 6 and 7 at hit and miss, one at a time and back to
+    // back. The lines of a fresh set alternate in address bit 31.
+    for (int w = 0; w < 6; w++) line_u[w] = line_at(8'h45, 16'h0100 + w) | (w % 2 ? 32'h8000_0000 : 32'h0);
+    send("opcode 6 miss in an empty set", OP_UNSUPPORTED_6, 7, line_u[0]);
+    drain();
+    send("opcode 7 miss in an empty set", OP_UNSUPPORTED_7, 7, line_u[1]);
+    drain();
+    send("lookup U0 after the opcodes, still a miss", OP_LOOKUP, 0, line_u[0]);
+    drain();
+    for (int w = 0; w < 4; w++) send($sformatf("read own U%0d by core %0d", w, w + 1), OP_READ_OWN, w + 1, line_u[w]);
+    drain();
+    send("opcode 6 hit on U1", OP_UNSUPPORTED_6, 9, line_u[1]);
+    drain();
+    send("opcode 7 hit on U2", OP_UNSUPPORTED_7, 9, line_u[2]);
+    drain();
+    send("lookup U1 to steer", OP_LOOKUP, 0, line_u[1]);
+    drain();
+    send("lookup U3 to steer", OP_LOOKUP, 0, line_u[3]);
+    drain();
+    check(victim(set_of(line_u[0])) == 0, "the steering must leave way 0 (U0) as the pseudo-LRU victim");
+    // as lookups, these two would turn the victim to way 2
+    send("opcode 6 hit on the victim U0", OP_UNSUPPORTED_6, 9, line_u[0]);
+    send("opcode 7 hit on the victim U0, back to back", OP_UNSUPPORTED_7, 9, line_u[0]);
+    send("opcode 6 miss in the full set, back to back", OP_UNSUPPORTED_6, 9, line_u[4]);
+    drain();
+    check(directory[set_of(line_u[0])][victim(set_of(line_u[0]))].tag == tag_of(line_u[0]),
+          "opcodes 6 and 7 must leave U0 as the pseudo-LRU victim");
+    send("read own U4 displaces U0", OP_READ_OWN, 5, line_u[4]);
+    drain();
+    send("opcode 7 hit on the evicting U0", OP_UNSUPPORTED_7, 9, line_u[0]);
+    drain();
+    send("opcode 6 miss in the full set with U0 evicting", OP_UNSUPPORTED_6, 9, line_u[5]);
+    drain();
+    // back to back on one entry around a write
+    send("opcode 6 hit on U1 before a write", OP_UNSUPPORTED_6, 9, line_u[1]);
+    send("read own U1 by core 6, next cycle", OP_READ_OWN, 6, line_u[1]);
+    send("opcode 7 hit on U1 after the write, next cycle", OP_UNSUPPORTED_7, 9, line_u[1]);
+    send("lookup U1 after the write", OP_LOOKUP, 0, line_u[1]);
+    send("lookup U0 still evicting", OP_LOOKUP, 0, line_u[0]);
+    send("lookup U2 unchanged", OP_LOOKUP, 0, line_u[2]);
     drain();
 
     // No late or extra responses
