@@ -138,30 +138,3 @@ equiv-top:
 	$(call equiv_run,$$job)
 	echo "equiv-top: exit $$status after $$((SECONDS - start)) s, see $$job/run.log"
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Patched bank of release 1.2
-# ----------------------------------------------------------------------------
-
-.PHONY: eco-equiv-bank test-eco-equiv-base-rtl
-
-eco-equiv-bank test-eco-equiv-base-rtl: override THREADS := $(EQUIV_THREADS)
-
-# The patched netlist against the patched copy of the RTL
-eco-equiv-bank: SYNTH_STAGES = $(abspath $(EQUIV_DIR))/dir_bank_eco/in/stages
-eco-equiv-bank: eco-source
-	@$(call equiv_bank_inputs,$(EQUIV_DIR)/dir_bank_eco,$(BUILD)/dir_bank_eco/results/6_final.v,$(ECO_SOURCE)/rtl/files_bank.f)
-	start=$$SECONDS
-	$(call equiv_run,$$job)
-	echo "eco-equiv-bank: exit $$status after $$((SECONDS - start)) s, see $$job/run.log"
-	exit $$status
-
-# The same netlist against release 1.1's RTL, which serves opcodes 6 and 7
-# as lookups, must be found not equivalent. Only exit 1 counts.
-test-eco-equiv-base-rtl: SYNTH_STAGES = $(abspath $(EQUIV_DIR))/dir_bank_eco_base/in/stages
-test-eco-equiv-base-rtl:
-	@$(call equiv_bank_inputs,$(EQUIV_DIR)/dir_bank_eco_base,$(BUILD)/dir_bank_eco/results/6_final.v)
-	$(call equiv_run,$$job)
-	grep -h -A12 'Verdict:' $$job/run.log | head -n 24
-	if [[ $$status == 1 ]]; then echo "test-eco-equiv-base-rtl: the patched netlist differs from release 1.1's RTL, as it must"
-	else echo "test-eco-equiv-base-rtl: exit $$status against release 1.1's RTL, not 1"; exit 1; fi

@@ -6,8 +6,9 @@ SIM_DIR     ?= build/tb
 SIM_THREADS ?= 8
 SIM_PERIOD  ?= 0.9
 # random_N runs +test=random +seed=N
-SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2 arrays protocol
-# SIM_ROOT names a patched copy of rtl/, tb/ and model/ (make eco-source).
+SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2 arrays protocol unsupported
+# SIM_ROOT names another copy of rtl/, tb/ and model/ to run, such as a
+# release's checkout.
 SIM_ROOT    ?=
 SIM_RTL     := -f $(SIM_ROOT)rtl/files_models.f -f $(SIM_ROOT)rtl/files_bank.f -f $(SIM_ROOT)rtl/files_top.f
 SIM_SOURCES := $(shell cat $(SIM_ROOT)rtl/files_models.f $(SIM_ROOT)rtl/files_bank.f $(SIM_ROOT)rtl/files_top.f $(SIM_ROOT)tb/bench.f 2>/dev/null)
