@@ -34,37 +34,59 @@ module epoch_ctrl
   output logic [NUM_BANKS-1:0] highwater_status
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_COMMIT,
     PHASE_ROLLBACK,
-    PHASE_RESERVED,
-    PHASE_HELD
+    PHASE_RESERVED
   } phase_t;
 
   localparam int COUNT_BITS = $clog2(COMMIT_CYCLES);
 
-  phase_t state;
-  phase_t state_next;
+  // Values that the sideband inputs choose between are kept nets, so that
+  // synthesis cannot merge the input gates back into the state decode.
+  phase_t            state;
+  (* keep *) phase_t state_base;
+  phase_t            state_next;
+  phase_t            command_phase;
+  logic              held;
+  (* keep *) logic   held_base;
+  (* keep *) logic   held_if_ready;
+  logic              held_next;
+  logic              idle;
 
-  logic command_ready;
-  logic command_ready_next;
-  logic link_up_next;
-  logic accept;
+  logic            command_ready;
+  logic            command_ready_next;
+  logic            ready_allowed;
+  (* keep *) logic ready_stays;
+  (* keep *) logic ready_if_valid;
+  (* keep *) logic ready_returns;
+  logic            link_up_next;
+  logic            accept;
+  logic            command_commit;
+  logic            command_rollback;
 
-  logic [COUNT_BITS-1:0] drain_count;
+  logic [COUNT_BITS-1:0]            drain_count;
+  (* keep *) logic [COUNT_BITS-1:0] drain_base;
+  (* keep *) logic [COUNT_BITS-1:0] drain_if_valid;
 
-  logic [NUM_BANKS-1:0] replay_seen_low;
-  logic                 replay_complete;
-  logic                 replay_failure;
+  logic                            rollback_end;
+  (* keep *) logic                 nack_base;
+  (* keep *) logic                 rollback_base;
+  logic [NUM_BANKS-1:0]            replay_seen_low;
+  (* keep *) logic [NUM_BANKS-1:0] seen_low_base;
+  (* keep *) logic [NUM_BANKS-1:0] seen_low_if_valid;
+  logic                            replay_complete;
+  logic                            replay_failure;
 
-  logic       event_valid;
-  logic [1:0] event_code;
-  logic       event_taken;
-  logic       event_free;
-  logic       completion;
-  logic       clear_highwater;
-  logic [1:0] completion_code;
+  logic            event_valid;
+  (* keep *) logic event_valid_base;
+  (* keep *) logic event_valid_if_ready;
+  logic [1:0]      event_code;
+  logic            event_free;
+  logic            completion;
+  logic            clear_highwater;
+  logic [1:0]      completion_code;
 
   logic                 commit_clear;
 
@@ -91,11 +113,24 @@ module epoch_ctrl
   // Command channel
   // ---------------------------------------------------------------------------
 
+  // The sideband inputs arrive late in the cycle. Each flop that they reach
+  // takes them through one or two gates, and every other term of its next
+  // value is decoded from flops beforehand.
   assign epoch_cmd_ready = command_ready && output_enable;
   assign accept          = epoch_cmd_valid && epoch_cmd_ready;
 
-  assign event_taken = epoch_evt_valid && epoch_evt_ready;
-  assign event_free  = !event_valid;
+  assign command_commit   = epoch_cmd_op == COMMAND_COMMIT;
+  assign command_rollback = epoch_cmd_op == COMMAND_ROLLBACK;
+
+  always_comb begin
+    case (epoch_cmd_op)
+      COMMAND_COMMIT:   command_phase = PHASE_COMMIT;
+      COMMAND_ROLLBACK: command_phase = PHASE_ROLLBACK;
+      default:          command_phase = PHASE_RESERVED;
+    endcase
+  end
+
+  assign event_free = !event_valid;
 
   // ---------------------------------------------------------------------------
   // Completion
@@ -129,49 +164,40 @@ module epoch_ctrl
   // State
   // ---------------------------------------------------------------------------
 
-  always_comb begin
-    state_next = state;
-    case (state)
-      PHASE_IDLE: begin
-        if (accept) begin
-          case (epoch_cmd_op)
-            COMMAND_COMMIT:   state_next = PHASE_COMMIT;
-            COMMAND_ROLLBACK: state_next = PHASE_ROLLBACK;
-            default:          state_next = PHASE_RESERVED;
-          endcase
-        end
-      end
-      PHASE_COMMIT,
-      PHASE_ROLLBACK,
-      PHASE_RESERVED: begin
-        if (completion) begin
-          state_next = PHASE_HELD;
-        end
-      end
-      PHASE_HELD: begin
-        if (event_taken) begin
-          state_next = PHASE_IDLE;
-        end
-      end
-      default: state_next = PHASE_IDLE;
-    endcase
-  end
+  // A completion returns the phase to idle and holds the controller until
+  // its event is taken. Ready implies idle, where the phase without a
+  // command stays idle, so an accepted command only sets phase bits.
+  assign idle       = state == PHASE_IDLE && !held;
+  assign state_base = completion ? PHASE_IDLE : state;
+  assign state_next = phase_t'(state_base | (accept ? command_phase : PHASE_IDLE));
+
+  assign held_base     = held || completion;
+  assign held_if_ready = held ? !epoch_evt_valid : completion;
+  assign held_next     = epoch_evt_ready ? held_if_ready : held_base;
 
   // Ready rises with mesh_link_up, so it looks at the link's next value.
-  assign link_up_next       = link_up || bank_ready == '1;
-  assign command_ready_next = state_next == PHASE_IDLE && link_up_next && !rollback_failed;
+  assign link_up_next   = link_up || bank_ready == '1;
+  assign ready_allowed  = link_up_next && !rollback_failed;
+  assign ready_stays    = ready_allowed && idle;
+  assign ready_if_valid = ready_stays && !epoch_cmd_ready;
+  assign ready_returns  = ready_allowed && held && epoch_evt_valid;
+
+  assign command_ready_next = (epoch_cmd_valid ? ready_if_valid : ready_stays)
+                           || (ready_returns && epoch_evt_ready);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state         <= PHASE_IDLE;
+      held          <= 1'b0;
       command_ready <= 1'b0;
     end else begin
       state         <= state_next;
+      held          <= held_next;
       command_ready <= command_ready_next;
     end
   end
 
-  assign command_busy = state != PHASE_IDLE;
+  assign command_busy = !idle;
 
   // ---------------------------------------------------------------------------
   // Commit
@@ -181,17 +207,18 @@ module epoch_ctrl
     if (!rst_n) begin
       commit_slot <= 1'b0;
     end else begin
-      commit_slot <= accept && epoch_cmd_op == COMMAND_COMMIT;
+      commit_slot <= accept && command_commit;
     end
   end
+
+  assign drain_base     = (drain_count != '0) ? drain_count - 1'b1 : drain_count;
+  assign drain_if_valid = epoch_cmd_ready ? COUNT_BITS'(COMMIT_CYCLES - 1) : drain_base;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       drain_count <= '0;
-    end else if (accept) begin
-      drain_count <= COUNT_BITS'(COMMIT_CYCLES - 1);
-    end else if (drain_count != '0) begin
-      drain_count <= drain_count - 1'b1;
+    end else begin
+      drain_count <= epoch_cmd_valid ? drain_if_valid : drain_base;
     end
   end
 
@@ -210,28 +237,38 @@ module epoch_ctrl
   // Nack starts with the first grant after acceptance and the rollback level
   // enters the crossbar flop with that grant. After a failed replay nack
   // stays on until the core reset.
+  assign rollback_end  = completion && state == PHASE_ROLLBACK;
+  assign nack_base     = rollback_end ? replay_failure : nack_active;
+  assign rollback_base = rollback_active && !rollback_end;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       nack_active     <= 1'b0;
       rollback_active <= 1'b0;
+    end else begin
+      nack_active     <= accept ? command_rollback || nack_base : nack_base;
+      rollback_active <= accept ? command_rollback || rollback_base : rollback_base;
+    end
+  end
+
+  // No rollback ends in the idle phase, where commands are accepted, so the
+  // failure flag takes no command input.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
       rollback_failed <= 1'b0;
-    end else if (accept && epoch_cmd_op == COMMAND_ROLLBACK) begin
-      nack_active     <= 1'b1;
-      rollback_active <= 1'b1;
-    end else if (completion && state == PHASE_ROLLBACK) begin
-      nack_active     <= replay_failure;
-      rollback_active <= 1'b0;
+    end else if (rollback_end) begin
       rollback_failed <= replay_failure;
     end
   end
 
+  assign seen_low_base     = replay_seen_low | ~bank_replay_done;
+  assign seen_low_if_valid = epoch_cmd_ready ? '0 : seen_low_base;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       replay_seen_low <= '0;
-    end else if (accept) begin
-      replay_seen_low <= '0;
     end else begin
-      replay_seen_low <= replay_seen_low | ~bank_replay_done;
+      replay_seen_low <= epoch_cmd_valid ? seen_low_if_valid : seen_low_base;
     end
   end
 
@@ -277,18 +314,24 @@ module epoch_ctrl
 
   // The register loads only while empty, so the event ready input goes no
   // further than the valid flop and the command state.
+  assign event_valid_base     = event_valid || completion || highwater_load;
+  assign event_valid_if_ready = event_valid_base && !epoch_evt_valid;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-      event_code  <= EVENT_DONE;
-    end else if (event_taken) begin
-      event_valid <= 1'b0;
+    end else begin
+      event_valid <= epoch_evt_ready ? event_valid_if_ready : event_valid_base;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      event_code <= EVENT_DONE;
     end else if (completion) begin
-      event_valid <= 1'b1;
-      event_code  <= completion_code;
+      event_code <= completion_code;
     end else if (highwater_load) begin
-      event_valid <= 1'b1;
-      event_code  <= EVENT_HIGHWATER;
+      event_code <= EVENT_HIGHWATER;
     end
   end
 
@@ -303,7 +346,7 @@ module epoch_ctrl
     epoch_evt_valid && !epoch_evt_ready |=> epoch_evt_valid && $stable(epoch_evt_code));
 
   accept_only_idle: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1 || output_enable !== 1'b1)
-    accept |-> state == PHASE_IDLE);
+    accept |-> idle);
 
   // A bank's failure flag is final by the time its done level rises, which
   // is when the completion samples it.
