@@ -1080,9 +1080,11 @@ turns each on in turn and fails unless it gives a counterexample. The
 faults are a merge without the write history, an S2 flop without the
 last-write register (distance 5), forwarding that ignores the set, a log of
 the array value (R2), tables changed at S5 (R3), no re-arm after a rollback
-(R9), a home agent that grants on nack, an eviction ended by one invalidate,
-reordered messages to one core, a commit with transactions open, and a home
-agent that holds retried requests. Every one gives a counterexample.
+(R9), an S4 update that writes a value prepared at S3 and misses the write
+of the slot one ahead, a home agent that grants on nack, an eviction ended
+by one invalidate, reordered messages to one core, a commit with
+transactions open, and a home agent that holds retried requests. Every one
+gives a counterexample.
 
 Writing the models settled the rules below, which this document and the
 interface follow.

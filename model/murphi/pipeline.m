@@ -17,6 +17,7 @@ const
   BREAK_LOG_ARRAY:      false;   -- record takes the S2 flop value, not the forwarded one
   BREAK_LATE_TABLES:    false;   -- flags, pseudo-LRU bits and log count change at S5
   BREAK_NO_REARM:       false;   -- rollback leaves the high-water report disarmed
+  BREAK_PREPARED_VALUE: false;   -- S4 writes the entry prepared at S3, without the slot one ahead
 
 type
   Way:       0..WAYS-1;
@@ -51,6 +52,7 @@ type
     read:      Entries;
     source:    Sources;           -- only for the covers
     raw:       Entries;           -- only for BREAK_LOG_ARRAY
+    plru:      Way;               -- only for BREAK_PREPARED_VALUE
   end;
 
   Flop: record
@@ -140,6 +142,7 @@ begin
   undefine s.read;
   undefine s.source;
   undefine s.raw;
+  undefine s.plru;
 end;
 
 procedure NoWrite(var w: Write);
@@ -349,6 +352,7 @@ var
   code:     Op;
   view:     Entries;
   source:   Sources;
+  prepared: Tables;
   mine:     Outcome;
   theirs:   Outcome;
   next4:    Flop;
@@ -408,8 +412,14 @@ begin
   if BREAK_LOG_ARRAY then
     next3.raw := s2.read;
   end;
+  -- the pseudo-LRU bit as S3 reads it, before the S4 edge of the slot ahead
+  if BREAK_PREPARED_VALUE then
+    next3.plru := tables.plru;
+  end;
 
-  -- S4: the slot one ahead, then compare, update, victim, flag test
+  -- S4: the slot one ahead, then compare, update, victim, flag test. As in
+  -- the bank, S3 prepares only the request and each way's base, and the
+  -- whole update is computed here on the distance-1 select.
   next4.kind := s3.kind;
   undefine next4.result;
   next4.source := 0;
@@ -433,7 +443,14 @@ begin
 
     assert tables.plru = shadowTables.plru & tables.flag = shadowTables.flag
          & tables.count = shadowTables.count "request sees the sequential tables";
-    Decide(code, tag, view, tables, mine);
+    if BREAK_PREPARED_VALUE then
+      -- hit, way choice and new entry from what S3 saw, flag test here
+      prepared := tables;
+      prepared.plru := s3.plru;
+      Decide(code, tag, s3.read, prepared, mine);
+    else
+      Decide(code, tag, view, tables, mine);
+    end;
     if BREAK_LOG_ARRAY & mine.write then
       mine.old := s3.raw[mine.place];
     end;
