@@ -7,6 +7,11 @@ BUILD      := build
 BANK_FILES ?= rtl/files_bank.f
 TOP_FILES  ?= rtl/files_top.f
 
+# One layout of each level is closed at the 1.2 GHz grade's constraints and
+# signed off at both grades; these are the constraints that the flow reads.
+FLOW_SDC_dir_bank     := constraints/dir_bank_1200.sdc
+FLOW_SDC_gerfalcon_ha := constraints/gerfalcon_ha_1200.sdc
+
 include tools/tools.mk
 
 SHELL       := /bin/bash
@@ -71,18 +76,18 @@ $(2)_lefs       = $$(call orfs_value,$(2),TECH_LEF) $$(call orfs_value,$(2),SC_L
                   $$(call orfs_value,$(2),ADDITIONAL_LEFS)
 
 synth-$(1):
-	@$$(call stage_check,$(2),synth,$$(DONT_USE) $$($(2)_libs),$(3) $$$$(cat $(3)) constraints/$(2).sdc tools/synth.tcl)
-	$$(call synthesize,$(2),$(3),constraints/$(2).sdc,$$(BUILD)/$(2)/synth,$$($(2)_libs),$$($(2)_macro_libs),$$($(2)_lefs),$$(DONT_USE))
+	@$$(call stage_check,$(2),synth,$$(DONT_USE) $$($(2)_libs),$(3) $$$$(cat $(3)) $$(FLOW_SDC_$(2)) tools/synth.tcl)
+	$$(call synthesize,$(2),$(3),$$(FLOW_SDC_$(2)),$$(BUILD)/$(2)/synth,$$($(2)_libs),$$($(2)_macro_libs),$$($(2)_lefs),$$(DONT_USE))
 	$$(call stage_done,$(2),synth)
 
 floorplan-$(1): synth-$(1)
-	@$$(call stage_check,$(2),floorplan,$$(DONT_USE),$$(BUILD)/$(2)/synth/$(2).v constraints/$(2).sdc flow/$(2)/config.mk $$(wildcard flow/$(2)/*.tcl) flow/common/scan_swap.tcl)
+	@$$(call stage_check,$(2),floorplan,$$(DONT_USE),$$(BUILD)/$(2)/synth/$(2).v $$(FLOW_SDC_$(2)) flow/$(2)/config.mk $$(wildcard flow/$(2)/*.tcl) flow/common/scan_swap.tcl)
 	$$(call orfs,$(2)) do-yosys do-1_synth do-floorplan
 	$$(call write_def,$(2),2_floorplan)
 	$$(call stage_done,$(2),floorplan)
 
 place-$(1): floorplan-$(1)
-	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb constraints/$(2).sdc flow/$(2)/config.mk $$(wildcard flow/$(2)/place_*.tcl) flow/common/scan_stitch.tcl flow/common/place_report.tcl)
+	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb $$(FLOW_SDC_$(2)) flow/$(2)/config.mk $$(wildcard flow/$(2)/place_*.tcl) flow/common/scan_stitch.tcl flow/common/place_report.tcl)
 	$$(call orfs,$(2)) do-place
 	$$(call write_def,$(2),3_place)
 	$$(call stage_done,$(2),place)
@@ -151,7 +156,7 @@ $(addsuffix -bank,synth floorplan place channels cts groute route final views ci
 .PHONY: cts-bank groute-bank route-bank final-bank
 
 cts-bank: place-bank
-	@$(call stage_check,dir_bank,cts,$(DONT_USE),$(bank_results)/3_place.odb constraints/dir_bank.sdc $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl flow/common/spare_cells.tcl)
+	@$(call stage_check,dir_bank,cts,$(DONT_USE),$(bank_results)/3_place.odb $(FLOW_SDC_dir_bank) $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl flow/common/spare_cells.tcl)
 	$(call orfs,dir_bank) do-cts
 	$(call write_def,dir_bank,4_cts)
 	$(call stage_done,dir_bank,cts)
@@ -214,7 +219,7 @@ view_database    = $(bank_results)/$(view_stem_$(BANK_VIEW_STAGE)).odb
 # Liberty views of one bank database into DIR.
 define bank_views
 mkdir -p $(4)
-sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' constraints/dir_bank.sdc > $(4)/dir_bank_views.sdc
+sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' $(FLOW_SDC_dir_bank) > $(4)/dir_bank_views.sdc
 if grep -n set_driving_cell $(4)/dir_bank_views.sdc; then exit 1; fi
 for corner in slow:WC typical:TC fast:BC; do
     name=$${corner%%:*}
@@ -234,7 +239,7 @@ python3 flow/common/check_views.py --cell dir_bank --lef $(4)/dir_bank.lef \
 endef
 
 views-bank: $(BANK_VIEW_STAGE)-bank
-	@$(call stage_check,dir_bank,views,$(BANK_VIEW_STAGE),$(view_database) constraints/dir_bank.sdc flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
+	@$(call stage_check,dir_bank,views,$(BANK_VIEW_STAGE),$(view_database) $(FLOW_SDC_dir_bank) flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
 	$(call bank_views,dir_bank,$(view_database),$(if $(filter final,$(BANK_VIEW_STAGE)),$(bank_results)/6_final.spef),$(view_dir),$(if $(filter place,$(BANK_VIEW_STAGE)),0,1))
 	echo "views-bank: views of $(view_database) in $(view_dir)"
 	$(call stage_done,dir_bank,views)
@@ -247,7 +252,7 @@ views-bank: $(BANK_VIEW_STAGE)-bank
 # the committed constraints, and fails on a finding that signoff/pending does
 # not list. Warnings on names that match nothing are taken from the log.
 define check_bank_stage
-CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/constraints/dir_bank.sdc \
+CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/$(FLOW_SDC_dir_bank) \
 CHECK_FINDINGS=$(CURDIR)/$(bank_dir)/checks/$(1).tsv CHECK_SUMMARY=$(CURDIR)/$(bank_dir)/checks/$(1).rpt \
     $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
     RUN_LOG_NAME_STEM=check_$(1) > /dev/null \
@@ -271,6 +276,48 @@ ci-flow-bank: final-bank views-bank
 	    $(call check_bank_stage,$$stem)
 	done
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Path groups of a stage database, for the run records
+# ------------------------------------------------------------------------------
+
+PATHS_STAGE ?= 3_place
+
+.PHONY: path-groups
+
+# $(call path_groups,LEVEL) writes the worst path of each group and the
+# slack histogram of one stage database to reports/paths_STAGE.rpt.
+define path_groups
+PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
+PATHS_GROUPS=$(CURDIR)/flow/common/path_groups_$(1).tcl PATHS_OUT=$(CURDIR)/$(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).rpt \
+    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/path_groups.tcl \
+    RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) > /dev/null \
+    || { tail -n 30 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
+echo "== $(1), $(PATHS_STAGE)"
+cat $(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).rpt
+endef
+
+path-groups:
+	@$(call path_groups,dir_bank)
+	$(call path_groups,gerfalcon_ha)
+
+# The same groups at SS on sign-off's extraction of a run, such as
+# PATHS_RUN=dir_bank_1200, into that run's folder.
+PATHS_RUN ?= dir_bank_1200
+paths_level = $(if $(filter gerfalcon_ha%,$(PATHS_RUN)),gerfalcon_ha,dir_bank)
+paths_sdc   = $(if $(filter %_1200,$(PATHS_RUN)),constraints/$(paths_level)_1200.sdc,constraints/$(paths_level).sdc)
+
+.PHONY: path-groups-signoff
+
+path-groups-signoff:
+	@run=$(SIGNOFF_DIR)/$(PATHS_RUN)
+	PATHS_STAGE=6_final PATHS_SDC=$(paths_sdc) PATHS_GROUPS=flow/common/path_groups_$(paths_level).tcl \
+	PATHS_OUT=$$run/paths_SS.rpt PATHS_NETLIST=$$run/layout/final.v PATHS_SPEF=$$run/parasitics/SS.spef \
+	PATHS_DESIGN=$(paths_level) \
+	PATHS_LIBS='$(call orfs_value,$(paths_level),WC_NLDM_LIB_FILES) $(call orfs_value,$(paths_level),ADDITIONAL_LIBS)' \
+	    timeout 1200 sta -no_splash -threads 1 -exit flow/common/path_groups.tcl > $$run/paths_SS.log 2>&1 \
+	    || { tail -n 20 $$run/paths_SS.log; exit 1; }
+	cat $$run/paths_SS.rpt
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of the placed layouts
@@ -384,32 +431,55 @@ picture:
 
 SIGNOFF_DIR := build/signoff
 
-# Both levels are built to GDS with their views, each is signed off as a
-# whole, and the project's own checks then run on the sign-off extraction.
-# Every step runs, whatever an earlier one gave, and the target fails if any
-# did.
+# One layout of each level is built to GDS with its views and signed off at
+# both grades, 900 ps and 833 ps, the two runs of a level side by side. The
+# project's own checks then run on sign-off's extraction at each grade. Every
+# step runs, whatever an earlier one gave, and the target fails if any did.
+SIGNOFF_THREADS ?= 6
+
 signoff:
 	@failed=()
 	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed+=("$$name"); }
+	# grades LEVEL signs off LEVEL and LEVEL_1200 side by side
+	grades() {
+	    local configs=($$1 $${1}_1200) pids=() index
+	    mkdir -p $(SIGNOFF_DIR)
+	    for config in "$${configs[@]}"; do
+	        echo "== signoff_$$config"
+	        signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(SIGNOFF_THREADS) \
+	            > $(SIGNOFF_DIR)/$$config.log 2>&1 &
+	        pids+=($$!)
+	    done
+	    for index in 0 1; do
+	        wait $${pids[$$index]} || failed+=("signoff_$${configs[$$index]}")
+	        grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' $(SIGNOFF_DIR)/$${configs[$$index]}.log
+	    done
+	}
 	run flow_bank make ci-flow-bank
 	run flow_top  make ci-flow-top
 	run pin_tables make pin-tables
 	run spare_tables make spare-tables
-	run signoff_bank signoff run signoff/dir_bank.toml --out $(SIGNOFF_DIR)/dir_bank -j 8
-	run signoff_top  signoff run signoff/gerfalcon_ha.toml --out $(SIGNOFF_DIR)/gerfalcon_ha -j 8
+	grades dir_bank
+	grades gerfalcon_ha
 	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
 	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
-	run flat_timing      make flat-timing "$${extraction[@]}"
-	run budget_tables    make budget-tables BUDGET_FLAT_DIR=$(FLAT_DIR) \
-	    BUDGET_RUN='make signoff, flat timing on the sign-off extraction of $(SIGNOFF_DIR)/gerfalcon_ha'
-	run port_clocks      make port-clocks "$${extraction[@]}"
-	run vt_share         make vt-share FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
-	run utilization      make utilization
-	run reset_xprop      make sim-xprop
-	run scan_shift_bank  make scan-sim-bank
-	run scan_shift_top   make scan-sim-top
-	run equivalence_bank make equiv-bank
-	run equivalence_top  make equiv-top
+	extraction_1200=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha_1200/layout/final.v
+	                 'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha_1200/parasitics/$$$$corner.spef')
+	run flat_timing        make flat-timing FLAT_GRADE=base "$${extraction[@]}"
+	run budget_tables      make budget-tables FLAT_GRADE=base BUDGET_FLAT_ROOT=$(FLAT_ROOT) BUDGET_RUN='make signoff'
+	run flat_timing_1200   make flat-timing FLAT_GRADE=1200 "$${extraction_1200[@]}"
+	run budget_tables_1200 make budget-tables FLAT_GRADE=1200 BUDGET_FLAT_ROOT=$(FLAT_ROOT) BUDGET_RUN='make signoff'
+	run port_clocks        make port-clocks "$${extraction[@]}"
+	run vt_share           make vt-share FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
+	run utilization        make utilization
+	run reset_xprop        make sim-xprop
+	run scan_shift_bank    make scan-sim-bank
+	run scan_shift_top     make scan-sim-top
+	run equivalence_bank   make equiv-bank
+	run equivalence_top    make equiv-top
+	for config in dir_bank dir_bank_1200 gerfalcon_ha gerfalcon_ha_1200; do
+	    run paths_$$config make path-groups-signoff PATHS_RUN=$$config
+	done
 	echo
 	if (( $${#failed[@]} )); then echo "signoff: failed: $${failed[*]}"; exit 1; fi
 	echo "signoff: every step passed"

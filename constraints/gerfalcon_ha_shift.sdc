@@ -115,9 +115,10 @@ set_input_delay 0 -clock clk_reg  [get_ports rst_reg_n]
 # rst_core_n and rst_reg_n are asynchronous. Each clears its two-flop reset
 # synchronizers at once, which gate the handshake outputs low, and rst_core_n
 # also clears the core-reset flag of the clk_reg domain. Release is
-# resynchronized. The functional bound of 900 ps is kept, less the output
-# delay where they reach a port, and removal and hold are not checked.
-set_max_delay 900 -ignore_clock_latency -from $resets
+# resynchronized. The functional bound of the faster grade, 833 ps, is
+# kept, less the output delay where they reach a port, and removal and hold
+# are not checked.
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ------------------------------------------------------------------------------
@@ -126,13 +127,13 @@ set_false_path -hold -from $resets
 
 # The clocks stay asynchronous in shift mode, and every chain holds flops of
 # one clock, so no shift path crosses. The functional paths that do cross
-# keep the functional bound of 900 ps, without clock latency, and hold is not
-# checked across.
+# keep the functional bound of the faster grade, 833 ps, without clock
+# latency, and hold is not checked across.
 
 # Request level, write, address and data into the core.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
 # Acknowledge and read data back to the register port.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -8,19 +8,21 @@ Gerfalcon-HA port budgets
 
 Gerfalcon-HA (top level gerfalcon_ha) is a hardened ASAP7 block of
 262.548 x 531.9 µm that holds eight instances of the hardened partition
-dir_bank, u_bank_0 to u_bank_7. In functional mode (func) clk_core runs at
-900 ps and clk_reg at 10 ns. In scan shift mode (shift) scan_en is held
-high and both clocks run at 10 ns. This document gives the timing budgets
-at the ports of both levels, with the slack and the budget use that flat
-timing of the routed design measured.
+dir_bank, u_bank_0 to u_bank_7. One layout of each level is built and is
+signed off at two speed grades. In functional mode (func) clk_core runs at
+900 ps at the base grade and at 833 ps at the 1.2 GHz grade, and clk_reg
+runs at 10 ns at both. In scan shift mode (shift) scan_en is held high and
+both clocks run at 10 ns at either grade. This document gives the timing
+budgets at the ports of both levels, with the slack and the budget use that
+flat timing of the routed design measured at each grade.
 
 The tables of sections 2 and 3 are generated. They are written by
-``scripts/budget_tables.py`` from the flat timing logs and from the
-constraints that the sign-off runs applied, and ``make tables-doc`` pastes
-them between the marker comments. They must not be edited by hand. The pin
-positions of both levels are given in the documents *dir_bank pin order*
-and *gerfalcon_ha pin order*, which are written from the routed layouts in
-the same way.
+``scripts/budget_tables.py`` from the flat timing logs of one grade and
+from the constraints that the sign-off runs of the same grade applied, and
+``make tables-doc`` pastes them between the marker comments. They must not
+be edited by hand. The pin positions of both levels are given in the
+documents *dir_bank pin order* and *gerfalcon_ha pin order*, which are
+written from the routed layouts in the same way.
 
 1 Conventions
 =============
@@ -42,13 +44,21 @@ sideband and 45% for the register port, which runs on clk_reg at 10 ns in
 both modes. The last scan chain (``scan_in[19]`` and ``scan_out[19]``)
 holds the clk_reg flops and takes 4,000 ps in both modes.
 
+The 1.2 GHz grade keeps every port budget of the top. Only the period of
+clk_core changes, together with the maximum delays that equal one core
+period.
+
 Some checks are turned off by the constraints, and their slack is given as
 not timed. The scan chain ports carry data only while scan_en is high, so
 their setup is checked in shift mode only. The resets are asynchronous. Each
-is bounded by a maximum delay of 900 ps, and removal and hold are not
-checked. scan_en changes only between shift and capture. In functional mode
-it gets 90 ps outside, and the clk_reg scan flops take it within a maximum
-delay of 4,500 ps. In shift mode it is held at 1.
+is bounded by a maximum delay of one core period in functional mode (900 ps
+or 833 ps) and of 833 ps in shift mode at both grades, and removal and hold
+are not checked. scan_en changes only between shift and capture. In
+functional mode it gets 90 ps outside, and the clk_reg scan flops take it
+within a maximum delay of 4,500 ps. In shift mode it is held at 1.
+
+2.1 Base grade
+--------------
 
 .. begin generated budgets_top
 
@@ -103,6 +113,13 @@ Every port has a minimum delay of 0 ps in both modes.
 
 .. end generated budgets_top
 
+2.2 1.2 GHz grade
+-----------------
+
+.. begin generated budgets_top_1200
+
+.. end generated budgets_top_1200
+
 3 Bank ports
 ============
 
@@ -110,10 +127,11 @@ Every port has a minimum delay of 0 ps in both modes.
 ---------
 
 A path across the bank boundary runs from a flop on one side to a flop on
-the other through one wire (Gerfalcon-HA specification, section 10.2). The
-875 ps of the period that are left after the setup uncertainty are split
-into 550 ps outside and 325 ps inside, and in shift mode each side keeps
-its share of the 10 ns period. One set of budgets holds for all eight
+the other through one wire (Gerfalcon-HA specification, section 10.2). At
+the base grade the 875 ps of the period that are left after the setup
+uncertainty are split into 550 ps outside and 325 ps inside. In shift mode
+each side keeps that share of the 10 ns period at both grades, 6,111 ps
+outside (61.1%) and 3,611 ps inside. One set of budgets holds for all eight
 instances. The port groups ``req_*`` and ``ctl_*`` are inputs, ``rsp_*``
 and ``sts_*`` are outputs, and ``rst_core_n`` and the scan ports take the
 outside budget as well.
@@ -127,8 +145,25 @@ slack add up to the period less the uncertainty. A group's figure is the
 worst of its pins, and the worst outside and the worst inside figures of a
 group can lie on different pins.
 
-3.2 Budgets and use
--------------------
+3.2 Budgets at 833 ps
+---------------------
+
+At the 1.2 GHz grade 808 ps of the period are left after the 25 ps of
+setup uncertainty. The inside keeps its 325 ps, so the outside gets the
+remaining 483 ps and the spine's side gives up all 67 ps by which the
+period shrinks. The bank is one layout for both grades, and with these
+budgets its own constraints ask the same 325 ps of its inside paths at
+either grade. The shortening falls on the spine stage flop and its wire in
+the top, which are timed in the top's own sign-off run at 833 ps.
+
+Flat timing checks both sides in each of the eight placed instances, at the
+slow corner, against 483 ps outside and 325 ps inside. Both sides are
+counted from the mean clock arrival at the bank's registers. That is valid
+only while the clock skew at the ports of a bank stays within the 25 ps
+uncertainty, and the port clock check bounds that skew in every instance.
+
+3.3 Budgets and use at the base grade
+-------------------------------------
 
 .. begin generated budgets_bank
 
@@ -196,13 +231,22 @@ outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank
 
+3.4 Budgets and use at the 1.2 GHz grade
+----------------------------------------
+
+.. begin generated budgets_bank_1200
+
+.. end generated budgets_bank_1200
+
 4 Runs
 ======
 
-Flat timing ran in both modes at SS for setup and at FF for hold. It read
-the top's netlist and parasitics from the extraction of the sign-off run of
-gerfalcon_ha, and the bank's routed netlist and parasitics once for each
-instance. The budgets were read from the constraints of the sign-off runs of
-both levels, and the tables are not written unless those constraints equal
-the files in the repository. The typical corner was not run, and the hold
-side of the bank ports is judged by its slack alone, without a budget.
+Flat timing ran at each grade in both modes, at SS for setup and at FF
+for hold. It read the top's netlist and parasitics from the extraction of a
+sign-off run of gerfalcon_ha, named in each table, and the bank's routed
+netlist and parasitics once for each instance. The budgets were read from
+the constraints of the sign-off runs of both levels at the same grade. The
+tables are not written unless those constraints equal the files in the
+repository, and unless the period of clk_core in the logs equals that of
+the grade and of its sign-off runs. The typical corner was not run, and the
+hold side of the bank ports is judged by its slack alone, without a budget.

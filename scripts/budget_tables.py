@@ -17,6 +17,10 @@ class InputError(Exception):
 
 
 MODES = ["func", "shift"]
+GRADES = {
+    "base": {"suffix": "", "title": "base grade", "period": 900.0},
+    "1200": {"suffix": "_1200", "title": "1.2 GHz grade", "period": 833.0},
+}
 CORNERS = {"SS": "setup", "FF": "hold"}
 GROUPS = ["req_*", "ctl_*", "rsp_*", "sts_*"]
 
@@ -87,6 +91,25 @@ def number(lines, name, path, untimed=False):
         raise InputError(f"{path}: '{name}' is '{value}'")
 
 
+def text_of(lines, name, path):
+    if name not in lines:
+        raise InputError(f"{path}: no line '{name}'")
+    return lines[name]["value"]
+
+
+def check_logs(logs, grade):
+    netlists = {text_of(log, "top netlist", path) for log, path in logs.values()}
+    if len(netlists) != 1:
+        raise InputError(f"the flat timing logs read the top netlists {', '.join(sorted(netlists))}, one expected")
+    log, path = logs["func", "SS"]
+    period = number(log, "clk_core period ps", path)
+    expected = GRADES[grade]["period"]
+    if abs(period - expected) > 0.05:
+        raise InputError(f"{path}: clk_core at {period:.1f} ps, but the {GRADES[grade]['title']} runs it at "
+                         f"{expected:.1f} ps")
+    return netlists.pop()
+
+
 def limit_of(lines, name, path):
     found = re.fullmatch(r"<= (\d+(?:\.\d+)?)", lines[name]["limit"] or "")
     if not found:
@@ -121,6 +144,26 @@ def read_delays(path):
     if not delays:
         raise InputError(f"{path}: no port delays")
     return delays
+
+
+def read_period(path, clock="clk_core"):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    found = re.search(rf"^create_clock -name {clock} -period (\S+) ", text, re.MULTILINE)
+    if not found:
+        raise InputError(f"{path}: no clock {clock}")
+    return float(found.group(1)) * 1000
+
+
+def check_periods(logs, sdc_dirs):
+    for (mode, corner), (log, path) in logs.items():
+        logged = number(log, "clk_core period ps", path)
+        applied = read_period(f"{sdc_dirs[mode]}/effective.sdc")
+        if abs(logged - applied) > 0.05:
+            raise InputError(f"{path}: clk_core at {logged:.1f} ps, but "
+                             f"{sdc_dirs[mode]}/effective.sdc has {applied:.1f} ps")
 
 
 def read_exceptions(path):
@@ -256,7 +299,7 @@ def header(name, description, sources):
 # Top ports
 # ------------------------------------------------------------------------------
 
-def top_table(logs, delays, run, log_dir, sdc_dirs):
+def top_table(logs, delays, source, sdc_dirs):
     exceptions = {mode: read_exceptions(f"{sdc_dirs[mode]}/effective.sdc") for mode in MODES}
     lines = []
     minimums = {delay["ps"] for mode in MODES for delay in delays[mode] if delay["side"] == "min"}
@@ -278,10 +321,11 @@ def top_table(logs, delays, run, log_dir, sdc_dirs):
                 rows.append([title, literal(patterns), way, clocks, budgets, ps(setup), ps(hold),
                              notes_for(exceptions[mode], patterns, way)])
         lines += wrap(
-            f"In {mode} mode the ports have the budgets and the worst slack below, in ps. The "
-            f"budgets are the maximum port delays of the sign-off run ({sdc_dirs[mode]}/effective.sdc), "
-            f"and the slack comes from the flat timing logs {log_dir}/{mode}_SS.log and "
-            f"{mode}_FF.log, written by {run}.")
+            f"At the {source['title']} in {mode} mode the ports have the budgets and the worst slack "
+            f"below, in ps. The budgets are the maximum port delays of the sign-off run "
+            f"({sdc_dirs[mode]}/effective.sdc), and the slack comes from the flat timing logs "
+            f"{source['logs']}/{mode}_SS.log and {mode}_FF.log, written by {source['run']} on the top "
+            f"netlist {source['netlist']}.")
         lines.append("")
         lines += simple_table(["Interface", "Ports", "Dir", "Clock", "Budget", "Setup at SS", "Hold at FF",
                                "Exceptions"],
@@ -293,9 +337,9 @@ def top_table(logs, delays, run, log_dir, sdc_dirs):
             log, path = logs[mode, corner]
             slack[mode, check] = number(log, f"{mode} {corner} {check} WNS ps", path)
     lines += wrap(
-        f"The worst slack of the whole design is {slack['func', 'setup']:.1f} ps for setup and "
-        f"{slack['func', 'hold']:.1f} ps for hold in func mode, and {slack['shift', 'setup']:.1f} ps "
-        f"and {slack['shift', 'hold']:.1f} ps in shift mode.")
+        f"At the {source['title']} the worst slack of the whole design is "
+        f"{slack['func', 'setup']:.1f} ps for setup and {slack['func', 'hold']:.1f} ps for hold in func "
+        f"mode, and {slack['shift', 'setup']:.1f} ps and {slack['shift', 'hold']:.1f} ps in shift mode.")
     lines.append("")
     if minimums == {0.0}:
         lines += wrap("Every port has a minimum delay of 0 ps in both modes.")
@@ -310,7 +354,7 @@ def top_table(logs, delays, run, log_dir, sdc_dirs):
 # Bank ports
 # ------------------------------------------------------------------------------
 
-def bank_table(logs, delays, run, log_dir, sdc_dirs):
+def bank_table(logs, delays, source, sdc_dirs):
     lines = []
     failures = []
     budgets = {}
@@ -333,8 +377,9 @@ def bank_table(logs, delays, run, log_dir, sdc_dirs):
         budgets[mode] = (outside, inside_limits.pop())
 
     lines += wrap(
-        "The bank has one set of budgets for all eight instances, given below in ps. The outside "
-        "budget is the maximum port delay of the spine ports in the bank's sign-off run "
+        f"At the {source['title']} the bank has one set of budgets for all eight instances, given "
+        "below in ps. The outside budget is the maximum port delay of the spine ports in the bank's "
+        "sign-off run "
         f"({sdc_dirs['func']}/effective.sdc and {sdc_dirs['shift']}/effective.sdc), and the inside "
         "budget is the limit that flat timing applies.")
     lines.append("")
@@ -364,9 +409,10 @@ def bank_table(logs, delays, run, log_dir, sdc_dirs):
                         worst[side] = (value, instance, group)
             rows.append(row)
         lines += wrap(
-            f"In {mode} mode each instance used the outside and inside delays below at SS, in ps, "
-            "counted from the mean clock arrival at its registers. Each figure is the worst of the "
-            f"group's pins. They come from {path}, written by {run}.")
+            f"At the {source['title']} in {mode} mode each instance used the outside and inside delays "
+            "below at SS, in ps, counted from the mean clock arrival at its registers. Each figure is "
+            f"the worst of the group's pins. They come from {path}, written by {source['run']} on the "
+            f"top netlist {source['netlist']}.")
         lines.append("")
         columns = ["Instance", "Mean clock"]
         for group in GROUPS:
@@ -414,12 +460,13 @@ def paste(document, name, body):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the port budget tables of both levels.")
+    parser = argparse.ArgumentParser(description="Write the port budget tables of both levels at one grade.")
+    parser.add_argument("--grade", choices=GRADES, default="base", help="speed grade of the logs and runs")
     parser.add_argument("--logs", required=True, help="folder of the flat timing logs")
     parser.add_argument("--run", required=True, help="the command that wrote the logs, for the tables")
     parser.add_argument("--top-signoff", required=True, help="sign-off run folder of the top")
     parser.add_argument("--bank-signoff", required=True, help="sign-off run folder of the bank")
-    parser.add_argument("--out", required=True, help="folder for budgets_top.rst and budgets_bank.rst")
+    parser.add_argument("--out", required=True, help="folder for the top's and the bank's tables")
     parser.add_argument("--document", help="document whose generated parts are replaced")
     args = parser.parse_args()
     root = Path.cwd()
@@ -430,19 +477,24 @@ def main():
             for corner in CORNERS:
                 path = f"{args.logs}/{mode}_{corner}.log"
                 logs[mode, corner] = (read_log(path, mode, corner), path)
+        grade = GRADES[args.grade]
+        source = {"title": grade["title"], "logs": args.logs, "run": args.run,
+                  "netlist": check_logs(logs, args.grade)}
         parts = {}
         failures = []
         for level, folder, builder, name in (("top", args.top_signoff, top_table, "budgets_top"),
                                              ("bank", args.bank_signoff, bank_table, "budgets_bank")):
+            name += grade["suffix"]
             check_constraints(f"{folder}/report.json", root)
             sdc_dirs = {mode: f"{folder}/timing/{mode}/SS" for mode in MODES}
+            check_periods(logs, sdc_dirs)
             delays = {mode: read_delays(f"{sdc_dirs[mode]}/effective.sdc") for mode in MODES}
-            body = builder(logs, delays, args.run, args.logs, sdc_dirs)
+            body = builder(logs, delays, source, sdc_dirs)
             if isinstance(body, tuple):
                 body, found = body
                 failures += found
             sources = [args.logs, folder]
-            parts[name] = (header(f"{name}.rst", f"{level} port budgets", sources), body)
+            parts[name] = (header(f"{name}.rst", f"{level} port budgets, {grade['title']}", sources), body)
     except InputError as error:
         print(f"budget_tables.py: {error}", file=sys.stderr)
         return 1

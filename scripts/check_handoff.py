@@ -722,6 +722,29 @@ class Checks:
                     faults.append(f"{name}: no arrivals for {corner}")
         return faults, f"{len(MODES)} modes, no sourced file, every exception with a reason"
 
+    def arrival(self):
+        """Mean clock arrival at the top's registers against a release's."""
+        name = f"{self.level}_func.sdc"
+        text = open(self.path(name)).read()
+        faults = []
+        found = []
+        for reference in self.options.arrival:
+            corner, clock_prefix, value = reference.split(":")
+            body = re.search(rf"^\s*{corner}\s*\{{(.*?)^\s*\}}", text, re.S | re.M)
+            if not body:
+                raise Fault(f"{name}: no arrivals for {corner}")
+            values = dict(re.findall(r"set\s+(\w+)\s+([-0-9.]+)", body.group(1)))
+            early = values.get(f"{clock_prefix}_outside_early")
+            late = values.get(f"{clock_prefix}_outside_late")
+            if early is None or late is None:
+                raise Fault(f"{name}: no {clock_prefix} arrival for {corner}")
+            mean = (float(early) + float(late)) / 2
+            found.append(f"{corner} {mean:.1f} ps")
+            if abs(mean - float(value)) > self.options.arrival_tolerance:
+                faults.append(f"{corner} {clock_prefix} arrival {mean:.1f} ps is more than "
+                              f"{self.options.arrival_tolerance:g} ps from {float(value):.1f} ps")
+        return faults, "mean arrival " + ", ".join(found)
+
     def slack(self):
         options = self.options
         report = json.load(open(os.path.join(options.signoff, "report.json")))
@@ -810,6 +833,10 @@ def main():
         parser.add_argument(f"--{corner}-libs", required=True, help=f"cell libraries at the {corner} corner")
     parser.add_argument("--macro-libs", default="", help="memory views, read at every corner")
     parser.add_argument("--block", action="append", default=[], help="hand-off folder of a block inside")
+    parser.add_argument("--arrival", action="append", default=[],
+                        help="CORNER:PREFIX:PS, the mean arrival that the level must keep, as the midpoint "
+                             "of PREFIX_outside_early and _late in the functional SDC at CORNER")
+    parser.add_argument("--arrival-tolerance", type=float, default=5.0)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
@@ -830,6 +857,8 @@ def main():
     checks.run("liberty corners", checks.liberty_corners)
     checks.run("sdc", checks.sdc)
     checks.run("slack", checks.slack)
+    if options.arrival:
+        checks.run("mean arrival", checks.arrival)
     print(f"check_handoff.py: {options.level}, {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

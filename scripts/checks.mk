@@ -2,12 +2,28 @@
 # checks.mk   flat timing, port clocks, SLVT share and utilization
 # ------------------------------------------------------------------------------
 
-FLAT_DIR          := $(BUILD)/flat_checks
+FLAT_GRADE        ?= base
+FLAT_GRADES       := base 1200
+FLAT_ROOT         := $(BUILD)/flat_checks
 FLAT_MODES        := func shift
 FLAT_CORNERS      := SS FF
 FLAT_THREADS      ?= 4
-FLAT_BUDGET_PS    ?= 550
 VT_SHARE_LIMIT    ?= 35
+
+# Functional constraints and outside budget of each speed grade. Shift mode
+# runs at 10 ns in both and has one set of constraints.
+flat_sdc_base     := constraints/gerfalcon_ha.sdc
+flat_sdc_1200     := constraints/gerfalcon_ha_1200.sdc
+flat_outside_base := 550
+flat_outside_1200 := 483
+
+ifeq ($(filter $(FLAT_GRADES),$(FLAT_GRADE)),)
+$(error FLAT_GRADE is '$(FLAT_GRADE)', not one of $(FLAT_GRADES))
+endif
+
+FLAT_FUNC_SDC     ?= $(flat_sdc_$(FLAT_GRADE))
+FLAT_BUDGET_PS    ?= $(flat_outside_$(FLAT_GRADE))
+FLAT_DIR          := $(FLAT_ROOT)/$(FLAT_GRADE)
 
 # The top's netlist and SPEF come from sign-off's extraction. The bank's come
 # from its final layout, because sign-off's copy of the bank can be older.
@@ -27,7 +43,8 @@ flat_macro_libs = $(call orfs_value,dir_bank,ADDITIONAL_LIBS)
 .PHONY: flat-timing test-flat-timing vt-share test-vt-share
 
 # One session for each mode and corner, at most FLAT_THREADS at a time, each
-# on one thread.
+# on one thread. Each output folder has its own work folder, because the
+# sessions of both grades can run at once.
 # $(call flat_run,OUTPUT_DIR,MODES,CORNERS,EXTRA_ENVIRONMENT)
 define flat_run
 mkdir -p $(1)
@@ -40,7 +57,7 @@ for mode in $(2); do
         FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_MACRO_LIBS='$(flat_macro_libs)' \
         FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
         FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
-        FLAT_BUDGET_PS=$(FLAT_BUDGET_PS) $(4) \
+        FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_BUDGET_PS=$(FLAT_BUDGET_PS) FLAT_WORK=$(1)/work $(4) \
             timeout 1800 sta -no_splash -threads 1 -exit scripts/flat_timing.tcl \
             > $(1)/$${mode}_$$corner.log 2>&1 &
         pids+=($$!)
@@ -117,15 +134,15 @@ vt-share:
 # A copy of the bank's netlist with every RVT cell swapped for its SLVT twin
 # must fail, and so must a netlist that is missing.
 test-vt-share:
-	@mkdir -p $(FLAT_DIR)
+	@mkdir -p $(FLAT_ROOT)
 	failed=0
-	sed -f tests/cases/bank_all_slvt.sed $(FLAT_BANK_NETLIST) > $(FLAT_DIR)/bank_slvt.v
+	sed -f tests/cases/bank_all_slvt.sed $(FLAT_BANK_NETLIST) > $(FLAT_ROOT)/bank_slvt.v
 	if python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) --banks 8 \
-	    dir_bank=$(FLAT_DIR)/bank_slvt.v gerfalcon_ha=$(FLAT_TOP_NETLIST); then
+	    dir_bank=$(FLAT_ROOT)/bank_slvt.v gerfalcon_ha=$(FLAT_TOP_NETLIST); then
 	    echo "test-vt-share: the SLVT copy passed"; failed=1
 	fi
 	if python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) --banks 8 \
-	    dir_bank=$(FLAT_DIR)/missing.v gerfalcon_ha=$(FLAT_TOP_NETLIST); then
+	    dir_bank=$(FLAT_ROOT)/missing.v gerfalcon_ha=$(FLAT_TOP_NETLIST); then
 	    echo "test-vt-share: a missing netlist passed"; failed=1
 	fi
 	echo "test-vt-share: $$([[ $$failed == 0 ]] && echo passed || echo failed)"

@@ -27,7 +27,8 @@ set corner   $env(FLAT_CORNER)
 set banks    [expr {[info exists env(FLAT_BANKS)] ? $env(FLAT_BANKS) : 8}]
 set budget   [expr {[info exists env(FLAT_BUDGET_PS)] ? $env(FLAT_BUDGET_PS) : 550}]
 set inside_budget [expr {[info exists env(FLAT_INSIDE_PS)] ? $env(FLAT_INSIDE_PS) : 325}]
-set top_sdc  [dict get {func constraints/gerfalcon_ha.sdc shift constraints/gerfalcon_ha_shift.sdc} $mode]
+set func_sdc [expr {[info exists env(FLAT_FUNC_SDC)] ? $env(FLAT_FUNC_SDC) : "constraints/gerfalcon_ha.sdc"}]
+set top_sdc  [dict get [list func $func_sdc shift constraints/gerfalcon_ha_shift.sdc] $mode]
 
 # ------------------------------------------------------------------------------
 # Libraries, netlists and link
@@ -42,6 +43,9 @@ need_file $env(FLAT_BANK_NETLIST)
 need_file $env(FLAT_TOP_NETLIST)
 need_file $env(FLAT_TOP_SPEF)
 need_file $env(FLAT_BANK_SPEF)
+need_file $top_sdc
+puts [format "INFO  %-36s %10s" "top netlist" $env(FLAT_TOP_NETLIST)]
+puts [format "INFO  %-36s %10s" "top parasitics" $env(FLAT_TOP_SPEF)]
 
 # ------------------------------------------------------------------------------
 # Clock and scan_en tree names
@@ -153,6 +157,8 @@ verdict [expr {$partial == 0}] "annotation partially annotated" $partial 0
 set ::clock_tree_built 1
 source $top_sdc
 set_propagated_clock [all_clocks]
+puts [format "INFO  %-36s %10s" "top constraints" $top_sdc]
+puts [format "INFO  %-36s %10.1f" "clk_core period ps" [sta::time_sta_ui [[lindex [get_clocks clk_core] 0] period]]]
 
 # The bank's own SDC derates its memories, which have only a typical view.
 # The top's SDC cannot name them, so the flat run sets it here.
@@ -276,8 +282,15 @@ foreach instance $instances {
 if {$corner ne "FF"} {
     set clock  [lindex [get_clocks clk_core] 0]
     set period [sta::time_sta_ui [$clock period]]
-    set limit  [expr {$budget * $period / 900.0}]
-    set inside_limit [expr {$inside_budget * $period / 900.0}]
+    # The shift mode keeps the 900 ps grade's share of the period at both
+    # grades, as the bank's shift constraints do.
+    if {$mode eq "func"} {
+        set limit        $budget
+        set inside_limit $inside_budget
+    } else {
+        set limit        [expr {550.0 * $period / 900.0}]
+        set inside_limit [expr {325.0 * $period / 900.0}]
+    }
 
     # Setup uncertainty of clk_core, as set in both modes' SDC.
     set uncertainty 25.0

@@ -32,6 +32,10 @@ handoff_layers_gerfalcon_ha := M1 M2 M3 M4 M5 M6 M7 M8 M9
 handoff_field_dir_bank     := M5
 handoff_field_gerfalcon_ha := M1 M2 M3 M4
 
+# The chip clocks the registers that face the block at release 1.2's mean
+# clk_core arrival, so the top keeps it within 5 ps at SS and FF.
+handoff_arrival_gerfalcon_ha := --arrival slow:core:457.9 --arrival fast:core:281.9
+
 # Hardened blocks inside a level, whose hand-off Liberty it reads.
 handoff_blocks_gerfalcon_ha := dir_bank
 
@@ -181,11 +185,12 @@ FACTS_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb FACTS_OUT=$(HANDOFF_WORK)/check/$(1)_fact
     $(call pnr_script,scripts/handoff_facts.tcl,$(HANDOFF_WORK)/check/$(1)_facts.log)
 endef
 
-# $(call handoff_check,LEVEL,FOLDER,SIGNOFF_RUN) checks one hand-off folder.
+# $(call handoff_check,LEVEL,FOLDER,SIGNOFF_RUN[,ARRIVALS]) checks one hand-off
+# folder, against the level's own mean arrivals unless ARRIVALS are given.
 handoff_check = python3 scripts/check_handoff.py --level $(1) --dir $(2) --signoff $(3) \
     --signoff-def $(handoff_build_$(1))/final/$(1).def \
     --facts $(HANDOFF_WORK)/check/$(1)_facts.tsv --layers '$(handoff_layers_$(1))' \
-    --field-layers '$(handoff_field_$(1))' $(handoff_libs) \
+    --field-layers '$(handoff_field_$(1))' $(or $(4),$(handoff_arrival_$(1))) $(handoff_libs) \
     $(foreach block,$(handoff_blocks_$(1)),--block $(HANDOFF_DIR)/$(block)) \
     --work $(HANDOFF_WORK)/check --jobs $(HANDOFF_JOBS)
 
@@ -310,5 +315,16 @@ test-check-handoff:
 	expect signoff_absent "signoff run,slack"         $$good                $$test/absent.run
 	expect field_blockage "signoff run,def blockages" $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha
 	expect bank_blockage  "signoff run,def blockages" $$test/bank_blockage  $(HANDOFF_SIGNOFF_BANK)
+	# The good top against a release arrival 20 ps earlier at SS
+	$(call handoff_check,gerfalcon_ha,$$top,$(HANDOFF_SIGNOFF_TOP),--arrival slow:core:437.9 --arrival fast:core:281.9) \
+	    > $$test/arrival.log 2>&1 || true
+	if [[ $$(grep -c '^FAIL  ' $$test/arrival.log) == 1 ]] && grep -q '^FAIL  mean arrival ' $$test/arrival.log \
+	    && grep -q '^PASS  mean arrival ' $$test/good_gerfalcon_ha.log; then
+	    grep '^FAIL  ' $$test/arrival.log | sed 's/^/arrival: /'
+	    passed=$$((passed + 1))
+	else
+	    echo "arrival: 'mean arrival' alone did not fail, or does not pass on the good hand-off"
+	    failed=$$((failed + 1))
+	fi
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))

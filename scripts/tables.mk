@@ -46,76 +46,104 @@ spare-tables:
 # Port budgets
 # ------------------------------------------------------------------------------
 
-BUDGET_FLAT_DIR ?= $(TABLE_DIR)/flat
-BUDGET_RUN      ?= make budget-flat on the sign-off extraction of $(TABLE_SIGNOFF)/gerfalcon_ha
+BUDGET_FLAT_ROOT ?= $(TABLE_DIR)/flat
+BUDGET_FLAT_DIR  ?= $(BUDGET_FLAT_ROOT)/$(FLAT_GRADE)
+BUDGET_RUN       ?= make budget-flat
 
-# Sign-off runs whose budgets and figures the tables quote
-BUDGET_SIGNOFF_TOP  ?= $(TABLE_SIGNOFF)/gerfalcon_ha
-BUDGET_SIGNOFF_BANK ?= $(TABLE_SIGNOFF)/dir_bank
+# Sign-off runs of each grade whose budgets and figures the tables quote, and
+# the period of clk_core that each grade runs
+budget_top_base    := $(TABLE_SIGNOFF)/gerfalcon_ha
+budget_bank_base   := $(TABLE_SIGNOFF)/dir_bank
+budget_period_base := 900.0
+budget_top_1200    := $(TABLE_SIGNOFF)/gerfalcon_ha_1200
+budget_bank_1200   := $(TABLE_SIGNOFF)/dir_bank_1200
+budget_period_1200 := 833.0
 
-budget_tables = python3 scripts/budget_tables.py --logs $(1) --run '$(BUDGET_RUN)' \
-    --top-signoff $(BUDGET_SIGNOFF_TOP) --bank-signoff $(BUDGET_SIGNOFF_BANK)
+BUDGET_SIGNOFF_TOP  ?= $(budget_top_$(FLAT_GRADE))
+BUDGET_SIGNOFF_BANK ?= $(budget_bank_$(FLAT_GRADE))
+
+# $(call budget_tables,GRADE,LOG_DIR,TOP_RUN BANK_RUN)
+budget_tables = python3 scripts/budget_tables.py --grade $(1) --logs $(2) --run '$(BUDGET_RUN)' \
+    --top-signoff $(word 1,$(3)) --bank-signoff $(word 2,$(3))
+budget_runs = $(budget_top_$(1)) $(budget_bank_$(1))
 
 .PHONY: budget-flat budget-tables tables-doc test-budget-tables test-flat-inside test-spare-table
 
-# Flat timing of both modes and corners on the top's sign-off extraction, as
-# make signoff runs it, into a folder of its own.
-budget-flat test-flat-inside: FLAT_TOP_NETLIST = $(TABLE_SIGNOFF)/gerfalcon_ha/layout/final.v
-budget-flat test-flat-inside: FLAT_TOP_SPEF    = $(TABLE_SIGNOFF)/gerfalcon_ha/parasitics/$$corner.spef
+# Flat timing of both modes and corners at one grade on the extraction of
+# the top's sign-off run at that grade, into a folder of its own.
+budget-flat test-flat-inside: FLAT_TOP_NETLIST = $(BUDGET_SIGNOFF_TOP)/layout/final.v
+budget-flat test-flat-inside: FLAT_TOP_SPEF    = $(BUDGET_SIGNOFF_TOP)/parasitics/$$corner.spef
 
 budget-flat:
-	@$(call flat_run,$(BUDGET_FLAT_DIR),$(FLAT_MODES),$(FLAT_CORNERS),FLAT_WORK=$(BUDGET_FLAT_DIR)/work)
+	@$(call flat_run,$(BUDGET_FLAT_DIR),$(FLAT_MODES),$(FLAT_CORNERS))
 	exit $$status
 
 budget-tables:
-	@$(call budget_tables,$(BUDGET_FLAT_DIR)) --out $(TABLE_DIR)
+	@$(call budget_tables,$(FLAT_GRADE),$(BUDGET_FLAT_DIR),$(BUDGET_SIGNOFF_TOP) $(BUDGET_SIGNOFF_BANK)) --out $(TABLE_DIR)
 
-# The committed copies: both pin tables, and the budget tables pasted into
-# the budgets document.
+# The committed copies: both pin tables, and the budget tables of both grades
+# pasted into the budgets document. The logs of each grade are read from its
+# own folder under BUDGET_FLAT_ROOT.
 tables-doc: pin-tables spare-tables
 	@cp $(TABLE_DIR)/dir_bank_pins.rst doc/dir_bank_pins.rst
 	cp $(TABLE_DIR)/gerfalcon_ha_pins.rst doc/gerfalcon_ha_pins.rst
 	cp $(TABLE_DIR)/dir_bank_spares.rst doc/dir_bank_spares.rst
 	cp $(TABLE_DIR)/gerfalcon_ha_spares.rst doc/gerfalcon_ha_spares.rst
-	$(call budget_tables,$(BUDGET_FLAT_DIR)) --out $(TABLE_DIR) --document doc/budgets.rst
+	$(call budget_tables,base,$(BUDGET_FLAT_ROOT)/base,$(call budget_runs,base)) --out $(TABLE_DIR) --document doc/budgets.rst
+	$(call budget_tables,1200,$(BUDGET_FLAT_ROOT)/1200,$(call budget_runs,1200)) --out $(TABLE_DIR) --document doc/budgets.rst
 
 # ------------------------------------------------------------------------------
 # Tests on bad input
 # ------------------------------------------------------------------------------
 
-# Copies of the flat logs with an inside figure over its budget, with a run
-# that did not finish, and with a missing figure must each fail, and the logs
-# they were made from must pass.
+# $(call budget_test,GRADE,OTHER_GRADE) checks the tables of one grade. Copies
+# of its flat logs with an inside figure over its budget, with a run that did
+# not finish and with a missing figure must each fail. So must the logs of
+# the other grade, and its own logs against the other grade's sign-off runs.
+# The logs the copies were made from must pass.
+define budget_test
+bad=$(TABLE_DIR)/test/$(1)
+logs=$(BUDGET_FLAT_ROOT)/$(1)
+rm -rf $$bad
+for name in good over unfinished missing; do
+    mkdir -p $$bad/$$name
+    cp $$logs/{func,shift}_{SS,FF}.log $$bad/$$name/
+done
+sed -i -f tests/cases/flat_log_over_budget.sed $$bad/over/func_SS.log
+sed -i -f tests/cases/flat_log_unfinished.sed $$bad/unfinished/shift_FF.log
+sed -i -f tests/cases/flat_log_missing_figure.sed $$bad/missing/func_SS.log
+tables() {
+    local name=$$1 logs=$$2 top=$$3 bank=$$4
+    $(call budget_tables,$(1),$$logs,$$top $$bank) --out $$bad/$$name/tables > $$bad/$$name.log 2>&1
+}
+if tables good $$bad/good $(call budget_runs,$(1)); then
+    passed=$$((passed + 1))
+else
+    echo "$(1) good: the logs of $$logs failed"; cat $$bad/good.log; failed=$$((failed + 1))
+fi
+expect() {
+    local name=$$1 logs=$$2 top=$$3 bank=$$4 message=$$5
+    if tables $$name $$logs $$top $$bank; then
+        echo "$(1) $$name: passed"; failed=$$((failed + 1))
+    elif grep -qF "$$message" $$bad/$$name.log; then
+        passed=$$((passed + 1))
+    else
+        echo "$(1) $$name: failed without '$$message'"; cat $$bad/$$name.log; failed=$$((failed + 1))
+    fi
+}
+expect over $$bad/over $(call budget_runs,$(1)) "u_bank_3 sts_* inside 400.0 ps over 325 ps in func"
+expect unfinished $$bad/unfinished $(call budget_runs,$(1)) "no closing line"
+expect missing $$bad/missing $(call budget_runs,$(1)) "no line 'u_bank_5 ctl_* inside ps'"
+expect other_logs $(BUDGET_FLAT_ROOT)/$(2) $(call budget_runs,$(1)) "clk_core at $(budget_period_$(2)) ps, but the"
+expect other_runs $$bad/good $(call budget_runs,$(2)) "effective.sdc has $(budget_period_$(2)) ps"
+endef
+
+# Both grades are checked, so the logs and sign-off runs of both must exist.
 test-budget-tables:
-	@bad=$(TABLE_DIR)/test
-	rm -rf $$bad
-	for name in good over unfinished missing; do
-	    mkdir -p $$bad/$$name
-	    cp $(BUDGET_FLAT_DIR)/{func,shift}_{SS,FF}.log $$bad/$$name/
-	done
-	sed -i -f tests/cases/flat_log_over_budget.sed $$bad/over/func_SS.log
-	sed -i -f tests/cases/flat_log_unfinished.sed $$bad/unfinished/shift_FF.log
-	sed -i -f tests/cases/flat_log_missing_figure.sed $$bad/missing/func_SS.log
-	passed=0
+	@passed=0
 	failed=0
-	if $(call budget_tables,$$bad/good) --out $$bad/good/tables > $$bad/good.log 2>&1; then
-	    passed=$$((passed + 1))
-	else
-	    echo "good: the logs of $(BUDGET_FLAT_DIR) failed"; cat $$bad/good.log; failed=$$((failed + 1))
-	fi
-	expect() {
-	    local name=$$1 message=$$2
-	    if $(call budget_tables,$$bad/$$name) --out $$bad/$$name/tables > $$bad/$$name.log 2>&1; then
-	        echo "$$name: passed"; failed=$$((failed + 1))
-	    elif grep -qF "$$message" $$bad/$$name.log; then
-	        passed=$$((passed + 1))
-	    else
-	        echo "$$name: failed without '$$message'"; cat $$bad/$$name.log; failed=$$((failed + 1))
-	    fi
-	}
-	expect over "u_bank_3 sts_* inside 400.0 ps over 325 ps in func"
-	expect unfinished "no closing line"
-	expect missing "no line 'u_bank_5 ctl_* inside ps'"
+	$(call budget_test,base,1200)
+	$(call budget_test,1200,base)
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))
 
@@ -123,7 +151,7 @@ test-budget-tables:
 # leave the outside figures passing. One session, about three minutes.
 test-flat-inside:
 	@dir=$(TABLE_DIR)/flat_inside
-	$(call flat_run,$$dir,func,SS,FLAT_INSIDE_PS=100 FLAT_WORK=$$dir/work)
+	$(call flat_run,$$dir,func,SS,FLAT_INSIDE_PS=100)
 	failed=0
 	if (( status == 0 )); then echo "test-flat-inside: a 100 ps inside budget passed"; failed=1; fi
 	grep -q '^FAIL  u_bank_.* inside ps' $$dir/func_SS.log || { echo "test-flat-inside: no inside figure failed"; failed=1; }

@@ -15,7 +15,7 @@ export DESIGN_NICKNAME = dir_bank
 export PLATFORM        = asap7
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/dir_bank.v
-export SDC_FILE            = $(REPO)/constraints/dir_bank.sdc
+export SDC_FILE            = $(REPO)/constraints/dir_bank_1200.sdc
 
 export ADDITIONAL_LEFS = $(MACROS)/lef/fakeregfile_128x64.lef \
                          $(MACROS)/lef/fakeram_256x64.lef \
@@ -91,7 +91,7 @@ export POST_DETAIL_PLACE_TCL = $(REPO)/flow/common/place_report.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree.
 # The hooks lose SDC_FILE, so the constraints go by a name of their own.
-export BANK_SDC               = $(REPO)/constraints/dir_bank.sdc
+export BANK_SDC               = $(REPO)/constraints/dir_bank_1200.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BANK_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(BANK_FLOW)/post_cts.tcl

@@ -72,6 +72,24 @@ dict for {memory iterms} $pins_of {
     }
     set parent [[$nearest findITerm A] getNet]
 
+    # The memory buffer loads the leaf's parent net. Where the tree builder
+    # drove that net with an x1 or x2 cell, the cell is taken up to x4,
+    # because two memory buffers on an INVx1 clocked the leaf below 50 ps late.
+    set parent_pin [$parent getFirstOutput]
+    if {$parent_pin ne "NULL"} {
+        set parent_driver [$parent_pin getInst]
+        set parent_master [[$parent_driver getMaster] getName]
+        if {[regexp {^(INV|BUF)x([0-9]+)(f?)_(ASAP7_75t_[RLS]+)$} $parent_master -> kind size fast library]
+            && $size < 4} {
+            set stronger [[ord::get_db] findMaster ${kind}x4${fast}_$library]
+            if {$stronger eq "NULL"} {
+                error "post_cts.tcl: no x4 twin of $parent_master"
+            }
+            $parent_driver swapMaster $stronger
+            puts "post_cts.tcl: [$parent_driver getName] taken from $parent_master to [$stronger getName]"
+        }
+    }
+
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$index"]
     set net [odb::dbNet_create $block "clknet_memory_$index"]
     $net setSigType CLOCK
@@ -104,6 +122,20 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+# The tree keeps the cells that the tree builder chose. The repair sizes all
+# cells together for slack and area, and at 833 ps it took a level-5 clock
+# inverter down to INVx1, which clocked 24 port registers up to 53 ps after
+# the mean arrival.
+set tree_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    [$driver getInst] setDoNotTouch 1
+    incr tree_cells
+}
+puts "post_cts.tcl: $tree_cells clock tree cells kept as built"
+
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
 detailed_placement

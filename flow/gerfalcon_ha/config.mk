@@ -14,7 +14,7 @@ export DESIGN_NICKNAME = gerfalcon_ha
 export PLATFORM        = asap7
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/gerfalcon_ha.v
-export SDC_FILE            = $(REPO)/constraints/gerfalcon_ha.sdc
+export SDC_FILE            = $(REPO)/constraints/gerfalcon_ha_1200.sdc
 
 # ------------------------------------------------------------------------------
 # Bank views
@@ -105,7 +105,7 @@ export POST_RESIZE_TCL       = $(TOP_FLOW)/post_resize.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha.sdc
+export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha_1200.sdc
 
 # Spare clusters are placed by clock_trunk.tcl ahead of the trunk: one in
 # every spine stage fence, eight along the south strip, one beside the

@@ -39,8 +39,8 @@ synth-top: export SYNTH_BLACKBOXES = dir_bank
 synth-top:
 	@mkdir -p $(TOP_BUILD)/synth
 	{ echo rtl/gha_pkg.sv; grep -vx 'rtl/gha_pkg.sv' $(TOP_FILES); } > $(TOP_BUILD)/synth/files.f
-	$(call stage_check,$(TOP),synth,$(DONT_USE) $(top_libs) $(top_macro_libs),$(TOP_BUILD)/synth/files.f $$(cat $(TOP_BUILD)/synth/files.f) constraints/$(TOP).sdc tools/synth.tcl $(top_macro_libs) $(top_bank_lefs))
-	$(call synthesize,$(TOP),$(TOP_BUILD)/synth/files.f,constraints/$(TOP).sdc,$(TOP_BUILD)/synth,$(top_libs),$(top_macro_libs),$(top_lefs),$(DONT_USE))
+	$(call stage_check,$(TOP),synth,$(DONT_USE) $(top_libs) $(top_macro_libs),$(TOP_BUILD)/synth/files.f $$(cat $(TOP_BUILD)/synth/files.f) $(FLOW_SDC_$(TOP)) tools/synth.tcl $(top_macro_libs) $(top_bank_lefs))
+	$(call synthesize,$(TOP),$(TOP_BUILD)/synth/files.f,$(FLOW_SDC_$(TOP)),$(TOP_BUILD)/synth,$(top_libs),$(top_macro_libs),$(top_lefs),$(DONT_USE))
 	$(call stage_done,$(TOP),synth)
 
 # ------------------------------------------------------------------------------
@@ -52,7 +52,7 @@ synth-top:
 # bank's own IR run its feed points, where the top's M6 straps cross the
 # bank's M5 pins, and the bumps give the top's.
 floorplan-top: synth-top
-	@$(call stage_check,$(TOP),floorplan,$(DONT_USE),$(TOP_BUILD)/synth/$(TOP).v constraints/$(TOP).sdc $(top_floorplan_scripts) flow/common/scan_swap.tcl $(top_bank_lefs) $(top_macro_libs) $(top_fast_libs))
+	@$(call stage_check,$(TOP),floorplan,$(DONT_USE),$(TOP_BUILD)/synth/$(TOP).v $(FLOW_SDC_$(TOP)) $(top_floorplan_scripts) flow/common/scan_swap.tcl $(top_bank_lefs) $(top_macro_libs) $(top_fast_libs))
 	$(call orfs,$(TOP)) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(TOP),2_floorplan)
 	python3 $(TOP_FLOW)/bank_sources.py --def $(TOP_RESULTS)/2_floorplan.def --lef $(filter %/dir_bank.lef,$(top_bank_lefs)) \
@@ -66,7 +66,7 @@ floorplan-top: synth-top
 # The placed timing at SS and the congestion of a trial global route go to
 # reports/3_place_timing.rpt and reports/3_place_congestion.rpt.
 place-top: floorplan-top
-	@$(call stage_check,$(TOP),place,$(DONT_USE),$(TOP_RESULTS)/2_floorplan.odb constraints/$(TOP).sdc $(top_place_scripts) flow/common/scan_stitch.tcl)
+	@$(call stage_check,$(TOP),place,$(DONT_USE),$(TOP_RESULTS)/2_floorplan.odb $(FLOW_SDC_$(TOP)) $(top_place_scripts) flow/common/scan_stitch.tcl)
 	$(call orfs,$(TOP)) do-place
 	$(call write_def,$(TOP),3_place)
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report > /dev/null
@@ -78,7 +78,7 @@ place-top: floorplan-top
 # ------------------------------------------------------------------------------
 
 cts-top: place-top
-	@$(call stage_check,$(TOP),cts,$(DONT_USE),$(TOP_RESULTS)/3_place.odb constraints/$(TOP).sdc $(top_cts_scripts) flow/common/spare_cells.tcl)
+	@$(call stage_check,$(TOP),cts,$(DONT_USE),$(TOP_RESULTS)/3_place.odb $(FLOW_SDC_$(TOP)) $(top_cts_scripts) flow/common/spare_cells.tcl)
 	$(call orfs,$(TOP)) do-cts
 	$(call write_def,$(TOP),4_cts)
 	grep -E '^post_cts.tcl|^clock_trunk.tcl|^trunk.tcl' $(TOP_BUILD)/logs/4_1_cts.log
@@ -158,7 +158,7 @@ final-top: route-top
 # the finding stands only for what is left.
 TOP_HOLD_FLOOR := 10
 
-top_mode_sdc = constraints/$(TOP)$(if $(filter shift,$(1)),_shift).sdc
+top_mode_sdc = $(if $(filter shift,$(1)),constraints/$(TOP)_shift.sdc,$(FLOW_SDC_$(TOP)))
 top_check    = $(1)$(if $(filter shift,$(2)),_shift)
 
 define check_top_stage

@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# dir_bank_1200.sdc   directory bank, functional mode, 1.2 GHz grade
+# ------------------------------------------------------------------------------
+
+# Units are ps and fF, as in the ASAP7 libraries.
+
+# ------------------------------------------------------------------------------
+# clk_core
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_core -period 833 [get_ports clk_core]
+
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold   8 [get_clocks clk_core]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The memories have a typical view only, so their arcs get twice the margin.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late  1.10 $memories
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Spine interface
+# ------------------------------------------------------------------------------
+
+# Each port gets 483 ps outside the bank, counted from the mean clock arrival
+# at the bank's registers, which leaves 325 ps inside after uncertainty, as
+# at 900 ps: the spine's side gives up the 67 ps that the period loses.
+# rst_core_n is a synchronous data input at this level.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+set spine_inputs  [get_ports {req_* ctl_* rst_core_n}]
+set spine_outputs [get_ports {rsp_* sts_*}]
+
+set_input_delay  {*}$outside -max 483 $spine_inputs
+set_input_delay  {*}$outside -min 0   $spine_inputs
+set_output_delay {*}$outside -max 483 $spine_outputs
+set_output_delay {*}$outside -min 0   $spine_outputs
+
+# ------------------------------------------------------------------------------
+# Test interface
+# ------------------------------------------------------------------------------
+
+# scan_en is left free here, not held low, so that the flow also repairs hold
+# on the shift paths. The chain ports take the spine budget.
+set test_inputs  [get_ports {scan_en scan_in*}]
+set test_outputs [get_ports {scan_out*}]
+
+set_input_delay  {*}$outside -max 483 $test_inputs
+set_input_delay  {*}$outside -min 0   $test_inputs
+set_output_delay {*}$outside -max 483 $test_outputs
+set_output_delay {*}$outside -min 0   $test_outputs
