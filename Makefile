@@ -304,7 +304,8 @@ path-groups:
 # The same groups at SS on sign-off's extraction of a run, such as
 # PATHS_RUN=dir_bank_1200, into that run's folder.
 PATHS_RUN ?= dir_bank_1200
-paths_level = $(if $(filter gerfalcon_ha%,$(PATHS_RUN)),gerfalcon_ha,dir_bank)
+PATHS_LEVEL ?= $(if $(filter gerfalcon_ha%,$(PATHS_RUN)),gerfalcon_ha,dir_bank)
+paths_level  = $(PATHS_LEVEL)
 paths_sdc   = $(if $(filter %_1200,$(PATHS_RUN)),constraints/$(paths_level)_1200.sdc,constraints/$(paths_level).sdc)
 
 .PHONY: path-groups-signoff

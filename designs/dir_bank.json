@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/dir_bank/config.mk",
     "sdc": [
-      "constraints/dir_bank.sdc"
+      "constraints/dir_bank_1200.sdc"
     ]
   },
   "goal": {

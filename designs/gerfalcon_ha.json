@@ -101,7 +101,7 @@
   "flow": {
     "config": "flow/gerfalcon_ha/config.mk",
     "sdc": [
-      "constraints/gerfalcon_ha.sdc"
+      "constraints/gerfalcon_ha_1200.sdc"
     ]
   },
   "goal": {

@@ -74,6 +74,10 @@ step early_bank signoff run signoff/dir_bank.toml --early build/dir_bank/results
     --out build/signoff/ci_early_dir_bank -j "$threads"
 step early_top  signoff run signoff/gerfalcon_ha.toml --early build/gerfalcon_ha/results/3_place.def \
     --out build/signoff/ci_early_gerfalcon_ha -j "$threads"
+step early_bank_1200 signoff run signoff/dir_bank_1200.toml --early build/dir_bank/results/3_place.def \
+    --out build/signoff/ci_early_dir_bank_1200 -j "$threads"
+step early_top_1200  signoff run signoff/gerfalcon_ha_1200.toml --early build/gerfalcon_ha/results/3_place.def \
+    --out build/signoff/ci_early_gerfalcon_ha_1200 -j "$threads"
 step floorplan_targets      make check-floorplan
 step floorplan_check_fails  make test-check-floorplan
 step four_banks             make sim-r6

@@ -32,6 +32,15 @@ foreach iterm $loads { $iterm disconnect }
 # the outer levels share most of it, and takes a pair's pitch in one stage.
 set nodes [centre_trunk clk_core [$db findMaster BUFx16f_ASAP7_75t_L] $port $lane_x $level_ys 150.0]
 
+# The repeater below the hub is an RVT buffer. With LVT throughout, the mean
+# clk_core arrival at the top's registers came to 448.8 ps at SS, 9 ps before
+# release 1.2's 457.9 ps, which the chip takes as the block's insertion delay.
+set repeater [$block findInst clk_core_middle_hub_buf]
+if {$repeater eq "NULL"} {
+    error "clock_trunk.tcl: no clk_core_middle_hub_buf on the trunk"
+}
+$repeater swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
