@@ -21,9 +21,11 @@ to D10 by reading the signed-off design and its surviving mutants. D11 to
 D14 came from reading release 1.0 and were fixed in release 1.1. N1 to N5
 were found by reading release 1.1 (section 3), and P1 to P5 in the review
 of the plan for release 1.2 (section 4), which was changed for them, and
-P6 while its testbench was written. High
-marks a wrong result at the
-ports or a missed target, and medium a fault that costs margin. Section
+P6 while its testbench was written. Q1 to Q3 come from reading release 1.2
+(section 5), and the release 1.3 plan was reviewed for S1 to S5 (section
+6); these two sets are numbered within their sections, apart from the S1
+and S2 of the first pass. High marks a wrong result at the ports or a
+missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
 specification.
@@ -299,12 +301,12 @@ N2    The bank's final and hand-off DEF   medium    The patched bank's DEF is wr
       could use M5 where the database
       forbids it.
 
-N3    Top setup fell from +47.1 to +31.7  medium    Pin the hold repair of the          Open. Release 1.2 keeps the
-      ps on the path from                           sideband inputs in a release that   top's layout of release 1.1,
-      epoch_cmd_valid into                          may change the top's base layers.   so the margin is not yet
-      u_epoch_ctrl.command_ready. Its                                                   recovered
-      data path is 15.4 ps longer and
-      holds a 46 ps hold buffer, and a
+N3    Top setup fell from +47.1 to +31.7  medium    Closed in release 1.3: every flop   Closed. Sideband setup in the
+      ps on the path from                           that the sideband inputs reach      sign-off runs of release 1.3,
+      epoch_cmd_valid into                          takes them through one or two       given with its run in section
+      u_epoch_ctrl.command_ready. Its               gates, with the rest of its next    6 (S1)
+      data path is 15.4 ps longer and               value decoded from flops
+      holds a 46 ps hold buffer, and a              beforehand (section 6, S1).
       trial layout of the same RTL gave
       +52.3 ps, so the margin rests on
       where hold repair lands.
@@ -379,4 +381,82 @@ P6    The reference model counted a       medium    The model counts such a requ
       of release 1.1 reached. It was
       found while the unsupported
       cases were written.
+====  ==================================  ========  ==================================  ==============================
+
+5 Findings on release 1.2
+=========================
+
+The findings below come from reading release 1.2 (release commit 2da0bfb):
+its README, the run record of the patch, the patch script and the ECO
+sign-off configurations. No flow was run for them. Release 1.3 fixes all
+three. The table below gives each finding and its fix.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+Q1    The shipped function lived in       medium    The patches are folded into rtl/,   lock check on the release
+      patches beside the sources, so a              tb/ and model/ in the first commit  commit; the locked bench of
+      full layout built from rtl/ would             of release 1.3, the bench and       release 1.2 on the RTL and on
+      answer opcodes 6 and 7 as lookups             model of release 1.2 are locked,    both netlists (bench and
+      again.                                        and release 1.2 stays buildable     gatesim checks); equivalence
+                                                    from its commit.                    of both routed netlists with
+                                                                                        rtl/
+
+Q2    s3_unsupported was a spare flop     low       An ordinary S3 flop, reset with     scan shift of every chain and
+      with no reset and no scan, so its             s3_live and stitched into a chain   the four-state reset run of
+      stuck-at faults were untested and             like its neighbours.                release 1.3
+      its value after reset unknown
+      until the first live slot.
+
+Q3    The bank's setup figure of record   low       Run records give the worst path of  run record of release 1.3,
+      (+40.1 ps) was a scan_en path,                the logic beside the worst path     sections 1 and 4 (make
+      timed in the functional mode                  overall.                            path-groups and
+      against 550 ps outside, so it said                                                path-groups-signoff)
+      nothing of the logic's own margin.
+====  ==================================  ========  ==================================  ==============================
+
+6 Review of the release 1.3 plan
+================================
+
+The plan for the 1.2 GHz grade was reviewed against the requirements and
+the released design, for faults in operation, at limits and mode changes,
+and against the budgets. Each finding was checked against the files that it
+names, and the plan was changed for all five. The table below gives them.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+S1    A register or skid buffer in front  high      The inputs act in the cycle they    the locked bench (epoch, random
+      of the sideband inputs moves                  arrive. Every flop that they reach  and core reset runs) on the RTL
+      command_ready, the state, the                 takes them through one or two       and both netlists; sideband
+      commit slot, the nack and the                 gates, and the rest of its next     setup at SS and hold at FF in
+      event register by one edge, which             value is decoded from flops         the top's sign-off at 833 ps
+      the bench checks every cycle.                 beforehand; hold comes from the
+      Without a fix the input path has              capture clock, not a buffer
+      313 ps inside at 833 ps and falls             chain.
+      to about -35 ps.
+
+S2    An update prepared at S3 as a       high      S3 prepares no value. The bank      make model-breaks, with
+      value misses the write of the slot            keeps the whole update at S4 on     BREAK_PREPARED_VALUE giving a
+      one ahead: two reads shared to one            the distance-1 select, and the      counterexample; the locked
+      entry back to back drop the first             pipeline model checks that split.   bench's directory run
+      sharer, and the state, the lowest
+      invalid way and the victim go
+      stale the same way.
+
+S3    Cutting the clock trunk's           medium    The mean clk_core arrival stays     hand-off check 'mean arrival'
+      insertion delay moves the block's             within 5 ps of release 1.2's at SS  (457.9 ps at SS and 281.9 ps
+      mean arrival, from which every                and FF. The trunk keeps its         at FF, 5 ps), failed by a
+      port delay counts and at which the            length, and its RVT hub repeater    reference 20 ps off in make
+      chip clocks the facing registers.             sets the mean.                      test-check-handoff
+
+S4    No sign-off runs the unsupported    medium    The bank's design file adds the     bench and mutant checks of
+      opcodes once the ECO configuration            unsupported run as its twelfth, at  dir_bank and dir_bank_1200
+      retires.                                      both grades.
+
+S5    The locked bench is release 1.2's   low       The fold-in is the first commit of  lock check on the release
+      patched copy, so every landing                release 1.3; release 1.2 is judged  commit, and a lock check of a
+      before the fold-in, and every                 against the lock of its day, the    clean checkout of 2da0bfb
+      sign-off of a release 1.2                     two limits files that its commit    against its own two limits
+      checkout, fails the lock.                     holds.                              files (run record, section 6)
 ====  ==================================  ========  ==================================  ==============================

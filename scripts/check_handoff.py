@@ -524,15 +524,20 @@ class Checks:
     def manifest(self):
         entries = {}
         database = None
+        grade = None
         for line in open(self.path("manifest.tsv")):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "file" and len(fields) == 3:
                 entries[fields[1]] = fields[2]
             elif fields[0] == "database" and len(fields) == 2:
                 database = fields[1]
+            elif fields[0] == "grade" and len(fields) == 2:
+                grade = fields[1]
             elif fields[0] not in ("design", "signoff"):
                 raise Fault(f"manifest.tsv: unread line '{line.strip()}'")
         faults = []
+        if self.options.grade and grade != self.options.grade:
+            faults.append(f"manifest.tsv names grade {grade}, not {self.options.grade}")
         odb = self.path(f"{self.level}.odb")
         if database is None:
             faults.append("manifest.tsv names no database")
@@ -722,6 +727,36 @@ class Checks:
                     faults.append(f"{name}: no arrivals for {corner}")
         return faults, f"{len(MODES)} modes, no sourced file, every exception with a reason"
 
+    def period(self):
+        """Clock periods of the functional SDC against the sign-off run's."""
+        report = json.load(open(os.path.join(self.options.signoff, "report.json")))
+        signoff = {}
+        for figure, value in report.get("figures", {}).items():
+            match = re.fullmatch(r"period_(\w+)_ns", figure)
+            if match:
+                signoff[match.group(1)] = 1000.0 * float(value)
+        if not signoff:
+            raise Fault("the sign-off run has no period_CLOCK_ns figure")
+        name = f"{self.level}_func.sdc"
+        handoff = {}
+        for line in open(self.path(name)):
+            words = line.split()
+            if words[:1] != ["create_clock"]:
+                continue
+            if "-name" not in words[:-1] or "-period" not in words[:-1]:
+                raise Fault(f"{name}: '{line.strip()}' gives no -name or -period")
+            handoff[words[words.index("-name") + 1]] = float(words[words.index("-period") + 1])
+        faults = []
+        for clock in sorted(set(signoff) | set(handoff)):
+            if clock not in handoff:
+                faults.append(f"{name} creates no {clock}, which sign-off clocks at {signoff[clock]:g} ps")
+            elif clock not in signoff:
+                faults.append(f"the sign-off run has no period_{clock}_ns for {name}'s {clock}")
+            elif abs(handoff[clock] - signoff[clock]) > 0.001:
+                faults.append(f"{clock} period {handoff[clock]:g} ps, {signoff[clock]:g} ps in sign-off")
+        return faults, "func " + ", ".join(f"{clock} {period:g} ps" for clock, period in sorted(handoff.items())) \
+            + " as in sign-off"
+
     def arrival(self):
         """Mean clock arrival at the top's registers against a release's."""
         name = f"{self.level}_func.sdc"
@@ -822,6 +857,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--dir", required=True, help="hand-off folder of the level")
+    parser.add_argument("--grade", default="", help="speed grade that the manifest must name")
     parser.add_argument("--signoff", required=True, help="sign-off run with report.json")
     parser.add_argument("--facts", required=True, help="facts of the database (handoff_facts.tcl)")
     parser.add_argument("--signoff-def", default="",
@@ -856,6 +892,7 @@ def main():
     checks.run("liberty ports", checks.liberty_ports)
     checks.run("liberty corners", checks.liberty_corners)
     checks.run("sdc", checks.sdc)
+    checks.run("period", checks.period)
     checks.run("slack", checks.slack)
     if options.arrival:
         checks.run("mean arrival", checks.arrival)

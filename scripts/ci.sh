@@ -129,14 +129,20 @@ step rebuilt_top  signoff run signoff/gerfalcon_ha.toml --only rebuilt \
 # Hand-off views of both levels
 # ------------------------------------------------------------------------------
 
-# CI makes no complete sign-off run, so the hand-off takes the parasitics and
-# slack of a slack-only run of each level on the routed layouts.
+# CI makes no complete sign-off run, so the hand-off of each grade takes the
+# parasitics and slack of a slack-only run of each level at that grade.
 slack_runs=(HANDOFF_SIGNOFF_BANK=build/signoff/ci_slack_dir_bank
-            HANDOFF_SIGNOFF_TOP=build/signoff/ci_slack_gerfalcon_ha)
+            HANDOFF_SIGNOFF_TOP=build/signoff/ci_slack_gerfalcon_ha
+            HANDOFF_SIGNOFF_BANK_1200=build/signoff/ci_slack_dir_bank_1200
+            HANDOFF_SIGNOFF_TOP_1200=build/signoff/ci_slack_gerfalcon_ha_1200)
 step slack_bank signoff run signoff/dir_bank.toml --only slack \
     --out build/signoff/ci_slack_dir_bank -j "$threads"
 step slack_top  signoff run signoff/gerfalcon_ha.toml --only slack \
     --out build/signoff/ci_slack_gerfalcon_ha -j "$threads"
+step slack_bank_1200 signoff run signoff/dir_bank_1200.toml --only slack \
+    --out build/signoff/ci_slack_dir_bank_1200 -j "$threads"
+step slack_top_1200  signoff run signoff/gerfalcon_ha_1200.toml --only slack \
+    --out build/signoff/ci_slack_gerfalcon_ha_1200 -j "$threads"
 step handoff             make handoff "${slack_runs[@]}"
 step handoff_check_fails make test-check-handoff "${slack_runs[@]}"
 

@@ -1,25 +1,51 @@
 # ------------------------------------------------------------------------------
-# handoff.mk   hand-off views of both levels and their check
+# handoff.mk   hand-off views of both levels at each grade, and their check
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR  := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_JOBS := 4
+# One layout of each level is handed off at every speed grade that it is
+# signed off at. Each grade gets a complete folder of its own, BUILD/handoff
+# for the base grade (clk_core 900 ps) and BUILD/handoff_1200 for the 1.2 GHz
+# grade (833 ps), so that each folder is checked as it stands against the
+# sign-off run of its grade. Of the views, only the functional SDC depends
+# on the grade. HANDOFF_FOLDER names the base grade's folder under BUILD.
+handoff_all_grades := base 1200
+HANDOFF_GRADES     ?= $(handoff_all_grades)
+HANDOFF_FOLDER     ?= handoff
+HANDOFF_JOBS       := 4
 
-# Builds whose layouts are handed off
+$(if $(strip $(HANDOFF_GRADES)),,$(error HANDOFF_GRADES names no grade))
+$(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(handoff_all_grades),$(grade)),,\
+    $(error HANDOFF_GRADES: no grade '$(grade)', only $(handoff_all_grades))))
+
+# $(call handoff_suffix,GRADE) is the grade's suffix of folder, constraint
+# and run names, empty for the base grade.
+handoff_suffix = $(if $(filter base,$(1)),,_$(1))
+handoff_name   = $(HANDOFF_FOLDER)$(call handoff_suffix,$(1))
+handoff_dir    = $(BUILD)/$(call handoff_name,$(1))
+handoff_work   = $(call handoff_dir,$(1))/work
+
+# Builds whose layouts are handed off, the same at every grade
 HANDOFF_BANK_BUILD ?= $(BUILD)/dir_bank
 HANDOFF_TOP_BUILD  ?= $(BUILD)/gerfalcon_ha
 
 handoff_build_dir_bank     = $(HANDOFF_BANK_BUILD)
 handoff_build_gerfalcon_ha = $(HANDOFF_TOP_BUILD)
 
-# Sign-off runs whose parasitics the views take and whose slack the check
-# compares with. A run with --only slack serves as well.
-HANDOFF_SIGNOFF_BANK ?= $(BUILD)/signoff/dir_bank
-HANDOFF_SIGNOFF_TOP  ?= $(BUILD)/signoff/gerfalcon_ha
+# Sign-off runs whose parasitics the views take and whose slack and clock
+# periods the check compares with. A run with --only slack serves as well.
+# The 1.2 GHz grade's runs default to the base grade's with _1200 appended,
+# as sign-off names them.
+HANDOFF_SIGNOFF_BANK      ?= $(BUILD)/signoff/dir_bank
+HANDOFF_SIGNOFF_TOP       ?= $(BUILD)/signoff/gerfalcon_ha
+HANDOFF_SIGNOFF_BANK_1200 ?= $(HANDOFF_SIGNOFF_BANK)_1200
+HANDOFF_SIGNOFF_TOP_1200  ?= $(HANDOFF_SIGNOFF_TOP)_1200
 
-handoff_signoff_dir_bank     = $(HANDOFF_SIGNOFF_BANK)
-handoff_signoff_gerfalcon_ha = $(HANDOFF_SIGNOFF_TOP)
+# $(call handoff_signoff,LEVEL,GRADE) is the level's sign-off run at the grade.
+handoff_signoff = $(HANDOFF_SIGNOFF_$(if $(filter dir_bank,$(1)),BANK,TOP)$(call handoff_suffix,$(2)))
+
+# $(call handoff_sdc,LEVEL,GRADE,MODE) is the committed SDC of a mode. The
+# functional SDC follows the grade, and shift mode runs at 100 MHz in both.
+handoff_sdc = constraints/$(1)$(if $(filter shift,$(3)),_shift,$(call handoff_suffix,$(2))).sdc
 
 # Layers that each abstract closes over the die. The bank routes up to M5.
 # The top routes up to M7, and its grid reaches M9.
@@ -33,10 +59,12 @@ handoff_field_dir_bank     := M5
 handoff_field_gerfalcon_ha := M1 M2 M3 M4
 
 # The chip clocks the registers that face the block at release 1.2's mean
-# clk_core arrival, so the top keeps it within 5 ps at SS and FF.
+# clk_core arrival, so the top keeps it within 5 ps at SS and FF. The
+# arrival does not depend on the period, so it holds at every grade.
 handoff_arrival_gerfalcon_ha := --arrival slow:core:457.9 --arrival fast:core:281.9
 
-# Hardened blocks inside a level, whose hand-off Liberty it reads.
+# Hardened blocks inside a level, whose hand-off Liberty of the same grade
+# it reads.
 handoff_blocks_gerfalcon_ha := dir_bank
 
 # Hand-off corner, the flow's name of its cell libraries and sign-off's name.
@@ -44,10 +72,15 @@ handoff_corners := slow:WC:SS typical:TC:TT fast:BC:FF
 
 handoff_sram_libs = $(call orfs_value,dir_bank,ADDITIONAL_LIBS)
 
-.PHONY: handoff handoff-views check-handoff test-check-handoff
+handoff_views_targets := $(addprefix handoff-views-,$(handoff_all_grades))
+handoff_check_targets := $(addprefix check-handoff-,$(handoff_all_grades))
+
+.PHONY: handoff handoff-views check-handoff test-check-handoff $(handoff_views_targets) $(handoff_check_targets)
 
 # Each session runs on one thread, and at most HANDOFF_JOBS run at a time.
-handoff handoff-views check-handoff test-check-handoff: override THREADS := 1
+# The grades are written and checked one after the other.
+handoff handoff-views check-handoff test-check-handoff $(handoff_views_targets) $(handoff_check_targets): \
+    override THREADS := 1
 
 # ------------------------------------------------------------------------------
 # Views
@@ -59,22 +92,26 @@ handoff handoff-views check-handoff test-check-handoff: override THREADS := 1
 # and each corner still gets its own copy, so that every corner's set of
 # views is complete. The flow's 6_final.spef comes from another extractor.
 
+# $(call handoff_inputs,GRADE) lists the files that the grade's views are
+# written from.
 handoff_inputs = $(foreach level,dir_bank gerfalcon_ha, \
     $(handoff_build_$(level))/results/6_final.odb $(handoff_build_$(level))/final/$(level).def \
     $(handoff_build_$(level))/final/$(level).gds \
-    $(addprefix $(handoff_signoff_$(level))/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
-    constraints/$(level).sdc constraints/$(level)_shift.sdc flow/$(level)/layer_rc.tcl) \
+    $(addprefix $(call handoff_signoff,$(level),$(1))/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
+    $(call handoff_sdc,$(level),$(1),func) $(call handoff_sdc,$(level),$(1),shift) flow/$(level)/layer_rc.tcl) \
     $(wildcard flow/common/handoff_*.tcl) scripts/handoff_sdc.py scripts/handoff.mk
 
-# $(call handoff_level,LEVEL) writes the views of one level. The timing
-# models are written from the level's constraints without set_driving_cell,
-# because the model would count the driver into every arc. The arrivals
-# behind the standalone SDC come from the committed constraints of each
-# mode.
+# $(call handoff_level,LEVEL,GRADE) writes the views of one level at one
+# grade. The timing models are written from the grade's functional
+# constraints without set_driving_cell, because the model would count the
+# driver into every arc. The arrivals behind the standalone SDC come from
+# the committed constraints of each mode, with the reference pins that the
+# grade's sign-off run chose.
 define handoff_level
-dir=$(HANDOFF_DIR)/$(1)
-work=$(HANDOFF_WORK)/$(1)
-run=$(handoff_signoff_$(1))
+dir=$(call handoff_dir,$(2))/$(1)
+work=$(call handoff_work,$(2))/$(1)
+run=$(call handoff_signoff,$(1),$(2))
+declare -A sdc=([func]=$(call handoff_sdc,$(1),$(2),func) [shift]=$(call handoff_sdc,$(1),$(2),shift))
 rm -rf $$dir $$work
 mkdir -p $$dir $$work
 
@@ -87,7 +124,7 @@ for corner in $(handoff_corners); do
 done
 database=$$(sha256sum < $$dir/$(1).odb | cut -d ' ' -f 1)
 
-sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' constraints/$(1).sdc > $$work/$(1)_model.sdc
+sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' $${sdc[func]} > $$work/$(1)_model.sdc
 if grep -n set_driving_cell $$work/$(1)_model.sdc; then exit 1; fi
 
 launch $(1) abstract flow/common/handoff_abstract.tcl HANDOFF_ODB=$(CURDIR)/$$dir/$(1).odb \
@@ -95,7 +132,7 @@ launch $(1) abstract flow/common/handoff_abstract.tcl HANDOFF_ODB=$(CURDIR)/$$di
     HANDOFF_LAYERS='$(handoff_layers_$(1))'
 for corner in $(handoff_corners); do
     IFS=: read -r name cells signoff <<< "$$corner"
-    macro_libs="$$sram_libs$(foreach block,$(handoff_blocks_$(1)), $(CURDIR)/$(HANDOFF_DIR)/$(block)/$(block)_$$name.lib)"
+    macro_libs="$$sram_libs$(foreach block,$(handoff_blocks_$(1)), $(CURDIR)/$(call handoff_dir,$(2))/$(block)/$(block)_$$name.lib)"
     common=(HANDOFF_CELL_LIBS=$${cells}_NLDM_LIB_FILES "HANDOFF_MACRO_LIBS=$$macro_libs"
             HANDOFF_ODB=$(CURDIR)/$$dir/$(1).odb HANDOFF_SPEF=$(CURDIR)/$$dir/$(1)_$$name.spef)
     launch $(1) views_$$name flow/common/handoff_views.tcl "$${common[@]}" \
@@ -103,15 +140,15 @@ for corner in $(handoff_corners); do
         HANDOFF_LIBRARY=$(1)_$$name HANDOFF_LIB_OUT=$(CURDIR)/$$dir/$(1)_$$name.lib
     for mode in func shift; do
         launch $(1) arrivals_$${mode}_$$name flow/common/handoff_arrivals.tcl "$${common[@]}" \
-            HANDOFF_SDC=$(CURDIR)/constraints/$(1)$$([[ $$mode == shift ]] && echo _shift || true).sdc \
+            HANDOFF_SDC=$(CURDIR)/$${sdc[$$mode]} \
             HANDOFF_ARRIVALS_OUT=$(CURDIR)/$$work/arrivals_$${mode}_$$name.tsv \
-            HANDOFF_SIGNOFF_SDC=$(CURDIR)/$(handoff_signoff_$(1))/timing/$$mode/$$signoff/effective.sdc
+            HANDOFF_SIGNOFF_SDC=$(abspath $(call handoff_signoff,$(1),$(2)))/timing/$$mode/$$signoff/effective.sdc
     done
 done
 settle
 
 for mode in func shift; do
-    python3 scripts/handoff_sdc.py --sdc constraints/$(1)$$([[ $$mode == shift ]] && echo _shift || true).sdc \
+    python3 scripts/handoff_sdc.py --sdc $${sdc[$$mode]} \
         --out $$dir/$(1)_$$mode.sdc --database $$database \
         $$(for name in slow typical fast; do echo --$$name $$work/arrivals_$${mode}_$$name.tsv; done)
 done
@@ -122,31 +159,38 @@ if [[ $$(sha256sum < $$dir/$(1).odb | cut -d ' ' -f 1) != $$database ]]; then
 fi
 {
     printf 'design\t%s\n' $(1)
+    printf 'grade\t%s\n' $(2)
     printf 'database\t%s\n' $$database
     printf 'signoff\t%s\n' $$run
     for file in $$(ls $$dir | grep -vx manifest.tsv); do
         printf 'file\t%s\t%s\n' $$file $$(sha256sum < $$dir/$$file | cut -d ' ' -f 1)
     done
 } > $$dir/manifest.tsv
-echo "handoff: $(1), $$(grep -c '^file' $$dir/manifest.tsv) files from database $${database:0:12}"
+echo "handoff: $(1) at the $(2) grade, $$(grep -c '^file' $$dir/manifest.tsv) files from database $${database:0:12}"
 endef
 
 # The views are written from the routed databases and the sign-off runs
 # that make signoff leaves. Neither is built here. make handoff writes the
-# views and then checks them.
+# views of every grade in HANDOFF_GRADES and then checks them.
 handoff: handoff-views
 	@$(MAKE) --no-print-directory check-handoff
 
 handoff-views:
-	@$(call stage_check,handoff,views,$(HANDOFF_BANK_BUILD) $(HANDOFF_TOP_BUILD) $(HANDOFF_SIGNOFF_BANK) $(HANDOFF_SIGNOFF_TOP),$(handoff_inputs))
+	@for grade in $(HANDOFF_GRADES); do
+	    $(MAKE) --no-print-directory handoff-views-$$grade
+	done
+
+$(handoff_views_targets): handoff-views-%:
+	@$(call stage_check,$(call handoff_name,$*),views,$(HANDOFF_BANK_BUILD) $(HANDOFF_TOP_BUILD) $(call handoff_signoff,dir_bank,$*) $(call handoff_signoff,gerfalcon_ha,$*),$(call handoff_inputs,$*))
 	start=$$SECONDS
 	sram_libs='$(handoff_sram_libs)'
-	mkdir -p $(HANDOFF_WORK)/logs
+	logs=$(CURDIR)/$(call handoff_work,$*)/logs
+	mkdir -p $$logs
 	# session LEVEL NAME SCRIPT runs a script in the stock flow's session of a level
 	session() {
-	    $(call orfs,$$1) LOG_DIR=$(CURDIR)/$(HANDOFF_WORK)/logs run RUN_SCRIPT=$(CURDIR)/$$3 \
+	    $(call orfs,$$1) LOG_DIR=$$logs run RUN_SCRIPT=$(CURDIR)/$$3 \
 	        RUN_LOG_NAME_STEM=$$1_$$2 > /dev/null 2>&1 \
-	        || { echo "handoff: $$1 $$2 failed"; tail -n 20 $(HANDOFF_WORK)/logs/$$1_$$2.log; return 1; }
+	        || { echo "handoff: $$1 $$2 failed"; tail -n 20 $$logs/$$1_$$2.log; return 1; }
 	}
 	# launch LEVEL NAME SCRIPT VARIABLE=VALUE... starts a session in the background
 	pids=()
@@ -161,12 +205,12 @@ handoff-views:
 	    local status=0 pid
 	    for pid in "$${pids[@]}"; do wait $$pid || status=1; done
 	    pids=()
-	    if (( status )); then echo "handoff: a session failed, logs in $(HANDOFF_WORK)/logs"; exit 1; fi
+	    if (( status )); then echo "handoff: a session failed, logs in $$logs"; exit 1; fi
 	}
-	$(call handoff_level,dir_bank)
-	$(call handoff_level,gerfalcon_ha)
-	$(call stage_done,handoff,views)
-	echo "handoff: views of both levels in $(HANDOFF_DIR), $$((SECONDS - start)) s"
+	$(call handoff_level,dir_bank,$*)
+	$(call handoff_level,gerfalcon_ha,$*)
+	$(call stage_done,$(call handoff_name,$*),views)
+	echo "handoff: views of both levels at the $* grade in $(call handoff_dir,$*), $$((SECONDS - start)) s"
 
 # ------------------------------------------------------------------------------
 # Check
@@ -177,31 +221,40 @@ handoff_libs = --slow-libs '$(call orfs_value,dir_bank,WC_NLDM_LIB_FILES)' \
     --fast-libs '$(call orfs_value,dir_bank,BC_NLDM_LIB_FILES)' \
     --macro-libs '$(handoff_sram_libs)'
 
-# $(call handoff_facts,LEVEL) writes the names, counts and obstructions of
-# the level's hand-off database.
+# $(call handoff_facts,LEVEL,GRADE) writes the names, counts and
+# obstructions of the level's hand-off database at the grade.
 define handoff_facts
-mkdir -p $(HANDOFF_WORK)/check
-FACTS_ODB=$(HANDOFF_DIR)/$(1)/$(1).odb FACTS_OUT=$(HANDOFF_WORK)/check/$(1)_facts.tsv \
-    $(call pnr_script,scripts/handoff_facts.tcl,$(HANDOFF_WORK)/check/$(1)_facts.log)
+mkdir -p $(call handoff_work,$(2))/check
+FACTS_ODB=$(call handoff_dir,$(2))/$(1)/$(1).odb FACTS_OUT=$(call handoff_work,$(2))/check/$(1)_facts.tsv \
+    $(call pnr_script,scripts/handoff_facts.tcl,$(call handoff_work,$(2))/check/$(1)_facts.log)
 endef
 
-# $(call handoff_check,LEVEL,FOLDER,SIGNOFF_RUN[,ARRIVALS]) checks one hand-off
-# folder, against the level's own mean arrivals unless ARRIVALS are given.
-handoff_check = python3 scripts/check_handoff.py --level $(1) --dir $(2) --signoff $(3) \
+# $(call handoff_check,LEVEL,GRADE,FOLDER,SIGNOFF_RUN[,ARRIVALS]) checks one
+# hand-off folder as the grade's, against the level's own mean arrivals
+# unless ARRIVALS are given.
+handoff_check = python3 scripts/check_handoff.py --level $(1) --grade $(2) --dir $(3) --signoff $(4) \
     --signoff-def $(handoff_build_$(1))/final/$(1).def \
-    --facts $(HANDOFF_WORK)/check/$(1)_facts.tsv --layers '$(handoff_layers_$(1))' \
-    --field-layers '$(handoff_field_$(1))' $(or $(4),$(handoff_arrival_$(1))) $(handoff_libs) \
-    $(foreach block,$(handoff_blocks_$(1)),--block $(HANDOFF_DIR)/$(block)) \
-    --work $(HANDOFF_WORK)/check --jobs $(HANDOFF_JOBS)
+    --facts $(call handoff_work,$(2))/check/$(1)_facts.tsv --layers '$(handoff_layers_$(1))' \
+    --field-layers '$(handoff_field_$(1))' $(or $(5),$(handoff_arrival_$(1))) $(handoff_libs) \
+    $(foreach block,$(handoff_blocks_$(1)),--block $(call handoff_dir,$(2))/$(block)) \
+    --work $(call handoff_work,$(2))/check --jobs $(HANDOFF_JOBS)
 
+# Every grade is checked, also after one has failed.
 check-handoff:
+	@status=0
+	for grade in $(HANDOFF_GRADES); do
+	    $(MAKE) --no-print-directory check-handoff-$$grade || status=1
+	done
+	exit $$status
+
+$(handoff_check_targets): check-handoff-%:
 	@start=$$SECONDS
 	status=0
-	$(call handoff_facts,dir_bank)
-	$(call handoff_facts,gerfalcon_ha)
-	$(call handoff_check,dir_bank,$(HANDOFF_DIR)/dir_bank,$(HANDOFF_SIGNOFF_BANK)) || status=1
-	$(call handoff_check,gerfalcon_ha,$(HANDOFF_DIR)/gerfalcon_ha,$(HANDOFF_SIGNOFF_TOP)) || status=1
-	echo "check-handoff: $$((SECONDS - start)) s"
+	$(call handoff_facts,dir_bank,$*)
+	$(call handoff_facts,gerfalcon_ha,$*)
+	$(call handoff_check,dir_bank,$*,$(call handoff_dir,$*)/dir_bank,$(call handoff_signoff,dir_bank,$*)) || status=1
+	$(call handoff_check,gerfalcon_ha,$*,$(call handoff_dir,$*)/gerfalcon_ha,$(call handoff_signoff,gerfalcon_ha,$*)) || status=1
+	echo "check-handoff: $* grade, $$((SECONDS - start)) s"
 	exit $$status
 
 # Each bad copy of a level's hand-off must fail the checks that it breaks
@@ -209,14 +262,23 @@ check-handoff:
 # bad copy holds links to the good files, with one file replaced and its
 # line in the manifest renewed, as if it had been written so. A changed DEF
 # is not the one that the sign-off run read, so it fails that check too.
+# The bad copies are made from the base grade's hand-off. When the 1.2 GHz
+# grade is among HANDOFF_GRADES, its hand-off must pass as well, and the
+# cases of a wrong grade run.
 test-check-handoff:
-	@test=$(HANDOFF_WORK)/test
-	good=$(HANDOFF_DIR)/dir_bank
-	top=$(HANDOFF_DIR)/gerfalcon_ha
+	@test=$(call handoff_work,base)/test
+	good=$(call handoff_dir,base)/dir_bank
+	top=$(call handoff_dir,base)/gerfalcon_ha
+	top_1200=$(call handoff_dir,1200)/gerfalcon_ha
+	grade_1200='$(filter 1200,$(HANDOFF_GRADES))'
 	rm -rf $$test
 	mkdir -p $$test
-	$(call handoff_facts,dir_bank)
-	$(call handoff_facts,gerfalcon_ha)
+	$(call handoff_facts,dir_bank,base)
+	$(call handoff_facts,gerfalcon_ha,base)
+	if [[ -n $$grade_1200 ]]; then
+	    $(call handoff_facts,dir_bank,1200)
+	    $(call handoff_facts,gerfalcon_ha,1200)
+	fi
 	# bad NAME FILE [GOOD]: $$test/NAME holds GOOD, the bank's by default, with FILE from $$test/NAME.FILE
 	bad() {
 	    local from=$${3:-$$good}
@@ -247,29 +309,44 @@ test-check-handoff:
 	bad sdc_delay dir_bank_func.sdc
 	sed -f tests/cases/handoff_database.sed $$good/manifest.tsv > $$test/database.manifest.tsv
 	bad database manifest.tsv
+	sed -f tests/cases/handoff_manifest_grade.sed $$good/manifest.tsv > $$test/manifest_grade.manifest.tsv
+	bad manifest_grade manifest.tsv
 	sed -f tests/cases/handoff_field_blockage.sed $$top/gerfalcon_ha.def > $$test/field_blockage.gerfalcon_ha.def
 	bad field_blockage gerfalcon_ha.def $$top
 	sed -f tests/cases/handoff_bank_m5_blockage.sed $$good/dir_bank.def > $$test/bank_blockage.dir_bank.def
 	bad bank_blockage dir_bank.def
 	mkdir -p $$test/signoff_figure.run
 	python3 tests/cases/handoff_signoff_figure.py $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
-	# run NAME FOLDER RUN [LEVEL] checks FOLDER as the hand-off of LEVEL, the bank by default
+	# The 1.2 GHz top with the base grade's functional SDC, clk_core at 900 ps
+	if [[ -n $$grade_1200 ]]; then
+	    cp $$top/gerfalcon_ha_func.sdc $$test/func_grade.gerfalcon_ha_func.sdc
+	    bad func_grade gerfalcon_ha_func.sdc $$top_1200
+	fi
+	# run NAME FOLDER RUN [LEVEL [GRADE]] checks FOLDER as the hand-off of LEVEL at GRADE, the bank's at the base grade by default
 	run() {
-	    if [[ $${4:-dir_bank} == gerfalcon_ha ]]; then
-	        $(call handoff_check,gerfalcon_ha,$$2,$$3) > $$test/$$1.log 2>&1
-	    else
-	        $(call handoff_check,dir_bank,$$2,$$3) > $$test/$$1.log 2>&1
-	    fi
+	    case $${4:-dir_bank}:$${5:-base} in
+	    dir_bank:base)     $(call handoff_check,dir_bank,base,$$2,$$3) ;;
+	    gerfalcon_ha:base) $(call handoff_check,gerfalcon_ha,base,$$2,$$3) ;;
+	    dir_bank:1200)     $(call handoff_check,dir_bank,1200,$$2,$$3) ;;
+	    gerfalcon_ha:1200) $(call handoff_check,gerfalcon_ha,1200,$$2,$$3) ;;
+	    esac > $$test/$$1.log 2>&1
 	}
-	run good_dir_bank $$good $(HANDOFF_SIGNOFF_BANK) || true
-	run good_gerfalcon_ha $$top $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha || true
+	goods=(good_dir_bank good_gerfalcon_ha)
+	run good_dir_bank $$good $(call handoff_signoff,dir_bank,base) || true
+	run good_gerfalcon_ha $$top $(call handoff_signoff,gerfalcon_ha,base) gerfalcon_ha || true
+	if [[ -n $$grade_1200 ]]; then
+	    goods+=(good_dir_bank_1200 good_gerfalcon_ha_1200)
+	    run good_dir_bank_1200 $(call handoff_dir,1200)/dir_bank $(call handoff_signoff,dir_bank,1200) dir_bank 1200 || true
+	    run good_gerfalcon_ha_1200 $$top_1200 $(call handoff_signoff,gerfalcon_ha,1200) gerfalcon_ha 1200 || true
+	fi
 	passed=0
 	failed=0
-	# expect NAME CHECKS FOLDER RUN [LEVEL], with the checks that must fail separated by commas
+	# expect NAME CHECKS FOLDER RUN [LEVEL [GRADE]], with the checks that must fail separated by commas
 	expect() {
-	    local name=$$1 reference=$$test/good_$${5:-dir_bank}.log check checks
+	    local name=$$1 grade=$${6:-base} check checks
+	    local reference=$$test/good_$${5:-dir_bank}$$([[ $$grade == base ]] || echo _$$grade).log
 	    IFS=, read -ra checks <<< "$$2"
-	    if run $$name $$3 $$4 $$5; then
+	    if run $$name $$3 $$4 $$5 $$6; then
 	        echo "$$name: passed every check"
 	        failed=$$((failed + 1))
 	        return
@@ -294,29 +371,39 @@ test-check-handoff:
 	    grep '^FAIL  ' $$test/$$name.log | sed "s/^/$$name: /"
 	    passed=$$((passed + 1))
 	}
-	for name in good_dir_bank good_gerfalcon_ha; do
-	    if grep -q '^FAIL  ' $$test/$$name.log; then
+	for name in "$${goods[@]}"; do
+	    if ! grep -q '^check_handoff.py: .*, 0 failed$$' $$test/$$name.log; then
 	        echo "$$name: the hand-off fails:"
-	        grep -A1 '^FAIL  ' $$test/$$name.log
+	        grep -A1 '^FAIL  ' $$test/$$name.log || tail -n 5 $$test/$$name.log
 	        failed=$$((failed + 1))
 	    else
 	        passed=$$((passed + 1))
 	    fi
 	done
-	expect pin_side       "lef pins"                  $$test/pin_side       $(HANDOFF_SIGNOFF_BANK)
-	expect pin_layer      "lef pins"                  $$test/pin_layer      $(HANDOFF_SIGNOFF_BANK)
-	expect obstruction    "lef obstructions"          $$test/obstruction    $(HANDOFF_SIGNOFF_BANK)
-	expect liberty_port   "liberty ports"             $$test/liberty_port   $(HANDOFF_SIGNOFF_BANK)
-	expect liberty_corner "liberty corners"           $$test/liberty_corner $(HANDOFF_SIGNOFF_BANK)
-	expect sdc_reason     "sdc"                       $$test/sdc_reason     $(HANDOFF_SIGNOFF_BANK)
-	expect sdc_delay      "slack"                     $$test/sdc_delay      $(HANDOFF_SIGNOFF_BANK)
-	expect database       "manifest"                  $$test/database       $(HANDOFF_SIGNOFF_BANK)
-	expect signoff_figure "slack"                     $$good                $$test/signoff_figure.run
-	expect signoff_absent "signoff run,slack"         $$good                $$test/absent.run
-	expect field_blockage "signoff run,def blockages" $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha
-	expect bank_blockage  "signoff run,def blockages" $$test/bank_blockage  $(HANDOFF_SIGNOFF_BANK)
+	expect pin_side       "lef pins"                   $$test/pin_side       $(HANDOFF_SIGNOFF_BANK)
+	expect pin_layer      "lef pins"                   $$test/pin_layer      $(HANDOFF_SIGNOFF_BANK)
+	expect obstruction    "lef obstructions"           $$test/obstruction    $(HANDOFF_SIGNOFF_BANK)
+	expect liberty_port   "liberty ports"              $$test/liberty_port   $(HANDOFF_SIGNOFF_BANK)
+	expect liberty_corner "liberty corners"            $$test/liberty_corner $(HANDOFF_SIGNOFF_BANK)
+	expect sdc_reason     "sdc"                        $$test/sdc_reason     $(HANDOFF_SIGNOFF_BANK)
+	expect sdc_delay      "slack"                      $$test/sdc_delay      $(HANDOFF_SIGNOFF_BANK)
+	expect database       "manifest"                   $$test/database       $(HANDOFF_SIGNOFF_BANK)
+	expect manifest_grade "manifest"                   $$test/manifest_grade $(HANDOFF_SIGNOFF_BANK)
+	expect signoff_figure "slack"                      $$good                $$test/signoff_figure.run
+	expect signoff_absent "signoff run,period,slack"   $$good                $$test/absent.run
+	expect field_blockage "signoff run,def blockages"  $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha
+	expect bank_blockage  "signoff run,def blockages"  $$test/bank_blockage  $(HANDOFF_SIGNOFF_BANK)
+	# These cases use the top. Its port delays are the same at both grades and
+	# its bounds equal the period, so the base grade's SDC moves the setup
+	# slack of every path into clk_core by 67 ps and slack fails with period.
+	# The bank keeps 325 ps inside its ports at both grades, so its slack can
+	# stay put.
+	if [[ -n $$grade_1200 ]]; then
+	    expect func_grade    "period,slack" $$test/func_grade $(call handoff_signoff,gerfalcon_ha,1200) gerfalcon_ha 1200
+	    expect signoff_grade "period,slack" $$top             $(call handoff_signoff,gerfalcon_ha,1200) gerfalcon_ha
+	fi
 	# The good top against a release arrival 20 ps earlier at SS
-	$(call handoff_check,gerfalcon_ha,$$top,$(HANDOFF_SIGNOFF_TOP),--arrival slow:core:437.9 --arrival fast:core:281.9) \
+	$(call handoff_check,gerfalcon_ha,base,$$top,$(HANDOFF_SIGNOFF_TOP),--arrival slow:core:437.9 --arrival fast:core:281.9) \
 	    > $$test/arrival.log 2>&1 || true
 	if [[ $$(grep -c '^FAIL  ' $$test/arrival.log) == 1 ]] && grep -q '^FAIL  mean arrival ' $$test/arrival.log \
 	    && grep -q '^PASS  mean arrival ' $$test/good_gerfalcon_ha.log; then
