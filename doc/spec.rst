@@ -1154,7 +1154,9 @@ finding N1). Release 1.1, signed off at both levels, is the base. The change
 is made in the bank's metal layers on the spare cells of section 8.6, as a
 logic fix after tape-out would be, and the top's layout is not touched. The
 figures of the patched bank and of its sign-off are given in the run record
-of release 1.2.
+of release 1.2. Sections 12.3 to 12.7 describe release 1.2 as its commit
+builds it. From release 1.3 on the change is part of rtl/, tb/ and model/,
+and the register of section 12.2 is an ordinary S3 flop (section 13.2).
 
 12.1 Function
 -------------
@@ -1289,3 +1291,79 @@ The checks below are made on release 1.2 besides its sign-off.
 * CI builds the base and the patched variant, proves the base against rtl/
   and the patched netlist against the patched copy, and runs the testbench
   on the patched copy (finding P5).
+
+13 Release 1.3
+==============
+
+Release 1.3 closes the block at a clk_core period of 833 ps (1.2 GHz), the
+processor's top speed grade, as a drop-in for release 1.2. The function is
+the same cycle for cycle, and the outline, pin edges, port names and mean
+clock arrival are release 1.2's. One layout of each level is built and
+signed off at both grades. The run record of release 1.3 gives the first
+run at 833 ps, the fixes and the figures of both grades.
+
+13.1 Grades
+-----------
+
+The two grades differ in the period of clk_core and in what derives from
+it. Every other limit is the same, and the port delays of the top are the
+same in time.
+
+=======================  ===================  ===================
+Item                     900 ps grade         1.2 GHz grade
+=======================  ===================  ===================
+Levels                   dir_bank,            dir_bank_1200,
+                         gerfalcon_ha         gerfalcon_ha_1200
+clk_core period          900 ps               833 ps
+Bank port, outside       550 ps               483 ps
+Bank port, inside        325 ps               325 ps
+Reset and crossing       900 ps               833 ps
+bounds, func mode
+Memory power             3.0, 4.0, 2.5 mW     3.25, 4.33, 2.71 mW
+=======================  ===================  ===================
+
+Synthesis and the layout read the 1.2 GHz constraints, so the 900 ps grade
+is met with 67 ps more on every register path. The bank keeps its 325 ps
+inside, and the spine's side of each bank port gives up the 67 ps (section
+10.2 and the port budgets document). The shift constraints are shared; their
+reset and crossing bounds are 833 ps. The workload of the 1.2 GHz sign-off
+runs clk_core at 833 ps.
+
+13.2 RTL
+--------
+
+The patch of release 1.2 is part of rtl/, and u_check.s3_unsupported is
+reset with s3_live and stitched into a scan chain like its neighbours
+(design review Q2). The bank's pipeline is unchanged: S3 prepares no value
+of the update, and S4 computes the whole update on the distance-1 select
+(design review S2, section 11.4).
+
+The epoch controller takes each sideband input through one or two gates to
+the flops that it reaches. The rest of each such flop's next value is
+decoded from flops beforehand and kept as a named net, so that synthesis
+does not fold the inputs back into the state decode, and the held phase is
+a flop of its own. The inputs still act in the cycle they arrive, so no
+handshake moves by a cycle (design review S1).
+
+13.3 Clocks
+-----------
+
+In the bank, a leaf parent of the tree that a memory clock buffer loads is
+an x4 cell at least, and the tree's cells are kept out of timing repair.
+At the top, the repeater below the trunk's hub is an RVT buffer, which sets
+the mean clk_core arrival at the top's registers to release 1.2's within
+5 ps at SS and FF (457.9 ps and 281.9 ps), since the chip clocks the
+facing registers at that arrival (design review S3). The hand-off check
+fails a top whose mean arrival lies further off.
+
+13.4 Sign-off and hand-off
+--------------------------
+
+make signoff builds both levels once and signs each off at both grades,
+the two runs of a level side by side, then runs flat timing and the budget
+tables at each grade and the other own checks once. The bank's sign-off
+bench holds the unsupported run as its twelfth at both grades (design
+review S4). make handoff writes one folder a grade, each with that grade's
+functional constraints and checked against that grade's sign-off runs.
+Release 1.2 is judged against the two limits files that its commit holds
+(design review S5).

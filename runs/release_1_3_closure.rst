@@ -1,0 +1,151 @@
+.. ============================================================================
+.. release_1_3_closure.rst   closure of the 1.2 GHz grade, release 1.3
+.. ============================================================================
+
+==============================================
+Release 1.3, closure at 833 ps and sign-off
+==============================================
+
+1. First run
+============
+
+Release 1.3 closes one layout of each level at a clk_core period of 833 ps
+(specification section 13) and signs it off at 900 ps and at 833 ps. The
+first run took release 1.2's function, folded into ``rtl/`` (commit
+909d911), through placement at both levels with the grade's constraints,
+scan flops, clock gates, the 5% derates and the 25 ps setup uncertainty,
+and nothing else changed. ``make path-groups`` gives the worst path of each
+group on the placed databases, with ideal clocks and placement parasitics.
+
+================================  ==========  =======================================================
+Bank group, placed, 833 ps        Slack ps    Worst path
+================================  ==========  =======================================================
+S3 check and tag compare          +40.9       u_directory.read_data[36] to u_check.s3_base_tag_equal[0]
+pseudo-LRU read                   +69.7       u_input.s2_request[22] to u_plru.s3_plru[0]
+S4 same-set loop                  +66.7       u_update.s4_write_way[2] to u_update.s4_new_evicting
+memory inputs                     +279.5      u_directory.write_data[53] to g_macro[7] wdata_in[53]
+memory outputs                    +391.2      g_macro[7] rdata_out[17] to u_directory.read_data[209]
+spine inputs, outputs             +138.2, +99.5
+scan_en (overall worst)           -2.5        scan_en to u_write.rsp_data[0] SE
+logic (register to register)      +40.9       the S3 tag compare above
+================================  ==========  =======================================================
+
+================================  ==========  =======================================================
+Top group, placed, 833 ps         Slack ps    Worst path
+================================  ==========  =======================================================
+sideband inputs (overall worst)   +45.3       epoch_cmd_valid to u_epoch_ctrl.command_ready
+sideband outputs                  +69.9       u_epoch_ctrl.command_ready to epoch_cmd_ready
+mesh inputs, outputs              +216.4, +77.1
+spine down (to the bank pins)     +149.7      scan_en to u_bank_6/scan_en
+spine up (from the bank pins)     +525.8      u_bank_0/sts_replay_failed to the pair's spine stage
+register crossing, return         +117.5, +626.9
+logic (register to register)      +78.4       gen_port[2] ingress_word[8] to u_req_xbar.slot_tag[159]
+================================  ==========  =======================================================
+
+At placement 35 of the bank's 10,989 setup endpoints lay below 0 ps, all of
+them scan_en pins, and 18 more below 20 ps; the top's worst endpoint was
++45.3 ps, with 17 endpoints below 80 ps. The placement cannot show the
+clock: release 1.2's routed top, timed flat at 833 ps with the grade's
+constraints, gave -23.7 ps on epoch_cmd_valid into
+``u_epoch_ctrl.command_ready``, five gates after the input buffer
+(AND2, AND4, AO332, OR5, INV), which is design review S1's case.
+
+The first routed bank, signed off at 833 ps (slack and clock checks only),
+gave the figures below. ``make path-groups-signoff`` reads sign-off's own
+extraction at SS.
+
+=================================  =========  =====================================================
+First routed bank, 833 ps          Figure     Note
+=================================  =========  =====================================================
+worst path overall                 +26.6 ps   scan_en to u_log.word_data[25] SE, inside 325 ps
+worst path of the logic            +42.9 ps   u_directory.read_data[50] to s3_base_tag_equal[0]
+pseudo-LRU read, S4 loop           +82.8 ps, +68.5 ps
+memory inputs, outputs             +158.0 ps, +309.9 ps
+hold at FF                         +10.3 ps
+port skew, clk_core at SS          52.6 ps    limit 41.65 ps (5% of 833 ps): clock check failed
+=================================  =========  =====================================================
+
+So the logic of the bank met 833 ps with 42.9 ps in hand and needed no RTL
+change: the flow repaired the S3 check and tag compare, the pseudo-LRU read
+and the S4 loop at the grade's constraints with RVT and LVT cells alone. The
+bank's worst figure is the scan_en path, as at release 1.2 (design review
+Q3), and it does not depend on the period, because the inside budget stays
+325 ps. The clock check failed instead (section 2.2).
+
+2. Fixes
+========
+
+2.1 Sideband inputs of the top (S1, N3)
+---------------------------------------
+
+Every flop of the epoch controller that epoch_cmd_valid, epoch_cmd_op or
+epoch_evt_ready reaches now takes the input through one or two gates, and
+the rest of its next value is decoded from flops beforehand and kept as a
+net (commit 64f5aaf). The held phase became a flop of its own. No register
+stands in front of the inputs, and no output moves by a cycle: every
+simulator run gave the same log as before the change, and a random
+comparison of the old and new module (40 million cycles from reset) found
+no difference. After synthesis two cells remain on most input paths, three
+into nack_active and rollback_active.
+
+2.2 Memory clock parents in the bank
+------------------------------------
+
+The tree builder drove some leaf parents with INVx1 and INVx2 inverters.
+The memory clock buffers, hung on the parent of the nearest leaf after the
+tree is built, loaded two of those INVx1 with a BUFx12f each, so the leaves
+below them arrived about 50 ps late: 24 port registers of the directory's
+read data (``u_directory.read_data[206]`` at 260.3 ps against a mean of
+207.7 ps) broke the 41.65 ps port skew limit. Such parents are now taken to
+the x4 cell of their kind (seven in this tree), and the tree's cells are
+kept out of the repair (commit b373172). Port skew fell to 12.9 ps and the
+clock check passed.
+
+2.3 Mean clock arrival of the top (S3)
+--------------------------------------
+
+Each tap of the top's trunk is padded to the latest tap, so the mean
+arrival follows the slowest tap and the banks' latency. With the new bank,
+the mean clk_core arrival at the top's registers came to 448.8 ps at SS and
+277.0 ps at FF, 9.1 ps and 4.9 ps before release 1.2's. The repeater below
+the trunk's hub, common to every tap and bank, is now an RVT buffer (commit
+9c425e6), which adds about 10 ps at SS to every tap without a change of
+length or of branch points.
+
+=============================  ===========  ===========  ===========  ===========  ==========
+Top at 833 ps, sign-off        Setup ps     Hold ps      Mean SS ps   Mean FF ps   Port skew
+=============================  ===========  ===========  ===========  ===========  ==========
+release 1.2 (900 ps)           +31.7        +17.3        457.9        281.9        16.2 ps
+with the first bank's views    +18.6        +14.6        491.1        302.0        14.7 ps
+with the fixed bank            +11.6        +15.6        448.8        277.0        16.0 ps
+RVT hub repeater               +17.0        +15.7        459.0        281.4        15.6 ps
+=============================  ===========  ===========  ===========  ===========  ==========
+
+The first row is release 1.2's top at 900 ps. The second row shows how the
+late leaves of the first bank raised its clock latency in its views and so
+the pad of every tap. At the last row the worst path of the top is the
+sideband input epoch_evt_ready into ``u_epoch_ctrl.held``, +17.4 ps at 833
+ps by ``make path-groups-signoff``, against -23.7 ps for release 1.2's top.
+
+3. Results at both grades
+=========================
+
+.. Section 3 is completed from the sign-off runs of record.
+
+4. Release 1.2 against the lock of its day
+==========================================
+
+Design review S5 asks that release 1.2 stay buildable and be judged
+against the limits files that its commit holds. On a clean checkout of
+commit 2da0bfb the lock check against those two files passes, and against
+today's lock it fails on the five files that release 1.3 changed or added,
+as it must::
+
+    $ signoff lock --shared LOCK_1_2   # LOCK_1_2/lock/signoff: 2da0bfb's two limits files
+    pass files: 0 of 2 locked files are missing or changed
+    LOCK PASS
+    $ signoff lock                     # the lock of release 1.3
+    fail files: 5 of 11 locked files are missing or changed: model/gha_ref_pkg.sv,
+      signoff/dir_bank_1200.limits.toml, signoff/gerfalcon_ha_1200.limits.toml,
+      tb/dir_bank_r6_tb.sv, tb/gerfalcon_ha_tb.sv
+    LOCK FAIL
