@@ -306,7 +306,8 @@ path-groups:
 PATHS_RUN ?= dir_bank_1200
 PATHS_LEVEL ?= $(if $(filter gerfalcon_ha%,$(PATHS_RUN)),gerfalcon_ha,dir_bank)
 paths_level  = $(PATHS_LEVEL)
-paths_sdc   = $(if $(filter %_1200,$(PATHS_RUN)),constraints/$(paths_level)_1200.sdc,constraints/$(paths_level).sdc)
+PATHS_GRADE ?= $(if $(filter %_1200,$(PATHS_RUN)),1200,base)
+paths_sdc    = $(if $(filter 1200,$(PATHS_GRADE)),constraints/$(paths_level)_1200.sdc,constraints/$(paths_level).sdc)
 
 .PHONY: path-groups-signoff
 
