@@ -177,7 +177,11 @@ if {$routed} {
 # ------------------------------------------------------------------------------
 
 # worst_slack answers in ps, the timer's own commands in seconds. Hold means
-# little on ideal clocks, so it counts from the clock tree on.
+# little on ideal clocks, so it counts from the clock tree on. Setup before
+# the tree is a finding of the placed level, placed_LEVEL, since the flow
+# repairs timing only once the tree is built and sign-off judges the final
+# layout alone.
+set setup_level [expr {$number >= 4 ? $level : "placed_$level"}]
 foreach scene [sta::scenes] {
     set corner [$scene name]
     set setup [format %.1f [worst_slack -max -scene $corner]]
@@ -185,7 +189,8 @@ foreach scene [sta::scenes] {
     puts $summary [format "%-24s %8s ps" "setup wns $corner" $setup]
     puts $summary [format "%-24s %8s ps" "hold wns $corner" $hold]
     if {$setup < 0} {
-        finding slack setup/func/$corner "worst setup slack $setup ps"
+        puts $::findings "$setup_level:slack:setup/func/$corner\tworst setup slack $setup ps"
+        puts "check_stage.tcl: $setup_level:slack:setup/func/$corner worst setup slack $setup ps"
     }
     if {$hold < 0 && $number >= 4} {
         finding slack hold/func/$corner "worst hold slack $hold ps"
