@@ -82,6 +82,19 @@ puts [format "banks.tcl: TSV field %.3f %.3f %.3f %.3f um, rows cut from %.3f %.
     {*}$tsv_field {*}$tsv_box]
 
 # ------------------------------------------------------------------------------
+# South edge rows
+# ------------------------------------------------------------------------------
+
+# The pins on the south edge leave no room for via stacks onto the VDD rail
+# between rows 0 and 1 (y = 0.27 um), which reaches M5 at x = 1.4 um and
+# from 131 um east only. Rows 0 and 1 are therefore cut, with their rails:
+# at 833 ps a row of ingress flops there drew its current along 130 um of
+# that rail, 2.62% of drop against the top's 2.5%.
+set south_rows [list 0 0 $die_width 0.54]
+create_blockage -region $south_rows
+cut_rows_under $south_rows $dbu
+
+# ------------------------------------------------------------------------------
 # Spine stage fences
 # ------------------------------------------------------------------------------
 
