@@ -16,14 +16,14 @@ Gerfalcon-HA specification, sections 8 and 9. This note gives them as they
 stand in the built layout, in µm from the southwest corner of each level's
 outline.
 
-The figures come from the build of release 1.2, which changes the bank in
-its metal layers alone on release 1.1 (commit 93bda66). The top's final DEF
-in that build is byte-identical to release 1.1's, and the change keeps the
-bank's outline, pins and placement, so most figures are the same as
-release 1.1's. They are read again from this build all the same: from the
+The figures come from the build of release 1.3, in which one layout of
+each level is closed at a clk_core period of 833 ps and signed off at both
+grades (Gerfalcon-HA specification, section 13). The outline, the pin edges
+and the pin order are those of release 1.2. The figures are read from the
 final DEF of each level, the bump list that the top's grid step writes for
 sign-off, and the bank's LEF abstract. These are the layouts that the
-sign-off runs signoff:gerfalcon_ha_eco and signoff:dir_bank_eco read. The
+sign-off runs signoff:dir_bank and signoff:dir_bank_1200 read for the bank,
+and signoff:gerfalcon_ha and signoff:gerfalcon_ha_1200 for the top. The
 outlines are given below.
 
 ============  ==================  ======================  ================  ==============
@@ -89,7 +89,10 @@ edges and 2.184 µm at the north edge. Placement blockages cover x = 0 to
 91.26 and x = 171.288 to 262.548 from y = 30.0 to the north edge, so no cell
 stands beside or between the banks of a column. The clock and scan enable
 trunks run up a lane at x = 149.3, between the TSV field and the east spine
-stage fences.
+stage fences. The clk_core trunk is fed at a hub midway up the lane, and the
+repeater below the hub (clk_core_middle_hub_buf, placed at x = 149.256 and
+y = 121.23) is the RVT cell BUFx16f_ASAP7_75t_R. It sets the mean clk_core
+arrival at the top's registers (Gerfalcon-HA specification, section 13.3).
 
 2.3 Fences
 ----------
@@ -138,16 +141,17 @@ overlaps the field.
 =====  ======================================  ==========================
 Layer  Signal nets with wire in the field      Supply straps across it
 =====  ======================================  ==========================
-M5     244                                     14
-M6     172                                     27
-M7     110                                     14
+M5     252                                     14
+M6     200                                     27
+M7     118                                     14
 M8     none                                    8
 M9     none                                    7
 =====  ======================================  ==========================
 
-One of the M7 nets (net5575) runs along the field's west edge at x =
-101.264 and enters it by 6 nm. The counts are taken from the top's final
-DEF of release 1.2, which is that of release 1.1.
+Three of the M7 nets (net4657, net4714 and net5343) run along the field's
+west edge at x = 101.264 and enter it by 6 nm, and net5343 enters it on M6
+by the same 6 nm. The counts are taken from the top's final DEF of release
+1.3.
 
 The field lies in front of u_bank_2's pin band. That bank's wires leave
 through fence 2, between the field and the west column.
@@ -198,7 +202,7 @@ the south.
 2.6 Spare cells
 ---------------
 
-The top's own logic holds 55 clusters of spare cells (Gerfalcon-HA
+The top's own logic holds 54 clusters of spare cells (Gerfalcon-HA
 specification, section 8.6). They stand where the table below gives,
 and the spare cell table of gerfalcon_ha lists each cluster's position.
 
@@ -209,14 +213,15 @@ spine stage fences         8         centre of each fence, members of its group
 south strip                8         y = 15, every 32.8 µm from x = 16.4
 beside the epoch           1         the mean position of u_epoch_ctrl's cells
 controller
-beside the register port   1         the mean position of u_reg_port's cells
-spine                      37        wherever a logic cell was farther than
+beside the register port   1         the mean position of u_reg_port's cells,
+                                     inside fence 0
+spine                      36        wherever a logic cell was farther than
                                      22 µm from a cluster at the clock tree step
 =========================  ========  ==========================================
 
-No logic cell of the routed top lies farther than 21.8 µm from a cluster.
-Release 1.2 uses none of the top's spare cells. Its patch uses seven spare
-cells in each bank, in the bank's clusters c04 and c05 (section 3).
+No logic cell of the routed top lies farther than 21.94 µm from a cluster.
+Every spare flop of the top hangs on the clk_core tree in this layout, and
+none on clk_reg.
 
 3 Bank
 ======
@@ -243,29 +248,25 @@ The register files are 33.6 µm tall and the log memories 42 µm, so the
 middle band between the log memories runs from y = 42.288 to 78.12, and
 the pin band lies inside it.
 
+Each memory keeps its pin edge clear of M5. A routing blockage 0.1 µm
+wide runs along the pin edge of each of the twelve memories over its full
+height, so that the router reaches the pins on M4 from the channel. Vias
+dropped onto the pins from M5 broke the spacing rules to the memories' M4
+supply bars. The final DEF is written from the routed database with the
+twelve blockages, and the hand-off DEF is a copy of it. Each
+channel also carries a soft placement blockage, which keeps the global
+placer out while repair and hold buffers may still stand there.
+
 The bank holds 14 clusters of spare cells. Eight stand in two rows of four
-across the middle band, at y = 51.2 and 69.2 µm, and one stands in the
-middle of each of the six channels of the memory rows, where the memories'
-input and hold buffers stand. The spare cell table of dir_bank lists each
-cluster's position.
-
-The patch of release 1.2 uses seven of these cells, all in the two western
-clusters of the row at y = 69.2 µm. They are listed below.
-
-========  ===============  ===================================
-Cluster   Position (µm)    Cells used
-========  ===============  ===================================
-c04       (14.90, 69.12)   nand0, nor0, mux0 and dff0
-c05       (36.02, 68.85)   nand1, inv0 and nor0
-========  ===============  ===================================
-
-Every cluster keeps an unused gate, and no logic cell of the patched bank
-lies farther than 21.9 µm from a cluster that has one.
+across the middle band, planned at y = 51.2 and 69.2 µm, and one stands in
+the middle of each of the six channels of the memory rows, where the
+memories' input and hold buffers stand. No logic cell of the routed bank
+lies farther than 21.83 µm from a cluster. The spare cell table of dir_bank
+lists each cluster's position.
 
 The bank's routed layout is shown below. It is drawn in the same way as
 the top's picture of section 6, and each memory is outlined in white under
-its instance name. The picture was drawn from release 1.1's bank, and the
-patch of release 1.2 changes the wiring of 15 nets in it.
+its instance name.
 
 .. image:: dir_bank_layout.png
    :alt: routed bank, twelve memories in a south and a north row around the datapath
@@ -330,13 +331,13 @@ along each strap under its pad.
 6 Layout
 ========
 
-The picture below is drawn by ``make picture`` from the final DEF of the
-top level, and the bank's picture in section 3 from the bank's. Supply
-nets, fill cells and placement blockages are hidden, and the routed layout
-is dimmed so that the outlines stand out. Each picture is about 2,000 pixels
-on its long side. The spine's buses and the south strip carry most of the
-top's wiring, and the four spine stage fences of each column stand beside
-the bank pin bands.
+The picture below is drawn by ``make picture`` from the routed DEF of the
+top level of release 1.3, and the bank's picture in section 3 from the
+bank's. Supply nets, fill cells and placement blockages are hidden, and the
+routed layout is dimmed so that the outlines stand out. Each picture is
+about 2,000 pixels on its long side. The spine's buses and the south strip
+carry most of the top's wiring, and the four spine stage fences of each
+column stand beside the bank pin bands.
 
 The outlines are taken from the DEF as listed below.
 
