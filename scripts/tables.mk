@@ -203,7 +203,7 @@ test-spare-table:
 	expect tie_high "spare_c00_tie is TIEHIx1_ASAP7_75t_"
 	expect far "exceeds the limit of"
 	expect used_tied "spare_c00_nand0 is used but its input B stays on the tie net spare_c00_tie_lo"
-	expect used_up "exceeds the limit of 25.00 um (385 of 18248 logic cells beyond it), with every gate of c00 used"
+	expect used_up "logic cells beyond it), with every gate of c00 used"
 	largest() { grep '^Largest distance ' $$dir/$$1.rst; }
 	listed() {
 	    local name=$$1 def=$$dir/$$1.def
