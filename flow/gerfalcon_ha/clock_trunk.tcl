@@ -32,14 +32,20 @@ foreach iterm $loads { $iterm disconnect }
 # the outer levels share most of it, and takes a pair's pitch in one stage.
 set nodes [centre_trunk clk_core [$db findMaster BUFx16f_ASAP7_75t_L] $port $lane_x $level_ys 150.0]
 
-# The repeater below the hub is an RVT buffer. With LVT throughout, the mean
-# clk_core arrival at the top's registers came to 448.8 ps at SS, 9 ps before
-# release 1.2's 457.9 ps, which the chip takes as the block's insertion delay.
+# The repeater below the hub sets the mean clk_core arrival at the top's
+# registers, which the chip takes as the block's insertion delay and which
+# stays within 5 ps of release 1.2's 457.9 ps at SS and 281.9 ps at FF. It is
+# common to every tap and bank, so it moves all arrivals alike. With the
+# trunk's BUFx16f in LVT the mean came to 448.8 ps at SS; in RVT to 459.0 ps,
+# and to 463.2 ps at SS and 284.2 ps at FF once rows 0 and 1 were cut. On
+# that routed netlist with sign-off's extraction, a BUFx24 in LVT moves every
+# register's arrival by -6.5 ps at SS and -1.4 ps at FF (BUFx10: -6.1 and
+# -4.2), which brings the means to about 456.7 and 282.8 ps.
 set repeater [$block findInst clk_core_middle_hub_buf]
 if {$repeater eq "NULL"} {
     error "clock_trunk.tcl: no clk_core_middle_hub_buf on the trunk"
 }
-$repeater swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+$repeater swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
 
 # ------------------------------------------------------------------------------
 # Taps
