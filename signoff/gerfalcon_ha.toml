@@ -46,11 +46,14 @@ input_ns = [0.0, 0.09]
 # Hardened bank and memories
 # ------------------------------------------------------------------------------
 
+# The bank is the same layout at both grades; levels reads its run at this
+# grade, so that each bank counts with its power at 900 ps.
 [[macro]]
-name = "dir_bank"
-lef  = "build/dir_bank/views/dir_bank.lef"
-gds  = "build/dir_bank/final/dir_bank.gds"
-lib  = { slow = "build/dir_bank/views/dir_bank_slow.lib", typical = "build/dir_bank/views/dir_bank_typical.lib", fast = "build/dir_bank/views/dir_bank_fast.lib" }
+name   = "dir_bank"
+lef    = "build/dir_bank/views/dir_bank.lef"
+gds    = "build/dir_bank/final/dir_bank.gds"
+lib    = { slow = "build/dir_bank/views/dir_bank_slow.lib", typical = "build/dir_bank/views/dir_bank_typical.lib", fast = "build/dir_bank/views/dir_bank_fast.lib" }
+report = "build/signoff/dir_bank/report.json"
 
 [[macro]]
 name  = "fakeregfile_128x64"
