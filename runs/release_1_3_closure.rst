@@ -127,6 +127,52 @@ the pad of every tap. At the last row the worst path of the top is the
 sideband input epoch_evt_ready into ``u_epoch_ctrl.held``, +17.4 ps at 833
 ps by ``make path-groups-signoff``, against -23.7 ps for release 1.2's top.
 
+2.4 South rows of the top (IR drop)
+-----------------------------------
+
+The first complete IR run of the top at 833 ps, on the layout of commit
+9c425e6, read 2.62% of VDD drop against the top's 2.5%, on ingress flops in
+row 0 at x = 85.8 um. The VDD rail between rows 0 and 1 (y = 0.27 um)
+reached M5 only at x = 1.4 um and from x = 131 um east, because the south
+pins leave no room for via stacks under them, so those cells drew their
+current along 130 um of M1 rail. Rows 0 and 1 are cut with their rails and
+blocked (commit edd8c33): the slack, clock and IR checks at 833 ps then gave
+setup +4.5 ps, hold +14.6 ps and 2.04% of drop.
+
+2.5 Hub repeater of the top's trunk (S3, again)
+-----------------------------------------------
+
+The cut moved every cell of the south rows and with them the trunk's taps:
+the mean clk_core arrival came to 463.2 ps at SS and 284.2 ps at FF, 5.3 ps
+after release 1.2's at SS, and the hand-off check failed on it. The
+repeater below the hub is common to every tap and bank. Timed on that routed
+netlist with sign-off's extraction, with the repeater's cell swapped, the
+mean register arrival moved by:
+
+=============================  ===========  ===========
+Cell below the hub             SS ps        FF ps
+=============================  ===========  ===========
+BUFx16f RVT (commit 9c425e6)   0            0
+BUFx16f LVT                    -11.0        -5.1
+BUFx12f LVT                    -13.2        -7.4
+BUFx10 LVT                     -6.1         -4.2
+BUFx24 LVT                     -6.5         -1.4
+BUFx24 RVT                     +5.1         +4.0
+=============================  ===========  ===========
+
+The figures come from ``flow/common/register_arrivals.tcl``, one timer
+session a corner on sign-off's netlist (``layout/final.v``, with the cell of
+``clk_core_middle_hub_buf`` replaced by ``sed``) and its
+``parasitics/SS.spef`` or ``FF.spef`` of the slack and clock run at 833 ps
+on the layout of commit edd8c33, with the grade's constraints. Its mean
+takes every register clock pin on clk_core, about 33 ps later at SS than
+sign-off's figure, so only the moves are tabled. On the layout of commit
+8b8b526 it gives 490.64 ps at SS and 302.82 ps at FF, -6.2 and -1.3 ps from
+edd8c33's, as the table foresaw. An LVT BUFx24 came nearest release 1.2's figures at both corners and is the
+cell since commit 8b8b526; the tree was built and routed again from the
+placed database, with no change of length or of branch points. Section 3
+gives the figures of that layout.
+
 3. Results at both grades
 =========================
 
