@@ -434,7 +434,8 @@ picture:
 SIGNOFF_DIR := build/signoff
 
 # One layout of each level is built to GDS with its views and signed off at
-# both grades, 900 ps and 833 ps, the two runs of a level side by side. The
+# both grades, 900 ps and 833 ps, the two runs of a level side by side, the
+# bank's while the top is built. The
 # project's own checks then run on sign-off's extraction at each grade. Every
 # step runs, whatever an earlier one gave, and the target fails if any did.
 SIGNOFF_THREADS ?= 6
@@ -442,27 +443,39 @@ SIGNOFF_THREADS ?= 6
 signoff:
 	@failed=()
 	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed+=("$$name"); }
-	# grades LEVEL signs off LEVEL and LEVEL_1200 side by side
-	grades() {
-	    local configs=($$1 $${1}_1200) pids=() index
+	# start_grades LEVEL starts the sign-off of LEVEL and LEVEL_1200 side by
+	# side; end_grades waits for them and prints their verdicts.
+	pids=()
+	configs=()
+	start_grades() {
 	    mkdir -p $(SIGNOFF_DIR)
-	    for config in "$${configs[@]}"; do
+	    for config in $$1 $${1}_1200; do
 	        echo "== signoff_$$config"
 	        signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(SIGNOFF_THREADS) \
 	            > $(SIGNOFF_DIR)/$$config.log 2>&1 &
 	        pids+=($$!)
+	        configs+=($$config)
 	    done
-	    for index in 0 1; do
+	}
+	end_grades() {
+	    local index
+	    for index in "$${!pids[@]}"; do
 	        wait $${pids[$$index]} || failed+=("signoff_$${configs[$$index]}")
 	        grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' $(SIGNOFF_DIR)/$${configs[$$index]}.log
 	    done
+	    pids=()
+	    configs=()
 	}
+	# The bank's runs read only the bank's layout and views, so they run
+	# while the top is built, which reads the views alone.
 	run flow_bank make ci-flow-bank
+	start_grades dir_bank
 	run flow_top  make ci-flow-top
 	run pin_tables make pin-tables
 	run spare_tables make spare-tables
-	grades dir_bank
-	grades gerfalcon_ha
+	end_grades
+	start_grades gerfalcon_ha
+	end_grades
 	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
 	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
 	extraction_1200=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha_1200/layout/final.v
