@@ -62,52 +62,52 @@ within a maximum delay of 4,500 ps. In shift mode it is held at 1.
 
 .. begin generated budgets_top
 
-In func mode the ports have the budgets and the worst slack below, in ps. The
-budgets are the maximum port delays of the sign-off run
+At the base grade in func mode the ports have the budgets and the worst slack
+below, in ps. The budgets are the maximum port delays of the sign-off run
 (build/signoff/gerfalcon_ha/timing/func/SS/effective.sdc), and the slack comes
-from the flat timing logs build/flat_checks/func_SS.log and func_FF.log,
-written by make signoff, flat timing on the sign-off extraction of
-build/signoff/gerfalcon_ha.
+from the flat timing logs build/flat_checks/base/func_SS.log and func_FF.log,
+written by make flat-timing on the sign-off extraction on the top netlist
+build/signoff/gerfalcon_ha/layout/final.v.
 
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
-mesh ports      ``mesh_*``                     in   clk_core                  360        193.4        15.1  -
-mesh ports      ``mesh_*``                     out  clk_core                  360        217.2        70.0  -
-epoch sideband  ``epoch_*``                    in   clk_core                  495         43.5        23.4  -
-epoch sideband  ``epoch_*``                    out  clk_core                  495        131.9        91.6  -
-register port   ``reg_*``                      in   clk_reg                 4,500      4,831.4        42.7  -
-register port   ``reg_*``                      out  clk_reg                 4,500      5,135.7        89.6  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        22.2  no setup check
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       115.7  no setup check
-scan enable     ``scan_en``                    in   clk_core                   90        134.5        57.8  max delay 4,500 to clk_reg, no hold check to clk_reg
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        845.3   not timed  max delay 900, no hold check
+mesh ports      ``mesh_*``                     in   clk_core                  360        153.8         7.7  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        223.8        72.9  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495         91.4         8.0  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        195.8        77.2  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,587.2        40.7  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,140.5        90.1  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        17.9  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       120.0  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90        113.8        55.4  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        819.0   not timed  max delay 900, no hold check
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 
-In shift mode the ports have the budgets and the worst slack below, in ps. The
-budgets are the maximum port delays of the sign-off run
+At the base grade in shift mode the ports have the budgets and the worst slack
+below, in ps. The budgets are the maximum port delays of the sign-off run
 (build/signoff/gerfalcon_ha/timing/shift/SS/effective.sdc), and the slack
-comes from the flat timing logs build/flat_checks/shift_SS.log and
-shift_FF.log, written by make signoff, flat timing on the sign-off extraction
-of build/signoff/gerfalcon_ha.
+comes from the flat timing logs build/flat_checks/base/shift_SS.log and
+shift_FF.log, written by make flat-timing on the sign-off extraction on the
+top netlist build/signoff/gerfalcon_ha/layout/final.v.
 
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
-mesh ports      ``mesh_*``                     in   clk_core            4,000      5,655.9        13.5  -
-mesh ports      ``mesh_*``                     out  clk_core            4,000      5,674.6        71.6  -
-epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,141.0        21.8  -
-epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,224.3        93.3  -
-register port   ``reg_*``                      in   clk_reg             4,500      4,831.4        42.7  -
-register port   ``reg_*``                      out  clk_reg             4,500      5,135.7        89.6  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,651.2        21.1  -
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,358.5       117.3  -
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,618.9         7.8  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,678.7        72.8  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.5         8.0  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,285.8        77.2  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,587.2        40.7  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,140.5        90.1  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,263.0        17.9  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,270.0       125.6  -
 scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        845.3   not timed  max delay 900, no hold check
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        752.0   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 
-The worst slack of the whole design is 29.9 ps for setup and 10.6 ps for hold
-in func mode, and 169.6 ps and 10.6 ps in shift mode.
+At the base grade the worst slack of the whole design is 91.4 ps for setup and
+7.7 ps for hold in func mode, and 113.7 ps and 7.8 ps in shift mode.
 
 Every port has a minimum delay of 0 ps in both modes.
 
@@ -117,6 +117,55 @@ Every port has a minimum delay of 0 ps in both modes.
 -----------------
 
 .. begin generated budgets_top_1200
+
+At the 1.2 GHz grade in func mode the ports have the budgets and the worst
+slack below, in ps. The budgets are the maximum port delays of the sign-off
+run (build/signoff/gerfalcon_ha_1200/timing/func/SS/effective.sdc), and the
+slack comes from the flat timing logs build/flat_checks/1200/func_SS.log and
+func_FF.log, written by make flat-timing on the sign-off extraction on the top
+netlist build/signoff/gerfalcon_ha_1200/layout/final.v.
+
+==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
+Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
+==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
+mesh ports      ``mesh_*``                     in   clk_core                  360         86.8         7.7  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        156.8        72.9  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495         24.4         8.0  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        128.8        77.2  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,587.2        40.7  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,140.5        90.1  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        17.9  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       120.0  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90         46.8        55.4  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        752.0   not timed  max delay 833, no hold check
+==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
+
+At the 1.2 GHz grade in shift mode the ports have the budgets and the worst
+slack below, in ps. The budgets are the maximum port delays of the sign-off
+run (build/signoff/gerfalcon_ha_1200/timing/shift/SS/effective.sdc), and the
+slack comes from the flat timing logs build/flat_checks/1200/shift_SS.log and
+shift_FF.log, written by make flat-timing on the sign-off extraction on the
+top netlist build/signoff/gerfalcon_ha_1200/layout/final.v.
+
+==============  =============================  ===  =================  ======  ===========  ==========  ============================
+Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
+==============  =============================  ===  =================  ======  ===========  ==========  ============================
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,618.9         7.8  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,678.7        72.8  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.5         8.0  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,285.8        77.2  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,587.2        40.7  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,140.5        90.1  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,263.0        17.9  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,270.0       125.6  -
+scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        752.0   not timed  max delay 833, no hold check
+==============  =============================  ===  =================  ======  ===========  ==========  ============================
+
+At the 1.2 GHz grade the worst slack of the whole design is 24.4 ps for setup
+and 7.7 ps for hold in func mode, and 113.7 ps and 7.8 ps in shift mode.
+
+Every port has a minimum delay of 0 ps in both modes.
 
 .. end generated budgets_top_1200
 
@@ -167,9 +216,10 @@ uncertainty, and the port clock check bounds that skew in every instance.
 
 .. begin generated budgets_bank
 
-The bank has one set of budgets for all eight instances, given below in ps.
-The outside budget is the maximum port delay of the spine ports in the bank's
-sign-off run (build/signoff/dir_bank/timing/func/SS/effective.sdc and
+At the base grade the bank has one set of budgets for all eight instances,
+given below in ps. The outside budget is the maximum port delay of the spine
+ports in the bank's sign-off run
+(build/signoff/dir_bank/timing/func/SS/effective.sdc and
 build/signoff/dir_bank/timing/shift/SS/effective.sdc), and the inside budget
 is the limit that flat timing applies.
 
@@ -180,53 +230,55 @@ outside  spine stage flop and the wire to or from the bank pin   550  6,111
 inside   bank pin and its flop                                   325  3,611
 =======  =====================================================  ====  =====
 
-In func mode each instance used the outside and inside delays below at SS, in
-ps, counted from the mean clock arrival at its registers. Each figure is the
-worst of the group's pins. They come from build/flat_checks/func_SS.log,
-written by make signoff, flat timing on the sign-off extraction of
-build/signoff/gerfalcon_ha.
+At the base grade in func mode each instance used the outside and inside
+delays below at SS, in ps, counted from the mean clock arrival at its
+registers. Each figure is the worst of the group's pins. They come from
+build/flat_checks/base/func_SS.log, written by make flat-timing on the
+sign-off extraction on the top netlist
+build/signoff/gerfalcon_ha/layout/final.v.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       438.7    167.5   214.0    166.3   237.9    109.5   220.2     82.4   263.2
-u_bank_1       436.7    178.5   188.4    196.7   235.9    111.6   215.6    114.1   263.5
-u_bank_2       434.4    249.0   225.9    227.2   243.4    133.5   215.2    109.8   259.9
-u_bank_3       433.0    217.3   220.3    223.2   243.7    131.6   217.7    117.6   258.7
-u_bank_4       428.0    219.6   225.0    201.4   242.2    116.2   216.3    104.7   262.0
-u_bank_5       443.0    199.4   189.9    188.2   242.4    134.3   216.8    136.7   262.6
-u_bank_6       421.1    225.4   214.1    226.1   237.2    111.6   214.7     96.8   261.1
-u_bank_7       439.7    191.3   190.2    205.5   238.6    124.3   215.7    113.5   258.2
+u_bank_0       454.5    168.4   224.0    166.5   215.2    109.8   199.3    111.2   225.3
+u_bank_1       467.6    162.7   200.2    148.6   214.4    104.4   201.6    119.6   223.6
+u_bank_2       459.1    244.5   237.1    225.1   221.9    144.0   195.5    131.6   217.1
+u_bank_3       458.1    212.5   217.4    221.9   221.3    137.6   193.5    125.4   216.9
+u_bank_4       456.8    226.2   232.3    212.5   219.3    138.1   193.3    134.8   220.4
+u_bank_5       454.4    220.9   231.6    200.1   219.0    127.4   195.7    115.0   217.9
+u_bank_6       453.6    222.0   228.2    224.0   215.4    116.3   194.5     99.1   220.3
+u_bank_7       449.0    231.2   231.1    228.2   217.5    124.6   194.2    102.4   220.7
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 249.0 ps
-(u_bank_2, ``req_*``), 45% of 550 ps, and the largest inside use is 263.5 ps
-(u_bank_1, ``sts_*``), 81% of 325 ps.
+Every figure is within its budget. The largest outside use is 244.5 ps
+(u_bank_2, ``req_*``), 44% of 550 ps, and the largest inside use is 237.1 ps
+(u_bank_2, ``req_*``), 73% of 325 ps.
 
-In shift mode each instance used the outside and inside delays below at SS, in
-ps, counted from the mean clock arrival at its registers. Each figure is the
-worst of the group's pins. They come from build/flat_checks/shift_SS.log,
-written by make signoff, flat timing on the sign-off extraction of
-build/signoff/gerfalcon_ha.
+At the base grade in shift mode each instance used the outside and inside
+delays below at SS, in ps, counted from the mean clock arrival at its
+registers. Each figure is the worst of the group's pins. They come from
+build/flat_checks/base/shift_SS.log, written by make flat-timing on the
+sign-off extraction on the top netlist
+build/signoff/gerfalcon_ha/layout/final.v.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       435.3    170.8   210.6    169.6   234.5    106.2   223.6     79.0   266.5
-u_bank_1       433.3    181.9   185.0    200.1   232.6    108.2   218.9    110.7   266.8
-u_bank_2       431.0    252.3   222.6    230.6   240.0    130.1   218.6    106.4   263.2
-u_bank_3       429.6    220.7   216.9    226.5   240.3    128.3   221.1    114.2   262.1
-u_bank_4       424.7    222.9   221.7    204.8   238.9    112.9   219.6    101.4   265.3
-u_bank_5       439.6    202.8   186.5    191.6   239.0    130.9   220.1    133.4   265.9
-u_bank_6       417.8    228.8   210.8    229.5   233.9    108.2   218.1     93.4   264.5
-u_bank_7       436.3    194.6   186.8    208.9   235.3    121.0   219.0    110.1   261.5
+u_bank_0       452.5    170.5   221.9    168.6   213.2    107.7   201.3    109.1   227.4
+u_bank_1       465.6    164.8   198.2    150.7   212.4    102.4   203.7    117.5   225.6
+u_bank_2       457.0    246.6   235.1    227.1   219.8    141.9   197.6    129.6   219.2
+u_bank_3       456.0    214.6   215.3    223.9   219.2    135.5   195.6    123.3   218.9
+u_bank_4       454.8    228.2   230.3    214.6   217.3    136.0   195.4    132.8   222.5
+u_bank_5       452.3    223.0   229.6    202.2   216.9    125.4   197.7    112.9   219.9
+u_bank_6       451.5    224.1   226.2    226.1   213.3    114.3   196.6     97.0   222.4
+u_bank_7       447.0    233.3   229.1    230.2   215.4    122.5   196.2    100.3   222.8
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 252.3 ps
-(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 266.8 ps
-(u_bank_1, ``sts_*``), 7% of 3,611 ps.
+Every figure is within its budget. The largest outside use is 246.6 ps
+(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 235.1 ps
+(u_bank_2, ``req_*``), 7% of 3,611 ps.
 
-Hold at FF through the bank ports has a worst slack of 36.0 ps (u_bank_7
+Hold at FF through the bank ports has a worst slack of 24.0 ps (u_bank_3
 outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank
@@ -235,6 +287,71 @@ outputs, func mode), from the FF logs of the same run.
 ----------------------------------------
 
 .. begin generated budgets_bank_1200
+
+At the 1.2 GHz grade the bank has one set of budgets for all eight instances,
+given below in ps. The outside budget is the maximum port delay of the spine
+ports in the bank's sign-off run
+(build/signoff/dir_bank_1200/timing/func/SS/effective.sdc and
+build/signoff/dir_bank_1200/timing/shift/SS/effective.sdc), and the inside
+budget is the limit that flat timing applies.
+
+=======  =====================================================  ====  =====
+Side     Covers                                                 func  shift
+=======  =====================================================  ====  =====
+outside  spine stage flop and the wire to or from the bank pin   483  6,111
+inside   bank pin and its flop                                   325  3,611
+=======  =====================================================  ====  =====
+
+At the 1.2 GHz grade in func mode each instance used the outside and inside
+delays below at SS, in ps, counted from the mean clock arrival at its
+registers. Each figure is the worst of the group's pins. They come from
+build/flat_checks/1200/func_SS.log, written by make flat-timing on the
+sign-off extraction on the top netlist
+build/signoff/gerfalcon_ha_1200/layout/final.v.
+
+========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
+Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
+========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
+u_bank_0       454.5    168.4   224.0    166.5   215.2    109.8   199.3    111.2   225.3
+u_bank_1       467.6    162.7   200.2    148.6   214.4    104.4   201.6    119.6   223.6
+u_bank_2       459.1    244.5   237.1    225.1   221.9    144.0   195.5    131.6   217.1
+u_bank_3       458.1    212.5   217.4    221.9   221.3    137.6   193.5    125.4   216.9
+u_bank_4       456.8    226.2   232.3    212.5   219.3    138.1   193.3    134.8   220.4
+u_bank_5       454.4    220.9   231.6    200.1   219.0    127.4   195.7    115.0   217.9
+u_bank_6       453.6    222.0   228.2    224.0   215.4    116.3   194.5     99.1   220.3
+u_bank_7       449.0    231.2   231.1    228.2   217.5    124.6   194.2    102.4   220.7
+========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
+
+Every figure is within its budget. The largest outside use is 244.5 ps
+(u_bank_2, ``req_*``), 51% of 483 ps, and the largest inside use is 237.1 ps
+(u_bank_2, ``req_*``), 73% of 325 ps.
+
+At the 1.2 GHz grade in shift mode each instance used the outside and inside
+delays below at SS, in ps, counted from the mean clock arrival at its
+registers. Each figure is the worst of the group's pins. They come from
+build/flat_checks/1200/shift_SS.log, written by make flat-timing on the
+sign-off extraction on the top netlist
+build/signoff/gerfalcon_ha_1200/layout/final.v.
+
+========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
+Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
+========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
+u_bank_0       452.5    170.5   221.9    168.6   213.2    107.7   201.3    109.1   227.4
+u_bank_1       465.6    164.8   198.2    150.7   212.4    102.4   203.7    117.5   225.6
+u_bank_2       457.0    246.6   235.1    227.1   219.8    141.9   197.6    129.6   219.2
+u_bank_3       456.0    214.6   215.3    223.9   219.2    135.5   195.6    123.3   218.9
+u_bank_4       454.8    228.2   230.3    214.6   217.3    136.0   195.4    132.8   222.5
+u_bank_5       452.3    223.0   229.6    202.2   216.9    125.4   197.7    112.9   219.9
+u_bank_6       451.5    224.1   226.2    226.1   213.3    114.3   196.6     97.0   222.4
+u_bank_7       447.0    233.3   229.1    230.2   215.4    122.5   196.2    100.3   222.8
+========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
+
+Every figure is within its budget. The largest outside use is 246.6 ps
+(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 235.1 ps
+(u_bank_2, ``req_*``), 7% of 3,611 ps.
+
+Hold at FF through the bank ports has a worst slack of 24.0 ps (u_bank_3
+outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank_1200
 
