@@ -301,12 +301,12 @@ N2    The bank's final and hand-off DEF   medium    The patched bank's DEF is wr
       could use M5 where the database
       forbids it.
 
-N3    Top setup fell from +47.1 to +31.7  medium    Closed in release 1.3: every flop   Closed. Sideband setup in the
-      ps on the path from                           that the sideband inputs reach      sign-off runs of release 1.3,
-      epoch_cmd_valid into                          takes them through one or two       given with its run in section
-      u_epoch_ctrl.command_ready. Its               gates, with the rest of its next    6 (S1)
-      data path is 15.4 ps longer and               value decoded from flops
-      holds a 46 ps hold buffer, and a              beforehand (section 6, S1).
+N3    Top setup fell from +47.1 to +31.7  medium    Closed in release 1.3: every flop   Closed. The top's worst setup,
+      ps on the path from                           that the sideband inputs reach      a sideband input, is +94.4 ps
+      epoch_cmd_valid into                          takes them through one or two       at 900 ps and +27.4 ps at 833
+      u_epoch_ctrl.command_ready. Its               gates, with the rest of its next    ps at SS (signoff:gerfalcon_ha
+      data path is 15.4 ps longer and               value decoded from flops            and signoff:gerfalcon_ha_1200,
+      holds a 46 ps hold buffer, and a              beforehand (section 6, S1).         layout of commit 8b8b526)
       trial layout of the same RTL gave
       +52.3 ps, so the margin rests on
       where hold repair lands.
@@ -447,8 +447,10 @@ S2    An update prepared at S3 as a       high      S3 prepares no value. The ba
 S3    Cutting the clock trunk's           medium    The mean clk_core arrival stays     hand-off check 'mean arrival'
       insertion delay moves the block's             within 5 ps of release 1.2's at SS  (457.9 ps at SS and 281.9 ps
       mean arrival, from which every                and FF. The trunk keeps its         at FF, 5 ps), failed by a
-      port delay counts and at which the            length, and its RVT hub repeater    reference 20 ps off in make
-      chip clocks the facing registers.             sets the mean.                      test-check-handoff
+      port delay counts and at which the            length, and the hub's repeater      reference 20 ps off in make
+      chip clocks the facing registers.             sets the mean.                      test-check-handoff; 457.4 ps
+                                                                                        and 283.1 ps on the layout of
+                                                                                        commit 8b8b526
 
 S4    No sign-off runs the unsupported    medium    The bank's design file adds the     bench and mutant checks of
       opcodes once the ECO configuration            unsupported run as its twelfth, at  dir_bank and dir_bank_1200
@@ -458,5 +460,5 @@ S5    The locked bench is release 1.2's   low       The fold-in is the first com
       patched copy, so every landing                release 1.3; release 1.2 is judged  commit, and a lock check of a
       before the fold-in, and every                 against the lock of its day, the    clean checkout of 2da0bfb
       sign-off of a release 1.2                     two limits files that its commit    against its own two limits
-      checkout, fails the lock.                     holds.                              files (run record, section 6)
+      checkout, fails the lock.                     holds.                              files (run record, section 4)
 ====  ==================================  ========  ==================================  ==============================

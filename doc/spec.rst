@@ -1350,7 +1350,7 @@ handshake moves by a cycle (design review S1).
 
 In the bank, a leaf parent of the tree that a memory clock buffer loads is
 an x4 cell at least, and the tree's cells are kept out of timing repair.
-At the top, the repeater below the trunk's hub is an RVT buffer, which sets
+At the top, the repeater below the trunk's hub is an LVT BUFx24, which sets
 the mean clk_core arrival at the top's registers to release 1.2's within
 5 ps at SS and FF (457.9 ps and 281.9 ps), since the chip clocks the
 facing registers at that arrival (design review S3). The hand-off check
