@@ -32,16 +32,32 @@ dir_bank_1200,wire_length_um,164357
 gerfalcon_ha,bench_latency_cycles,11
 gerfalcon_ha,bench_latency_spread_cycles,0
 gerfalcon_ha,bench_lookups_per_cycle,3.254
-gerfalcon_ha,cell_area_um2,3195.15
-gerfalcon_ha,core_area_um2,139649
+gerfalcon_ha,cell_area_um2,3319.21
+gerfalcon_ha,core_area_um2,139508
 gerfalcon_ha,die_area_um2,139649
 gerfalcon_ha,excepted_endpoints,752
 gerfalcon_ha,exceptions,17
-gerfalcon_ha,hold_slack_ns,0.017262
-gerfalcon_ha,max_delays_ns,5.4
+gerfalcon_ha,hold_slack_ns,0.014929
+gerfalcon_ha,max_delays_ns,6.233
 gerfalcon_ha,period_ns,0.9
-gerfalcon_ha,power_mw,835.263
-gerfalcon_ha,setup_slack_ns,0.03172
-gerfalcon_ha,synth_cells,12682
+gerfalcon_ha,power_mw,836.545
+gerfalcon_ha,setup_slack_ns,0.094358
+gerfalcon_ha,synth_cells,13935
 gerfalcon_ha,timed_endpoints,24656
-gerfalcon_ha,wire_length_um,418177
+gerfalcon_ha,wire_length_um,427360
+gerfalcon_ha_1200,bench_latency_cycles,11
+gerfalcon_ha_1200,bench_latency_spread_cycles,0
+gerfalcon_ha_1200,bench_lookups_per_cycle,3.254
+gerfalcon_ha_1200,cell_area_um2,3319.21
+gerfalcon_ha_1200,core_area_um2,139508
+gerfalcon_ha_1200,die_area_um2,139649
+gerfalcon_ha_1200,excepted_endpoints,752
+gerfalcon_ha_1200,exceptions,17
+gerfalcon_ha_1200,hold_slack_ns,0.014929
+gerfalcon_ha_1200,max_delays_ns,5.333
+gerfalcon_ha_1200,period_ns,0.833
+gerfalcon_ha_1200,power_mw,902.813
+gerfalcon_ha_1200,setup_slack_ns,0.027358
+gerfalcon_ha_1200,synth_cells,13935
+gerfalcon_ha_1200,timed_endpoints,24656
+gerfalcon_ha_1200,wire_length_um,427360
