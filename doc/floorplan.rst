@@ -29,14 +29,18 @@ outlines are given below.
 ============  ==================  ======================  ================  ==============
 Level         Outline             Core                    Signal routing    Supply layers
 ============  ==================  ======================  ================  ==============
-gerfalcon_ha  262.548 x 531.9     the whole die           M2 to M7          M1, M2, M5 to M9
+gerfalcon_ha  262.548 x 531.9     y = 0.54 to 531.9,      M2 to M7          M1, M2, M5 to M9
+                                  4,862 sites wide
 dir_bank      89.1 x 120.42       y = 0.27 to 120.15,     M2 to M5          M1, M2, M5
                                   1,650 sites x 444 rows
 ============  ==================  ======================  ================  ==============
 
-Rows are 0.27 µm tall and sites 0.054 µm wide at both levels. The bank's
-abstract blocks M1 to M5 over its whole outline, so the top's signal wires
-cross a bank on M6 and M7 alone.
+Rows are 0.27 µm tall and sites 0.054 µm wide at both levels. The top's
+rows 0 and 1, from y = 0 to 0.54 along the south edge, are cut with their
+rails and blocked, because the south pins leave no room for the via stacks
+that would join their VDD rail to M5. The bank's abstract blocks M1 to M5
+over its whole outline, so the top's signal wires cross a bank on M6 and M7
+alone.
 
 2 Top level
 ===========
@@ -87,12 +91,14 @@ channels in a column    both columns           150.42 to 156.432,      6.012 tal
 The banks abut the spine. The margins are 2.16 µm at the west and east
 edges and 2.184 µm at the north edge. Placement blockages cover x = 0 to
 91.26 and x = 171.288 to 262.548 from y = 30.0 to the north edge, so no cell
-stands beside or between the banks of a column. The clock and scan enable
-trunks run up a lane at x = 149.3, between the TSV field and the east spine
-stage fences. The clk_core trunk is fed at a hub midway up the lane, and the
-repeater below the hub (clk_core_middle_hub_buf, placed at x = 149.256 and
-y = 121.23) is the RVT cell BUFx16f_ASAP7_75t_R. It sets the mean clk_core
-arrival at the top's registers (Gerfalcon-HA specification, section 13.3).
+stands beside or between the banks of a column, and across the whole width
+from y = 0 to 0.54. The clock and scan enable trunks run up a lane at
+x = 149.3, between the TSV field and the east spine stage fences. The
+clk_core trunk is fed at a hub midway up the lane, and the repeater below
+the hub (clk_core_middle_hub_buf, placed with its origin at
+x = 149.31 and y = 120.69) is the LVT cell BUFx24_ASAP7_75t_L. It sets the
+mean clk_core arrival at the top's registers (Gerfalcon-HA specification,
+section 13.3).
 
 2.3 Fences
 ----------
@@ -141,17 +147,16 @@ overlaps the field.
 =====  ======================================  ==========================
 Layer  Signal nets with wire in the field      Supply straps across it
 =====  ======================================  ==========================
-M5     252                                     14
-M6     200                                     27
-M7     118                                     14
+M5     239                                     14
+M6     184                                     27
+M7     126                                     14
 M8     none                                    8
 M9     none                                    7
 =====  ======================================  ==========================
 
-Three of the M7 nets (net4657, net4714 and net5343) run along the field's
-west edge at x = 101.264 and enter it by 6 nm, and net5343 enters it on M6
-by the same 6 nm. The counts are taken from the top's final DEF of release
-1.3.
+One of the M7 nets, net5565, runs along the field's west edge at
+x = 101.264 and enters it by 6 nm, and it enters it on M6 by the same 6 nm.
+The counts are taken from the top's final DEF of release 1.3.
 
 The field lies in front of u_bank_2's pin band. That bank's wires leave
 through fence 2, between the field and the west column.
@@ -219,7 +224,7 @@ spine                      36        wherever a logic cell was farther than
                                      22 µm from a cluster at the clock tree step
 =========================  ========  ==========================================
 
-No logic cell of the routed top lies farther than 21.94 µm from a cluster.
+No logic cell of the routed top lies farther than 21.79 µm from a cluster.
 Every spare flop of the top hangs on the clk_core tree in this layout, and
 none on clk_reg.
 
@@ -292,8 +297,8 @@ The top's grid is given below in the same way.
 =====  ================  =====  ==============  ==================  ====================================
 Layer  Direction         Width  Pitch per rail  First VSS, VDD      Extent
 =====  ================  =====  ==============  ==================  ====================================
-M1     rails on rows     0.018  0.54            y = 0, 0.27         the rows of the spine and south strip
-M2     rails on rows     0.018  0.54            y = 0, 0.27         as M1
+M1     rails on rows     0.018  0.54            y = 0.54, 0.81      the rows of the spine and south strip
+M2     rails on rows     0.018  0.54            y = 0.54, 0.81      as M1
 M5     vertical straps   0.12   5.4             x = 1.2, 1.392      the spine, the south strip, the edge
                                                                     margins and the channels between banks
 M6     horizontal        0.288  2.7             y = 1.2, 2.55       the whole die, over the banks

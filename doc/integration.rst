@@ -66,8 +66,8 @@ sign-off runs of the top give the same figures.
 =========  =========  ======================  ======================  ======================
 Clock      Registers  SS mean (range)         TT mean (range)         FF mean (range)
 =========  =========  ======================  ======================  ======================
-clk_core   4,582      459.0 (442.9 to 469.8)  346.3 (336.6 to 354.6)  281.4 (272.7 to 292.0)
-clk_reg    74         175.1 (174.2 to 176.6)  122.1 (121.2 to 123.5)  93.2 (92.4 to 94.7)
+clk_core   4,582      457.4 (448.1 to 468.9)  346.5 (340.0 to 356.4)  283.1 (274.5 to 295.3)
+clk_reg    74         173.4 (172.3 to 174.5)  121.8 (120.3 to 122.9)  93.7 (92.0 to 94.9)
 =========  =========  ======================  ======================  ======================
 
 The clk_core count includes the spare flops, which hang on the same tree.
@@ -77,26 +77,29 @@ The registers behind the top's ports arrive as below.
 ===============  ===========================  =========  ================  ================
 Ports            Registers                    Count      SS                FF
 ===============  ===========================  =========  ================  ================
-mesh_req*        mesh ingress units           1,540      447.6 to 463.6    275.3 to 291.9
-mesh_rsp*        response crossbar egress     244        447.8 to 463.6    275.5 to 292.0
-epoch_*          epoch controller             64         450.4 to 467.5    278.1 to 288.6
-reg_*            register port                74         174.2 to 176.6    92.4 to 94.7
+mesh_req*        mesh ingress units           1,540      448.1 to 465.0    280.0 to 295.3
+mesh_rsp*        response crossbar egress     244        448.4 to 464.5    279.0 to 294.7
+epoch_*          epoch controller             64         451.2 to 458.4    278.1 to 285.3
+reg_*            register port                74         172.3 to 174.5    92.0 to 94.9
 ===============  ===========================  =========  ================  ================
 
 Every port delay of the block counts from the mean arrival of its clock.
 The chip's tree must therefore treat the block's clk_core pin as a sink
-with an insertion delay of 459.0 ps at SS and 281.4 ps at FF, and clock its
+with an insertion delay of 457.4 ps at SS and 283.1 ps at FF, and clock its
 own registers that face the block at that mean. These are release 1.2's
 457.9 ps and 281.9 ps within the 5 ps that the hand-off check allows
 (Gerfalcon-HA specification, section 13.3), so a chip tree built for
-release 1.2 can stay as it is. The delay changes by 177.6 ps between SS and
+release 1.2 can stay as it is. The delay changes by 174.3 ps between SS and
 FF, so a chip tree that is balanced at one corner is offset at the other by
 the difference between its own change and the block's. Timing must be
 closed at both corners with the numbers of the hand-off constraints
-(section 10). The same holds for clk_reg with 175.1 ps at SS and 93.2 ps at
-FF, which is 3.3 ps and 3.0 ps earlier than release 1.2's.
+(section 10). The same holds for clk_reg with 173.4 ps at SS and 93.7 ps at
+FF, which is 5.0 ps and 2.5 ps earlier than release 1.2's.
 
-The top's clk_core registers lie within 26.4 ps of each other at SS.
+The top's clk_core registers lie within 20.8 ps of each other at SS. Those
+behind the ports lie within 11.5 ps of the mean at SS and 12.2 ps at FF,
+against the 5% of the clk_core period (41.65 ps at 833 ps) that sign-off's
+clock check allows.
 
 2.3 Clocks at the banks
 -----------------------
@@ -111,9 +114,25 @@ which the bank's budgets bound by the 25 ps of setup uncertainty
 the bank's own sign-off runs its registers lie 207.4 ps behind its clock
 pin at SS and 113.6 ps at FF.
 
-The mean register arrival of each bank and the worst skew across each bank
-boundary are not given, because flat timing and the port clock check had
-not run on the layouts of release 1.3 when this note was written.
+The mean register arrival and the worst skew of each bank are given below.
+The skew is the largest of the launching and capturing pairs at SS and at
+FF, of either sign.
+
+=========  ==========================  ==================
+Bank       Mean register arrival, SS   Worst skew, SS/FF
+=========  ==========================  ==================
+u_bank_0   454.5                       10.7 / 10.0
+u_bank_1   467.6                       16.7 / 4.9
+u_bank_2   459.1                       16.3 / 19.7
+u_bank_3   458.1                       16.7 / 16.9
+u_bank_4   456.8                       5.9 / 9.7
+u_bank_5   454.4                       7.6 / 11.8
+u_bank_6   453.6                       15.7 / 14.8
+u_bank_7   449.0                       19.7 / 18.4
+=========  ==========================  ==================
+
+The mean arrivals of the banks differ by up to 18.6 ps, and every bank
+keeps its worst skew within the 25 ps at both corners.
 
 3 Resets
 ========
@@ -150,8 +169,8 @@ mode at SS is given below.
 ===========  ==============  ==============
 Reset        900 ps grade    833 ps grade
 ===========  ==============  ==============
-rst_core_n   +872.3          +805.3
-rst_reg_n    +823.3          +756.3
+rst_core_n   +873.4          +806.4
+rst_reg_n    +819.0          +752.0
 ===========  ==============  ==============
 
 4 Register port crossing
@@ -212,9 +231,9 @@ In shift mode scan_en is held at 1 and both clocks run at 10 ns. scan_en
 is then a constant, and the timing of its change lies in functional mode.
 There it has an input delay of 90 ps against the mean arrival of clk_core,
 so that it reaches every scan flop and every bank's scan_en pin within the
-clk_core cycle. Its setup slack at SS is +132.0 ps at the base grade and
-+65.0 ps at the 1.2 GHz grade, and its hold slack at FF is +64.2 ps at
-both. scan_en must change only with both clocks at the shift period.
+clk_core cycle. Its setup slack at SS is +116.7 ps at the base grade and
++49.7 ps at the 1.2 GHz grade, and its hold slack at FF is +62.8 ps at
+both, each at the scan_en pin of a bank. scan_en must change only with both clocks at the shift period.
 
 The chain ports are timed in shift mode with 4.0 ns outside, 40% of the
 period, for every chain. In functional mode the clk_core chain ports keep
@@ -235,16 +254,20 @@ at the base grade and over 9,531 ns at the 1.2 GHz grade, whose clk_core
 the power check measured at 834 ps. The results are given below, with the
 current of each rail at 0.7 V.
 
-================  =======  ==========  ================  ================
-Level             Grade    Power       Of it, memories   Current per rail
-================  =======  ==========  ================  ================
-dir_bank          900 ps   102.9 mW    98.4 mW           147 mA
-dir_bank          833 ps   111.1 mW    106.2 mW          159 mA
-================  =======  ==========  ================  ================
+================  =======  ============  ================  ================
+Level             Grade    Power         Of it, memories   Current per rail
+================  =======  ============  ================  ================
+dir_bank          900 ps   102.9 mW      98.4 mW           147 mA
+dir_bank          833 ps   111.1 mW      106.2 mW          159 mA
+gerfalcon_ha      900 ps   836.5 mW      786.9 mW          1,195 mA
+gerfalcon_ha      833 ps   902.8 mW      849.4 mW          1,290 mA
+================  =======  ============  ================  ================
 
-The top's power, and with it the block's current and power density, is
-not given. It comes from the top's sign-off runs, which had not written
-their reports when this note was written.
+The current of a rail is the power over the 0.7 V supply, for the block at
+the 1.2 GHz grade 902.8 mW / 0.7 V = 1,290 mA. The top's run counts each bank with the
+power of the bank's run at the same grade. At the 1.2 GHz grade the eight
+banks take 888.4 mW of the block's 902.8 mW and the top's own cells
+14.4 mW, of which 0.0066 mW is leakage.
 
 6.2 Bumps and supply
 --------------------
@@ -252,14 +275,16 @@ their reports when this note was written.
 The block is supplied through the bump array of the Gerfalcon-HA floorplan
 note, section 5. Chip integration must provide a pad 16 µm square at every
 bump, over the M9 straps of its rail, because the pads are not drawn in
-the block's layout. The rails are given below.
+the block's layout. The rails are given below, with the mean current a bump
+at each grade. It is the rail's current of section 6.1 over the rail's
+bumps, for VDD at the 1.2 GHz grade 1,290 mA / 91 = 14.2 mA.
 
-=====  =====  =========================  ================  ========================
-Rail   Bumps  First bump                 Pitch on a rail   Mean current a bump
-=====  =====  =========================  ================  ========================
-VDD    91     (11.274, 15.95)            40 µm             not available
-VSS    78     (31.274, 35.95)            40 µm             not available
-=====  =====  =========================  ================  ========================
+=====  =====  =========================  ================  ============  ============
+Rail   Bumps  First bump                 Pitch on a rail   900 ps grade  833 ps grade
+=====  =====  =========================  ================  ============  ============
+VDD    91     (11.274, 15.95)            40 µm             13.1 mA       14.2 mA
+VSS    78     (31.274, 35.95)            40 µm             15.3 mA       16.5 mA
+=====  =====  =========================  ================  ============  ============
 
 In the DEF the VDD and VSS pins are the ends of the M9 straps at the
 north and south edges.
@@ -278,14 +303,25 @@ Level         Grade    VDD              VSS              Share
 ============  =======  ===============  ===============  =====
 dir_bank      900 ps   0.43% (2.98 mV)  0.38% (2.67 mV)  0.5%
 dir_bank      833 ps   0.46% (3.21 mV)  0.41% (2.88 mV)  0.5%
+gerfalcon_ha  900 ps   1.89% (13.2 mV)  1.81% (12.7 mV)  2.5%
+gerfalcon_ha  833 ps   2.04% (14.3 mV)  1.95% (13.7 mV)  2.5%
 ============  =======  ===============  ===============  =====
 
 The bank's worst points are its memory clock buffers, clkbuf_memory_2 on
-VDD and clkbuf_memory_6 on VSS, at both grades. The top's drops, and with
-them the sums against the 3% limit, are not given, because the top's
-sign-off runs had not written their reports. The top's run loads each bank
-at its M5 pins and so counts the drop along them a second time, so the sum
-of the two levels is on the safe side.
+VDD and clkbuf_memory_6 on VSS, at both grades. The top's worst points lie
+on the bank pins, on u_bank_0 at (67.534, 90.209) for VDD and on u_bank_5
+at (195.423, 343.074) for VSS. The sums of the two levels against the 3%
+limit are given below.
+
+=======  ========  ========
+Grade    VDD       VSS
+=======  ========  ========
+900 ps   2.31%     2.19%
+833 ps   2.50%     2.36%
+=======  ========  ========
+
+The top's run loads each bank at its M5 pins and so counts the drop along
+them a second time, so the sum of the two levels is on the safe side.
 
 7 Port timing
 =============
@@ -313,26 +349,43 @@ Gerfalcon-HA port budgets tabulates the slack at each port from flat
 timing at each grade. The top's sign-off runs give the worst slacks below in
 func mode, setup at SS and hold at FF.
 
-=====================  ============  ============  ==============================================
-Figure                 900 ps grade  833 ps grade  Path
-=====================  ============  ============  ==============================================
-setup                  +84.0         +17.0         epoch_evt_ready to u_epoch_ctrl.held
-hold                   +15.7         +15.7         scan path between two flops of the ingress
-                                                   unit of port 2
-hold of an input       +16.9         +16.9         epoch_cmd_valid to u_epoch_ctrl.command_ready
-hold of a mesh input   +23.0         +23.0         mesh_req1_data into the ingress unit of port 1
-setup of an output     +148.0        +81.0         u_epoch_ctrl.event_valid to epoch_evt_valid
-=====================  ============  ============  ==============================================
+======================  ============  ============  ==============================================
+Figure                  900 ps grade  833 ps grade  Path
+======================  ============  ============  ==============================================
+setup                   +94.4         +27.4         epoch_cmd_valid to u_epoch_ctrl.state[1]
+hold                    +14.9         +14.9         scan path between two flops of the ingress
+                                                    unit of port 2
+hold of an epoch input  +15.4         +15.4         epoch_cmd_op[0] to u_epoch_ctrl.commit_slot
+hold of a mesh input    +15.2         +15.2         mesh_req0_data[10] into the ingress unit of
+                                                    port 0
+setup of an output      +192.9        +125.9        u_epoch_ctrl.command_ready to epoch_cmd_ready
+======================  ============  ============  ==============================================
 
 The epoch inputs hold the block's worst setup slack at both grades. Their
 495 ps outside leaves 380 ps inside at 900 ps and 313 ps at 833 ps, after
 the 25 ps of setup uncertainty. Each sideband input passes one or two gates
 to the flops that it reaches (Gerfalcon-HA specification, section 13.2).
 
-Sign-off times the top with the banks as their timing views. Flat timing of
-both levels at each grade, and the use of the bank's 550 ps outside at the
-base grade and 483 ps at the 1.2 GHz grade, had not run on the layouts of
-release 1.3 when this note was written, so no flat figure is given.
+Sign-off times the top with the banks as their timing views. Flat timing
+of both levels, on sign-off's extraction of the top with the bank's routed
+netlist and parasitics, gives the worst slacks below.
+
+======================  ============  ============  ==========================================
+Figure                  900 ps grade  833 ps grade  Path
+======================  ============  ============  ==========================================
+func setup at SS        +91.4         +24.4         epoch_cmd_valid to u_epoch_ctrl.state[1]
+func hold at FF         +7.7          +7.7          mesh_req0_data[10] into the ingress unit
+                                                    of port 0
+shift setup at SS       +113.7        +113.7        u_reg_port.held_address[1] to
+                                                    u_csr_block.read_data[0]
+shift hold at FF        +7.8          +7.8          as func hold
+======================  ============  ============  ==========================================
+
+The worst flat paths lie in the top alone. The flat hold of the mesh input
+is 7.5 ps less than sign-off's figure for the same path. The bank ports use
+99.1 to 244.5 ps of their outside budget, which is 550 ps at the base grade
+and 483 ps at the 1.2 GHz grade, and 193.3 to 237.1 ps of the 325 ps
+inside.
 
 8 TSV field
 ===========
@@ -341,8 +394,8 @@ The field for the stacked cache die is 36 x 36 µm, its stress keep-out
 included, at x = 101.274 to 137.274 and y = 194.76 to 230.76 (Gerfalcon-HA
 specification, section 8.3). The block places no TSV. It keeps the field
 free of cells and of wires and supply shapes on M1 to M4. The layers
-above are not kept free. Signal wires cross the field on M5 to M7 (252,
-200 and 118 nets) with their repeaters outside it, and supply straps cross
+above are not kept free. Signal wires cross the field on M5 to M7 (239,
+184 and 126 nets) with their repeaters outside it, and supply straps cross
 it on M5 to M9. The final DEF, and so the hand-off DEF, holds the field's
 placement blockage and its routing blockages on M1 to M4, as the routed
 database does.
@@ -420,9 +473,11 @@ Each folder is checked against the sign-off runs of its own grade. Among
 other items the check compares the clock periods of the func SDC with
 those of the run, and it fails a top whose mean clk_core arrival lies more
 than 5 ps from 457.9 ps at SS or 281.9 ps at FF. A folder must be taken
-with the SDC of its own grade. The hand-off folders of release 1.3 had not
-been written when this note was written, so no figure of this document was
-read from them.
+with the SDC of its own grade. The hand-off folders of release 1.3 were
+written from the layouts of record at both grades, and their check passed
+every item, 14 for the bank and 15 for the top. It read the top's mean
+clk_core arrival as 457.4 ps at SS and 283.2 ps at FF. The check was seen
+to fail on each of its 20 bad inputs.
 
 11 Runs behind the figures
 ==========================
@@ -434,13 +489,20 @@ a run named make TARGET is one of the project's own checks.
 =================================  ===============================================
 Run                                Figures
 =================================  ===============================================
-signoff:gerfalcon_ha and           insertion delays and their ranges, worst port
-signoff:gerfalcon_ha_1200          slacks, reset and scan_en slacks, each read
-                                   from the run's timing at SS, TT and FF
+signoff:gerfalcon_ha and           insertion delays and their ranges, port skew,
+signoff:gerfalcon_ha_1200          worst port slacks, reset and scan_en slacks,
+                                   each read from the run's timing at SS, TT
+                                   and FF, the top's power, IR drop, DRC windows,
+                                   mutants and cell count
 signoff:dir_bank and               bank power and memory power, bank IR drop
 signoff:dir_bank_1200              fed at the crossings of u_bank_6, slack at
                                    memory pins, the bank's own clock latency,
                                    the bank's proof and mutants, DRC windows
+make flat-timing, at each grade    flat slacks, the bank ports' use of their
+                                   budgets, mean register arrival of each bank
+make port-clocks                   worst skew across each bank boundary
+make handoff and                   the hand-off folders of both grades, their
+make test-check-handoff            check and its bad inputs
 make scan-sim-top                  every chain, its length, clock and
                                    inversion, on the routed netlists of this
                                    build
@@ -448,17 +510,17 @@ final DEF of each level            pins, bumps, TSV field and spare cells, as in
                                    the Gerfalcon-HA floorplan note
 =================================  ===============================================
 
-Both bank runs passed. The two sign-off runs of the top had not written
-their reports when this note was written, so their verdicts are not known.
-Their figures above were read from the timing stage of each run, which had
-finished. The top's power, IR drop, DRC, mutants, cell count and port skew
-come from the rest of those runs and are not given. Flat timing (make
-flat-timing at each grade), the port clock check (make port-clocks) and
-the hand-off (make handoff) had not run on the layouts of release 1.3, so
-the figures that rest on them are missing as well. The scan shift
-simulation of every chain through both levels (make scan-sim-bank and make
-scan-sim-top) ran on the routed netlists and passed, with every bit
-compared right.
+All four sign-off runs passed in full. The top's power at the base grade
+comes from signoff:gerfalcon_ha, which counts each bank with the 102.9 mW
+of signoff:dir_bank. The top's runs at 833 ps read signoff:dir_bank_1200.
+Flat timing ran on sign-off's netlist and extraction of the top at each
+grade, and the port clock check on those of signoff:gerfalcon_ha, which
+hold the same layout. The scan shift simulation of every chain through
+both levels (make scan-sim-bank and make scan-sim-top) ran on the routed
+netlists and passed, with every bit compared right. These runs were made
+in the working build. The release runs from a clean checkout, make signoff,
+make handoff with its check and the release sign-off of each level at
+each grade, have not been made yet.
 
 12 Spare cells
 ==============
@@ -491,7 +553,7 @@ The gates and tie cells are dont_touch in the layout databases. The spare
 flops have no reset and no scan, and hang on the local clock tree, so a fix
 that uses one needs no clock wiring. In this layout every spare flop of
 both levels hangs on clk_core. No logic cell lies farther than 21.83 µm
-from a cluster in the bank and 21.94 µm at the top, against the 25 µm that
+from a cluster in the bank and 21.79 µm at the top, against the 25 µm that
 the specification allows. The position of every cluster, the cells nearest
 each and the largest distance are given in the spare cell tables of
 dir_bank and gerfalcon_ha, which the build writes from the routed DEF.
@@ -501,16 +563,15 @@ dir_bank and gerfalcon_ha, which the build writes from the routed DEF.
 
 The limits below were known when this document was written.
 
-* The figures of the top's sign-off runs, flat timing, the port clock
-  check and the hand-off that section 11 lists as missing have not been
-  read, and the top's sign-off verdicts at both grades are not known.
+* The release runs from a clean checkout have not been made, so every
+  figure rests on the runs of the working build that section 11 lists.
 * The bank's IR run is fed at the crossings of u_bank_6, in pair 3, which
   gave the largest drop of the four pairs (Gerfalcon-HA specification,
   section 9). The top's IR run loads each bank at its M5 pins and so counts
   the drop along them a second time.
 * The design is smaller than the plan's 272,000 logic cells (Gerfalcon-HA
-  specification, section 8.5), with 15,554 in each bank. It is neither
-  padded nor cut.
+  specification, section 8.5), with 15,554 in each bank and 13,913 in the
+  top's own logic, 138,345 in all. It is neither padded nor cut.
 * One layout of each level serves both grades. It was closed at 833 ps, and
   the base grade is signed off on that layout rather than on one closed at
   900 ps. The shift constraints are shared and bound the resets and the
@@ -518,9 +579,10 @@ The limits below were known when this document was written.
 * The memories have no layout, so the GDS is incomplete and LVS traced
   wires to the memories' pins only. The kit has no LVS deck, so no device
   was extracted.
-* Sign-off's DRC deck ran on 36 of the bank's 117 windows at each grade and
-  did not judge 22,951 markers in 11 rules, which the kit's stock blocks
-  break too. The chip's own run must cover the rest.
+* Sign-off's DRC deck ran on 292 of the top's 1,458 windows and on 36 of
+  the bank's 117 at each grade, and did not judge 411,664 markers in 16
+  rules at the top and 22,951 in 11 rules in the bank, which the kit's
+  stock blocks break too. The chip's own run must cover the rest.
 * The bump pads are not drawn, and current density is not judged.
 * Crosstalk is neither constrained nor checked.
 * The bank's proofs compare with scan_en at 0 alone. Its proof against its
@@ -528,5 +590,7 @@ The limits below were known when this document was written.
   random runs of 20,000 cycles instead.
 * The scan shift simulation has no delays and tests shift alone, not
   capture.
-* One mutant of the bank survives its testbench at both grades, draw 5, an
-  inverted clock of a pseudo-LRU clock gate, which changes timing only.
+* Two mutants survive the testbench at both grades, and both change
+  timing only: draw 5 of the bank, an inverted clock of a pseudo-LRU clock
+  gate, and draw 27 of the top, an inverted write clock of one directory
+  memory. The top's bench covers 99.7% of the lines and of the branches.

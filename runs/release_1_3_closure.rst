@@ -17,30 +17,30 @@ scan flops, clock gates, the 5% derates and the 25 ps setup uncertainty,
 and nothing else changed. ``make path-groups`` gives the worst path of each
 group on the placed databases, with ideal clocks and placement parasitics.
 
-================================  ==========  =======================================================
-Bank group, placed, 833 ps        Slack ps    Worst path
-================================  ==========  =======================================================
-S3 check and tag compare          +40.9       u_directory.read_data[36] to u_check.s3_base_tag_equal[0]
-pseudo-LRU read                   +69.7       u_input.s2_request[22] to u_plru.s3_plru[0]
-S4 same-set loop                  +66.7       u_update.s4_write_way[2] to u_update.s4_new_evicting
-memory inputs                     +279.5      u_directory.write_data[53] to g_macro[7] wdata_in[53]
-memory outputs                    +391.2      g_macro[7] rdata_out[17] to u_directory.read_data[209]
+================================  =============  =========================================================
+Bank group, placed, 833 ps        Slack ps       Worst path
+================================  =============  =========================================================
+S3 check and tag compare          +40.9          u_directory.read_data[36] to u_check.s3_base_tag_equal[0]
+pseudo-LRU read                   +69.7          u_input.s2_request[22] to u_plru.s3_plru[0]
+S4 same-set loop                  +66.7          u_update.s4_write_way[2] to u_update.s4_new_evicting
+memory inputs                     +279.5         u_directory.write_data[53] to g_macro[7] wdata_in[53]
+memory outputs                    +391.2         g_macro[7] rdata_out[17] to u_directory.read_data[209]
 spine inputs, outputs             +138.2, +99.5
-scan_en (overall worst)           -2.5        scan_en to u_write.rsp_data[0] SE
-logic (register to register)      +40.9       the S3 tag compare above
-================================  ==========  =======================================================
+scan_en (overall worst)           -2.5           scan_en to u_write.rsp_data[0] SE
+logic (register to register)      +40.9          the S3 tag compare above
+================================  =============  =========================================================
 
-================================  ==========  =======================================================
-Top group, placed, 833 ps         Slack ps    Worst path
-================================  ==========  =======================================================
-sideband inputs (overall worst)   +45.3       epoch_cmd_valid to u_epoch_ctrl.command_ready
-sideband outputs                  +69.9       u_epoch_ctrl.command_ready to epoch_cmd_ready
+================================  ==============  =======================================================
+Top group, placed, 833 ps         Slack ps        Worst path
+================================  ==============  =======================================================
+sideband inputs (overall worst)   +45.3           epoch_cmd_valid to u_epoch_ctrl.command_ready
+sideband outputs                  +69.9           u_epoch_ctrl.command_ready to epoch_cmd_ready
 mesh inputs, outputs              +216.4, +77.1
-spine down (to the bank pins)     +149.7      scan_en to u_bank_6/scan_en
-spine up (from the bank pins)     +525.8      u_bank_0/sts_replay_failed to the pair's spine stage
+spine down (to the bank pins)     +149.7          scan_en to u_bank_6/scan_en
+spine up (from the bank pins)     +525.8          u_bank_0/sts_replay_failed to the pair's spine stage
 register crossing, return         +117.5, +626.9
-logic (register to register)      +78.4       gen_port[2] ingress_word[8] to u_req_xbar.slot_tag[159]
-================================  ==========  =======================================================
+logic (register to register)      +78.4           gen_port[2] ingress_word[8] to u_req_xbar.slot_tag[159]
+================================  ==============  =======================================================
 
 At placement 35 of the bank's 10,989 setup endpoints lay below 0 ps, all of
 them scan_en pins, and 18 more below 20 ps; the top's worst endpoint was
@@ -54,16 +54,16 @@ The first routed bank, signed off at 833 ps (slack and clock checks only),
 gave the figures below. ``make path-groups-signoff`` reads sign-off's own
 extraction at SS.
 
-=================================  =========  =====================================================
-First routed bank, 833 ps          Figure     Note
-=================================  =========  =====================================================
-worst path overall                 +26.6 ps   scan_en to u_log.word_data[25] SE, inside 325 ps
-worst path of the logic            +42.9 ps   u_directory.read_data[50] to s3_base_tag_equal[0]
+=================================  ====================  =====================================================
+First routed bank, 833 ps          Figure                Note
+=================================  ====================  =====================================================
+worst path overall                 +26.6 ps              scan_en to u_log.word_data[25] SE, inside 325 ps
+worst path of the logic            +42.9 ps              u_directory.read_data[50] to s3_base_tag_equal[0]
 pseudo-LRU read, S4 loop           +82.8 ps, +68.5 ps
 memory inputs, outputs             +158.0 ps, +309.9 ps
 hold at FF                         +10.3 ps
-port skew, clk_core at SS          52.6 ps    limit 41.65 ps (5% of 833 ps): clock check failed
-=================================  =========  =====================================================
+port skew, clk_core at SS          52.6 ps               limit 41.65 ps (5% of 833 ps): clock check failed
+=================================  ====================  =====================================================
 
 So the logic of the bank met 833 ps with 42.9 ps in hand and needed no RTL
 change: the flow repaired the S3 check and tag compare, the pseudo-LRU read
@@ -176,7 +176,116 @@ gives the figures of that layout.
 3. Results at both grades
 =========================
 
-.. Section 3 is completed from the sign-off runs of record.
+The layouts of record are the bank of commit 9c425e6 and the top of commit
+8b8b526, built once and signed off at both grades with ``--record``. Every
+run gave SIGNOFF PASS: dir_bank and dir_bank_1200 with 29 checks each,
+gerfalcon_ha and gerfalcon_ha_1200 with 30. The run names below are the
+folders under ``build/signoff``.
+
+3.1 Margins
+-----------
+
+The worst paths by group come from ``make path-groups-signoff`` on each
+run's own extraction at SS, and the overall figures from the runs.
+
+================================  ===============  ===============  =========================================================
+Group                             900 ps           833 ps           Worst path
+================================  ===============  ===============  =========================================================
+bank, overall (scan_en)           +21.7            +21.7            scan_en to u_flags...entry_flag[0] SE
+bank, S3 check and tag compare    +113.2           +46.2            u_directory.read_data[52] to s3_base_tag_equal[0]
+bank, pseudo-LRU read             +149.7           +82.7            u_input.s2_request[21] to u_plru.s3_plru[0]
+bank, S4 same-set loop            +155.5           +88.5            u_update.s4_write_way[1] to s4_new_evicting
+bank, memory inputs, outputs      +268.2, +453.7   +201.2, +386.7
+bank, hold at FF                  +10.2            +10.2
+top, sideband inputs (overall)    +93.2            +26.2            epoch_cmd_valid to u_epoch_ctrl.state[1]
+top, mesh inputs                  +155.6           +88.6            mesh_req0_data[23] to ingress_word[23]
+top, spine down, up               +422.8, +545.0   +355.8, +478.0
+top, register crossing            +180.7           +113.7           u_reg_port.held_address[1] to read_data[0]
+top, logic                        +150.1           +83.1            gen_port[3] ingress_word[9] to gen_port[0] held_word[11]
+top, setup and hold (sign-off)    +94.4, +14.9     +27.4, +14.9
+================================  ===============  ===============  =========================================================
+
+Against release 1.2 (bank +40.1 ps setup and +11.3 ps hold, top +31.7 ps
+and +17.3 ps, all at 900 ps) the figures moved as follows.
+
+- The bank's overall figure is still a scan_en path, whose budget inside
+  the bank stays 325 ps at both grades, so it is the same at both. It is
+  18.4 ps below release 1.2's, in a layout placed and repaired for 833 ps.
+  The logic itself keeps 113.2 ps at 900 ps and 46.2 ps at 833 ps.
+- The bank's hold is 1.1 ps below release 1.2's, on a scan path.
+- The top's worst path was release 1.2's sideband input at +31.7 ps. With
+  the predecoded inputs (section 2.1) it is +94.4 ps at 900 ps and +27.4
+  ps at 833 ps, still the top's worst path, so N3 closes.
+- The top's hold is 2.4 ps below release 1.2's. Its worst hold path at FF
+  is a scan path inside an ingress port (ring_word[5][37] to the SI pin of
+  held_word[37]); flat timing, which adds the bank boundaries, gives +7.7
+  ps on mesh_req0_data[10] into its ingress register.
+
+At edd8c33 the top's worst path had been mesh_req0_data[32] into
+``gen_port[0].u_ingress.ingress_word[32]`` at +4.5 ps, through the input
+buffer and three hold buffers (174 ps) that the repair after the first tree
+had put there. The tree built again for commit 8b8b526 gives the mesh
+inputs +88.6 ps.
+
+3.2 Flat timing and budgets
+---------------------------
+
+``make flat-timing`` on both netlists with sign-off's extraction gives, at
+900 ps and at 833 ps, setup +91.4 and +24.4 ps at SS (the sideband input
+above) and hold +7.7 ps at FF in func mode, and +113.7 and +7.8 ps in shift
+mode. Every bank's port budget holds in all eight contexts: at most 237.1
+ps of the 325 ps inside and 244.5 ps outside, against 550 ps at 900 ps
+and 483 ps at 833 ps (``doc/budgets.rst``). ``make port-clocks`` gives at
+most 19.7 ps of clock skew at the bank ports at SS and at FF, against 25
+ps.
+
+3.3 Power and IR drop
+---------------------
+
+Power is sign-off's at the typical corner on the workload run, each bank of
+the top counted with its own run's power at the same grade. Release 1.2's
+totals are those recorded in ``runs/signoff.csv`` at commit 2da0bfb (runs
+dir_bank_eco and gerfalcon_ha_eco); the split and the leakage come from the
+reports of a run of those configurations whose totals equal the recorded
+ones.
+
+==========================  ==============  ==============  ==============
+Power at TT                 Release 1.2     1.3 at 900 ps   1.3 at 833 ps
+==========================  ==============  ==============  ==============
+bank, total                 102.8 mW        102.9 mW        111.1 mW
+bank, memories              98.4 mW         98.4 mW         106.2 mW
+bank, leakage               1.55 mW         1.55 mW         1.55 mW
+top, total with 8 banks     835.3 mW        836.5 mW        902.8 mW
+top, own cells              13.3 mW         13.4 mW         14.4 mW
+top, own cells' leakage     0.005 mW        0.007 mW        0.007 mW
+==========================  ==============  ==============  ==============
+
+The memories' power was scaled with the clock (3.25, 4.33 and 2.71 mW a
+macro at 833 ps). The top's own cells draw about 8% more at 833 ps than
+at 900 ps, as the clock does. At 900 ps they draw 0.1 mW more than release
+1.2's, on 124 µm² more cell area (3,319.2 against 3,195.2 µm²).
+
+=====================  ==============  ==============  ==============
+Static IR drop         Release 1.2     1.3 at 900 ps   1.3 at 833 ps
+=====================  ==============  ==============  ==============
+bank (limit 0.5%)      0.43%           0.43%, 0.38%    0.46%, 0.41%
+top (limit 2.5%)       1.88%           1.89%, 1.81%    2.04%, 1.95%
+=====================  ==============  ==============  ==============
+
+Where two figures are given they are VDD and VSS. The top's worst VDD
+drop lies at u_bank_0's pins (67.5, 90.2 µm) at both grades. At 900 ps it
+is release 1.2's within 0.01 points; at 833 ps it rises with the banks'
+power, which the top's run loads at their pins, and stays 0.46 points
+inside the limit.
+
+3.4 Cells
+---------
+
+No SLVT cell is used at either level (``make vt-share``): the bank has
+3,487 LVT cells of 18,840 and the top 2,812 of 22,266, 30,708 of 172,986
+in the whole block. The bank's leakage is that of release 1.2 within 0.01
+mW, because the memories hold most of it; LVT was the only faster flavour
+that the repair took, and SLVT was not needed.
 
 4. Release 1.2 against the lock of its day
 ==========================================

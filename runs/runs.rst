@@ -14,7 +14,9 @@ slack at a memory pin rests on a typical-only view, so it is an estimate.
 1. Directory bank
 =================
 
-The table below lists the runs of dir_bank at full size.
+The table below lists the runs of dir_bank at full size. The rows from
+'833 ps, first placement' on are timed at 833 ps, the others at 900 ps;
+the first route's sign-off ran the slack and clock checks alone.
 
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 Run                      Stage reached   WNS     TNS  Hold   Overflow             DRC    Area              Record
@@ -37,6 +39,9 @@ Spares at the tree       sign-off        +39.4   0    +11.4  176 on 155 edges   
 Patch, all in c04        ECO route       -83.2   n/a  +8.5   n/a                  0      7,141 um2, 66.9%  `release_1_2_eco.rst`_
 Patch, flop in c05       ECO route       n/a     n/a  n/a    n/a                  1      7,141 um2, 66.9%  `release_1_2_eco.rst`_
 Patch c04/c05, record    sign-off        +40.1   0    +11.3  n/a                  0      7,141 um2, 66.9%  `release_1_2_eco.rst`_
+833 ps, first placement  placement       -2.5    n/a  n/a    n/a                  n/a    n/a               `release_1_3_closure.rst`_
+833 ps, first route      sign-off        +26.6   0    +10.3  n/a                  0      n/a               `release_1_3_closure.rst`_
+x4 memory clock parents  sign-off        +21.7   0    +10.2  n/a                  0      7,180 um2, 67.2%  `release_1_3_closure.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -48,12 +53,16 @@ Patch c04/c05, record    sign-off        +40.1   0    +11.3  n/a                
 .. _release_1_signoff.rst: release_1_signoff.rst
 .. _release_1_1_signoff.rst: release_1_1_signoff.rst
 .. _release_1_2_eco.rst: release_1_2_eco.rst
+.. _release_1_3_closure.rst: release_1_3_closure.rst
 
 2. Top level
 ============
 
 The table below lists the runs of gerfalcon_ha at full size. Hold is the
-flow's worst at FF, except in the first run, which timed SS alone. The
+flow's worst at FF, except in the first run, which timed SS alone. The rows
+from '833 ps, first placement' on are timed at 833 ps, the others at 900
+ps; the sign-off rows before the record ran the slack and clock checks
+alone. The
 overflow of a placed run is that of its trial route.
 
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
@@ -76,6 +85,12 @@ Epoch reader, of record     sign-off       +47.1   0         +15.4  10 on 10 edg
 Spares ahead of DP          sign-off       +52.3   0         +17.3  n/a                  0    89,212 um2, 63.9%  `release_1_1_signoff.rst`_
 Spares at the tree, record  sign-off       +31.7   0         +17.3  6 on 6 edges         0    89,248 um2, 63.9%  `release_1_1_signoff.rst`_
 Patched bank, record        sign-off       +31.7   0         +17.3  n/a                  0    89,248 um2, 63.9%  `release_1_2_eco.rst`_
+833 ps, first placement     placement      +45.3   n/a       n/a    n/a                  n/a  n/a                `release_1_3_closure.rst`_
+First 833 ps bank's views   sign-off       +18.6   n/a       +14.6  n/a                  n/a  n/a                `release_1_3_closure.rst`_
+Fixed bank's views          sign-off       +11.6   n/a       +15.6  n/a                  n/a  n/a                `release_1_3_closure.rst`_
+RVT hub repeater            sign-off       +17.0   n/a       +15.7  n/a                  n/a  n/a                `release_1_3_closure.rst`_
+South rows 0 and 1 cut      sign-off       +4.5    n/a       +14.6  n/a                  n/a  n/a                `release_1_3_closure.rst`_
+LVT BUFx24 hub, record      sign-off       +27.4   0         +14.9  n/a                  0    89,371 um2, 64.1%  `release_1_3_closure.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
