@@ -182,6 +182,19 @@ run gave SIGNOFF PASS: dir_bank and dir_bank_1200 with 29 checks each,
 gerfalcon_ha and gerfalcon_ha_1200 with 30. The run names below are the
 folders under ``build/signoff``.
 
+The verdict lines of the four runs::
+
+    SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS dir_bank_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS gerfalcon_ha: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF PASS gerfalcon_ha_1200: 30 passed; not applicable: frozen, antenna, faults, record
+
+The first run of gerfalcon_ha on this layout counted each bank with its
+833 ps power, because its configuration named no bank run; commit 01f4653
+names build/signoff/dir_bank, and the run of record was made again. Its
+timing, clock and other figures were the same; its power was 901.8 mW and
+its IR drop 2.04%.
+
 3.1 Margins
 -----------
 
