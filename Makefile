@@ -466,13 +466,13 @@ signoff:
 	    pids=()
 	    configs=()
 	}
-	# The bank's runs read only the bank's layout and views, so they run
-	# while the top is built, which reads the views alone.
+	# The bank's runs compare files that the top's floorplan and the tables
+	# write ([[rebuilt]]), so both levels and the tables are built first.
 	run flow_bank make ci-flow-bank
-	start_grades dir_bank
 	run flow_top  make ci-flow-top
 	run pin_tables make pin-tables
 	run spare_tables make spare-tables
+	start_grades dir_bank
 	end_grades
 	start_grades gerfalcon_ha
 	end_grades
