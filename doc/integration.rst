@@ -518,9 +518,12 @@ grade, and the port clock check on those of signoff:gerfalcon_ha, which
 hold the same layout. The scan shift simulation of every chain through
 both levels (make scan-sim-bank and make scan-sim-top) ran on the routed
 netlists and passed, with every bit compared right. These runs were made
-in the working build. The release runs from a clean checkout, make signoff,
-make handoff with its check and the release sign-off of each level at
-each grade, have not been made yet.
+in the working build and again, as the release, in a clean checkout of
+commit f233af8 with an empty build folder: make signoff passed every step,
+make handoff and its check passed at both grades, and the release sign-off
+(signoff run --release) of each level at each grade gave SIGNOFF PASS. The
+clean build's final DEFs equal the working build's, and its runs gave the
+same figures.
 
 12 Spare cells
 ==============
@@ -563,8 +566,6 @@ dir_bank and gerfalcon_ha, which the build writes from the routed DEF.
 
 The limits below were known when this document was written.
 
-* The release runs from a clean checkout have not been made, so every
-  figure rests on the runs of the working build that section 11 lists.
 * The bank's IR run is fed at the crossings of u_bank_6, in pair 3, which
   gave the largest drop of the four pairs (Gerfalcon-HA specification,
   section 9). The top's IR run loads each bank at its M5 pins and so counts

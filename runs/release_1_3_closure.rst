@@ -317,3 +317,76 @@ as it must::
       signoff/dir_bank_1200.limits.toml, signoff/gerfalcon_ha_1200.limits.toml,
       tb/dir_bank_r6_tb.sv, tb/gerfalcon_ha_tb.sv
     LOCK FAIL
+
+5. Release runs
+===============
+
+The release commit is f233af8. A clean clone of it, with an empty
+``build/`` folder, ran ``make signoff`` as one command (24 steps, 149
+minutes beside the release runs). The release runs of the bank started on the same build once
+``make signoff`` had passed the bank's two runs, beside the top's, on three
+workers each; those of the top started once the top's two runs had passed,
+beside the own checks, on five workers each. ``make handoff`` and ``make
+test-check-handoff`` ran in the same build folder once ``make signoff`` had
+ended. The final DEFs of both levels equal those of the working build
+whose runs are recorded in section 3, byte for byte; the GDS files differ
+in their write dates.
+
+=======================================  =================================================
+Step                                     Result
+=======================================  =================================================
+``make signoff``                         every step passed: both flows to GDS with their
+                                         stage checks, the pin and spare tables, the four
+                                         sign-off runs, flat timing and budget tables at
+                                         both grades, port clocks, SLVT share,
+                                         utilization, four-state reset run, scan shift of
+                                         both levels, equivalence of both routed netlists,
+                                         the path groups of the four runs
+``signoff:dir_bank``                     SIGNOFF PASS, 30 checks, rebuilt and record among
+                                         them; setup +21.7 ps, hold +10.2 ps, 102.9 mW
+``signoff:dir_bank_1200``                SIGNOFF PASS, 30 checks; setup +21.7 ps, hold
+                                         +10.2 ps, 111.05 mW
+``signoff:gerfalcon_ha``                 SIGNOFF PASS, 31 checks, levels and record among
+                                         them; setup +94.4 ps, hold +14.9 ps, 836.55 mW
+``signoff:gerfalcon_ha_1200``            SIGNOFF PASS, 31 checks; setup +27.4 ps, hold
+                                         +14.9 ps, 902.81 mW
+flat timing, func mode, SS and FF        +91.4 / +7.7 ps at 900 ps, +24.4 / +7.7 ps at
+                                         833 ps; shift +113.7 / +7.8 ps at both
+port clocks                              worst skew 19.7 ps at SS and at FF (25 ps)
+SLVT share                               0% at both levels
+``signoff run --release``, dir_bank      SIGNOFF PASS, 30 checks (run
+                                         ``signoff:release_dir_bank``), 45 minutes
+``signoff run --release``,               SIGNOFF PASS, 30 checks (run
+dir_bank_1200                            ``signoff:release_dir_bank_1200``), 45 minutes
+``signoff run --release``, gerfalcon_ha  SIGNOFF PASS, 31 checks (run
+                                         ``signoff:release_gerfalcon_ha``), 103 minutes
+``signoff run --release``,               SIGNOFF PASS, 31 checks (run
+gerfalcon_ha_1200                        ``signoff:release_gerfalcon_ha_1200``), 103
+                                         minutes
+``make handoff``                         both grades; 14 items passed at the bank and 15
+                                         at the top, at each grade; mean clk_core arrival
+                                         457.4 ps at SS and 283.2 ps at FF
+``make test-check-handoff``              every bad copy failed the checks it breaks (20
+                                         passed, 0 failed)
+=======================================  =================================================
+
+The verdict lines of the four release runs::
+
+    SIGNOFF PASS dir_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dir_bank_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS gerfalcon_ha: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS gerfalcon_ha_1200: 31 passed; not applicable: frozen, antenna, faults
+
+Their figures, and those of the four runs of ``make signoff``, equal those
+of the runs of record with the same names in section 3 and in
+``runs/signoff.csv``. The runs of section 3 were made with ``--record``,
+which leaves out the record check, so they count one check fewer.
+
+A first clean build, of commit f872ac4, failed ``make signoff``: the
+bank's two runs, started while the top was being built, found no
+``build/gerfalcon_ha/results/dir_bank_sources.toml`` (the top's feed
+points of the bank's IR run, written by the top's floorplan) and failed
+their rebuilt check; their other 29 checks passed. In the working build an
+older copy of that file had hidden the race. Commit f233af8 builds both
+levels and the tables before the bank's runs, and the release was made
+again from it.

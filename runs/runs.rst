@@ -42,6 +42,7 @@ Patch c04/c05, record    sign-off        +40.1   0    +11.3  n/a                
 833 ps, first placement  placement       -2.5    n/a  n/a    n/a                  n/a    n/a               `release_1_3_closure.rst`_
 833 ps, first route      sign-off        +26.6   0    +10.3  n/a                  0      n/a               `release_1_3_closure.rst`_
 x4 memory clock parents  sign-off        +21.7   0    +10.2  n/a                  0      7,180 um2, 67.2%  `release_1_3_closure.rst`_
+Release 1.3, clean       sign-off        +21.7   0    +10.2  n/a                  0      7,180 um2, 67.2%  `release_1_3_closure.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -91,6 +92,7 @@ Fixed bank's views          sign-off       +11.6   n/a       +15.6  n/a         
 RVT hub repeater            sign-off       +17.0   n/a       +15.7  n/a                  n/a  n/a                `release_1_3_closure.rst`_
 South rows 0 and 1 cut      sign-off       +4.5    n/a       +14.6  n/a                  n/a  n/a                `release_1_3_closure.rst`_
 LVT BUFx24 hub, record      sign-off       +27.4   0         +14.9  n/a                  0    89,371 um2, 64.1%  `release_1_3_closure.rst`_
+Release 1.3, clean          sign-off       +27.4   0         +14.9  n/a                  0    89,371 um2, 64.1%  `release_1_3_closure.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
