@@ -435,9 +435,9 @@ SIGNOFF_DIR := build/signoff
 
 # One layout of each level is built to GDS with its views and signed off at
 # both grades, 900 ps and 833 ps, the two runs of a level side by side, the
-# bank's while the top is built. The
-# project's own checks then run on sign-off's extraction at each grade. Every
-# step runs, whatever an earlier one gave, and the target fails if any did.
+# bank's before the top's. The project's own checks then run on sign-off's
+# extraction at each grade. Every step runs, whatever an earlier one gave,
+# and the target fails if any did.
 SIGNOFF_THREADS ?= 6
 
 signoff:
