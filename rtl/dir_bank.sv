@@ -2,7 +2,13 @@
 // dir_bank.sv   directory bank partition of Gerfalcon-HA
 // =============================================================================
 
+// The four-bank derivative's bank is a cell of its own name, so that the
+// views of both products can stand in one library.
+`ifdef GHA_FOUR_BANKS
+module dir_bank4
+`else
 module dir_bank
+`endif
   import gha_pkg::*;
 (
   input  logic             clk_core,

@@ -2,7 +2,15 @@
 // gerfalcon_ha.sv   Gerfalcon-HA top level
 // ============================================================================
 
+// The four-bank derivative's top and bank carry names of their own, so that
+// the views of both products can stand in one library.
+`ifdef GHA_FOUR_BANKS
+  `define GHA_BANK_CELL dir_bank4
+module gerfalcon_ha4
+`else
+  `define GHA_BANK_CELL dir_bank
 module gerfalcon_ha
+`endif
   import gha_pkg::NUM_BANKS;
   import gha_pkg::TAG_W;
   import gha_pkg::SCAN_CHAINS;
@@ -293,7 +301,7 @@ module gerfalcon_ha
   // placed by these instance names and a generate scope would change them.
   // Chains 2b and 2b+1 pass through bank b. The top's own four chains are
   // stitched after placement.
-  dir_bank u_bank_0 (
+  `GHA_BANK_CELL u_bank_0 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[0]),
     .req_valid             (bank_req_valid[0]),
@@ -325,7 +333,7 @@ module gerfalcon_ha
     .scan_out              (scan_out[1:0])
   );
 
-  dir_bank u_bank_1 (
+  `GHA_BANK_CELL u_bank_1 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[1]),
     .req_valid             (bank_req_valid[1]),
@@ -357,7 +365,7 @@ module gerfalcon_ha
     .scan_out              (scan_out[3:2])
   );
 
-  dir_bank u_bank_2 (
+  `GHA_BANK_CELL u_bank_2 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[2]),
     .req_valid             (bank_req_valid[2]),
@@ -389,7 +397,7 @@ module gerfalcon_ha
     .scan_out              (scan_out[5:4])
   );
 
-  dir_bank u_bank_3 (
+  `GHA_BANK_CELL u_bank_3 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[3]),
     .req_valid             (bank_req_valid[3]),
@@ -421,7 +429,9 @@ module gerfalcon_ha
     .scan_out              (scan_out[7:6])
   );
 
-  dir_bank u_bank_4 (
+  // Banks 4 to 7 stand in the eight-bank product only.
+`ifndef GHA_FOUR_BANKS
+  `GHA_BANK_CELL u_bank_4 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[4]),
     .req_valid             (bank_req_valid[4]),
@@ -453,7 +463,7 @@ module gerfalcon_ha
     .scan_out              (scan_out[9:8])
   );
 
-  dir_bank u_bank_5 (
+  `GHA_BANK_CELL u_bank_5 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[5]),
     .req_valid             (bank_req_valid[5]),
@@ -485,7 +495,7 @@ module gerfalcon_ha
     .scan_out              (scan_out[11:10])
   );
 
-  dir_bank u_bank_6 (
+  `GHA_BANK_CELL u_bank_6 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[6]),
     .req_valid             (bank_req_valid[6]),
@@ -517,7 +527,7 @@ module gerfalcon_ha
     .scan_out              (scan_out[13:12])
   );
 
-  dir_bank u_bank_7 (
+  `GHA_BANK_CELL u_bank_7 (
     .clk_core              (clk_core),
     .rst_core_n            (bank_reset_n[7]),
     .req_valid             (bank_req_valid[7]),
@@ -548,6 +558,7 @@ module gerfalcon_ha
     .scan_in               (scan_in[15:14]),
     .scan_out              (scan_out[15:14])
   );
+`endif
 
   assign scan_out[SCAN_CHAINS-1:2*NUM_BANKS] = '0;
 
@@ -655,3 +666,5 @@ module gerfalcon_ha
   end
 
 endmodule
+
+`undef GHA_BANK_CELL
