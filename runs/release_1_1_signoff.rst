@@ -59,14 +59,15 @@ equivalence, bank and top                both routed netlists, spares included,
 
 The hand-off step ran twice. On commit d191b7e its check failed one item
 of the top, the slack of func setup at SS, 1.264 ps from sign-off's
-against a tolerance of 1 ps. The hand-off session had taken its port
+against a tolerance of 1 ps. The hand-off step had taken its port
 budgets from another register near the mean clock arrival than sign-off
 had (gen_spine[1].u_spine_stage.req_tag[0], 491.9 ps late, against
 spare_c18_dff1 at 490.7 ps). Commit 93bda66 measures the arrival at the
 register of sign-off's effective constraints, and changes nothing else
-(``flow/common/handoff_arrivals.tcl`` and ``scripts/handoff.mk``). The
-checkout was moved to it in the same build folder, and ``make handoff``
-ran again there. Release 1.1 is commit 93bda66.
+(``flow/common/handoff_arrivals.tcl`` and ``scripts/handoff.mk``), so its
+flows and sign-off are those of d191b7e. The checkout was moved to it in
+the same build folder, and ``make handoff`` ran again there. Release 1.1 is
+commit 93bda66.
 
 The verdict lines read::
 
@@ -169,8 +170,9 @@ The final stage of the top writes its DEF again from the final database,
 so that the TSV field's routing blockages on M1 to M4, which the stock
 final report deletes before it writes the DEF, stay in the DEF and the
 hand-off DEF (design review D12). The flat timing run prints the worst path
-of each mode and corner (D13). The epoch controller asserts that no bank
-reports replay done or failed outside a rollback (D7), and the pictures of
+of each mode and corner (D13). The epoch controller asserts, for
+simulation only, that no bank reports replay done or failed outside a
+rollback (D7), and synthesis does not see the assertion. The pictures of
 both levels are drawn at 2,000 pixels (D14).
 
 The bank's global route ended at 176 tracks over on 155 gcell edges

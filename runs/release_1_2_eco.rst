@@ -85,7 +85,7 @@ in c05 (kept)                    worst, in 40 s
 
 The router moves neighbours when it runs on a routed block, so every
 untouched net is made special with its shapes as special wires, in the same
-session as the edit, and only the touched nets are routed. The global route
+router run as the edit, and only the touched nets are routed. The global route
 reports congestion where held wires fill a cell and is allowed to, because
 the detailed route must still end with no violation and no antenna fault,
 which the stage checks. ``splice_def.py`` puts the routed nets into the DEF
@@ -142,28 +142,46 @@ build's byte for byte.
 =======================================  ==========================================
 Step                                     Result
 =======================================  ==========================================
-base check against release 1.1           both final DEFs OK
-``signoff:dir_bank_eco``                 SIGNOFF PASS, 31 checks, record among them
+``make signoff``, on cb1780d             every step passed in 107 minutes
+base flows to GDS                        both final DEFs equal to release 1.1's
+patch, and the top with it               passed
+``signoff:dir_bank_eco``                 SIGNOFF PASS, 31 checks, frozen, equiv,
+                                         goals and record among them
 ``signoff:gerfalcon_ha_eco``             SIGNOFF PASS, 32 checks, levels and record
                                          among them
 flat timing, both modes at SS and FF     func +35.0 / +9.9 ps, shift +134.0 /
                                          +10.5 ps
+other own checks                         passed: budget tables, SLVT share,
+                                         utilization, four-state reset run, scan
+                                         shift
 port clocks                              worst skew 11.6 ps at SS, 13.6 ps at FF
 equivalence                              patched netlist equivalent to the patched
-                                         RTL; not equivalent to release 1.1's
-``signoff run --release``, bank          SIGNOFF PASS, 31 checks
-``signoff run --release``, top           SIGNOFF PASS, 32 checks
-``make handoff``                         13 of 13 items at each level
-``make test-check-handoff``              14 passed, 0 failed
+                                         RTL, not equivalent to release 1.1's; the
+                                         top's proof passed
+``signoff run --release``, bank          SIGNOFF PASS, 31 checks (run
+                                         ``signoff:release_dir_bank_eco``)
+``signoff run --release``, top           SIGNOFF PASS, 32 checks (run
+                                         ``signoff:release_gerfalcon_ha_eco``)
+``make handoff``, on 2da0bfb             13 files a level, the check passed its 13
+                                         items at each level
+``make test-check-handoff``              every bad copy failed the checks it breaks
+                                         (14 passed, 0 failed)
 =======================================  ==========================================
+
+Commit 2da0bfb differs from cb1780d in the hand-off check alone
+(``scripts/check_handoff.py`` and ``scripts/handoff.mk``), which takes the
+DEF path that the ECO configurations name, so its builds and sign-off are
+those of cb1780d.
 
 Before it, a CI dry run (``.ci/run`` in a clean clone of 4c6d1bf, empty
 HOME, at nice 10 beside the trial sign-off runs) passed 54 of 57 checks in
 68 minutes and failed three: the hand-off check looked for the base's DEF
 path in the ECO runs, the test of that check failed with it, and the top's
 ECO function run had thirteen bench runs. All three were fixed before the
-release, and a second dry run, on c0ad459, passed 57 of 57 checks in 47
-minutes.
+release. A second dry run, on commit c0ad459, which holds the release's
+inputs, in a clean clone with an empty HOME at nice 10 beside the release
+runs, passed 57 of 57 checks in 47 minutes, the function checks of both
+ECO levels on the patched copy among them.
 
 6. Margins
 ==========

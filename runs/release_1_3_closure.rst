@@ -10,11 +10,17 @@ Release 1.3, closure at 833 ps and sign-off
 ============
 
 Release 1.3 closes one layout of each level at a clk_core period of 833 ps
-(specification section 13) and signs it off at 900 ps and at 833 ps. The
-first run took release 1.2's function, folded into ``rtl/`` (commit
-909d911), through placement at both levels with the grade's constraints,
-scan flops, clock gates, the 5% derates and the 25 ps setup uncertainty,
-and nothing else changed. ``make path-groups`` gives the worst path of each
+(specification section 13) and signs it off at 900 ps and at 833 ps. It
+replaces release 1.2 with the same function cycle for cycle, the same
+outline, pin edges, port names and mean clock arrival. Release 1.2's patch
+is folded into ``rtl/``, ``tb/`` and ``model/``, whose bench and reference
+model are locked, and its ECO stages have left the mainline. The
+unsupported opcodes are now part of the bank's RTL, their register reset
+and scanned (design review N1, Q1 and Q2), and release 1.2 stays buildable
+from its commit (section 4). The first run took the folded function
+(commit 909d911) through placement at both levels with the grade's
+constraints, scan flops, clock gates, the 5% derates and the 25 ps setup
+uncertainty, and nothing else changed. ``make path-groups`` gives the worst path of each
 group on the placed databases, with ideal clocks and placement parasitics.
 
 ================================  =============  =========================================================
@@ -161,7 +167,7 @@ BUFx24 RVT                     +5.1         +4.0
 =============================  ===========  ===========
 
 The figures come from ``flow/common/register_arrivals.tcl``, one timer
-session a corner on sign-off's netlist (``layout/final.v``, with the cell of
+run a corner on sign-off's netlist (``layout/final.v``, with the cell of
 ``clk_core_middle_hub_buf`` replaced by ``sed``) and its
 ``parasitics/SS.spef`` or ``FF.spef`` of the slack and clock run at 833 ps
 on the layout of commit edd8c33, with the grade's constraints. Its mean
@@ -218,17 +224,30 @@ top, logic                        +150.1           +83.1            gen_port[3] 
 top, setup and hold (sign-off)    +94.4, +14.9     +27.4, +14.9
 ================================  ===============  ===============  =========================================================
 
-Against release 1.2 (bank +40.1 ps setup and +11.3 ps hold, top +31.7 ps
-and +17.3 ps, all at 900 ps) the figures moved as follows.
+The margins of release 1.2 at its own grade and those of release 1.3 at
+both grades are given below.
+
+=========================  ==============  ==============  ==============
+Figure                     Release 1.2     1.3 at 900 ps   1.3 at 833 ps
+=========================  ==============  ==============  ==============
+Bank setup, overall        +40.1 ps        +21.7 ps        +21.7 ps
+Bank setup, logic          not recorded    +113.2 ps       +46.2 ps
+Bank hold at FF            +11.3 ps        +10.2 ps        +10.2 ps
+Top setup                  +31.7 ps        +94.4 ps        +27.4 ps
+Top hold at FF             +17.3 ps        +14.9 ps        +14.9 ps
+=========================  ==============  ==============  ==============
+
+Against release 1.2 the figures moved as follows.
 
 - The bank's overall figure is still a scan_en path, whose budget inside
   the bank stays 325 ps at both grades, so it is the same at both. It is
   18.4 ps below release 1.2's, in a layout placed and repaired for 833 ps.
   The logic itself keeps 113.2 ps at 900 ps and 46.2 ps at 833 ps.
 - The bank's hold is 1.1 ps below release 1.2's, on a scan path.
-- The top's worst path was release 1.2's sideband input at +31.7 ps. With
-  the predecoded inputs (section 2.1) it is +94.4 ps at 900 ps and +27.4
-  ps at 833 ps, still the top's worst path, so N3 closes.
+- The top's worst path was release 1.2's sideband input at +31.7 ps, as in
+  release 1.1. With the predecoded inputs (section 2.1) it is +94.4 ps at
+  900 ps and +27.4 ps at 833 ps, still the top's worst path, so N3, the
+  top's sideband input margin, closes.
 - The top's hold is 2.4 ps below release 1.2's. Its worst hold path at FF
   is a scan path inside an ingress port (ring_word[5][37] to the SI pin of
   held_word[37]); flat timing, which adds the bank boundaries, gives +7.7
@@ -389,4 +408,33 @@ points of the bank's IR run, written by the top's floorplan) and failed
 their rebuilt check; their other 29 checks passed. In the working build an
 older copy of that file had hidden the race. Commit f233af8 builds both
 levels and the tables before the bank's runs, and the release was made
-again from it.
+again from it. It differs from f872ac4 in the order of the steps of
+``make signoff`` alone. The commits that followed it for the release (fa476c1,
+b9e7123 and 1eae434) change documents and one comment of the Makefile
+only.
+
+From this release on there is one hand-off folder for each grade,
+``build/handoff`` at 900 ps and ``build/handoff_1200`` at 833 ps, which
+differ in their functional constraints and in the runs that they are
+checked against. Each holds, for each level, the routed database, DEF and
+GDS, an abstract LEF, a netlist, Liberty views at slow, typical and fast,
+sign-off's SPEF for each of the three corners, a standalone SDC for each
+of the modes func and shift, and a manifest with the checksum of each file
+and of the database that they were written from. The check compares the
+views with the database and with the sign-off run: pins, layers and
+obstructions, the top's DEF blockages over the TSV field and the bank's
+twelve M5 blockages, Liberty ports and corners, SDC reasons, the slack of
+each mode and corner, the clock periods against the run's, and the top's
+mean clock arrival against release 1.2's.
+
+6. CI dry runs
+==============
+
+A dry run of ``.ci/run`` on commit edd8c33 failed 3 of 40 checks. The
+hand-off check and its bad-input test failed on the top's mean clk_core
+arrival (463.2 ps at SS, section 2.5), and the bad-input test of the spare
+table expected the cell counts of an earlier layout. Commits 42717e5 and
+8b8b526 fix them. A dry run on commit b0e4483, which holds every input of
+the build, in a clean clone with an empty HOME, then passed 40 of 40
+checks in 52 minutes at nice 10, beside a sign-off run of the top. CI
+passed on commit f872ac4.

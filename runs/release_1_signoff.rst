@@ -46,6 +46,7 @@ equivalence, bank and top                both routed netlists proved equivalent
                                          registers matched freely
 ``signoff:release_dir_bank``             SIGNOFF PASS, 30 checks passed
 ``signoff:release_gerfalcon_ha``         SIGNOFF PASS, 31 checks passed
+``make handoff`` and its check           both passed
 =======================================  ==========================================
 
 The own checks ended with::
@@ -117,11 +118,17 @@ on the same build.
 3. Changes behind the run
 =========================
 
-The run is the first of the RTL with the epoch reader (design review D8),
-which adds ctl_epoch to each bank and its stage flops to each spine stage.
-Its bank global route had failed at first, with the tightest area at 134%
-of what detailed routing can fill, because the placer put cells into the
-pin channels between the facing macros. The channels are now blocked
+The RTL was frozen at commit c83fab4, and from there on every RTL change
+cites its reason (a report, a review finding or a failing test). The run is
+the first of the RTL with the epoch reader (design review D8, reviewed as
+findings E1 to E11), which adds ctl_epoch to each bank and its stage flops
+to each spine stage. The replay checks the epoch field of each log record
+against the epoch controller's number, which ctl_epoch carries to every
+bank, and ERR_INJECT target 3 plants a record of another epoch.
+
+The bank's global route of this RTL had failed at first, with the
+tightest area at 134% of what detailed routing can fill, because the placer
+put cells into the pin channels between the facing macros. The channels are now blocked
 during placement by ``flow/dir_bank/place_channels.tcl``, and
 ``pre_cts.tcl`` removes the blockages before the tree. The route of record
 reads::

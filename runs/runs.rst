@@ -1,3 +1,7 @@
+.. ============================================================================
+.. runs.rst   runs of both levels and their records
+.. ============================================================================
+
 ===================
 Gerfalcon-HA runs
 ===================
