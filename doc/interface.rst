@@ -26,7 +26,7 @@ NUM_BANKS is 8 unless a figure is given for both sizes.
 
 The ports of the top level gerfalcon_ha are listed below. All are
 synchronous to clk_core unless another clock is named. Here p is 0 to 3 and
-K is 2 x NUM_BANKS + 4 (20 with eight banks).
+K is 2 x NUM_BANKS + 4 (20 with eight banks and 12 with four).
 
 ================================  =====  =======  ========================================
 Port                              Dir    Width    Function
@@ -278,7 +278,8 @@ a request and a rollback                     see section 5.3
 
 Each entry is stored as a (64,57) SEC-DED codeword. Bits 31:0 hold the
 sharers, bits 34:32 the state and bits 56:35 the tag, and bits 63:57 the
-check bits. The invalid codeword is all zeros.
+check bits. The tag field is 22 bits at both sizes, and bit 56 is zero with
+eight banks. The invalid codeword is all zeros.
 
 A log record is 96 bits. The first 64 bits hold the old entry codeword.
 The record word holds the set in bits 7:0, the way in bits 9:8, the epoch
@@ -401,8 +402,9 @@ while both resets are high. The low two address bits are ignored.
 6.2 Registers
 -------------
 
-The registers are listed below. Addresses that are not listed read as zero
-and ignore writes.
+The registers are listed below. Here b is 0 to NUM_BANKS - 1, so with four
+banks the counters of banks 4 to 7 are not listed. Addresses that are not
+listed read as zero and ignore writes.
 
 =========  =================  ====  ======  ====================================================
 Address    Register           Type  Reset   Content
@@ -434,10 +436,14 @@ target 2 a bit number of 32 or more, and for target 3 one of 16 or more,
 plants nothing, but the bank still reports the write as done, so bit 31
 reads 0. Target 3 changes the epoch before the record word is encoded, so
 the stored word has correct check bits and names another epoch, which the
-next rollback reports as failed. A bank number of NUM_BANKS or more plants
-nothing. Bit 31 reads 0 once the error has been planted, and stays 1 while
-nothing has been planted. Initialization and replay writes are never
-planted, and forwarded values are not affected.
+next rollback reports as failed. Bit 31 reads 0 once the error has been
+planted, and stays 1 while nothing has been planted. Initialization and
+replay writes are never planted, and forwarded values are not affected.
+
+A write that names a bank number of NUM_BANKS or more is refused. Bit 31
+then reads 0 at once, the other fields read as written, and no bank plants
+anything, whatever the target. The 3-bit field can name a missing bank only
+with four banks (4 to 7).
 
 7 Resets
 ========

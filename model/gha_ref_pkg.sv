@@ -8,11 +8,19 @@ package gha_ref_pkg;
   // Sizes and encodings
   // --------------------------------------------------------------------------
 
+`ifdef GHA_FOUR_BANKS
+  localparam int NUM_BANKS = 4;
+`else
   localparam int NUM_BANKS = 8;
-  localparam int BANK_BITS = 3;
-  localparam int SETS      = 256;
-  localparam int WAYS      = 4;
-  localparam int LOG_DEPTH = 512;
+`endif
+  localparam int BANK_BITS   = $clog2(NUM_BANKS);
+  localparam int TAG_W       = 32 - 8 - BANK_BITS;
+  localparam int ENTRY_TAG_W = 22;
+  localparam int SETS        = 256;
+  localparam int WAYS        = 4;
+  localparam int LOG_DEPTH   = 512;
+
+  typedef bit [TAG_W-1:0] tag_t;
 
   localparam bit [31:0] ID_VALUE        = 32'h4748_0100 | NUM_BANKS;
   localparam bit [9:0]  HW_RESET        = 10'd448;
@@ -60,9 +68,10 @@ package gha_ref_pkg;
   localparam bit [11:0] A_ECC_UNCORR  = 12'h060;
 
   // Field order matches the codeword data bits: tag 56:35, state 34:32,
-  // sharers 31:0.
+  // sharers 31:0. The tag field is 22 bits at both bank counts, its top bit
+  // zero with eight banks.
   typedef struct packed {
-    logic [21:0] tag;
+    logic [ENTRY_TAG_W-1:0] tag;
     logic [2:0]  state;
     logic [31:0] sharers;
   } entry_t;
@@ -86,13 +95,18 @@ package gha_ref_pkg;
     return {24'h0, addr, core, op};
   endfunction
 
-  function automatic bit [31:0] line_address(int bank, int set, bit [20:0] tag);
+  function automatic bit [31:0] line_address(int bank, int set, tag_t tag);
     /* verilator no_inline_task */
     return {tag, set[7:0], bank[BANK_BITS-1:0]};
   endfunction
 
+  function automatic bit [ENTRY_TAG_W-1:0] line_tag(bit [31:0] addr);
+    /* verilator no_inline_task */
+    return ENTRY_TAG_W'(addr >> (BANK_BITS + 8));
+  endfunction
+
   function automatic bit [63:0] response_word(bit [2:0] status, bit [2:0] state = 0,
-                                              bit [31:0] sharers = 0, bit [21:0] tag = 0);
+                                              bit [31:0] sharers = 0, bit [ENTRY_TAG_W-1:0] tag = 0);
     /* verilator no_inline_task */
     return {4'h0, tag, sharers, state, status};
   endfunction
@@ -233,7 +247,7 @@ package gha_ref_pkg;
       bit [31:0] addr    = word[39:8];
       int        b       = addr[BANK_BITS-1:0];
       int        set     = addr[BANK_BITS+7:BANK_BITS];
-      bit [21:0] tag     = 22'(addr >> (BANK_BITS + 8));
+      bit [ENTRY_TAG_W-1:0] tag = line_tag(addr);
       bit [31:0] me      = 32'h1 << core;
       gha_bank   bk      = bank[b];
       entry_t    seen    [WAYS];
@@ -470,7 +484,12 @@ package gha_ref_pkg;
     function void reg_write(bit [11:0] addr, bit [31:0] data);
       bit [11:0] a = {addr[11:2], 2'b00};
       if (a == A_HW_THRESHOLD) hw_threshold = data[9:0];
-      if (a == A_ERR_INJECT)   err_inject   = data & ERR_INJECT_MASK;
+      if (a == A_ERR_INJECT) begin
+        err_inject = data & ERR_INJECT_MASK;
+        // No bank answers for a missing one, so the arm is refused at once
+        // rather than left set for good.
+        if (data[2:0] >= NUM_BANKS) err_inject[31] = 1'b0;
+      end
     endfunction
   endclass
 

@@ -52,7 +52,11 @@ module dir_bank_r6_tb;
   logic             sts_inject_done;
   logic [1:0]       scan_out;
 
+`ifdef GHA_FOUR_BANKS
+  dir_bank4 dut (
+`else
   dir_bank dut (
+`endif
     .clk_core              (clk_core),
     .rst_core_n            (rst_core_n),
     .req_valid             (req_valid),

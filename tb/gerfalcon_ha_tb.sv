@@ -10,8 +10,9 @@ module gerfalcon_ha_tb;
   import gha_ref_pkg::*;
   import gha_bench_pkg::*;
 
-  localparam int K       = 2 * NUM_BANKS + 4;
-  localparam int CREDITS = 8;
+  localparam int   K          = 2 * NUM_BANKS + 4;
+  localparam int   CREDITS    = 8;
+  localparam tag_t WIDEST_TAG = '1;
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -56,7 +57,11 @@ module gerfalcon_ha_tb;
     end
   end
 
+`ifdef GHA_FOUR_BANKS
+  gerfalcon_ha4 dut (
+`else
   gerfalcon_ha dut (
+`endif
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .clk_reg          (clk_reg),
@@ -849,7 +854,7 @@ module gerfalcon_ha_tb;
           $sformatf("%0d high-water events seen, model made %0d reports", hw_events_seen, model.hw_reports));
   endtask
 
-  function automatic bit [31:0] addr_of(int bank, int set, bit [20:0] tag);
+  function automatic bit [31:0] addr_of(int bank, int set, tag_t tag);
     return line_address(bank, set, tag);
   endfunction
 
@@ -884,10 +889,10 @@ module gerfalcon_ha_tb;
 
   // Fills one bank's log with first updates, allocating ways of sets from
   // first_set upwards, spread over the four ports.
-  task automatic fill_log(int bank, int first_set, int count, bit [20:0] tag_base);
+  task automatic fill_log(int bank, int first_set, int count, tag_t tag_base);
     for (int i = 0; i < count; i++) begin
       int set = first_set + i / 4;
-      void'(issue(i % PORTS, OP_READ_SHARED, 5'(i % 32), addr_of(bank, set, tag_base + 21'(i % 4))));
+      void'(issue(i % PORTS, OP_READ_SHARED, 5'(i % 32), addr_of(bank, set, tag_base + tag_t'(i % 4))));
     end
   endtask
 
@@ -896,7 +901,7 @@ module gerfalcon_ha_tb;
   // ==========================================================================
 
   int        pool_sets [NUM_BANKS][4];
-  bit [20:0] pool_tags [8];
+  tag_t pool_tags [8];
   int        pool_cores = 8;
 
   function automatic bit [2:0] mixed_op();
@@ -969,7 +974,7 @@ module gerfalcon_ha_tb;
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int p = 0; p < PORTS; p++) begin
         for (int k = 0; k < 2; k++) begin
-          bit [31:0] addr = addr_of(b, 16 * p + 1, 21'h1F_0000 + 21'(b));
+          bit [31:0] addr = addr_of(b, 16 * p + 1, 21'h1F_0000 + tag_t'(b));
           int        id   = issue(p, k ? OP_LOOKUP : OP_READ_OWN, 5'(p + 8 * k), addr, cycle + 3);
           longint    latency;
           wait_txn(id);
@@ -988,7 +993,7 @@ module gerfalcon_ha_tb;
 
     // one bank, four ports presenting every cycle: one grant a cycle
     for (int i = 0; i < 64; i++)
-      void'(issue(i % PORTS, OP_LOOKUP, 5'(i), addr_of(6, i, 21'(i)), cycle + 4));
+      void'(issue(i % PORTS, OP_LOOKUP, 5'(i), addr_of(bank_of(6), i, tag_t'(i)), cycle + 4));
     wait_idle();
 
     // one port, one bank, back to back with no stall
@@ -1021,7 +1026,7 @@ module gerfalcon_ha_tb;
     t0 = addr_of(b, s, 21'h0_0100);
     t1 = addr_of(b, s, 21'h1_0101);
     t2 = addr_of(b, s, 21'h0_0102);
-    t3 = addr_of(b, s, 21'h1F_FFFF);
+    t3 = addr_of(b, s, WIDEST_TAG);
     t4 = addr_of(b, s, 21'h0_0104);
     t5 = addr_of(b, s, 21'h1A_5A5A);
     t6 = addr_of(b, s, 21'h0_0106);
@@ -1061,7 +1066,7 @@ module gerfalcon_ha_tb;
     expect_word(id, response_word(ST_UNSUPPORTED), "opcode 7 unsupported on a hit");
     // opcode 7 above left the tree bits alone, so the victim is way 0
     id = issue(1, OP_READ_SHARED, 9, t5);
-    expect_word(id, response_word(ST_DISPLACED, S_MODIFIED, one(5), {1'b0, t1[31:11]}),
+    expect_word(id, response_word(ST_DISPLACED, S_MODIFIED, one(5), line_tag(t1)),
                 "displacing read shared returns the victim");
     id = issue(2, OP_READ_SHARED, 9, t6);  expect_word(id, response_word(ST_RETRY), "miss in a set with an evicting way");
     id = issue(3, OP_LOOKUP, 9, t1);
@@ -1081,14 +1086,14 @@ module gerfalcon_ha_tb;
     // displacement of a shared line with a wide tag and many sharers
     begin
       int        s2 = 200;
-      bit [31:0] x  = addr_of(b, s2, 21'h1F_FFFE);
+      bit [31:0] x  = addr_of(b, s2, WIDEST_TAG - 1);
       for (int c = 0; c < 32; c += 3) void'(issue(c % PORTS, OP_READ_SHARED, 5'(c), x));
       wait_idle();
-      for (int w = 1; w < 4; w++) void'(issue(w, OP_READ_OWN, 5'(20 + w), addr_of(b, s2, 21'(w))));
+      for (int w = 1; w < 4; w++) void'(issue(w, OP_READ_OWN, 5'(20 + w), addr_of(b, s2, tag_t'(w))));
       wait_idle();
       // way 0 holds x, ways 1 to 3 were allocated after it
       id = issue(0, OP_READ_OWN, 31, addr_of(b, s2, 21'h0_7777));
-      expect_word(id, response_word(ST_DISPLACED, S_SHARED, 32'h4924_9249, 22'h1F_FFFE),
+      expect_word(id, response_word(ST_DISPLACED, S_SHARED, 32'h4924_9249, line_tag(x)),
                   "displacing read own returns a shared victim");
     end
 
@@ -1113,12 +1118,12 @@ module gerfalcon_ha_tb;
     longint    at;
     void'(issue(0, OP_READ_OWN, 5, x));
     wait_idle();
-    for (int w = 1; w < 4; w++) void'(issue(w, OP_READ_SHARED, 5'(w), addr_of(b, s, 21'(16 + w))));
+    for (int w = 1; w < 4; w++) void'(issue(w, OP_READ_SHARED, 5'(w), addr_of(b, s, tag_t'(16 + w))));
     wait_idle();
     at     = cycle + 4;
     first  = issue(0, OP_READ_OWN, 3, y, at);
     second = issue(1, OP_READ_OWN, 7, x, at + 1);
-    expect_word(first, response_word(ST_DISPLACED, S_MODIFIED, one(5), {1'b0, x[31:11]}),
+    expect_word(first, response_word(ST_DISPLACED, S_MODIFIED, one(5), line_tag(x)),
                 "read own for Y displaces X");
     expect_word(second, response_word(ST_RETRY), "read own for X while core 5 holds it");
     `CHECK(book.txns[second].granted == book.txns[first].granted + 1, "second-review case not back to back");
@@ -1133,7 +1138,7 @@ module gerfalcon_ha_tb;
     y  = addr_of(b, s, 21'h0_0DDD);
     void'(issue(0, OP_READ_OWN, 5, x));
     wait_idle();
-    for (int w = 1; w < 4; w++) void'(issue(w, OP_READ_SHARED, 5'(w), addr_of(b, s, 21'(32 + w))));
+    for (int w = 1; w < 4; w++) void'(issue(w, OP_READ_SHARED, 5'(w), addr_of(b, s, tag_t'(32 + w))));
     wait_idle();
     at     = cycle + 4;
     first  = issue(0, OP_READ_OWN, 3, y, at);
@@ -1151,12 +1156,12 @@ module gerfalcon_ha_tb;
   endtask
 
   task automatic test_back_to_back_misses();
-    int     b = 4;
+    int     b = bank_of(4);
     int     s = 12;
     int     first;
     int     second;
     longint at;
-    for (int w = 0; w < 4; w++) void'(issue(0, OP_READ_SHARED, 5'(w), addr_of(b, s, 21'(w + 1))));
+    for (int w = 0; w < 4; w++) void'(issue(0, OP_READ_SHARED, 5'(w), addr_of(b, s, tag_t'(w + 1))));
     wait_idle();
     at     = cycle + 4;
     first  = issue(2, OP_READ_SHARED, 9, addr_of(b, s, 21'h100), at);
@@ -1168,7 +1173,7 @@ module gerfalcon_ha_tb;
 
   // Two requests to one set at grant distances 1 to 4, on different ports.
   task automatic test_forwarding();
-    int     b = 5;
+    int     b = bank_of(5);
     for (int d = 1; d <= 4; d++) begin
       int        s = 20 * d;
       bit [31:0] x = addr_of(b, s, 21'h0_1234);
@@ -1234,7 +1239,7 @@ module gerfalcon_ha_tb;
     longint at = cycle + 4;
     for (int i = 0; i < 48; i++)
       for (int p = 0; p < PORTS; p++)
-        void'(issue(p, (i % 3 == 0) ? OP_READ_SHARED : OP_LOOKUP, 5'(p), addr_of((i / 8) % 2, 3 + p, 21'(i % 8)), at));
+        void'(issue(p, (i % 3 == 0) ? OP_READ_SHARED : OP_LOOKUP, 5'(p), addr_of((i / 8) % 2, 3 + p, tag_t'(i % 8)), at));
     wait_idle();
   endtask
 
@@ -1255,7 +1260,7 @@ module gerfalcon_ha_tb;
     test_event_order();
     test_reserved_commands();
     test_epoch_field_error();
-    test_rollback_failed(4, 3, 17);
+    test_rollback_failed(bank_of(4), 3, 17);
     for (int b = 0; b < NUM_BANKS; b++) test_rollback_failed(b, 5, 28);
     test_stale_records();
     wait_idle();
@@ -1268,7 +1273,7 @@ module gerfalcon_ha_tb;
     longint at = cycle + 8;
     for (int i = 0; i < 24; i++)
       for (int p = 0; p < PORTS; p++)
-        void'(issue(p, OP_READ_SHARED, 5'(p), addr_of(p * 2, 40 + i % 6, 21'(i)), at - 4));
+        void'(issue(p, OP_READ_SHARED, 5'(p), addr_of(bank_of(2 * p), 40 + i % 6, tag_t'(i)), at - 4));
     command(CMD_COMMIT, a, at);
     `CHECK(a == at, "commit not accepted in the planned cycle");
     wait_idle();
@@ -1284,7 +1289,7 @@ module gerfalcon_ha_tb;
   task automatic test_update_commit_update();
     for (int j = 0; j < 4; j++) begin
       int        b  = 1;
-      bit [31:0] x  = addr_of(b, 40 + j, 21'h0_2200 + 21'(j));
+      bit [31:0] x  = addr_of(b, 40 + j, 21'h0_2200 + tag_t'(j));
       int        id_p;
       int        id_a;
       int        id;
@@ -1315,10 +1320,10 @@ module gerfalcon_ha_tb;
   // A stream of lookups on every port across a rollback.
   task automatic test_rollback_window();
     longint a;
-    bit [31:0] x = addr_of(6, 70, 21'h0_0777);
+    bit [31:0] x = addr_of(bank_of(6), 70, 21'h0_0777);
     int id;
     for (int i = 0; i < 16; i++)
-      void'(issue(i % PORTS, OP_READ_OWN, 5'(i), addr_of(i % NUM_BANKS, 70 + i / 8, 21'(i))));
+      void'(issue(i % PORTS, OP_READ_OWN, 5'(i), addr_of(i % NUM_BANKS, 70 + i / 8, tag_t'(i))));
     id = issue(0, OP_READ_SHARED, 4, x);
     wait_idle();
     traffic(3);
@@ -1344,17 +1349,21 @@ module gerfalcon_ha_tb;
     check_registers();
   endtask
 
-  // A bank's log at 511, then two first updates back to back.
+  // A bank's log at 511, then two first updates back to back. With four
+  // banks the cases that follow use sets below 128 of every bank, so the log
+  // is filled from set 128 there and the single lines move below it.
   task automatic test_log_full();
-    int        b = 5;
+    int        b     = bank_of(5);
+    int        fill  = (NUM_BANKS < 8) ? 128 : 0;
+    int        apart = 128 - fill;
     int        first;
     int        second;
     int        id;
     longint    at;
-    bit [31:0] x = addr_of(b, 130, 21'h0_1111);
-    bit [31:0] y = addr_of(b, 131, 21'h0_2222);
+    bit [31:0] x = addr_of(b, apart + 2, 21'h0_1111);
+    bit [31:0] y = addr_of(b, apart + 3, 21'h0_2222);
     commit();
-    fill_log(b, 0, 511, 21'h0_0400);
+    fill_log(b, fill, 511, 21'h0_0400);
     wait_idle();
     reg_check(A_LOG_COUNT + 12'(4 * b));
     `CHECK(model.bank[b].log_count == 511, "log count of the setup is not 511");
@@ -1367,9 +1376,9 @@ module gerfalcon_ha_tb;
     reg_check(A_LOG_COUNT + 12'(4 * b));
     id = issue(2, OP_READ_SHARED, 3, x);
     expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)), "update of a logged entry with the log full");
-    id = issue(3, OP_READ_OWN, 4, addr_of(b, 0, 21'h0_0400));
+    id = issue(3, OP_READ_OWN, 4, addr_of(b, fill, 21'h0_0400));
     expect_status(id, ST_HIT, "update of a logged entry with the log full");
-    id = issue(0, OP_READ_SHARED, 4, addr_of(b, 140, 21'h0_0400));
+    id = issue(0, OP_READ_SHARED, 4, addr_of(b, apart + 12, 21'h0_0400));
     expect_word(id, response_word(ST_RETRY), "first update with the log full");
     wait_idle();
     check_registers();
@@ -1379,8 +1388,8 @@ module gerfalcon_ha_tb;
 
     // two updates of one entry at distance 1 log once
     at     = cycle + 4;
-    first  = issue(2, OP_READ_SHARED, 7, addr_of(b, 150, 21'h33), at);
-    second = issue(3, OP_READ_SHARED, 8, addr_of(b, 150, 21'h33), at + 1);
+    first  = issue(2, OP_READ_SHARED, 7, addr_of(b, apart + 22, 21'h33), at);
+    second = issue(3, OP_READ_SHARED, 8, addr_of(b, apart + 22, 21'h33), at + 1);
     expect_word(second, response_word(ST_HIT, S_EXCLUSIVE, one(7)), "second update of one entry");
     wait_idle();
     `CHECK(model.bank[b].log_count == 2, "log count after two updates of one entry");
@@ -1415,12 +1424,12 @@ module gerfalcon_ha_tb;
 
     // a programmed threshold
     reg_write_task(A_HW_THRESHOLD, 32'd5);
-    fill_log(6, 0, 5, 21'h0_0A00);
-    fill_log(7, 0, 4, 21'h0_0A00);
+    fill_log(bank_of(6), 0, 5, 21'h0_0A00);
+    fill_log(bank_of(7), 0, 4, 21'h0_0A00);
     wait_idle();
     check_hw_events();
     check_registers();
-    fill_log(7, 1, 1, 21'h0_0B00);
+    fill_log(bank_of(7), 1, 1, 21'h0_0B00);
     wait_idle();
     check_hw_events();
     check_registers();
@@ -1491,7 +1500,7 @@ module gerfalcon_ha_tb;
     reg_write_task(A_ERR_INJECT, inject(b, 2, bit_a, bit_b));
     reg_check(A_ERR_INJECT);
     fill_log(b, 10, 5, 21'h0_0D00);
-    fill_log(b ^ 4, 10, 3, 21'h0_0D00);
+    fill_log(far_bank(b), 10, 3, 21'h0_0D00);
     wait_idle();
     reg_check(A_ERR_INJECT);
     traffic(3);
@@ -1522,7 +1531,7 @@ module gerfalcon_ha_tb;
   // and two updates of one entry five cycles apart log once and are undone
   // together.
   task automatic test_distance_five();
-    int        b = 4;
+    int        b = bank_of(4);
     int        id;
     int        first;
     int        second;
@@ -1530,7 +1539,7 @@ module gerfalcon_ha_tb;
     longint    at;
     bit [31:0] y = addr_of(b, 99, 21'h0_2655);
     for (int d = 0; d <= 5; d++) begin
-      bit [31:0] x = addr_of(b, 90 + d, 21'h0_2600 + 21'(d));
+      bit [31:0] x = addr_of(b, 90 + d, 21'h0_2600 + tag_t'(d));
       id = issue(0, OP_READ_SHARED, 1, x);
       expect_word(id, response_word(ST_ALLOCATED), "distance 5 setup");
       wait_idle();
@@ -1576,7 +1585,7 @@ module gerfalcon_ha_tb;
   task automatic test_empty_rollbacks();
     bit [1:0]  code;
     bit [31:0] status;
-    int        b = 7;
+    int        b = bank_of(7);
     int        id;
     reg_read(A_STATUS, status);
     `CHECK(status[31:16] == 16'd0, $sformatf("epoch %0d right after the core reset", status[31:16]));
@@ -1611,15 +1620,15 @@ module gerfalcon_ha_tb;
     int        id;
     for (int p = 0; p < PORTS; p++)
       for (int k = 0; k < 4; k++)
-        void'(issue(p, OP_READ_SHARED, 1, addr_of(2 * p, 60 + k, 21'h0_4400)));
+        void'(issue(p, OP_READ_SHARED, 1, addr_of(port_bank(p), 60 + k, 21'h0_4400)));
     wait_idle();
     commit();
 
     at = cycle + 8;
     for (int p = 0; p < PORTS; p++) begin
-      old_ids[p] = issue(p, OP_READ_OWN, 2, addr_of(2 * p, 63, 21'h0_4400), at - 1);
+      old_ids[p] = issue(p, OP_READ_OWN, 2, addr_of(port_bank(p), 63, 21'h0_4400), at - 1);
       for (int k = 0; k < 3; k++)
-        ids[p][k] = issue(p, OP_READ_OWN, 5'(3 + k), addr_of(2 * p, 60 + k, 21'h0_4400), at + 1 + k);
+        ids[p][k] = issue(p, OP_READ_OWN, 5'(3 + k), addr_of(port_bank(p), 60 + k, 21'h0_4400), at + 1 + k);
     end
     command(CMD_COMMIT, a, at);
     `CHECK(a == at, "commit not accepted in the planned cycle");
@@ -1641,11 +1650,11 @@ module gerfalcon_ha_tb;
     `CHECK(code == EV_DONE, $sformatf("rollback of updates right behind the commit ended with event %0d", code));
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < 3; k++) begin
-        id = issue(p, OP_LOOKUP, 0, addr_of(2 * p, 60 + k, 21'h0_4400));
+        id = issue(p, OP_LOOKUP, 0, addr_of(port_bank(p), 60 + k, 21'h0_4400));
         expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(1)),
-                    $sformatf("bank %0d entry granted %0d cycles after the commit restored", 2 * p, 2 + k));
+                    $sformatf("bank %0d entry granted %0d cycles after the commit restored", port_bank(p), 2 + k));
       end
-      id = issue(p, OP_LOOKUP, 0, addr_of(2 * p, 63, 21'h0_4400));
+      id = issue(p, OP_LOOKUP, 0, addr_of(port_bank(p), 63, 21'h0_4400));
       expect_word(id, response_word(ST_HIT, S_MODIFIED, one(2)), "update granted with the commit kept");
     end
     wait_idle();
@@ -1662,8 +1671,8 @@ module gerfalcon_ha_tb;
     reg_write_task(A_ERR_INJECT, inject(3, 2, 10, 10));
     id = issue(0, OP_READ_SHARED, 6, addr_of(3, 41, 21'h0_4300));
     expect_word(id, response_word(ST_ALLOCATED), "append with bit 10 of its record word planted");
-    reg_write_task(A_ERR_INJECT, inject(7, 2, 25, 25));
-    id = issue(1, OP_READ_SHARED, 6, addr_of(7, 240, 21'h0_4300));
+    reg_write_task(A_ERR_INJECT, inject(bank_of(7), 2, 25, 25));
+    id = issue(1, OP_READ_SHARED, 6, addr_of(bank_of(7), 240, 21'h0_4300));
     expect_word(id, response_word(ST_ALLOCATED), "append with bit 25 of its record word planted");
     wait_idle();
     reg_check(A_ERR_INJECT);
@@ -1671,7 +1680,7 @@ module gerfalcon_ha_tb;
     `CHECK(code == EV_DONE, $sformatf("rollback with a single error in the epoch field ended with event %0d", code));
     id = issue(2, OP_LOOKUP, 0, addr_of(3, 41, 21'h0_4300));
     expect_word(id, response_word(ST_MISS), "replay through a corrected epoch field");
-    id = issue(3, OP_LOOKUP, 0, addr_of(7, 240, 21'h0_4300));
+    id = issue(3, OP_LOOKUP, 0, addr_of(bank_of(7), 240, 21'h0_4300));
     expect_word(id, response_word(ST_MISS), "replay through a corrected epoch field");
     wait_idle();
   endtask
@@ -1719,20 +1728,21 @@ module gerfalcon_ha_tb;
   task automatic test_stale_records();
     bit [1:0] code;
     int       id;
+    int       b = bank_of(6);
 
     // newest record of bank 6, one bit
     commit();
-    fill_log(6, 20, 5, 21'h0_4000);
-    fill_log(2, 20, 3, 21'h0_4000);
+    fill_log(b, 20, 5, 21'h0_4000);
+    fill_log(far_bank(b), 20, 3, 21'h0_4000);
     wait_idle();
-    reg_write_task(A_ERR_INJECT, inject(6, 3, 3, 3));
+    reg_write_task(A_ERR_INJECT, inject(b, 3, 3, 3));
     reg_check(A_ERR_INJECT);
-    id = issue(0, OP_READ_OWN, 9, addr_of(6, 22, 21'h0_4100));
+    id = issue(0, OP_READ_OWN, 9, addr_of(b, 22, 21'h0_4100));
     expect_word(id, response_word(ST_ALLOCATED), "append with its epoch changed");
     wait_idle();
     reg_check(A_ERR_INJECT);
-    reg_check(A_LOG_COUNT + 12'd24);
-    `CHECK(model.bank[6].log_count == 6 && model.bank[6].log_records[5].epoch_flips == 16'h0008,
+    reg_check(A_LOG_COUNT + 12'(4 * b));
+    `CHECK(model.bank[b].log_count == 6 && model.bank[b].log_records[5].epoch_flips == 16'h0008,
            "stale record: the setup did not plant the newest record");
     run_command(CMD_ROLLBACK, code);
     expect_failed_until_reset(code, "record of another epoch in the newest record");
@@ -1742,7 +1752,7 @@ module gerfalcon_ha_tb;
     commit();
     reg_write_task(A_ERR_INJECT, inject(1, 3, 0, 15));
     fill_log(1, 30, 6, 21'h0_4200);
-    fill_log(5, 30, 2, 21'h0_4200);
+    fill_log(far_bank(1), 30, 2, 21'h0_4200);
     wait_idle();
     reg_check(A_ERR_INJECT);
     `CHECK(model.bank[1].log_count == 6 && model.bank[1].log_records[0].epoch_flips == 16'h8001,
@@ -1821,53 +1831,53 @@ module gerfalcon_ha_tb;
 
     // single error in a record word: corrected, rollback completes
     commit();
-    reg_write_task(A_ERR_INJECT, inject(5, 2, 9, 9));
-    fill_log(5, 50, 6, 21'h0_0F00);
+    reg_write_task(A_ERR_INJECT, inject(bank_of(5), 2, 9, 9));
+    fill_log(bank_of(5), 50, 6, 21'h0_0F00);
     wait_idle();
     reg_check(A_ERR_INJECT);
     rollback();
     `CHECK(cmd_done_code == EV_DONE, "rollback with a corrected record word did not complete");
-    id = issue(1, OP_LOOKUP, 0, addr_of(5, 50, 21'h0_0F00));
+    id = issue(1, OP_LOOKUP, 0, addr_of(bank_of(5), 50, 21'h0_0F00));
     expect_word(id, response_word(ST_MISS), "replay with a corrected record word");
     wait_idle();
     check_registers();
 
     // target 3 with both bits past the epoch field: the arm is used up and
     // nothing is planted
-    reg_write_task(A_ERR_INJECT, inject(4, 3, 16, 40));
+    reg_write_task(A_ERR_INJECT, inject(bank_of(4), 3, 16, 40));
     reg_check(A_ERR_INJECT);
-    fill_log(4, 50, 3, 21'h0_0F10);
+    fill_log(bank_of(4), 50, 3, 21'h0_0F10);
     wait_idle();
     reg_check(A_ERR_INJECT);
     rollback();
     `CHECK(cmd_done_code == EV_DONE, "rollback after target 3 beyond the epoch field did not complete");
-    id = issue(2, OP_LOOKUP, 0, addr_of(4, 50, 21'h0_0F10));
+    id = issue(2, OP_LOOKUP, 0, addr_of(bank_of(4), 50, 21'h0_0F10));
     expect_word(id, response_word(ST_MISS), "replay after target 3 beyond the epoch field");
     wait_idle();
 
     // single error in a logged old codeword shows after the rollback
-    reg_write_task(A_ERR_INJECT, inject(6, 1, 20, 20));
-    id = issue(2, OP_READ_SHARED, 1, addr_of(6, 60, 21'h0_1001));
+    reg_write_task(A_ERR_INJECT, inject(bank_of(6), 1, 20, 20));
+    id = issue(2, OP_READ_SHARED, 1, addr_of(bank_of(6), 60, 21'h0_1001));
     wait_idle();
     rollback();
-    id = issue(3, OP_LOOKUP, 1, addr_of(6, 60, 21'h0_1001));
+    id = issue(3, OP_LOOKUP, 1, addr_of(bank_of(6), 60, 21'h0_1001));
     expect_word(id, response_word(ST_MISS), "restored way with a single error");
     wait_idle();
-    reg_check(A_ECC_CORR + 12'd24);
+    reg_check(A_ECC_CORR + 12'(4 * bank_of(6)));
 
     // double error in a logged old codeword: uncorrectable until core reset
-    reg_write_task(A_ERR_INJECT, inject(7, 1, 0, 63));
-    id = issue(0, OP_READ_SHARED, 1, addr_of(7, 61, 21'h0_1002));
+    reg_write_task(A_ERR_INJECT, inject(bank_of(7), 1, 0, 63));
+    id = issue(0, OP_READ_SHARED, 1, addr_of(bank_of(7), 61, 21'h0_1002));
     wait_idle();
     rollback();
-    id = issue(1, OP_LOOKUP, 1, addr_of(7, 61, 21'h0_1002));
+    id = issue(1, OP_LOOKUP, 1, addr_of(bank_of(7), 61, 21'h0_1002));
     expect_word(id, response_word(ST_UNCORRECTABLE), "restored way with a double error");
     wait_idle();
     check_registers();
     test_ecc_saturation();
     pulse_reset(1, 0, 31.007);
     wait_link();
-    id = issue(1, OP_LOOKUP, 1, addr_of(7, 61, 21'h0_1002));
+    id = issue(1, OP_LOOKUP, 1, addr_of(bank_of(7), 61, 21'h0_1002));
     expect_word(id, response_word(ST_MISS), "core reset rewrote the damaged way");
     wait_idle();
     check_registers();
@@ -1885,7 +1895,7 @@ module gerfalcon_ha_tb;
       case (i)
         1:       ids[i] = issue(3, OP_READ_SHARED, 1, x, at + i);
         2, 5, 9: ids[i] = issue(3, OP_LOOKUP, 0, x, at + i);
-        default: ids[i] = issue(3, OP_LOOKUP, 0, addr_of(3, 100 + i, 21'(i)), at + i);
+        default: ids[i] = issue(3, OP_LOOKUP, 0, addr_of(3, 100 + i, tag_t'(i)), at + i);
       endcase
     end
     expect_word(ids[1], response_word(ST_ALLOCATED), "ecc forwarding: planted write");
@@ -1913,7 +1923,7 @@ module gerfalcon_ha_tb;
         if (i == 1)            ids[i] = issue(3, OP_READ_SHARED, 1, x, at + i);
         else if (i == rewrite) ids[i] = issue(3, OP_READ_SHARED, 2, x, at + i);
         else if (i == 6 || i == 10) ids[i] = issue(3, OP_LOOKUP, 0, x, at + i);
-        else                   ids[i] = issue(3, OP_LOOKUP, 0, addr_of(3, 120 + i, 21'(i)), at + i);
+        else                   ids[i] = issue(3, OP_LOOKUP, 0, addr_of(3, 120 + i, tag_t'(i)), at + i);
       end
       expect_word(ids[rewrite], response_word(ST_HIT, S_EXCLUSIVE, one(1)),
                   $sformatf("rewrite of a damaged entry at distance %0d", rewrite - 1));
@@ -1932,17 +1942,19 @@ module gerfalcon_ha_tb;
   // Both counters saturate at 16 bits: bank 6 set 60 holds a single error
   // and bank 7 set 61 a double one, and lookups to both run side by side.
   task automatic test_ecc_saturation();
-    int stride = 0;
-    while (model.bank[6].ecc_corrected < 16'hFFFF - 40 || model.bank[7].ecc_uncorrectable < 16'hFFFF - 40) begin
+    int corrected = bank_of(6);
+    int damaged   = bank_of(7);
+    int stride    = 0;
+    while (model.bank[corrected].ecc_corrected < 16'hFFFF - 40 || model.bank[damaged].ecc_uncorrectable < 16'hFFFF - 40) begin
       for (int p = 0; p < PORTS; p++)
         if (book.pending[p].size() < 8)
-          void'(issue(p, OP_LOOKUP, 5'(p), addr_of(p < 2 ? 6 : 7, p < 2 ? 60 : 61, 21'(stride++))));
+          void'(issue(p, OP_LOOKUP, 5'(p), addr_of(p < 2 ? corrected : damaged, p < 2 ? 60 : 61, tag_t'(stride++))));
       @(sampled);
     end
     for (int i = 0; i < 80; i++)
-      void'(issue(i % PORTS, OP_LOOKUP, 0, addr_of(i % PORTS < 2 ? 6 : 7, i % PORTS < 2 ? 60 : 61, 21'(i))));
+      void'(issue(i % PORTS, OP_LOOKUP, 0, addr_of(i % PORTS < 2 ? corrected : damaged, i % PORTS < 2 ? 60 : 61, tag_t'(i))));
     wait_idle();
-    `CHECK(model.bank[6].ecc_corrected == 16'hFFFF && model.bank[7].ecc_uncorrectable == 16'hFFFF,
+    `CHECK(model.bank[corrected].ecc_corrected == 16'hFFFF && model.bank[damaged].ecc_uncorrectable == 16'hFFFF,
            "counters did not saturate in the model");
     check_registers();
   endtask
@@ -1960,7 +1972,7 @@ module gerfalcon_ha_tb;
     pulse_reset(1, 0, 30.013);
     for (int p = 0; p < PORTS; p++)
       for (int i = 0; i < 12; i++)
-        void'(issue(p, (i % 2) ? OP_READ_SHARED : OP_LOOKUP, 5'(i), addr_of((p + i) % NUM_BANKS, i, 21'(p))));
+        void'(issue(p, (i % 2) ? OP_READ_SHARED : OP_LOOKUP, 5'(i), addr_of((p + i) % NUM_BANKS, i, tag_t'(p))));
     id = book.pending[0][0].id;
     wait_link();
     wait_idle();
@@ -2010,7 +2022,7 @@ module gerfalcon_ha_tb;
     reg_check(A_HW_THRESHOLD);
 
     // core reset during a rollback replay and during the sweep
-    fill_log(4, 0, 200, 21'h0_0200);
+    fill_log(bank_of(4), 0, 200, 21'h0_0200);
     wait_idle();
     command(CMD_ROLLBACK, a);
     cycles(40);
@@ -2019,7 +2031,7 @@ module gerfalcon_ha_tb;
     pulse_reset(1, 0, 33.001);
     wait_link();
     `CHECK(epoch_cmd_ready === 1'b1, "epoch_cmd_ready low after the reset");
-    id = issue(2, OP_LOOKUP, 0, addr_of(4, 0, 21'h0_0200));
+    id = issue(2, OP_LOOKUP, 0, addr_of(bank_of(4), 0, 21'h0_0200));
     expect_word(id, response_word(ST_MISS), "directory after a reset during rollback");
     commit();
 
@@ -2259,7 +2271,7 @@ module gerfalcon_ha_tb;
     for (int b = 0; b < NUM_BANKS; b++)
       for (int i = 0; i < 4; i++)
         pool_sets[b][i] = rand_below(SETS);
-    foreach (pool_tags[i]) pool_tags[i] = 21'(rand64());
+    foreach (pool_tags[i]) pool_tags[i] = tag_t'(rand64());
     evt_ready_mode = 2;
     for (int phase = 0; phase < phases; phase++) begin
       int length = 200 + rand_below(900);
@@ -2305,12 +2317,11 @@ module gerfalcon_ha_tb;
   // The tag holds the bank, set and line number, so no two entries of the
   // array share a codeword.
   function automatic bit [31:0] line_of(int bank, int set, int k);
-    return addr_of(bank, set, 21'((bank << 17) | (set << 4) | k));
+    return addr_of(bank, set, tag_t'((bank << 17) | (set << 4) | k));
   endfunction
 
-  function automatic bit [21:0] tag_of(int bank, int set, int k);
-    bit [31:0] addr = line_of(bank, set, k);
-    return {1'b0, addr[31:11]};
+  function automatic bit [ENTRY_TAG_W-1:0] tag_of(int bank, int set, int k);
+    return line_tag(line_of(bank, set, k));
   endfunction
 
   // Port p serves banks p and p + 4, so the ports mostly meet no contention.
@@ -2583,8 +2594,8 @@ module gerfalcon_ha_tb;
 
   step_t plan [$];
 
-  function automatic bit [21:0] tag_field(bit [31:0] addr);
-    return {1'b0, addr[31:11]};
+  function automatic bit [ENTRY_TAG_W-1:0] tag_field(bit [31:0] addr);
+    return line_tag(addr);
   endfunction
 
   // The steps of the plan go to one bank, spacing grants apart. Lookups of
@@ -2611,11 +2622,11 @@ module gerfalcon_ha_tb;
   // Way 0 of set s takes line base, read by every core of victim_sharers,
   // and ways 1 to 3 the next three lines, read by first_core onwards. One
   // port keeps this order, which leaves way 0 as the victim.
-  task automatic fill_set(int b, int s, bit [20:0] base, bit [31:0] victim_sharers, int first_core);
+  task automatic fill_set(int b, int s, tag_t base, bit [31:0] victim_sharers, int first_core);
     for (int c = 0; c < 32; c++)
       if (victim_sharers[c]) void'(issue(0, OP_READ_SHARED, 5'(c), addr_of(b, s, base)));
     for (int k = 1; k < 4; k++)
-      void'(issue(0, OP_READ_SHARED, 5'(first_core + k - 1), addr_of(b, s, base + 21'(k))));
+      void'(issue(0, OP_READ_SHARED, 5'(first_core + k - 1), addr_of(b, s, base + tag_t'(k))));
     wait_idle();
   endtask
 
@@ -2623,7 +2634,7 @@ module gerfalcon_ha_tb;
   // evict and allocated again to core 0. A clean evict and a writeback of
   // core 1 that arrive after that must leave core 0's entry as it is.
   task automatic stale_clean_evict();
-    int        b  = 6;
+    int        b  = bank_of(6);
     int        s  = 33;
     bit [31:0] v  = addr_of(b, s, 21'h0_1A00);
     bit [31:0] w2 = addr_of(b, s, 21'h0_1A02);
@@ -2704,7 +2715,7 @@ module gerfalcon_ha_tb;
     bit [31:0] m = addr_of(b, s, 21'h0_2B05);
     bit [31:0] a [4];
     int        id;
-    for (int k = 0; k < 4; k++) a[k] = addr_of(b, s, 21'h0_2B00 + 21'(k));
+    for (int k = 0; k < 4; k++) a[k] = addr_of(b, s, 21'h0_2B00 + tag_t'(k));
 
     // V shared by three cores, then displaced
     fill_set(b, s, 21'h0_2B00, 32'h0000_0007, 8);
@@ -2797,9 +2808,10 @@ module gerfalcon_ha_tb;
 
   // Clean evict, writeback and invalidate of entries whose flag is clear
   // need a record, so they are retried while the log holds 512 records.
-  // After the commit they complete, and a rollback then restores them.
+  // After the commit they complete, and a rollback then restores them. With
+  // four banks, bank 1 holds the sets of the cases before, so bank 3 is used.
   task automatic full_log_retry();
-    int        b      = 5;
+    int        b      = bank_of(5, 3);
     bit [31:0] xc     = addr_of(b, 250, 21'h0_3C00);
     bit [31:0] xw     = addr_of(b, 250, 21'h0_3C01);
     bit [31:0] xi     = addr_of(b, 250, 21'h0_3C02);
@@ -2886,7 +2898,7 @@ module gerfalcon_ha_tb;
     id = issue(2, OP_INVALIDATE, 0, addr_of(b, 0, 21'h0_0502));
     expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(2)), "full log: invalidate of a logged entry");
     for (int k = 0; k < 3; k++) begin
-      id = issue(3, OP_LOOKUP, 0, addr_of(b, 0, 21'h0_0500 + 21'(k)));
+      id = issue(3, OP_LOOKUP, 0, addr_of(b, 0, 21'h0_0500 + tag_t'(k)));
       expect_word(id, response_word(ST_MISS), "full log: logged entry removed");
     end
     id = issue(0, OP_READ_SHARED, 20, addr_of(b, 0, 21'h0_05FF));
@@ -3008,8 +3020,8 @@ module gerfalcon_ha_tb;
     bit [31:0] count;
     longint    at;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bit [31:0] x = addr_of(b, 5, 21'h0_6000 + 21'(b));
-      bit [31:0] m = addr_of(b, 6, 21'h0_6100 + 21'(b));
+      bit [31:0] x = addr_of(b, 5, 21'h0_6000 + tag_t'(b));
+      bit [31:0] m = addr_of(b, 6, 21'h0_6100 + tag_t'(b));
       id = issue(b % PORTS, OP_READ_SHARED, 5'(b), x);
       expect_word(id, response_word(ST_ALLOCATED), "unsupported, every port: setup");
       for (int p = 0; p < PORTS; p++)
@@ -3037,8 +3049,8 @@ module gerfalcon_ha_tb;
     for (int i = 0; i < 48; i++)
       for (int p = 0; p < PORTS; p++) begin
         int b = (i < 24) ? 3 : (i + p) % NUM_BANKS;
-        void'(issue(p, unsup_op(i + p), 5'(p + i), (i % 3 == 0) ? addr_of(b, 6, 21'h0_6100 + 21'(b))
-                                                                 : addr_of(b, 5, 21'h0_6000 + 21'(b)), at));
+        void'(issue(p, unsup_op(i + p), 5'(p + i), (i % 3 == 0) ? addr_of(b, 6, 21'h0_6100 + tag_t'(b))
+                                                                 : addr_of(b, 5, 21'h0_6000 + tag_t'(b)), at));
       end
     wait_idle();
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -3059,15 +3071,15 @@ module gerfalcon_ha_tb;
     int        id;
     bit [2:0]  bits = 0;
     bit [31:0] line [4];
-    bit [31:0] n  = addr_of(b, s, 21'h0_7F00 + 21'(s));
-    bit [31:0] n2 = addr_of(b, s, 21'h0_7E00 + 21'(s));
+    bit [31:0] n  = addr_of(b, s, 21'h0_7F00 + tag_t'(s));
+    bit [31:0] n2 = addr_of(b, s, 21'h0_7E00 + tag_t'(s));
     string     what = $sformatf("unsupported pseudo-LRU, opcode %0d, bank %0d set %0d, case %0d, spacing %0d",
                                 op, b, s, cfg, spacing);
     if (cfg < 2) order = '{1, 3};
     else         order = '{2, 0};
     h = (cfg == 0) ? 0 : (cfg == 1) ? 1 : (cfg == 2) ? 3 : 2;
     for (int w = 0; w < WAYS; w++) begin
-      line[w] = addr_of(b, s, 21'h0_7000 + 21'(16 * s + w));
+      line[w] = addr_of(b, s, 21'h0_7000 + tag_t'(16 * s + w));
       void'(issue(0, OP_READ_SHARED, 5'(w), line[w]));
       bits = tree_touch(bits, w);
     end
@@ -3125,7 +3137,7 @@ module gerfalcon_ha_tb;
       for (int k = 0; k < 2; k++) begin
         bit [2:0]  op = unsup_op(k + d);
         int        s  = 160 + 2 * d + k;
-        bit [31:0] x  = addr_of(b, s, 21'h0_5100 + 21'(s));
+        bit [31:0] x  = addr_of(b, s, 21'h0_5100 + tag_t'(s));
         bit [31:0] count;
         int        id;
         string     what = $sformatf("unsupported forwarding, opcode %0d, distance %0d", op, d);
@@ -3158,16 +3170,20 @@ module gerfalcon_ha_tb;
   endtask
 
   // A log of 512 records: unsupported, never retry, and nothing appended.
+  // With four banks the cases that follow use sets below 128 of every bank,
+  // so the log is filled from set 128 there and the single lines move below.
   task automatic unsup_full_log();
-    int        b        = 5;
-    bit [31:0] old_line = addr_of(b, 200, 21'h0_5A00);
-    bit [31:0] absent   = addr_of(b, 201, 21'h0_5A01);
+    int        b        = bank_of(5);
+    int        fill     = (NUM_BANKS < 8) ? 128 : 0;
+    int        apart    = 128 - fill;
+    bit [31:0] old_line = addr_of(b, apart + 72, 21'h0_5A00);
+    bit [31:0] absent   = addr_of(b, apart + 73, 21'h0_5A01);
     bit [31:0] count;
     int        id;
     id = issue(0, OP_READ_OWN, 3, old_line);
     expect_word(id, response_word(ST_ALLOCATED), "unsupported, full log: setup");
     commit();
-    fill_log(b, 0, LOG_DEPTH, 21'h0_5800);
+    fill_log(b, fill, LOG_DEPTH, 21'h0_5800);
     wait_idle();
     reg_read(A_LOG_COUNT + 12'(4 * b), count);
     `CHECK(count == LOG_DEPTH, $sformatf("unsupported, full log: LOG_COUNT %0d, the setup needs 512", count));
@@ -3175,11 +3191,11 @@ module gerfalcon_ha_tb;
       bit [2:0] op = unsup_op(k);
       id = issue(1, op, 9, old_line);
       expect_unsupported(id, $sformatf("full log: opcode %0d hit on an entry whose flag is clear", op));
-      id = issue(2, op, 9, addr_of(b, 0, 21'h0_5800));
+      id = issue(2, op, 9, addr_of(b, fill, 21'h0_5800));
       expect_unsupported(id, $sformatf("full log: opcode %0d hit on a logged entry", op));
       id = issue(3, op, 9, absent);
       expect_unsupported(id, $sformatf("full log: opcode %0d miss with a free way", op));
-      id = issue(0, op, 9, addr_of(b, 1, 21'h0_5BBB));
+      id = issue(0, op, 9, addr_of(b, fill + 1, 21'h0_5BBB));
       expect_unsupported(id, $sformatf("full log: opcode %0d miss in a full set", op));
     end
     id = issue(1, OP_READ_SHARED, 9, absent);
@@ -3221,7 +3237,7 @@ module gerfalcon_ha_tb;
   task automatic ecc_stream(int s, int bit_a, int bit_b, bit unsup, output int d_corr, output int d_uncorr);
     int        b  = 3;
     int        p  = 3;
-    bit [31:0] x  = addr_of(b, s, 21'h0_5E00 + 21'(s));
+    bit [31:0] x  = addr_of(b, s, 21'h0_5E00 + tag_t'(s));
     bit        double_error = (bit_a != bit_b);
     bit [63:0] read_word = double_error ? response_word(ST_UNCORRECTABLE) : response_word(ST_HIT, S_EXCLUSIVE, one(1));
     string     what = $sformatf("unsupported ecc stream, %s error, %s probes", double_error ? "double" : "single",
@@ -3329,7 +3345,7 @@ module gerfalcon_ha_tb;
   // acceptance, with a log of 200 records in bank 4, so that the last ones
   // meet the replay. From a+1 until the done event they get nack.
   task automatic unsup_rollback();
-    int        b = 4;
+    int        b = bank_of(4);
     bit [31:0] x = addr_of(b, 60, 21'h0_5F00);
     int        offsets [10] = '{-1, 0, 1, 2, 5, 12, 30, 60, 100, 150};
     int        ids [10];
@@ -3379,7 +3395,7 @@ module gerfalcon_ha_tb;
   // After a failed rollback opcodes 6 and 7 get nack on every port and bank,
   // until the core reset.
   task automatic unsup_failed_rollback();
-    int        b = 7;
+    int        b = bank_of(7);
     bit [31:0] x = addr_of(b, 70, 21'h0_6200);
     bit [1:0]  code;
     int        id;
@@ -3421,15 +3437,124 @@ module gerfalcon_ha_tb;
     release_resets();
     unsup_ports_banks();
     for (int k = 0; k < 8; k++)
-      unsup_plru(6, 130 + k, unsup_op(k / 4 + k), k % 4, 0);
+      unsup_plru(bank_of(6), 130 + k, unsup_op(k / 4 + k), k % 4, 0);
     for (int d = 1; d <= 5; d++)
       for (int k = 0; k < 2; k++)
-        unsup_plru(6, 140 + 2 * d + k, unsup_op(k), (d + 2 * k) % 4, d);
+        unsup_plru(bank_of(6), 140 + 2 * d + k, unsup_op(k), (d + 2 * k) % 4, d);
     unsup_forwarding();
     unsup_full_log();
     unsup_ecc();
     unsup_rollback();
     unsup_failed_rollback();
+    check_hw_events();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: missing_bank
+  // ==========================================================================
+
+  // ERR_INJECT names the bank numbers 0 to 7 in turn. A bank that is present
+  // stays armed until its next directory write takes the error. A write that
+  // names a missing bank (4 to 7 with four banks) is refused: bit 31 reads 0
+  // at once, and no bank plants anything, whichever target it names.
+
+  task automatic inject_present(int b);
+    int        other = (b + 1) % NUM_BANKS;
+    bit [31:0] x     = addr_of(b, 30 + b, 21'h0_7200);
+    bit [31:0] value;
+    bit [31:0] old_count;
+    bit [31:0] new_count;
+    int        id;
+    reg_read(A_ECC_CORR + 12'(4 * b), old_count);
+    reg_write_task(A_ERR_INJECT, inject(b, 0, 6 + b, 6 + b));
+    reg_read(A_ERR_INJECT, value);
+    `CHECK(value[31] == 1'b1, $sformatf("bank %0d: ERR_INJECT reads %08h right after the write", b, value));
+
+    // a write to another bank and a lookup in this one plant nothing
+    id = issue(b % PORTS, OP_READ_SHARED, 1, addr_of(other, 20 + b, 21'h0_7100));
+    expect_word(id, response_word(ST_ALLOCATED), $sformatf("bank %0d armed: allocation in bank %0d", b, other));
+    id = issue((b + 1) % PORTS, OP_LOOKUP, 0, x);
+    expect_word(id, response_word(ST_MISS), $sformatf("bank %0d armed: lookup", b));
+    wait_idle();
+    reg_read(A_ERR_INJECT, value);
+    `CHECK(value[31] == 1'b1, $sformatf("bank %0d: ERR_INJECT reads %08h before the bank wrote its directory", b,
+                                        value));
+
+    // the bank's next directory write takes the error
+    id = issue((b + 2) % PORTS, OP_READ_SHARED, 2, x);
+    expect_word(id, response_word(ST_ALLOCATED), $sformatf("bank %0d armed: allocation", b));
+    wait_idle();
+    reg_read(A_ERR_INJECT, value);
+    `CHECK(value[31] == 1'b0, $sformatf("bank %0d: ERR_INJECT reads %08h after the planted write", b, value));
+    id = issue((b + 3) % PORTS, OP_LOOKUP, 0, x);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(2)), $sformatf("bank %0d: planted error corrected", b));
+    wait_idle();
+    reg_read(A_ECC_CORR + 12'(4 * b), new_count);
+    `CHECK(new_count == old_count + 1, $sformatf("bank %0d: ECC_CORRECTED went from %0d to %0d over one planted error", b,
+                                          old_count, new_count));
+  endtask
+
+  // Bits 5 and 12 are a double error in every target: the directory entry
+  // and the old codeword read uncorrectable, and a record word or an epoch
+  // field so changed fails the next rollback.
+  task automatic inject_missing(int number);
+    bit [31:0] written = inject(number, number % 4, 5, 12);
+    bit [31:0] corrected [NUM_BANKS];
+    bit [31:0] damaged   [NUM_BANKS];
+    bit [31:0] value;
+    int        id;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      reg_read(A_ECC_CORR + 12'(4 * b), corrected[b]);
+      reg_read(A_ECC_UNCORR + 12'(4 * b), damaged[b]);
+    end
+    reg_write_task(A_ERR_INJECT, written);
+    reg_read(A_ERR_INJECT, value);
+    `CHECK(value[31] == 1'b0, $sformatf("missing bank %0d: ERR_INJECT reads %08h right after the write of %08h",
+                                        number, value, written));
+
+    // a first update in every bank writes each target once
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      id = issue(b % PORTS, OP_READ_SHARED, 5'(number), addr_of(b, 40 + number, 21'h0_7300));
+      expect_word(id, response_word(ST_ALLOCATED), $sformatf("missing bank %0d: allocation in bank %0d", number, b));
+    end
+    wait_idle();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      id = issue(b % PORTS, OP_LOOKUP, 0, addr_of(b, 40 + number, 21'h0_7300));
+      expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(number)),
+                  $sformatf("missing bank %0d: lookup in bank %0d", number, b));
+    end
+    wait_idle();
+    reg_read(A_ERR_INJECT, value);
+    `CHECK(value[31] == 1'b0, $sformatf("missing bank %0d: ERR_INJECT reads %08h after the updates", number, value));
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      reg_read(A_ECC_CORR + 12'(4 * b), value);
+      `CHECK(value == corrected[b], $sformatf("missing bank %0d: ECC_CORRECTED %0d went from %0d to %0d", number, b,
+                                              corrected[b], value));
+      reg_read(A_ECC_UNCORR + 12'(4 * b), value);
+      `CHECK(value == damaged[b], $sformatf("missing bank %0d: ECC_UNCORRECT %0d went from %0d to %0d", number, b,
+                                            damaged[b], value));
+    end
+  endtask
+
+  task automatic test_missing_bank();
+    bit [1:0] code;
+    int       id;
+    release_resets();
+    for (int number = 0; number < 8; number++) begin
+      if (number < NUM_BANKS) inject_present(number);
+      else                    inject_missing(number);
+    end
+
+    // a planted log target would show in the replay
+    run_command(CMD_ROLLBACK, code);
+    `CHECK(code == EV_DONE, $sformatf("rollback after the writes to missing banks ended with event %0d", code));
+    for (int number = NUM_BANKS; number < 8; number++)
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        id = issue(b % PORTS, OP_LOOKUP, 0, addr_of(b, 40 + number, 21'h0_7300));
+        expect_word(id, response_word(ST_MISS), $sformatf("missing bank %0d: bank %0d restored", number, b));
+      end
+    wait_idle();
     check_hw_events();
     check_registers();
   endtask
@@ -3449,7 +3574,7 @@ module gerfalcon_ha_tb;
       gen_mode[p]     = 0;
     end
     foreach (pool_sets[b, i]) pool_sets[b][i] = i;
-    foreach (pool_tags[i]) pool_tags[i] = 21'(i);
+    foreach (pool_tags[i]) pool_tags[i] = tag_t'(i);
     $display("%s: seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":   begin cycle_limit = 40000;  test_workload();    end
@@ -3464,6 +3589,7 @@ module gerfalcon_ha_tb;
       "arrays":     begin cycle_limit = 200000; test_arrays();      end
       "protocol":   begin cycle_limit = 40000;  test_protocol();    end
       "unsupported": begin cycle_limit = 60000; test_unsupported(); end
+      "missing_bank": begin cycle_limit = 60000; test_missing_bank(); end
       default: fail_msg($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

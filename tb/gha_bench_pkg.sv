@@ -1,10 +1,38 @@
 // ============================================================================
-// gha_bench_pkg.sv   request book and random source of the testbench
+// gha_bench_pkg.sv   request book, random source and bank choice
 // ============================================================================
 
 package gha_bench_pkg;
 
+  import gha_ref_pkg::NUM_BANKS;
+
   localparam int PORTS = 4;
+
+  // --------------------------------------------------------------------------
+  // Bank choice
+  // --------------------------------------------------------------------------
+
+  // The cases name banks as written for eight banks, so that the eight-bank
+  // runs stay as they were. A bank that is missing is replaced by the one
+  // given, or else by its number modulo NUM_BANKS.
+  function automatic int bank_of(int number, int instead = -1);
+    if (number < NUM_BANKS) return number;
+    return (instead >= 0) ? instead : number % NUM_BANKS;
+  endfunction
+
+  // The bank in the other half of the array, bank b ^ 4 with eight banks.
+  function automatic int far_bank(int bank);
+    return bank ^ (NUM_BANKS / 2);
+  endfunction
+
+  // Port p's bank where each port takes a bank of its own, 2p with eight banks.
+  function automatic int port_bank(int port);
+    return port * NUM_BANKS / PORTS;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Request book
+  // --------------------------------------------------------------------------
 
   typedef struct {
     int        port;

@@ -3,10 +3,18 @@
 // ============================================================================
 
 // Chain lengths and inversions come from scan_chains_pkg, which the chain
-// tracer writes from the routed netlist.
+// tracer writes from the routed netlist. The product's chain counts are held
+// against it here.
+
+`ifdef GHA_FOUR_BANKS
+  `define SCAN_BANKS 4
+`else
+  `define SCAN_BANKS 8
+`endif
 
 module scan_flush_check #(
-  parameter int PATTERN_BITS = 256
+  parameter int PATTERN_BITS = 256,
+  parameter int EXPECTED     = 0
 ) (
   output logic                                 clk,
   output logic [scan_chains_pkg::CHAINS-1:0]   scan_in,
@@ -91,6 +99,10 @@ module scan_flush_check #(
                INVERTED[chain] ? "inverting" : "not inverting", compared[chain], errors[chain]);
       if (errors[chain] > 0 || compared[chain] < PATTERN_BITS) failed_chains++;
     end
+    if (CHAINS != EXPECTED) begin
+      $display("chains: %0d in the netlist, %0d in the product", CHAINS, EXPECTED);
+      failed_chains++;
+    end
     if (failed_chains == 0) begin
       $display("SCAN PASS");
     end else begin
@@ -114,7 +126,11 @@ module scan_flush_bank_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
+`ifdef GHA_FOUR_BANKS
+  dir_bank4 dut (
+`else
   dir_bank dut (
+`endif
     .clk_core   (clk),
     .rst_core_n (1'b0),
     .scan_en    (1'b1),
@@ -122,7 +138,7 @@ module scan_flush_bank_tb;
     .scan_out   (scan_out)
   );
 
-  scan_flush_check check (
+  scan_flush_check #(.EXPECTED(2)) check (
     .clk      (clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)
@@ -143,7 +159,11 @@ module scan_flush_top_tb;
   logic [CHAINS-1:0] scan_out;
 
   // Both clocks shift at the same 10 ns period.
+`ifdef GHA_FOUR_BANKS
+  gerfalcon_ha4 dut (
+`else
   gerfalcon_ha dut (
+`endif
     .clk_core   (clk),
     .rst_core_n (1'b0),
     .clk_reg    (clk),
@@ -153,7 +173,7 @@ module scan_flush_top_tb;
     .scan_out   (scan_out)
   );
 
-  scan_flush_check check (
+  scan_flush_check #(.EXPECTED(2 * `SCAN_BANKS + 4)) check (
     .clk      (clk),
     .scan_in  (scan_in),
     .scan_out (scan_out)

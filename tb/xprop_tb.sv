@@ -4,7 +4,7 @@
 
 module xprop_tb;
 
-  localparam int K = 2 * 8 + 4;
+  localparam int K = gha_pkg::SCAN_CHAINS;
 
   logic          clk_core = 1'b0;
   logic          clk_reg  = 1'b0;
@@ -25,7 +25,11 @@ module xprop_tb;
   logic [31:0]   reg_rdata;
   int            failures = 0;
 
+`ifdef GHA_FOUR_BANKS
+  gerfalcon_ha4 dut (
+`else
   gerfalcon_ha dut (
+`endif
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .clk_reg          (clk_reg),
