@@ -2,11 +2,15 @@
 # sim.mk   simulation targets of the Gerfalcon-HA testbench
 # ============================================================================
 
-SIM_DIR     ?= build/tb
+# Each product simulates in a folder of its own, so that both can run side
+# by side. RTL_DEFINES and TOP come from the Makefile's PRODUCT.
+SIM_DIR     ?= $(BUILD)/sim_$(TOP)
 SIM_THREADS ?= 8
 SIM_PERIOD  ?= 0.9
+SIM_DEFINES := $(foreach define,$(RTL_DEFINES),-D$(define)=1)
 # random_N runs +test=random +seed=N
-SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2 arrays protocol unsupported
+SIM_RUNS    := workload latency directory epoch ecc reset_core reset_reg registers random_1 random_2 arrays protocol \
+               unsupported missing_bank
 # SIM_ROOT names another copy of rtl/, tb/ and model/ to run, such as a
 # release's checkout.
 SIM_ROOT    ?=
@@ -21,7 +25,7 @@ define sim_verdict
 	then echo "$1: pass"; else echo "$1: FAIL, see $2"; exit 1; fi
 endef
 
-.PHONY: sim-all sim-xprop test-sim-xprop sim-verilator
+.PHONY: sim-all sim-xprop test-sim-xprop sim-verilator test-sim-missing-bank
 
 # ----------------------------------------------------------------------------
 # Poppy, four states
@@ -29,14 +33,14 @@ endef
 
 sim-%:
 	@mkdir -p $(SIM_DIR)/poppy
-	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f \
+	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f \
 	  --top gerfalcon_ha_tb $(call sim_args,$*) > $(SIM_DIR)/poppy/$*.log 2>&1; \
 	  echo $$? > $(SIM_DIR)/poppy/$*.log.status
 	$(call sim_verdict,sim-$*,$(SIM_DIR)/poppy/$*.log)
 
 sim-xprop:
 	@mkdir -p $(SIM_DIR)/poppy
-	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_RTL) tb/xprop_tb.sv \
+	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) $(SIM_RTL) tb/xprop_tb.sv \
 	  --top xprop_tb > $(SIM_DIR)/poppy/xprop.log 2>&1; \
 	  echo $$? > $(SIM_DIR)/poppy/xprop.log.status
 	@if [ $$(cat $(SIM_DIR)/poppy/xprop.log.status) -eq 0 ] && grep -qx 'XPROP PASS' $(SIM_DIR)/poppy/xprop.log; \
@@ -49,7 +53,7 @@ sim-xprop:
 test-sim-xprop:
 	@mkdir -p $(SIM_DIR)/poppy/xprop_bad
 	patch -s -p1 -r - -o - < tests/cases/reset_sync_no_clear.patch > $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv
-	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -f rtl/files_models.f -f rtl/files_bank.f \
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) -f rtl/files_models.f -f rtl/files_bank.f \
 	  $$(grep -vx rtl/reset_sync.sv rtl/files_top.f) $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv tb/xprop_tb.sv \
 	  --top xprop_tb > $(SIM_DIR)/poppy/xprop_bad/xprop.log 2>&1 || true
 	if grep -qx 'XPROP FAIL' $(SIM_DIR)/poppy/xprop_bad/xprop.log; then \
@@ -63,7 +67,7 @@ test-sim-xprop:
 $(SIM_DIR)/verilator/obj/bench: $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique $(SIM_DEFINES) \
 	  --top-module gerfalcon_ha_tb -Mdir $(SIM_DIR)/verilator/obj -o bench --build-jobs $(SIM_THREADS) \
 	  $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/verilator/build.log 2>&1
 
@@ -121,7 +125,7 @@ test-sim-epoch:
 	  mkdir -p $$dir; \
 	  sed -f tests/cases/$$name.sed $$file > $$dir/$$(basename $$file); \
 	  if cmp -s $$file $$dir/$$(basename $$file); then echo "test-sim-epoch: $$name changed nothing"; failed=1; continue; fi; \
-	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) \
 	    $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $$file) $$dir/$$(basename $$file) \
 	    -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,epoch) > $$dir/epoch.log 2>&1 || true; \
 	  if grep -qx 'BENCH FAIL' $$dir/epoch.log; then \
@@ -147,7 +151,7 @@ test-sim-replay-status:
 	sed -f tests/cases/$(REPLAY_FAULT).sed $(REPLAY_FAULT_FILE) > $$dir/$(notdir $(REPLAY_FAULT_FILE)); \
 	if cmp -s $(REPLAY_FAULT_FILE) $$dir/$(notdir $(REPLAY_FAULT_FILE)); then \
 	  echo "test-sim-replay-status: $(REPLAY_FAULT) changed nothing"; exit 1; fi; \
-	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) \
 	  $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $(REPLAY_FAULT_FILE)) \
 	  $$dir/$(notdir $(REPLAY_FAULT_FILE)) -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,workload) \
 	  > $$dir/workload.log 2>&1 || true; \
@@ -156,15 +160,41 @@ test-sim-replay-status:
 	else echo "test-sim-replay-status: $(REPLAY_FAULT) was not caught by the replay status check, see $$dir/workload.log"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Error injection into a missing bank, design review U4
+# ----------------------------------------------------------------------------
+
+# The missing_bank run must fail on each fault below, CASE:FILE as for the
+# epoch faults. A bank number of 4 to 7 exists at four banks only, so the
+# runs take the four-bank define whatever PRODUCT is.
+MISSING_BANK_FAULTS := missing_bank_stays_armed:csr_block missing_bank_aliased:csr_block
+
+test-sim-missing-bank:
+	@mkdir -p $(SIM_DIR)/missing_bank_faults
+	failed=0; \
+	for fault in $(MISSING_BANK_FAULTS); do \
+	  name=$${fault%%:*}; file=rtl/$${fault#*:}.sv; dir=$(SIM_DIR)/missing_bank_faults/$$name; \
+	  mkdir -p $$dir; \
+	  sed -f tests/cases/$$name.sed $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then echo "test-sim-missing-bank: $$name changed nothing"; failed=1; continue; fi; \
+	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -DGHA_FOUR_BANKS=1 \
+	    $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $$file) $$dir/$$(basename $$file) \
+	    -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,missing_bank) > $$dir/missing_bank.log 2>&1 || true; \
+	  if grep -qx 'BENCH FAIL' $$dir/missing_bank.log; then \
+	    echo "test-sim-missing-bank: $$name fails the missing_bank run, as it must: $$(grep -m1 ERROR $$dir/missing_bank.log | cut -c1-160)"; \
+	  else echo "test-sim-missing-bank: $$name was not caught, see $$dir/missing_bank.log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlists
 # ----------------------------------------------------------------------------
 
 SCAN_SIM_DIR      ?= $(BUILD)/scan_sim
 SCAN_SIM_THREADS  ?= 4
-SCAN_BANK_NETLIST ?= $(BUILD)/dir_bank/results/6_final.v
-SCAN_TOP_NETLIST  ?= $(BUILD)/gerfalcon_ha/results/6_final.v
-SCAN_BANK_LOG     := $(BUILD)/dir_bank/logs/3_3_place_gp.log
-SCAN_TOP_LOG      := $(BUILD)/gerfalcon_ha/logs/3_3_place_gp.log
+SCAN_BANK_NETLIST ?= $(BUILD)/$(BANK)/results/6_final.v
+SCAN_TOP_NETLIST  ?= $(BUILD)/$(TOP)/results/6_final.v
+SCAN_BANK_LOG     := $(BUILD)/$(BANK)/logs/3_3_place_gp.log
+SCAN_TOP_LOG      := $(BUILD)/$(TOP)/logs/3_3_place_gp.log
 scan_macros       := model/macros/fakeram_256x64.sv model/macros/fakeram7_256x32.sv model/macros/fakeregfile_128x64.sv
 
 .PHONY: scan-sim-bank scan-sim-top test-scan-sim-bank test-scan-sim-top
@@ -185,11 +215,12 @@ endef
 scan_model_files = $(1)/cells.v $(1)/clock_gates.sv $(scan_macros)
 
 # $(call scan_flush,DIR,BENCH,NETLISTS,NAME) shifts through the netlists and
-# sets $status, with the log in DIR/NAME.log.
+# sets $status, with the log in DIR/NAME.log. The define names the product's
+# cells and chain counts in the bench.
 define scan_flush
 start=$$SECONDS
 status=0
-poppy sim --timescale 1ns/1ps --threads $(SCAN_SIM_THREADS) -nospecify $(call scan_model_files,$(1)) \
+poppy sim --timescale 1ns/1ps --threads $(SCAN_SIM_THREADS) -nospecify $(SIM_DEFINES) $(call scan_model_files,$(1)) \
   $(3) $(1)/scan_chains_pkg.sv tb/scan_flush_tb.sv --top $(2) > $(1)/$(4).log 2>&1 || status=$$?
 echo "$(4): exit $$status after $$((SECONDS - start)) s"
 endef
@@ -214,25 +245,25 @@ endef
 
 # The chains are traced in the netlist, and their lengths are held against the
 # stitch script's record in the placement log.
-scan_bank_trace = python3 scripts/scan_chains.py --netlist $(SCAN_BANK_NETLIST) --top dir_bank \
+scan_bank_trace = python3 scripts/scan_chains.py --netlist $(SCAN_BANK_NETLIST) --top $(BANK) \
   --models $(call scan_model_files,$(1)) --stitch-log $(SCAN_BANK_LOG) \
   --package $(1)/scan_chains_pkg.sv --report $(1)/chains.txt
 
-scan_top_trace = python3 scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top gerfalcon_ha \
-  --models $(call scan_model_files,$(1)) --block dir_bank=$(SCAN_BANK_NETLIST):$(SCAN_BANK_LOG) \
+scan_top_trace = python3 scripts/scan_chains.py --netlist $(SCAN_TOP_NETLIST) --top $(TOP) \
+  --models $(call scan_model_files,$(1)) --block $(BANK)=$(SCAN_BANK_NETLIST):$(SCAN_BANK_LOG) \
   --stitch-log $(SCAN_TOP_LOG) --package $(1)/scan_chains_pkg.sv --report $(1)/chains.txt
 
 scan-sim-bank:
-	@dir=$(SCAN_SIM_DIR)/dir_bank
+	@dir=$(SCAN_SIM_DIR)/$(BANK)
 	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST))
 	$(call scan_bank_trace,$$dir)
 	$(call scan_flush,$$dir,scan_flush_bank_tb,$(SCAN_BANK_NETLIST),flush)
 	$(call scan_verdict,scan-sim-bank,$$dir/flush.log)
 
 # The top's bank instances run the bank's own netlist, so that the top's
-# chains 0 to 15 pass through the banks' chains.
+# chains 0 to 2 x NUM_BANKS - 1 pass through the banks' chains.
 scan-sim-top:
-	@dir=$(SCAN_SIM_DIR)/gerfalcon_ha
+	@dir=$(SCAN_SIM_DIR)/$(TOP)
 	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST))
 	$(call scan_top_trace,$$dir)
 	$(call scan_flush,$$dir,scan_flush_top_tb,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),flush)
@@ -240,7 +271,7 @@ scan-sim-top:
 
 # Bad copies keep the chain record of the routed netlist.
 test-scan-sim-bank:
-	@dir=$(SCAN_SIM_DIR)/dir_bank_bad
+	@dir=$(SCAN_SIM_DIR)/$(BANK)_bad
 	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST))
 	$(call scan_bank_trace,$$dir)
 	sed -f tests/cases/scan_cut_link.sed $(SCAN_BANK_NETLIST) > $$dir/cut_link.v
@@ -254,9 +285,9 @@ test-scan-sim-bank:
 	exit $$((missed > 0))
 
 # One bad copy of each netlist inside the top: a link of the top's own chains,
-# and one of the bank's chains in all eight banks.
+# and one of the bank's chains in every bank.
 test-scan-sim-top:
-	@dir=$(SCAN_SIM_DIR)/gerfalcon_ha_bad
+	@dir=$(SCAN_SIM_DIR)/$(TOP)_bad
 	$(call scan_models,$$dir,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST))
 	$(call scan_top_trace,$$dir)
 	sed -f tests/cases/scan_cut_link.sed $(SCAN_TOP_NETLIST) > $$dir/cut_top_link.v

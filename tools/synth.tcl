@@ -41,7 +41,10 @@ close $list
 set boxes {}
 foreach module [setting SYNTH_BLACKBOXES " "] { lappend boxes -blackbox $module }
 
-read_rtl -top $top {*}$boxes {*}$sources
+set defines {}
+foreach name [setting SYNTH_DEFINES " "] { lappend defines -define $name }
+
+read_rtl -top $top {*}$boxes {*}$defines {*}$sources
 
 # ------------------------------------------------------------------------------
 # Design rules

@@ -17,14 +17,15 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # ------------------------------------------------------------------------------
 
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,LIBS,MACRO_LIBS,LEFS,DONT_USE)
-# writes OUT_DIR/TOP.v, OUT_DIR/reports/ and OUT_DIR/synth.log.
+# writes OUT_DIR/TOP.v, OUT_DIR/reports/ and OUT_DIR/synth.log. The macros of
+# RTL_DEFINES are defined in the sources.
 define synthesize
 mkdir -p $(4)
 env SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' \
     SYNTH_LIBS='$(5)' SYNTH_MACRO_LIBS='$(6)' SYNTH_LEFS='$(7)' \
     SYNTH_DONT_USE='$(8)' SYNTH_NETLIST='$(4)/$(1).v' \
     SYNTH_REPORTS='$(4)/reports' SYNTH_THREADS='$(THREADS)' \
-    SYNTH_STAGES='$(SYNTH_STAGES)' \
+    SYNTH_STAGES='$(SYNTH_STAGES)'$(if $(RTL_DEFINES), SYNTH_DEFINES='$(RTL_DEFINES)') \
     $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1 \
     || { tail -n 30 $(4)/synth.log; exit 1; }
 grep -E 'FLOW-040|PROOF-001' $(4)/synth.log
