@@ -7,10 +7,44 @@ BUILD      := build
 BANK_FILES ?= rtl/files_bank.f
 TOP_FILES  ?= rtl/files_top.f
 
-# One layout of each level is closed at the 1.2 GHz grade's constraints and
-# signed off at both grades; these are the constraints that the flow reads.
-FLOW_SDC_dir_bank     := constraints/dir_bank_1200.sdc
-FLOW_SDC_gerfalcon_ha := constraints/gerfalcon_ha_1200.sdc
+# ------------------------------------------------------------------------------
+# Products
+# ------------------------------------------------------------------------------
+
+# PRODUCT=eight builds the eight-bank product, dir_bank and gerfalcon_ha, and
+# PRODUCT=four the four-bank derivative, dir_bank4 and gerfalcon_ha4, from
+# the same RTL with GHA_FOUR_BANKS defined. Every target serves either one.
+PRODUCT ?= eight
+
+ifeq ($(PRODUCT),eight)
+BANK        := dir_bank
+TOP         := gerfalcon_ha
+RTL_DEFINES :=
+else ifeq ($(PRODUCT),four)
+BANK        := dir_bank4
+TOP         := gerfalcon_ha4
+RTL_DEFINES := GHA_FOUR_BANKS
+else
+$(error PRODUCT is eight or four, not '$(PRODUCT)')
+endif
+
+# The eight-bank product's layouts are closed at the 1.2 GHz grade's
+# constraints and signed off at both grades. The derivative is built for
+# the 900 ps grade only, with the eight-bank product's constraints.
+FLOW_SDC_dir_bank      := constraints/dir_bank_1200.sdc
+FLOW_SDC_gerfalcon_ha  := constraints/gerfalcon_ha_1200.sdc
+FLOW_SDC_dir_bank4     := constraints/dir_bank.sdc
+FLOW_SDC_gerfalcon_ha4 := constraints/gerfalcon_ha.sdc
+
+# The derivative's levels run the eight-bank levels' scripts, and each of
+# their config.mk files includes the eight-bank one.
+FLOW_BASE_dir_bank4     := dir_bank
+FLOW_BASE_gerfalcon_ha4 := gerfalcon_ha
+
+# $(call flow_scripts,LEVEL) is the folder of the scripts that LEVEL runs, and
+# $(call flow_configs,LEVEL) the config.mk files that it reads.
+flow_scripts = flow/$(or $(FLOW_BASE_$(1)),$(1))
+flow_configs = flow/$(1)/config.mk$(if $(FLOW_BASE_$(1)), flow/$(FLOW_BASE_$(1))/config.mk)
 
 include tools/tools.mk
 
@@ -76,18 +110,18 @@ $(2)_lefs       = $$(call orfs_value,$(2),TECH_LEF) $$(call orfs_value,$(2),SC_L
                   $$(call orfs_value,$(2),ADDITIONAL_LEFS)
 
 synth-$(1):
-	@$$(call stage_check,$(2),synth,$$(DONT_USE) $$($(2)_libs),$(3) $$$$(cat $(3)) $$(FLOW_SDC_$(2)) tools/synth.tcl)
+	@$$(call stage_check,$(2),synth,$$(DONT_USE) $$($(2)_libs),$(3) $$$$(cat $(3)) $$(FLOW_SDC_$(2)) $$(BANK_MEMORY_INPUTS) tools/synth.tcl)
 	$$(call synthesize,$(2),$(3),$$(FLOW_SDC_$(2)),$$(BUILD)/$(2)/synth,$$($(2)_libs),$$($(2)_macro_libs),$$($(2)_lefs),$$(DONT_USE))
 	$$(call stage_done,$(2),synth)
 
 floorplan-$(1): synth-$(1)
-	@$$(call stage_check,$(2),floorplan,$$(DONT_USE),$$(BUILD)/$(2)/synth/$(2).v $$(FLOW_SDC_$(2)) flow/$(2)/config.mk $$(wildcard flow/$(2)/*.tcl) flow/common/scan_swap.tcl)
+	@$$(call stage_check,$(2),floorplan,$$(DONT_USE),$$(BUILD)/$(2)/synth/$(2).v $$(FLOW_SDC_$(2)) $$(BANK_MEMORY_INPUTS) $$(call flow_configs,$(2)) $$(wildcard $$(call flow_scripts,$(2))/*.tcl) flow/common/scan_swap.tcl)
 	$$(call orfs,$(2)) do-yosys do-1_synth do-floorplan
 	$$(call write_def,$(2),2_floorplan)
 	$$(call stage_done,$(2),floorplan)
 
 place-$(1): floorplan-$(1)
-	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb $$(FLOW_SDC_$(2)) flow/$(2)/config.mk $$(wildcard flow/$(2)/place_*.tcl) flow/common/scan_stitch.tcl flow/common/place_report.tcl)
+	@$$(call stage_check,$(2),place,$$(DONT_USE),$$(BUILD)/$(2)/results/2_floorplan.odb $$(FLOW_SDC_$(2)) $$(BANK_MEMORY_INPUTS) $$(call flow_configs,$(2)) $$(wildcard $$(call flow_scripts,$(2))/place_*.tcl) flow/common/scan_stitch.tcl flow/common/place_report.tcl)
 	$$(call orfs,$(2)) do-place
 	$$(call write_def,$(2),3_place)
 	$$(call stage_done,$(2),place)
@@ -97,7 +131,7 @@ clean-$(1):
 
 endef
 
-$(eval $(call level,bank,dir_bank,$(BANK_FILES)))
+$(eval $(call level,bank,$(BANK),$(BANK_FILES)))
 
 # The top's stages read the bank's views, so they live in their own include.
 -include flow/gerfalcon_ha/top.mk
@@ -119,34 +153,38 @@ include scripts/handoff.mk
 
 # Pin order and port budget tables of both levels.
 include scripts/tables.mk
+include scripts/macro_views.mk
 
 # ------------------------------------------------------------------------------
 # Trial global route of the bank's memory pin channels
 # ------------------------------------------------------------------------------
 
-channel_dir := $(BUILD)/dir_bank/channels
+channel_dir := $(BUILD)/$(BANK)/channels
 
 .PHONY: channels-bank
 
 channels-bank: place-bank
-	@$(call stage_check,dir_bank,channels,,$(BUILD)/dir_bank/results/3_place.odb flow/dir_bank/channel_route.tcl flow/common/congestion_image.tcl)
+	@$(call stage_check,$(BANK),channels,,$(BUILD)/$(BANK)/results/3_place.odb flow/dir_bank/channel_route.tcl flow/common/congestion_image.tcl)
 	mkdir -p $(channel_dir)
-	ROUTE_ODB=$(BUILD)/dir_bank/results/3_place.odb ROUTE_DIR=$(channel_dir) \
+	ROUTE_ODB=$(BUILD)/$(BANK)/results/3_place.odb ROUTE_DIR=$(channel_dir) \
 	    $(call pnr_script,flow/dir_bank/channel_route.tcl,$(channel_dir)/route.log)
-	IMAGE_LEFS='$(dir_bank_lefs)' IMAGE_DEF=$(BUILD)/dir_bank/results/3_place.def \
+	IMAGE_LEFS='$($(BANK)_lefs)' IMAGE_DEF=$(BUILD)/$(BANK)/results/3_place.def \
 	IMAGE_OVERFLOW=$(channel_dir)/overflow.rpt IMAGE_OUT=$(CURDIR)/$(channel_dir)/congestion.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    flow/common/congestion_image.tcl > $(channel_dir)/image.log 2>&1
 	column -t $(channel_dir)/mouths.tsv
-	$(call stage_done,dir_bank,channels)
+	$(call stage_done,$(BANK),channels)
 
 # ------------------------------------------------------------------------------
 # Bank, clock tree to GDS
 # ------------------------------------------------------------------------------
 
-bank_dir     := $(BUILD)/dir_bank
+bank_dir     := $(BUILD)/$(BANK)
 bank_results := $(bank_dir)/results
-bank_flow    := flow/dir_bank/config.mk flow/dir_bank/layer_rc.tcl
+# The memories' corner views and their derate are read by every stage.
+BANK_MEMORY_INPUTS = $(MACRO_VIEW_FILES) constraints/memory_derate.sdc
+
+bank_flow    := $(call flow_configs,$(BANK)) flow/dir_bank/layer_rc.tcl $(BANK_MEMORY_INPUTS)
 
 # Runs of the bank are compared with one another, so its stages always run
 # on eight threads.
@@ -156,28 +194,28 @@ $(addsuffix -bank,synth floorplan place channels cts groute route final views ci
 .PHONY: cts-bank groute-bank route-bank final-bank
 
 cts-bank: place-bank
-	@$(call stage_check,dir_bank,cts,$(DONT_USE),$(bank_results)/3_place.odb $(FLOW_SDC_dir_bank) $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl flow/common/spare_cells.tcl)
-	$(call orfs,dir_bank) do-cts
-	$(call write_def,dir_bank,4_cts)
-	$(call stage_done,dir_bank,cts)
+	@$(call stage_check,$(BANK),cts,$(DONT_USE),$(bank_results)/3_place.odb $(FLOW_SDC_$(BANK)) $(bank_flow) flow/dir_bank/pre_cts.tcl flow/dir_bank/post_cts.tcl flow/common/spare_cells.tcl)
+	$(call orfs,$(BANK)) do-cts
+	$(call write_def,$(BANK),4_cts)
+	$(call stage_done,$(BANK),cts)
 
 # The global route is a stage of its own, so that it can be judged, with its
 # congestion picture, before the detailed route is started.
 groute-bank: cts-bank
-	@$(call stage_check,dir_bank,groute,$(DONT_USE),$(bank_results)/4_cts.odb $(bank_results)/4_cts.sdc $(bank_flow) flow/common/congestion_image.tcl)
-	$(call orfs,dir_bank) do-5_1_grt
-	$(call write_def,dir_bank,5_1_grt)
-	IMAGE_LEFS='$(dir_bank_lefs)' IMAGE_DEF=$(bank_results)/5_1_grt.def \
+	@$(call stage_check,$(BANK),groute,$(DONT_USE),$(bank_results)/4_cts.odb $(bank_results)/4_cts.sdc $(bank_flow) flow/common/congestion_image.tcl)
+	$(call orfs,$(BANK)) do-5_1_grt
+	$(call write_def,$(BANK),5_1_grt)
+	IMAGE_LEFS='$($(BANK)_lefs)' IMAGE_DEF=$(bank_results)/5_1_grt.def \
 	IMAGE_OVERFLOW=$(bank_dir)/reports/congestion.rpt IMAGE_OUT=$(CURDIR)/$(bank_dir)/reports/5_1_grt.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
 	    flow/common/congestion_image.tcl > $(bank_dir)/logs/5_1_grt_image.log 2>&1
-	$(call stage_done,dir_bank,groute)
+	$(call stage_done,$(BANK),groute)
 
 route-bank: groute-bank
-	@$(call stage_check,dir_bank,route,$(DONT_USE),$(bank_results)/5_1_grt.odb $(bank_results)/5_1_grt.sdc $(bank_flow))
-	$(call orfs,dir_bank) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call write_def,dir_bank,5_route)
-	$(call stage_done,dir_bank,route)
+	@$(call stage_check,$(BANK),route,$(DONT_USE),$(bank_results)/5_1_grt.odb $(bank_results)/5_1_grt.sdc $(bank_flow))
+	$(call orfs,$(BANK)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(BANK),5_route)
+	$(call stage_done,$(BANK),route)
 
 # The sign-off configuration reads the final DEF and GDS from final/.
 # The final report deletes every routing obstruction after it saves
@@ -186,15 +224,15 @@ route-bank: groute-bank
 # pin edges, in a session of the stock flow, which heads the DEF with the
 # router's own name.
 final-bank: route-bank
-	@$(call stage_check,dir_bank,final,$(DONT_USE),$(bank_results)/5_route.odb $(bank_results)/5_route.sdc $(bank_flow) flow/common/write_def.tcl)
-	$(call orfs,dir_bank) do-finish
+	@$(call stage_check,$(BANK),final,$(DONT_USE),$(bank_results)/5_route.odb $(bank_results)/5_route.sdc $(bank_flow) flow/common/write_def.tcl)
+	$(call orfs,$(BANK)) do-finish
 	DEF_ODB=$(CURDIR)/$(bank_results)/6_final.odb DEF_OUT=$(CURDIR)/$(bank_results)/6_final.def \
-	    $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=6_final_def > /dev/null
-	$(call orfs,dir_bank) do-gds
+	    $(call orfs,$(BANK)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=6_final_def > /dev/null
+	$(call orfs,$(BANK)) do-gds
 	mkdir -p $(bank_dir)/final
-	cp $(bank_results)/6_final.def $(bank_dir)/final/dir_bank.def
-	cp $(bank_results)/6_final.gds $(bank_dir)/final/dir_bank.gds
-	$(call stage_done,dir_bank,final)
+	cp $(bank_results)/6_final.def $(bank_dir)/final/$(BANK).def
+	cp $(bank_results)/6_final.gds $(bank_dir)/final/$(BANK).gds
+	$(call stage_done,$(BANK),final)
 
 # ------------------------------------------------------------------------------
 # Bank views for the top
@@ -219,30 +257,30 @@ view_database    = $(bank_results)/$(view_stem_$(BANK_VIEW_STAGE)).odb
 # Liberty views of one bank database into DIR.
 define bank_views
 mkdir -p $(4)
-sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' $(FLOW_SDC_dir_bank) > $(4)/dir_bank_views.sdc
+sed '/^set_driving_cell/{:join; /\\$$/{N; b join}; d}' $(FLOW_SDC_$(1)) > $(4)/dir_bank_views.sdc
 if grep -n set_driving_cell $(4)/dir_bank_views.sdc; then exit 1; fi
 for corner in slow:WC typical:TC fast:BC; do
     name=$${corner%%:*}
-    lef=$$([[ $$name == slow ]] && echo $(CURDIR)/$(4)/dir_bank.lef || true)
-    VIEW_LIBS=$${corner#*:}_NLDM_LIB_FILES VIEW_ODB=$(CURDIR)/$(2) \
+    lef=$$([[ $$name == slow ]] && echo $(CURDIR)/$(4)/$(1).lef || true)
+    VIEW_LIBS=$${corner#*:}_NLDM_LIB_FILES VIEW_MEMORY_LIBS=$${corner#*:}_MEMORY_LIBS VIEW_ODB=$(CURDIR)/$(2) \
     VIEW_SDC=$(CURDIR)/$(4)/dir_bank_views.sdc VIEW_TREE=$(5) \
     VIEW_SPEF=$(if $(3),$(CURDIR)/$(3)) \
-    VIEW_LIBRARY=dir_bank_$$name VIEW_LIB_OUT=$(CURDIR)/$(4)/dir_bank_$$name.lib \
+    VIEW_LIBRARY=$(1)_$$name VIEW_LIB_OUT=$(CURDIR)/$(4)/$(1)_$$name.lib \
     VIEW_LEF_OUT=$$lef \
         $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
         RUN_LOG_NAME_STEM=views_$$name > /dev/null \
         || { tail -n 30 $(BUILD)/$(1)/logs/views_$$name.log; exit 1; }
 done
-python3 flow/common/check_views.py --cell dir_bank --lef $(4)/dir_bank.lef \
+python3 flow/common/check_views.py --cell $(1) --lef $(4)/$(1).lef \
     --pin-layer M4 --supply-layer M5 --obstructions M1,M2,M3,M4,M5 \
-    $(addprefix $(4)/dir_bank_,slow.lib typical.lib fast.lib)
+    $(addprefix $(4)/$(1)_,slow.lib typical.lib fast.lib)
 endef
 
 views-bank: $(BANK_VIEW_STAGE)-bank
-	@$(call stage_check,dir_bank,views,$(BANK_VIEW_STAGE),$(view_database) $(FLOW_SDC_dir_bank) flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
-	$(call bank_views,dir_bank,$(view_database),$(if $(filter final,$(BANK_VIEW_STAGE)),$(bank_results)/6_final.spef),$(view_dir),$(if $(filter place,$(BANK_VIEW_STAGE)),0,1))
+	@$(call stage_check,$(BANK),views,$(BANK_VIEW_STAGE),$(view_database) $(FLOW_SDC_$(BANK)) $(BANK_MEMORY_INPUTS) flow/dir_bank/layer_rc.tcl flow/common/write_views.tcl flow/common/check_views.py)
+	$(call bank_views,$(BANK),$(view_database),$(if $(filter final,$(BANK_VIEW_STAGE)),$(bank_results)/6_final.spef),$(view_dir),$(if $(filter place,$(BANK_VIEW_STAGE)),0,1))
 	echo "views-bank: views of $(view_database) in $(view_dir)"
-	$(call stage_done,dir_bank,views)
+	$(call stage_done,$(BANK),views)
 
 # ------------------------------------------------------------------------------
 # Continuous integration of the bank's flow
@@ -252,14 +290,14 @@ views-bank: $(BANK_VIEW_STAGE)-bank
 # the committed constraints, and fails on a finding that signoff/pending does
 # not list. Warnings on names that match nothing are taken from the log.
 define check_bank_stage
-CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/$(FLOW_SDC_dir_bank) \
+CHECK_STAGE=$(1) CHECK_SDC=$(CURDIR)/$(FLOW_SDC_$(BANK)) \
 CHECK_FINDINGS=$(CURDIR)/$(bank_dir)/checks/$(1).tsv CHECK_SUMMARY=$(CURDIR)/$(bank_dir)/checks/$(1).rpt \
-    $(call orfs,dir_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
+    $(call orfs,$(BANK)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_stage.tcl \
     RUN_LOG_NAME_STEM=check_$(1) > /dev/null \
     || { tail -n 30 $(bank_dir)/logs/check_$(1).log; exit 1; }
 sed -n '/^check_stage.tcl: constraints begin/,/^check_stage.tcl: constraints end/p' \
     $(bank_dir)/logs/check_$(1).log | { grep -E '$(PNR_UNMATCHED)' || true; } \
-    | sed 's/^/dir_bank:sdc:unmatched\t/' >> $(bank_dir)/checks/$(1).tsv
+    | sed 's/^/$(BANK):sdc:unmatched\t/' >> $(bank_dir)/checks/$(1).tsv
 echo "-- $(1)"
 cat $(bank_dir)/checks/$(1).rpt
 flow/common/pending.sh $(bank_dir)/checks/$(1).tsv signoff/pending || status=1
@@ -289,7 +327,7 @@ PATHS_STAGE ?= 3_place
 # slack histogram of one stage database to reports/paths_STAGE.rpt.
 define path_groups
 PATHS_STAGE=$(PATHS_STAGE) PATHS_SDC=$(CURDIR)/$(FLOW_SDC_$(1)) \
-PATHS_GROUPS=$(CURDIR)/flow/common/path_groups_$(1).tcl PATHS_OUT=$(CURDIR)/$(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).rpt \
+PATHS_GROUPS=$(CURDIR)/flow/common/path_groups_$(or $(FLOW_BASE_$(1)),$(1)).tcl PATHS_OUT=$(CURDIR)/$(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).rpt \
     $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/path_groups.tcl \
     RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE) > /dev/null \
     || { tail -n 30 $(BUILD)/$(1)/logs/paths_$(PATHS_STAGE).log; exit 1; }
@@ -298,22 +336,23 @@ cat $(BUILD)/$(1)/reports/paths_$(PATHS_STAGE).rpt
 endef
 
 path-groups:
-	@$(call path_groups,dir_bank)
-	$(call path_groups,gerfalcon_ha)
+	@$(call path_groups,$(BANK))
+	$(call path_groups,$(TOP))
 
 # The same groups at SS on sign-off's extraction of a run, such as
 # PATHS_RUN=dir_bank_1200, into that run's folder.
-PATHS_RUN ?= dir_bank_1200
-PATHS_LEVEL ?= $(if $(filter gerfalcon_ha%,$(PATHS_RUN)),gerfalcon_ha,dir_bank)
+PATHS_RUN ?= $(if $(filter four,$(PRODUCT)),$(BANK),dir_bank_1200)
+PATHS_LEVEL ?= $(firstword $(foreach level,gerfalcon_ha4 gerfalcon_ha dir_bank4,$(if $(filter $(level)%,$(PATHS_RUN)),$(level))) dir_bank)
 paths_level  = $(PATHS_LEVEL)
+paths_base   = $(or $(FLOW_BASE_$(paths_level)),$(paths_level))
 PATHS_GRADE ?= $(if $(filter %_1200,$(PATHS_RUN)),1200,base)
-paths_sdc    = $(if $(filter 1200,$(PATHS_GRADE)),constraints/$(paths_level)_1200.sdc,constraints/$(paths_level).sdc)
+paths_sdc    = $(if $(filter 1200,$(PATHS_GRADE)),constraints/$(paths_base)_1200.sdc,constraints/$(paths_base).sdc)
 
 .PHONY: path-groups-signoff
 
 path-groups-signoff:
 	@run=$(SIGNOFF_DIR)/$(PATHS_RUN)
-	PATHS_STAGE=6_final PATHS_SDC=$(paths_sdc) PATHS_GROUPS=flow/common/path_groups_$(paths_level).tcl \
+	PATHS_STAGE=6_final PATHS_SDC=$(paths_sdc) PATHS_GROUPS=flow/common/path_groups_$(paths_base).tcl \
 	PATHS_OUT=$$run/paths_SS.rpt PATHS_NETLIST=$$run/layout/final.v PATHS_SPEF=$$run/parasitics/SS.spef \
 	PATHS_DESIGN=$(paths_level) \
 	PATHS_LIBS='$(call orfs_value,$(paths_level),WC_NLDM_LIB_FILES) $(call orfs_value,$(paths_level),ADDITIONAL_LIBS)' \
@@ -332,19 +371,19 @@ check_dir       := $(BUILD)/check_floorplan
 
 check-floorplan:
 	@status=0
-	CHECK_LEFS='$(dir_bank_lefs)' CHECK_DEF=$(BUILD)/dir_bank/results/3_place.def \
-	    CHECK_CONFIG=flow/dir_bank/config.mk $(check_floorplan) || status=1
-	CHECK_LEFS='$(top_lefs)' CHECK_DEF=$(BUILD)/gerfalcon_ha/results/3_place.def \
-	    CHECK_CONFIG=flow/gerfalcon_ha/config.mk $(check_floorplan) || status=1
+	CHECK_LEFS='$($(BANK)_lefs)' CHECK_DEF=$(BUILD)/$(BANK)/results/3_place.def \
+	    CHECK_CONFIG=flow/$(BANK)/config.mk $(check_floorplan) || status=1
+	CHECK_LEFS='$(top_lefs)' CHECK_DEF=$(BUILD)/$(TOP)/results/3_place.def \
+	    CHECK_CONFIG=flow/$(TOP)/config.mk $(check_floorplan) || status=1
 	exit $$status
 
 # Each bad copy must fail the one check that it breaks, and the layout it
 # was made from must pass that check.
 test-check-floorplan:
 	@mkdir -p $(check_dir)
-	bank=$(BUILD)/dir_bank/results
-	top=$(BUILD)/gerfalcon_ha/results
-	bank_lefs='$(dir_bank_lefs)'
+	bank=$(BUILD)/$(BANK)/results
+	top=$(BUILD)/$(TOP)/results
+	bank_lefs='$($(BANK)_lefs)'
 	top_lefs='$(top_lefs)'
 	sed -f tests/cases/bank_pin_east.sed $$bank/3_place.def > $(check_dir)/pin_east.def
 	awk -f tests/cases/bank_moved.awk $$top/3_place.def > $(check_dir)/bank_moved.def
@@ -353,8 +392,8 @@ test-check-floorplan:
 	    CHECK_LEFS="$$2" CHECK_DEF=$$3 CHECK_CONFIG=$$4 CHECK_START_DEF=$$bank/2_floorplan.def \
 	        $(check_floorplan) > $(check_dir)/$$1.log 2>&1
 	}
-	run good_bank "$$bank_lefs" $$bank/3_place.def flow/dir_bank/config.mk || true
-	run good_top "$$top_lefs" $$top/3_place.def flow/gerfalcon_ha/config.mk || true
+	run good_bank "$$bank_lefs" $$bank/3_place.def flow/$(BANK)/config.mk || true
+	run good_top "$$top_lefs" $$top/3_place.def flow/$(TOP)/config.mk || true
 	passed=0
 	failed=0
 	expect() {
@@ -370,9 +409,9 @@ test-check-floorplan:
 	        failed=$$((failed + 1))
 	    fi
 	}
-	expect pin_east good_bank "signal pins west" "$$bank_lefs" $(check_dir)/pin_east.def flow/dir_bank/config.mk
+	expect pin_east good_bank "signal pins west" "$$bank_lefs" $(check_dir)/pin_east.def flow/$(BANK)/config.mk
 	expect layer_m6 good_bank "MAX_ROUTING_LAYER" "$$bank_lefs" $$bank/3_place.def $(check_dir)/layer_m6.mk
-	expect bank_moved good_top "pair 1" "$$top_lefs" $(check_dir)/bank_moved.def flow/gerfalcon_ha/config.mk
+	expect bank_moved good_top "pair 1" "$$top_lefs" $(check_dir)/bank_moved.def flow/$(TOP)/config.mk
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))
 

@@ -20,10 +20,11 @@ set_clock_uncertainty -hold   8 [get_clocks clk_core]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The memories have a typical view only, so their arcs get twice the margin.
-set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.90 $memories
-set_timing_derate -cell_delay -late  1.10 $memories
+# The memories' margin stands in one file, which the flat run also reads.
+# A copy of this file in another folder finds it from the project's root.
+set memory_derate [file join [file dirname [info script]] memory_derate.sdc]
+if {![file exists $memory_derate]} { set memory_derate constraints/memory_derate.sdc }
+source $memory_derate
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

@@ -32,10 +32,10 @@ directory to its value at the start of the epoch.
 What is seen at the ports, the field encodings and the registers are given
 in the Gerfalcon-HA interface document and are not repeated here. The bank
 count is set by the sizing parameter NUM_BANKS, 8 as planned and 4 as the
-accepted lower size, which is selected by defining GHA_FOUR_BANKS. The top
-names its eight bank instances one by one and is built with eight banks
-only, so the four-bank size is built and tested at the bank level. Figures
-in this document are for eight banks unless both are given. Release 1.2
+accepted lower size, which is selected by defining GHA_FOUR_BANKS. From
+release 1.4 both sizes are built as products, the four-bank one as a
+derivative with cells of its own names (section 1.3). Figures in this
+document are for eight banks unless both are given. Release 1.2
 answers the opcodes 6 and 7 as unsupported, by a change in the bank's metal
 layers (section 12).
 
@@ -81,6 +81,32 @@ epoch_ctrl          commit and rollback sequencing, nack, drain count,
 reg_port            register port on clk_reg, handshake into clk_core
 csr_block           registers on clk_core
 ==================  ========================================================
+
+1.3 Four-bank derivative
+------------------------
+
+The derivative is built from the same RTL with GHA_FOUR_BANKS defined. Its
+top gerfalcon_ha4 holds four banks of the cell dir_bank4, placed as u_bank_0
+to u_bank_3. Ports, protocols, registers, modes, resets and latency are
+those of the eight-bank design. The sizes that follow from the bank count
+are given below for both products.
+
+=========================  ===================  ===================
+Item                       Eight banks          Four banks
+=========================  ===================  ===================
+Top level                  gerfalcon_ha         gerfalcon_ha4
+Bank cell                  dir_bank             dir_bank4
+Bank field of an address   3 bits               2 bits
+Tag of a bank              21 bits              22 bits
+Tag field of an entry      22 bits, top bit 0   22 bits
+Codeword of a way          57 data, 7 check     57 data, 7 check
+Request crossbar           4x8                  4x4
+Response crossbar          8x4                  4x4
+Scan chains                20                   12
+=========================  ===================  ===================
+
+The codeword holds 22 + 3 + 32 = 57 data bits at both sizes, because the
+entry's tag field is sized for the four-bank tag.
 
 2 Bank pipeline
 ===============
@@ -218,6 +244,11 @@ that reaches S5, after encoding and on its way into the write register. That
 write may belong to a request that was already in the pipeline when the arm
 arrived. Initialization and replay writes are never planted. The values
 forwarded at distances 1 to 4 keep the correct data.
+
+The register block arms only a bank that is present. With four banks the
+3-bit bank field of ERR_INJECT can name banks 4 to 7, and such a write is
+refused: no bank is armed, nothing is planted, and bit 31 of ERR_INJECT
+reads 0 at once (Gerfalcon-HA interface, section 6.2).
 
 2.5 Log records
 ---------------
@@ -406,6 +437,69 @@ are missing or have other ports. The kit's timing views are typical only.
 Timing at a macro pin is therefore derated by 10% and reported as an
 estimate, and so is every figure that depends on these views.
 
+4.1 Corner views
+----------------
+
+A slow and a fast view of each macro are written in the build from the
+kit's typical view (TT, 0.7 V, 25 C), and the flow and sign-off read them at
+SS and FF. Synthesis and the steps that read a single corner take the slow
+view. Every time in the typical view is multiplied by a corner ratio of the
+kit's own SS, TT and FF Liberty of BUFx4_ASAP7_75t_R (RVT). The ratio is the
+buffer's cell_rise or cell_fall delay at the corner divided by its delay at
+TT for the same input slew and load. It is taken at every breakpoint of the
+buffer's tables within the range that the macros' tables span, and at the
+ends of that range by interpolation. The slews run from 9 to 227 ps and the
+loads from 5 fF to 184.32 fF, which is the buffer's largest load (the
+macros' tables reach 500 fF). That gives 49 points for each of the two
+arcs.
+
+The ratios used and the values that each one scales are given below.
+
+======  ======  =====================  =============================================
+Corner  Ratio   Where                  Values scaled
+======  ======  =====================  =============================================
+SS      1.5823  largest, rise, 9 ps,   clock-to-output delay, output transition,
+                184.32 fF              setup, hold, minimum period
+FF      0.6828  smallest, rise, 9 ps,  clock-to-output delay, output transition
+                184.32 fF
+FF      0.7749  largest, rise, 40 ps,  setup, hold, minimum period
+                5 fF
+======  ======  =====================  =============================================
+
+Over the same range the SS ratio falls to 1.2760, and the FF ratio spans
+0.6828 to 0.7749. Each value takes the end of the range that is pessimistic
+in its own check. At SS the largest ratio makes the read access, the output
+edges and the macro's setup requirement as long as the buffer gives, for
+setup, and it also gives the largest hold requirement for the hold check at
+SS. At FF the smallest ratio gives the earliest read data and the fastest
+output edges, for hold at the registers that the memories feed, while the
+macro's own setup and hold requirements take the largest FF ratio, because
+a shorter hold requirement would be optimistic at the macro's inputs.
+
+Capacitances, power tables, the slew and load breakpoints, and the maximum
+transition and capacitance stay as the kit gives them. Each view carries its
+corner's operating conditions (SS at 0.63 V and 100 C, FF at 0.77 V and
+0 C, as the buffer's Liberty states them) and a library name of its own with
+the suffix _ss or _ff, while the cell name stays the kit's. The 10% derate
+on the macros' arcs (0.90 early and 1.10 late, in place of the 5% on every
+other cell) stays on top of the views as the margin of an estimate. It is
+set in one constraint file, which every bank constraint file and the flat
+timing run read.
+
+The views give the figures below at every macro. All of them are estimates,
+and so is every slack at a memory pin.
+
+==================  =========  =========  =========
+Figure              Typical    SS view    FF view
+==================  =========  =========  =========
+Read access         218 ps     344.9 ps   148.9 ps
+Setup and hold      50 ps      79.1 ps    38.7 ps
+Minimum period      157 ps     248.4 ps   121.7 ps
+==================  =========  =========  =========
+
+With the derate the read access is 379.4 ps late at SS and 134.0 ps early at
+FF.
+
 5 Clocks
 ========
 
@@ -544,7 +638,7 @@ crosses between clocks. The reset and handshake synchronizer flops stay out
 of the chains.
 
 The chains are assigned as below. With N = NUM_BANKS there are 2N + 4
-chains (20 with eight banks).
+chains (20 with eight banks and 12 with four).
 
 ==============  ===========================================================
 Chains          Flops
@@ -950,58 +1044,63 @@ of the testbench like any of its own checks.
 
 The runs are listed below.
 
-===========  ================================================================
-Run          Content
-===========  ================================================================
-workload     uniform random addresses on all four ports at the saturated
-             rate, lookups then a mix of opcodes, for the throughput figure
-             and the activity for power
-latency      single requests from every port to every bank without
-             contention, one bank from four ports, back to back with no stall
-directory    every row of the directory outcome, displacement with every
-             response field checked, the evicting state with two lines
-             competing for one way, two misses to a full set, forwarding at
-             distances 1 to 4, contention
-epoch        commit boundary and grant stop, update, commit and update of one
-             entry followed by a rollback, the nack window, back-to-back
-             rollbacks, a log count of 511 and a full log, high-water then
-             rollback then refill, events held and ordered, reserved
-             commands, a two-bit error in a record word before a rollback
-             (once reaching into the epoch field, and in every bank once
-             outside it), a record of another epoch (ERR_INJECT target 3)
-             in the newest record and in record 0, a single-bit error in
-             the epoch field, first updates granted two to four cycles
-             after a commit's acceptance and then rolled back, updates
-             granted zero to five cycles before a rollback's acceptance,
-             two updates of one entry five cycles apart, empty logs rolled
-             back in epoch 0 and after a commit of a full log
-ecc          single and double errors planted in every target, forwarded
-             values unchecked, a record-word error during replay, both
-             counters saturating
-reset_core   mid-traffic core resets at four phases, minimum length, during a
-             command, an event, the replay and the sweep, both resets in
-             either release order, a command in the link-up cycle
-reset_reg    core, register and both resets in every clk_reg cycle of a read
-             and of a write, a request high when the reset ends
-registers    reset values, read and write, read-only bits, every word
-             address, unmapped addresses, the epoch field
-random       two seeds of a constrained mix with commits, rollbacks,
-             reserved commands, threshold changes and a core reset
-arrays       every set, record and memory of every bank, single errors in
-             each memory, both log pairs restored, a macro write and a read
-             of the same entry five grants apart
-protocol     the three cases of section 11.4 found by the protocol models,
-             a stale clean evict, several sharers of an evicting entry and
-             every retried opcode at a full log
-unsupported  opcodes 6 and 7 at a hit, a miss, a hit on an evicting entry
-             and a full set, back to back to one set before and after a
-             write, during a rollback, after a failed one and during the
-             replay, at a full log, on an entry with a corrected and one with
-             an uncorrectable error, through every port to every bank
-===========  ================================================================
+============  ================================================================
+Run           Content
+============  ================================================================
+workload      uniform random addresses on all four ports at the saturated
+              rate, lookups then a mix of opcodes, for the throughput figure
+              and the activity for power
+latency       single requests from every port to every bank without
+              contention, one bank from four ports, back to back with no stall
+directory     every row of the directory outcome, displacement with every
+              response field checked, the evicting state with two lines
+              competing for one way, two misses to a full set, forwarding at
+              distances 1 to 4, contention
+epoch         commit boundary and grant stop, update, commit and update of one
+              entry followed by a rollback, the nack window, back-to-back
+              rollbacks, a log count of 511 and a full log, high-water then
+              rollback then refill, events held and ordered, reserved
+              commands, a two-bit error in a record word before a rollback
+              (once reaching into the epoch field, and in every bank once
+              outside it), a record of another epoch (ERR_INJECT target 3)
+              in the newest record and in record 0, a single-bit error in
+              the epoch field, first updates granted two to four cycles
+              after a commit's acceptance and then rolled back, updates
+              granted zero to five cycles before a rollback's acceptance,
+              two updates of one entry five cycles apart, empty logs rolled
+              back in epoch 0 and after a commit of a full log
+ecc           single and double errors planted in every target, forwarded
+              values unchecked, a record-word error during replay, both
+              counters saturating
+reset_core    mid-traffic core resets at four phases, minimum length, during a
+              command, an event, the replay and the sweep, both resets in
+              either release order, a command in the link-up cycle
+reset_reg     core, register and both resets in every clk_reg cycle of a read
+              and of a write, a request high when the reset ends
+registers     reset values, read and write, read-only bits, every word
+              address, unmapped addresses, the epoch field
+random        two seeds of a constrained mix with commits, rollbacks,
+              reserved commands, threshold changes and a core reset
+arrays        every set, record and memory of every bank, single errors in
+              each memory, both log pairs restored, a macro write and a read
+              of the same entry five grants apart
+protocol      the three cases of section 11.4 found by the protocol models,
+              a stale clean evict, several sharers of an evicting entry and
+              every retried opcode at a full log
+unsupported   opcodes 6 and 7 at a hit, a miss, a hit on an evicting entry
+              and a full set, back to back to one set before and after a
+              write, during a rollback, after a failed one and during the
+              replay, at a full log, on an entry with a corrected and one with
+              an uncorrectable error, through every port to every bank
+missing_bank  ERR_INJECT naming the bank numbers 0 to 7 in turn: a bank that is
+              present stays armed until its next directory write, and a write
+              naming a missing bank reads bit 31 as 0 at once and plants
+              nothing in any target, as seen by lookups, both ECC counters and
+              a rollback
+============  ================================================================
 
-The top is built with eight banks only (section 1), so the four-bank case
-is run on the bank alone. A bank testbench built with GHA_FOUR_BANKS
+The runs serve both products. The four-bank bank is also run alone: a bank
+testbench built with GHA_FOUR_BANKS
 defined drives two lines that differ only in address bit 31 and checks that
 they keep separate entries. The same bench checks at the bank's own pins
 that every status output stays idle from reset until the first request,

@@ -57,14 +57,17 @@ report = "build/signoff/dir_bank/report.json"
 
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = { slow = "build/macros/slow/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "build/macros/fast/fakeregfile_128x64.lib" }
 model = ["model/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
+lib   = { slow = "build/macros/slow/fakeram_256x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", fast = "build/macros/fast/fakeram_256x64.lib" }
 model = ["model/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
+lib   = { slow = "build/macros/slow/fakeram7_256x32.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", fast = "build/macros/fast/fakeram7_256x32.lib" }
 model = ["model/macros/fakeram7_256x32.sv"]
 
 # ------------------------------------------------------------------------------

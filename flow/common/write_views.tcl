@@ -4,12 +4,13 @@
 
 # Runs in the stock flow's session (make run), one corner a session, because
 # with several corners loaded the fast view took the slow clock-to-output.
-# VIEW_LIBS names the variable that lists the corner's cell libraries.
+# VIEW_LIBS and VIEW_MEMORY_LIBS name the variables that list the corner's
+# cell and memory libraries.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-foreach lib [concat $::env($::env(VIEW_LIBS)) $::env(ADDITIONAL_LIBS)] {
+foreach lib [concat $::env($::env(VIEW_LIBS)) $::env($::env(VIEW_MEMORY_LIBS))] {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)

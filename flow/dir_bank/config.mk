@@ -20,9 +20,16 @@ export SDC_FILE            = $(REPO)/constraints/dir_bank_1200.sdc
 export ADDITIONAL_LEFS = $(MACROS)/lef/fakeregfile_128x64.lef \
                          $(MACROS)/lef/fakeram_256x64.lef \
                          $(MACROS)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(MACROS)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(MACROS)/lib/NLDM/fakeram_256x64.lib \
-                         $(MACROS)/lib/NLDM/fakeram7_256x32.lib
+
+# The memories' slow and fast views are written into build/macros by make
+# macro-views, from the kit's typical view. Synthesis and every step that
+# reads one corner take the slow view, since CORNER is WC.
+MEMORIES               = fakeregfile_128x64 fakeram_256x64 fakeram7_256x32
+MEMORY_VIEWS           = $(REPO)/build/macros
+export WC_MEMORY_LIBS  = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/slow/$(memory).lib)
+export TC_MEMORY_LIBS  = $(foreach memory,$(MEMORIES),$(MACROS)/lib/NLDM/$(memory).lib)
+export BC_MEMORY_LIBS  = $(foreach memory,$(MEMORIES),$(MEMORY_VIEWS)/fast/$(memory).lib)
+export ADDITIONAL_LIBS = $(WC_MEMORY_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # ------------------------------------------------------------------------------
@@ -31,12 +38,11 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Setup is closed at SS, 0.63 V and 100 C, and hold at FF, 0.77 V and 25 C.
 # RVT comes first, so taps, ties and fill are RVT, and LVT is free for repair.
-# The memories have a typical view only, which serves both corners.
 export CORNER         = WC
 export ASAP7_USE_VT   = RVT LVT
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WC_MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BC_MEMORY_LIBS)
 
 # The platform prices clock wires at 51 ohm/um, and the tree is routed on M4
 # and M5 at about 20, so they are estimated as M5.

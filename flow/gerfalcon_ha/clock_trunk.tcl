@@ -41,11 +41,25 @@ set nodes [centre_trunk clk_core [$db findMaster BUFx16f_ASAP7_75t_L] $port $lan
 # that routed netlist with sign-off's extraction, a BUFx24 in LVT moves every
 # register's arrival by -6.5 ps at SS and -1.4 ps at FF (BUFx10: -6.1 and
 # -4.2), which brings the means to about 456.7 and 282.8 ps.
+#
+# The swap is a setting of the level (CLOCK_HUB_REPEATER). A trunk whose hub
+# lies within one stage of the root has no repeater below the hub, and a
+# level that sets none keeps its trunk as built.
+set hub_repeater [expr {[info exists ::env(CLOCK_HUB_REPEATER)] ? [string trim $::env(CLOCK_HUB_REPEATER)] : ""}]
 set repeater [$block findInst clk_core_middle_hub_buf]
-if {$repeater eq "NULL"} {
-    error "clock_trunk.tcl: no clk_core_middle_hub_buf on the trunk"
+if {$hub_repeater ne ""} {
+    if {$repeater eq "NULL"} {
+        error "clock_trunk.tcl: CLOCK_HUB_REPEATER is $hub_repeater, but no clk_core_middle_hub_buf is on the trunk"
+    }
+    set master [$db findMaster $hub_repeater]
+    if {$master eq "NULL"} {
+        error "clock_trunk.tcl: no cell $hub_repeater for clk_core_middle_hub_buf"
+    }
+    $repeater swapMaster $master
+    puts "clock_trunk.tcl: clk_core_middle_hub_buf is a $hub_repeater"
+} else {
+    puts "clock_trunk.tcl: [expr {$repeater eq "NULL" ? "no repeater below the hub" : "clk_core_middle_hub_buf kept as built"}]"
 }
-$repeater swapMaster [$db findMaster BUFx24_ASAP7_75t_L]
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -22,21 +22,22 @@ export SDC_FILE            = $(REPO)/constraints/gerfalcon_ha_1200.sdc
 
 # The eight banks are one hardened master, read as its abstract and the
 # timing view of each corner from the bank's own run.
-BANK_VIEWS ?= $(REPO)/build/dir_bank/views
+BANK_CELL  ?= dir_bank
+BANK_VIEWS ?= $(REPO)/build/$(BANK_CELL)/views
 
-export ADDITIONAL_LEFS = $(BANK_VIEWS)/dir_bank.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/dir_bank_slow.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/$(BANK_CELL).lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/$(BANK_CELL)_slow.lib
 
 # The bank's GDS joins the top's once the bank has been routed. Until then
 # the bank cell stays empty in the top's GDS. The memories inside the bank
 # have no GDS of their own.
-BANK_GDS ?= $(REPO)/build/dir_bank/final/dir_bank.gds
+BANK_GDS ?= $(REPO)/build/$(BANK_CELL)/final/$(BANK_CELL).gds
 
 ifneq ($(wildcard $(BANK_GDS)),)
 export ADDITIONAL_GDS  = $(BANK_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 else
-export GDS_ALLOW_EMPTY = dir_bank|fake.*
+export GDS_ALLOW_EMPTY = $(BANK_CELL)|fake.*
 endif
 
 # ------------------------------------------------------------------------------
@@ -49,8 +50,8 @@ export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/dir_bank_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/dir_bank_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_CELL)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/$(BANK_CELL)_fast.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -71,6 +72,10 @@ export MAX_ROUTING_LAYER     = M7
 
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+
+# The bank's own IR run is fed where the top's M6 straps cross this bank's
+# M5 pins. Of the four pairs' feeds, pair 3's gave the bank the largest drop.
+BANK_FEED_INSTANCE = u_bank_6
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -106,6 +111,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha_1200.sdc
+
+# The trunk's repeater below the hub is swapped to this cell, which holds
+# the mean clk_core arrival at release 1.2's (clock_trunk.tcl). Left empty,
+# the trunk keeps its own buffers.
+export CLOCK_HUB_REPEATER = BUFx24_ASAP7_75t_L
 
 # Spare clusters are placed by clock_trunk.tcl ahead of the trunk: one in
 # every spine stage fence, eight along the south strip, one beside the

@@ -18,7 +18,17 @@ set_propagated_clock [all_clocks]
 # trunk gives each bank. At the table's sharpest edge the figure fell 14 ps
 # short of the 41 ps slew at the pins, and the banks' port registers were
 # clocked up to 15 ps after the spine registers facing them.
-set bank_lib [lsearch -inline $::env(SLOW_LIB_FILES) */dir_bank_slow.lib]
+set bank_cell ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set bank_cell [[$inst getMaster] getName]
+        break
+    }
+}
+set bank_lib [lsearch -inline $::env(SLOW_LIB_FILES) */${bank_cell}_slow.lib]
+if {$bank_lib eq ""} {
+    error "post_cts.tcl: no slow view of bank cell '$bank_cell' in SLOW_LIB_FILES"
+}
 set file [open $bank_lib]
 set text [read $file]
 close $file

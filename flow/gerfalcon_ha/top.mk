@@ -2,9 +2,10 @@
 # top.mk   top-level stages, included by the Makefile
 # ------------------------------------------------------------------------------
 
-TOP         := gerfalcon_ha
+# TOP and BANK come from the Makefile's products. TOP_FLOW holds the scripts
+# that both products' tops run.
 TOP_BUILD   := $(BUILD)/$(TOP)
-TOP_FLOW    := flow/$(TOP)
+TOP_FLOW    := $(call flow_scripts,$(TOP))
 TOP_RESULTS := $(TOP_BUILD)/results
 
 top_libs       = $(call orfs_value,$(TOP),WC_NLDM_LIB_FILES)
@@ -13,7 +14,7 @@ top_bank_lefs  = $(call orfs_value,$(TOP),ADDITIONAL_LEFS)
 top_fast_libs  = $(call orfs_value,$(TOP),FAST_LIB_FILES)
 top_lefs       = $(call orfs_value,$(TOP),TECH_LEF) $(call orfs_value,$(TOP),SC_LEF) $(top_bank_lefs)
 
-top_common_scripts    = $(addprefix $(TOP_FLOW)/,config.mk geometry.tcl layer_rc.tcl)
+top_common_scripts    = $(call flow_configs,$(TOP)) $(addprefix $(TOP_FLOW)/,geometry.tcl layer_rc.tcl)
 top_floorplan_scripts = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,outline.tcl pins.tcl \
                             banks.tcl pdn.tcl bumps.tcl bank_sources.py)
 top_place_scripts     = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl \
@@ -35,7 +36,7 @@ $(addsuffix -top,$(top_stages)): override THREADS := 4
 
 # The top is read with the bank's package ahead of its own files. The bank
 # stays a black box, whose cell is the bank's timing view.
-synth-top: export SYNTH_BLACKBOXES = dir_bank
+synth-top: export SYNTH_BLACKBOXES = $(BANK)
 synth-top:
 	@mkdir -p $(TOP_BUILD)/synth
 	{ echo rtl/gha_pkg.sv; grep -vx 'rtl/gha_pkg.sv' $(TOP_FILES); } > $(TOP_BUILD)/synth/files.f
@@ -50,13 +51,16 @@ synth-top:
 # Outline, banks, TSV field, fences, pins and grid all follow the bank's
 # abstract, so a new abstract redoes the floorplan. The grid also gives the
 # bank's own IR run its feed points, where the top's M6 straps cross the
-# bank's M5 pins, and the bumps give the top's.
+# bank's M5 pins, and the bumps give the top's. The bank whose feed is
+# written is a setting of the level (BANK_FEED_INSTANCE).
+top_feed_bank = $(call orfs_value,$(TOP),BANK_FEED_INSTANCE)
+
 floorplan-top: synth-top
 	@$(call stage_check,$(TOP),floorplan,$(DONT_USE),$(TOP_BUILD)/synth/$(TOP).v $(FLOW_SDC_$(TOP)) $(top_floorplan_scripts) flow/common/scan_swap.tcl $(top_bank_lefs) $(top_macro_libs) $(top_fast_libs))
 	$(call orfs,$(TOP)) do-yosys do-1_synth do-floorplan
 	$(call write_def,$(TOP),2_floorplan)
-	python3 $(TOP_FLOW)/bank_sources.py --def $(TOP_RESULTS)/2_floorplan.def --lef $(filter %/dir_bank.lef,$(top_bank_lefs)) \
-	    --instance u_bank_6 --out $(TOP_RESULTS)/dir_bank_sources.toml
+	python3 $(TOP_FLOW)/bank_sources.py --def $(TOP_RESULTS)/2_floorplan.def --lef $(filter %/$(BANK).lef,$(top_bank_lefs)) \
+	    --instance $(top_feed_bank) --out $(TOP_RESULTS)/$(BANK)_sources.toml
 	$(call stage_done,$(TOP),floorplan)
 
 # ------------------------------------------------------------------------------
@@ -121,7 +125,7 @@ route-top: groute-top
 # written in a session of the stock flow, because the router heads a DEF
 # with its own name only there.
 final-top: route-top
-	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) flow/common/write_def.tcl $(wildcard $(BUILD)/dir_bank/final/dir_bank.gds))
+	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) flow/common/write_def.tcl $(wildcard $(BUILD)/$(BANK)/final/$(BANK).gds))
 	$(call orfs,$(TOP)) do-finish
 	DEF_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb DEF_OUT=$(CURDIR)/$(TOP_RESULTS)/6_final.def \
 	    $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=6_final_def > /dev/null
@@ -129,7 +133,7 @@ final-top: route-top
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/$(TOP).def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/$(TOP).gds
-	test -f $(BUILD)/dir_bank/final/dir_bank.gds || echo "final-top: no bank GDS yet, dir_bank is empty in $(TOP).gds"
+	test -f $(BUILD)/$(BANK)/final/$(BANK).gds || echo "final-top: no bank GDS yet, $(BANK) is empty in $(TOP).gds"
 	$(call stage_done,$(TOP),final)
 
 # ------------------------------------------------------------------------------
@@ -158,7 +162,7 @@ final-top: route-top
 # the finding stands only for what is left.
 TOP_HOLD_FLOOR := 10
 
-top_mode_sdc = $(if $(filter shift,$(1)),constraints/$(TOP)_shift.sdc,$(FLOW_SDC_$(TOP)))
+top_mode_sdc = $(if $(filter shift,$(1)),constraints/$(or $(FLOW_BASE_$(TOP)),$(TOP))_shift.sdc,$(FLOW_SDC_$(TOP)))
 top_check    = $(1)$(if $(filter shift,$(2)),_shift)
 
 define check_top_stage
