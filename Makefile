@@ -350,31 +350,39 @@ paths_sdc    = $(if $(filter 1200,$(PATHS_GRADE)),constraints/$(paths_base)_1200
 
 .PHONY: path-groups-signoff
 
+# The groups' setup at SS go to paths_SS.rpt and their hold at FF to
+# paths_FF_hold.rpt.
+paths_libs = $(call orfs_value,$(paths_level),$(1)_LIB_FILES)
+
 path-groups-signoff:
 	@run=$(SIGNOFF_DIR)/$(PATHS_RUN)
-	PATHS_STAGE=6_final PATHS_SDC=$(paths_sdc) PATHS_GROUPS=flow/common/path_groups_$(paths_base).tcl \
-	PATHS_OUT=$$run/paths_SS.rpt PATHS_NETLIST=$$run/layout/final.v PATHS_SPEF=$$run/parasitics/SS.spef \
-	PATHS_DESIGN=$(paths_level) \
-	PATHS_LIBS='$(call orfs_value,$(paths_level),WC_NLDM_LIB_FILES) $(call orfs_value,$(paths_level),ADDITIONAL_LIBS)' \
-	    timeout 1200 sta -no_splash -threads 1 -exit flow/common/path_groups.tcl > $$run/paths_SS.log 2>&1 \
-	    || { tail -n 20 $$run/paths_SS.log; exit 1; }
-	cat $$run/paths_SS.rpt
+	for check in SS:max:SLOW:paths_SS FF:min:FAST:paths_FF_hold; do
+	    IFS=: read -r corner delay libs stem <<< "$$check"
+	    PATHS_STAGE=6_final PATHS_SDC=$(paths_sdc) PATHS_GROUPS=flow/common/path_groups_$(paths_base).tcl \
+	    PATHS_OUT=$$run/$$stem.rpt PATHS_NETLIST=$$run/layout/final.v PATHS_SPEF=$$run/parasitics/$$corner.spef \
+	    PATHS_DESIGN=$(paths_level) PATHS_DELAY=$$delay \
+	    PATHS_LIBS="$$([[ $$libs == SLOW ]] && echo '$(call paths_libs,SLOW)' || echo '$(call paths_libs,FAST)')" \
+	        timeout 1200 sta -no_splash -threads 1 -exit flow/common/path_groups.tcl > $$run/$$stem.log 2>&1 \
+	        || { tail -n 20 $$run/$$stem.log; exit 1; }
+	    echo "== $(PATHS_RUN), $$corner, $$([[ $$delay == max ]] && echo setup || echo hold)"
+	    cat $$run/$$stem.rpt
+	done
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets of the placed layouts
 # ------------------------------------------------------------------------------
 
 check_floorplan := openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-check_dir       := $(BUILD)/check_floorplan
+check_dir       := $(BUILD)/check_floorplan/$(TOP)
 
 .PHONY: check-floorplan test-check-floorplan
 
 check-floorplan:
 	@status=0
 	CHECK_LEFS='$($(BANK)_lefs)' CHECK_DEF=$(BUILD)/$(BANK)/results/3_place.def \
-	    CHECK_CONFIG=flow/$(BANK)/config.mk $(check_floorplan) || status=1
+	    CHECK_CONFIG='$(call flow_configs,$(BANK))' $(check_floorplan) || status=1
 	CHECK_LEFS='$(top_lefs)' CHECK_DEF=$(BUILD)/$(TOP)/results/3_place.def \
-	    CHECK_CONFIG=flow/$(TOP)/config.mk $(check_floorplan) || status=1
+	    CHECK_CONFIG='$(call flow_configs,$(TOP))' $(check_floorplan) || status=1
 	exit $$status
 
 # Each bad copy must fail the one check that it breaks, and the layout it
@@ -389,11 +397,11 @@ test-check-floorplan:
 	awk -f tests/cases/bank_moved.awk $$top/3_place.def > $(check_dir)/bank_moved.def
 	patch -s -p1 -r - -o - < tests/cases/bank_layer_m6.patch > $(check_dir)/layer_m6.mk
 	run() {
-	    CHECK_LEFS="$$2" CHECK_DEF=$$3 CHECK_CONFIG=$$4 CHECK_START_DEF=$$bank/2_floorplan.def \
+	    CHECK_LEFS="$$2" CHECK_DEF=$$3 CHECK_CONFIG="$$4" CHECK_START_DEF=$$bank/2_floorplan.def \
 	        $(check_floorplan) > $(check_dir)/$$1.log 2>&1
 	}
-	run good_bank "$$bank_lefs" $$bank/3_place.def flow/$(BANK)/config.mk || true
-	run good_top "$$top_lefs" $$top/3_place.def flow/$(TOP)/config.mk || true
+	run good_bank "$$bank_lefs" $$bank/3_place.def '$(call flow_configs,$(BANK))' || true
+	run good_top "$$top_lefs" $$top/3_place.def '$(call flow_configs,$(TOP))' || true
 	passed=0
 	failed=0
 	expect() {
@@ -409,9 +417,10 @@ test-check-floorplan:
 	        failed=$$((failed + 1))
 	    fi
 	}
-	expect pin_east good_bank "signal pins west" "$$bank_lefs" $(check_dir)/pin_east.def flow/$(BANK)/config.mk
-	expect layer_m6 good_bank "MAX_ROUTING_LAYER" "$$bank_lefs" $$bank/3_place.def $(check_dir)/layer_m6.mk
-	expect bank_moved good_top "pair 1" "$$top_lefs" $(check_dir)/bank_moved.def flow/$(TOP)/config.mk
+	expect pin_east good_bank "signal pins west" "$$bank_lefs" $(check_dir)/pin_east.def '$(call flow_configs,$(BANK))'
+	expect layer_m6 good_bank "MAX_ROUTING_LAYER" "$$bank_lefs" $$bank/3_place.def \
+	    '$(filter-out flow/dir_bank/config.mk,$(call flow_configs,$(BANK))) $(check_dir)/layer_m6.mk'
+	expect bank_moved good_top "pair 1" "$$top_lefs" $(check_dir)/bank_moved.def '$(call flow_configs,$(TOP))'
 	echo "$$passed passed, $$failed failed"
 	exit $$((failed > 0))
 
@@ -472,23 +481,24 @@ picture:
 
 SIGNOFF_DIR := build/signoff
 
-# One layout of each level is built to GDS with its views and signed off at
-# both grades, 900 ps and 833 ps, the two runs of a level side by side, the
-# bank's before the top's. The project's own checks then run on sign-off's
-# extraction at each grade. Every step runs, whatever an earlier one gave,
-# and the target fails if any did.
-SIGNOFF_THREADS ?= 6
+# Both products are built to GDS side by side, each level with its views
+# and tables. The eight-bank product is signed off at both grades, 900 ps
+# and 833 ps, and the derivative at 900 ps: first the three bank runs side
+# by side, then the three top runs. The project's own checks then run on
+# sign-off's extraction of each run. Every step runs, whatever an earlier
+# one gave, and the target fails if any did.
+SIGNOFF_THREADS ?= 5
 
 signoff:
 	@failed=()
 	run() { local name=$$1; shift; echo "== $$name"; "$$@" || failed+=("$$name"); }
-	# start_grades LEVEL starts the sign-off of LEVEL and LEVEL_1200 side by
-	# side; end_grades waits for them and prints their verdicts.
+	# start CONFIG... starts those sign-off runs side by side; finish waits
+	# for them and prints their verdicts.
 	pids=()
 	configs=()
-	start_grades() {
+	start() {
 	    mkdir -p $(SIGNOFF_DIR)
-	    for config in $$1 $${1}_1200; do
+	    for config in "$$@"; do
 	        echo "== signoff_$$config"
 	        signoff run signoff/$$config.toml --out $(SIGNOFF_DIR)/$$config -j $(SIGNOFF_THREADS) \
 	            > $(SIGNOFF_DIR)/$$config.log 2>&1 &
@@ -496,7 +506,7 @@ signoff:
 	        configs+=($$config)
 	    done
 	}
-	end_grades() {
+	finish() {
 	    local index
 	    for index in "$${!pids[@]}"; do
 	        wait $${pids[$$index]} || failed+=("signoff_$${configs[$$index]}")
@@ -506,33 +516,63 @@ signoff:
 	    configs=()
 	}
 	# The bank's runs compare files that the top's floorplan and the tables
-	# write ([[rebuilt]]), so both levels and the tables are built first.
-	run flow_bank make ci-flow-bank
-	run flow_top  make ci-flow-top
-	run pin_tables make pin-tables
-	run spare_tables make spare-tables
-	start_grades dir_bank
-	end_grades
-	start_grades gerfalcon_ha
-	end_grades
+	# write ([[rebuilt]]), so both levels and the tables come first.
+	mkdir -p $(SIGNOFF_DIR)
+	for product in eight four; do
+	    { make ci-flow-bank PRODUCT=$$product && make ci-flow-top PRODUCT=$$product \
+	        && make pin-tables spare-tables PRODUCT=$$product; } > $(SIGNOFF_DIR)/flows_$$product.log 2>&1 &
+	    pids+=($$!)
+	    configs+=($$product)
+	done
+	for index in "$${!pids[@]}"; do
+	    echo "== flows_$${configs[$$index]}"
+	    wait $${pids[$$index]} || { failed+=("flows_$${configs[$$index]}"); tail -n 30 $(SIGNOFF_DIR)/flows_$${configs[$$index]}.log; }
+	done
+	pids=()
+	configs=()
+	start dir_bank dir_bank_1200 dir_bank4
+	finish
+	start gerfalcon_ha gerfalcon_ha_1200 gerfalcon_ha4
+	finish
+	# Own checks of the eight-bank product at both grades
 	extraction=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
 	            'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha/parasitics/$$$$corner.spef')
 	extraction_1200=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha_1200/layout/final.v
 	                 'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha_1200/parasitics/$$$$corner.spef')
-	run flat_timing        make flat-timing FLAT_GRADE=base "$${extraction[@]}"
-	run budget_tables      make budget-tables FLAT_GRADE=base BUDGET_FLAT_ROOT=$(FLAT_ROOT) BUDGET_RUN='make signoff'
-	run flat_timing_1200   make flat-timing FLAT_GRADE=1200 "$${extraction_1200[@]}"
-	run budget_tables_1200 make budget-tables FLAT_GRADE=1200 BUDGET_FLAT_ROOT=$(FLAT_ROOT) BUDGET_RUN='make signoff'
-	run port_clocks        make port-clocks "$${extraction[@]}"
-	run vt_share           make vt-share FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
-	run utilization        make utilization
-	run reset_xprop        make sim-xprop
-	run scan_shift_bank    make scan-sim-bank
-	run scan_shift_top     make scan-sim-top
-	run equivalence_bank   make equiv-bank
-	run equivalence_top    make equiv-top
+	eight=PRODUCT=eight
+	run flat_timing        make flat-timing $$eight FLAT_GRADE=base "$${extraction[@]}"
+	run budget_tables      make budget-tables $$eight FLAT_GRADE=base BUDGET_FLAT_ROOT=$(BUILD)/flat_checks BUDGET_RUN='make signoff'
+	run flat_timing_1200   make flat-timing $$eight FLAT_GRADE=1200 "$${extraction_1200[@]}"
+	run budget_tables_1200 make budget-tables $$eight FLAT_GRADE=1200 BUDGET_FLAT_ROOT=$(BUILD)/flat_checks BUDGET_RUN='make signoff'
+	run port_clocks        make port-clocks $$eight "$${extraction[@]}"
+	run vt_share           make vt-share $$eight FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha/layout/final.v
+	run utilization        make utilization $$eight
+	run reset_xprop        make sim-xprop $$eight
+	run scan_shift_bank    make scan-sim-bank $$eight
+	run scan_shift_top     make scan-sim-top $$eight
+	run equivalence_bank   make equiv-bank $$eight
+	run equivalence_top    make equiv-top $$eight
+	run equivalence_release_1_3 make equiv-release
+	# Own checks of the derivative at 900 ps
+	extraction_four=(FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha4/layout/final.v
+	                 'FLAT_TOP_SPEF=$(SIGNOFF_DIR)/gerfalcon_ha4/parasitics/$$$$corner.spef')
+	four=PRODUCT=four
+	run flat_timing_four   make flat-timing $$four FLAT_GRADE=base "$${extraction_four[@]}"
+	run budget_tables_four make budget-tables $$four FLAT_GRADE=base BUDGET_FLAT_ROOT=$(BUILD)/flat_checks/gerfalcon_ha4 BUDGET_RUN='make signoff'
+	run port_clocks_four   make port-clocks $$four "$${extraction_four[@]}"
+	run vt_share_four      make vt-share $$four FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/gerfalcon_ha4/layout/final.v
+	run utilization_four   make utilization $$four
+	run reset_xprop_four   make sim-xprop $$four
+	run scan_shift_bank4   make scan-sim-bank $$four
+	run scan_shift_top4    make scan-sim-top $$four
+	run equivalence_bank4  make equiv-bank $$four
+	run equivalence_top4   make equiv-top $$four
+	# Path groups of every run, setup at SS and hold at FF
 	for config in dir_bank dir_bank_1200 gerfalcon_ha gerfalcon_ha_1200; do
-	    run paths_$$config make path-groups-signoff PATHS_RUN=$$config
+	    run paths_$$config make path-groups-signoff $$eight PATHS_RUN=$$config
+	done
+	for config in dir_bank4 gerfalcon_ha4; do
+	    run paths_$$config make path-groups-signoff $$four PATHS_RUN=$$config
 	done
 	echo
 	if (( $${#failed[@]} )); then echo "signoff: failed: $${failed[*]}"; exit 1; fi

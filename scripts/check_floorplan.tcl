@@ -6,8 +6,11 @@
 # Targets
 # ------------------------------------------------------------------------------
 
-# Specification, 8 Floorplan
-set max_layer_of {dir_bank M5 gerfalcon_ha M7}
+# Specification, 8 Floorplan. The four-bank derivative's levels keep the
+# eight-bank product's targets where plan and specification give no other.
+set kind_of       {dir_bank bank dir_bank4 bank gerfalcon_ha top gerfalcon_ha4 top}
+set max_layer_of  {bank M5 top M7}
+set bank_count_of {gerfalcon_ha 8 gerfalcon_ha4 4}
 
 # Specification, 8.1 Bank
 set start_utilisation  0.63
@@ -23,7 +26,6 @@ set channel_tolerance  0.5
 set bank_pin_order {rsp_* sts_* scan_out* clk_core rst_core_n scan_en scan_in* ctl_* req_*}
 
 # Specification, 8.2 Top
-set bank_count    8
 set edge_margin   2.16
 set north_margin  2.16
 set south_strip   30.0
@@ -89,9 +91,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set level [$block getName]
 
-set file [open $::env(CHECK_CONFIG)]
-set config [read $file]
-close $file
+# CHECK_CONFIG lists the level's settings first and then those it includes,
+# so that the first value found is the one in force.
+set config ""
+foreach path $::env(CHECK_CONFIG) {
+    set file [open $path]
+    append config [read $file] \n
+    close $file
+}
 
 puts "$level: [file normalize $::env(CHECK_DEF)]"
 
@@ -175,19 +182,20 @@ set die_height [expr {$die_y1 - $die_y0}]
 # Routing layers
 # ------------------------------------------------------------------------------
 
-if {![dict exists $max_layer_of $level]} {
-    report 0 "design" $level "dir_bank or gerfalcon_ha"
+if {![dict exists $kind_of $level]} {
+    report 0 "design" $level [join [dict keys $kind_of] ", "]
     finish
 }
+set kind [dict get $kind_of $level]
 set max_layer [setting MAX_ROUTING_LAYER]
-report [expr {$max_layer eq [dict get $max_layer_of $level]}] "MAX_ROUTING_LAYER" \
-    [expr {$max_layer eq "" ? "not set" : $max_layer}] [dict get $max_layer_of $level]
+report [expr {$max_layer eq [dict get $max_layer_of $kind]}] "MAX_ROUTING_LAYER" \
+    [expr {$max_layer eq "" ? "not set" : $max_layer}] [dict get $max_layer_of $kind]
 
 # ------------------------------------------------------------------------------
 # Bank
 # ------------------------------------------------------------------------------
 
-if {$level eq "dir_bank"} {
+if {$kind eq "bank"} {
 
     # Utilisation
 
@@ -314,7 +322,8 @@ if {$level eq "dir_bank"} {
 # Top
 # ------------------------------------------------------------------------------
 
-if {$level eq "gerfalcon_ha"} {
+if {$kind eq "top"} {
+    set bank_count [dict get $bank_count_of $level]
 
     # Banks
 
@@ -354,7 +363,8 @@ if {$level eq "gerfalcon_ha"} {
     set bank_width  [expr {[$bank_master getWidth] / double($dbu)}]
     set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
     set planned_width  [expr {2 * $edge_margin + 2 * $bank_width + $spine_width}]
-    set planned_height [expr {$south_strip + 4 * $bank_height + 3 * $bank_channel + $north_margin}]
+    set pairs          [expr {$bank_count / 2}]
+    set planned_height [expr {$south_strip + $pairs * $bank_height + ($pairs - 1) * $bank_channel + $north_margin}]
     report [expr {abs($die_width - $planned_width) <= $die_tolerance
                   && abs($die_height - $planned_height) <= $die_tolerance}] "die size" \
         "[um $die_width] x [um $die_height] um, spine [um [expr {$spine_x1 - $spine_x0}]] um" \

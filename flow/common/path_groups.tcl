@@ -5,10 +5,14 @@
 # Runs in the stock flow's session (make run) on PATHS_STAGE, or in the
 # timer on a routed netlist, with the constraints PATHS_SDC. PATHS_GROUPS sets the list groups, each a name and
 # the -from and -to objects of the search, where {} leaves that end open.
+# PATHS_DELAY min reports hold, and max, the default, setup.
 
 set stage  $::env(PATHS_STAGE)
 set number [string index $stage 0]
 set out    [open $::env(PATHS_OUT) w]
+set delay  [expr {[info exists ::env(PATHS_DELAY)] ? $::env(PATHS_DELAY) : "max"}]
+if {$delay ni {max min}} { error "path_groups.tcl: PATHS_DELAY is '$delay', not max or min" }
+set check  [dict get {max setup min hold} $delay]
 
 # ------------------------------------------------------------------------------
 # Design, parasitics and constraints
@@ -55,7 +59,7 @@ proc path_line {path} {
 puts $out [format "%-24s %8s %6s  %s" group slack_ps points "start -> end"]
 foreach group $groups {
     lassign $group name from to
-    set arguments {-path_delay max -group_path_count 1 -sort_by_slack}
+    set arguments [list -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {$from ne {}} { lappend arguments -from $from }
     if {$to ne {}}   { lappend arguments -to $to }
     set paths [find_timing_paths {*}$arguments]
@@ -69,21 +73,21 @@ foreach group $groups {
 }
 
 # ------------------------------------------------------------------------------
-# Slack histogram of every setup endpoint
+# Slack histogram of every endpoint
 # ------------------------------------------------------------------------------
 
 set width 20
 set counts [dict create]
 set total 0
 foreach endpoint [concat [all_registers -data_pins] [all_outputs]] {
-    set slack [get_property $endpoint slack_max]
+    set slack [get_property $endpoint slack_$delay]
     if {$slack eq "" || $slack > 1e6 || $slack < -1e6} continue
     dict incr counts [expr {int(floor($slack / $width)) * $width}]
     incr total
 }
 
 puts $out ""
-puts $out [format "%-16s %8s" "setup slack ps" endpoints]
+puts $out [format "%-16s %8s" "$check slack ps" endpoints]
 foreach bin [lsort -integer [dict keys $counts]] {
     if {$bin >= 200} continue
     puts $out [format "%5d to %5d   %8d" $bin [expr {$bin + $width}] [dict get $counts $bin]]

@@ -42,11 +42,21 @@ set reg_chain [expr {[llength [ports_matching scan_in*]] - 1}]
 set core_scan_in  [lrange [ports_matching scan_in*]  0 end-1]
 set core_scan_out [lrange [ports_matching scan_out*] 0 end-1]
 
-set south_west [concat [mesh_port 0] [mesh_port 1] $core_scan_in scan_en rst_core_n]
+# PIN_SCAN_SLOTS keeps room for that many clk_core chain ports on each side,
+# so that a product with fewer chains puts every other pin where the
+# eight-bank product has it. An empty name is a slot left free.
+set scan_slots [expr {[info exists ::env(PIN_SCAN_SLOTS)] && $::env(PIN_SCAN_SLOTS) ne ""
+                      ? $::env(PIN_SCAN_SLOTS) : [llength $core_scan_in]}]
+if {$scan_slots < [llength $core_scan_in]} {
+    error "pins.tcl: PIN_SCAN_SLOTS $scan_slots is less than the [llength $core_scan_in] clk_core chains"
+}
+set free_slots [lrepeat [expr {$scan_slots - [llength $core_scan_in]}] ""]
+
+set south_west [concat [mesh_port 0] [mesh_port 1] $core_scan_in $free_slots scan_en rst_core_n]
 set south_east [concat \
     [ports_matching {epoch_cmd_valid epoch_cmd_op* epoch_cmd_ready \
                      epoch_evt_valid epoch_evt_code* epoch_evt_ready}] \
-    $core_scan_out [mesh_port 2] [mesh_port 3] mesh_link_up]
+    $core_scan_out $free_slots [mesh_port 2] [mesh_port 3] mesh_link_up]
 
 set west [concat [ports_matching {reg_req reg_write reg_addr* reg_wdata*}] \
     clk_reg rst_reg_n [ports_matching {reg_ack reg_rdata*}] \
@@ -66,6 +76,10 @@ proc spread {names edge from to} {
     set step [expr {($to - $from) / double([llength $names])}]
     set index 0
     foreach name $names {
+        if {$name eq ""} {
+            incr index
+            continue
+        }
         if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
             error "pins.tcl: no port $name"
         }
@@ -105,5 +119,5 @@ foreach bterm [$block getBTerms] {
 }
 
 puts [format "pins.tcl: %d south pins, %.3f and %.3f um apart; %d west pins, %.3f um apart" \
-    [expr {[llength $south_west] + [llength $south_east] + 1}] \
+    [llength [lsearch -all -inline -not -exact [concat clk_core $south_west $south_east] ""]] \
     $south_step_west $south_step_east [llength $west] $west_step]

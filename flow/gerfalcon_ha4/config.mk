@@ -31,6 +31,11 @@ export TOP_SDC  = $(REPO)/constraints/gerfalcon_ha.sdc
 # pair 0's feed than from pair 1's.
 BANK_FEED_INSTANCE = u_bank_0
 
+# The south edge keeps slots for the eight-bank product's 19 clk_core chain
+# ports, 8 of them free, so that every mesh and sideband pin stands where,
+# and as far apart as, it does in the eight-bank top.
+export PIN_SCAN_SLOTS = 19
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
