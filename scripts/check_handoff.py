@@ -764,7 +764,7 @@ class Checks:
         faults = []
         found = []
         for reference in self.options.arrival:
-            corner, clock_prefix, value = reference.split(":")
+            corner, clock_prefix, *value = reference.split(":")
             body = re.search(rf"^\s*{corner}\s*\{{(.*?)^\s*\}}", text, re.S | re.M)
             if not body:
                 raise Fault(f"{name}: no arrivals for {corner}")
@@ -775,9 +775,11 @@ class Checks:
                 raise Fault(f"{name}: no {clock_prefix} arrival for {corner}")
             mean = (float(early) + float(late)) / 2
             found.append(f"{corner} {mean:.1f} ps")
-            if abs(mean - float(value)) > self.options.arrival_tolerance:
+            if not value:
+                continue
+            if abs(mean - float(value[0])) > self.options.arrival_tolerance:
                 faults.append(f"{corner} {clock_prefix} arrival {mean:.1f} ps is more than "
-                              f"{self.options.arrival_tolerance:g} ps from {float(value):.1f} ps")
+                              f"{self.options.arrival_tolerance:g} ps from {float(value[0]):.1f} ps")
         return faults, "mean arrival " + ", ".join(found)
 
     def slack(self):
@@ -791,7 +793,7 @@ class Checks:
         for mode in MODES:
             for corner in CORNERS:
                 cells = [unconditioned(path, libraries) for path in options.libs[corner].split()]
-                macros = options.macro_libs.split()
+                macros = options.macro_libs.split() + options.corner_macro_libs[corner].split()
                 macros += [os.path.join(block, f"{os.path.basename(block.rstrip('/'))}_{corner}.lib")
                            for block in options.block]
                 for path in cells + macros:
@@ -868,15 +870,19 @@ def main():
     for corner in CORNERS:
         parser.add_argument(f"--{corner}-libs", required=True, help=f"cell libraries at the {corner} corner")
     parser.add_argument("--macro-libs", default="", help="memory views, read at every corner")
+    for corner in CORNERS:
+        parser.add_argument(f"--{corner}-macro-libs", default="", help=f"memory views of the {corner} corner")
     parser.add_argument("--block", action="append", default=[], help="hand-off folder of a block inside")
     parser.add_argument("--arrival", action="append", default=[],
                         help="CORNER:PREFIX:PS, the mean arrival that the level must keep, as the midpoint "
-                             "of PREFIX_outside_early and _late in the functional SDC at CORNER")
+                             "of PREFIX_outside_early and _late in the functional SDC at CORNER; "
+                             "without :PS the arrival is only reported")
     parser.add_argument("--arrival-tolerance", type=float, default=5.0)
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
     options.libs = {corner: getattr(options, f"{corner}_libs") for corner in CORNERS}
+    options.corner_macro_libs = {corner: getattr(options, f"{corner}_macro_libs") for corner in CORNERS}
 
     checks = Checks(options)
     print(f"check_handoff.py: {options.level} in {options.dir}")

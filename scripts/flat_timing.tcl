@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flat_timing.tcl   flat timing of the top and its eight banks
+# flat_timing.tcl   flat timing of the top and its banks
 # ------------------------------------------------------------------------------
 
 set failures 0
@@ -24,6 +24,8 @@ if {[catch {
 
 set mode     $env(FLAT_MODE)
 set corner   $env(FLAT_CORNER)
+set top      [expr {[info exists env(FLAT_TOP)] ? $env(FLAT_TOP) : "gerfalcon_ha"}]
+set bank     [expr {[info exists env(FLAT_BANK)] ? $env(FLAT_BANK) : "dir_bank"}]
 set banks    [expr {[info exists env(FLAT_BANKS)] ? $env(FLAT_BANKS) : 8}]
 set budget   [expr {[info exists env(FLAT_BUDGET_PS)] ? $env(FLAT_BUDGET_PS) : 550}]
 set inside_budget [expr {[info exists env(FLAT_INSIDE_PS)] ? $env(FLAT_INSIDE_PS) : 325}]
@@ -108,12 +110,12 @@ read_verilog $env(FLAT_BANK_NETLIST)
 read_verilog $top_netlist
 
 # The bank is linked as a module, so no Liberty view of it is read.
-if {![link_design gerfalcon_ha]} {
-    puts "FAIL  link of gerfalcon_ha"
+if {![link_design $top]} {
+    puts "FAIL  link of $top"
     exit 2
 }
 
-set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dir_bank" *] { get_full_name $cell }]]
+set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $bank" *] { get_full_name $cell }]]
 if {[llength $instances] != $banks} {
     puts "FAIL  bank instances: [llength $instances] linked, $banks expected"
     exit 2
@@ -160,11 +162,9 @@ set_propagated_clock [all_clocks]
 puts [format "INFO  %-36s %10s" "top constraints" $top_sdc]
 puts [format "INFO  %-36s %10.1f" "clk_core period ps" [sta::time_sta_ui [[lindex [get_clocks clk_core] 0] period]]]
 
-# The bank's own SDC derates its memories, which have only a typical view.
-# The top's SDC cannot name them, so the flat run sets it here.
-set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.90 $memories
-set_timing_derate -cell_delay -late  1.10 $memories
+# The top's SDC cannot name the bank's memories, so their margin is read
+# from the file that the bank's SDC reads.
+source [file join [file dirname [info script]] .. constraints memory_derate.sdc]
 
 # ------------------------------------------------------------------------------
 # Design slack

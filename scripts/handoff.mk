@@ -8,14 +8,21 @@
 # grade (833 ps), so that each folder is checked as it stands against the
 # sign-off run of its grade. Of the views, only the functional SDC depends
 # on the grade. HANDOFF_FOLDER names the base grade's folder under BUILD.
-handoff_all_grades := base 1200
+# The four-bank derivative is handed off at the base grade only, in
+# BUILD/handoff_gerfalcon_ha4.
+handoff_grades_eight := base 1200
+handoff_grades_four  := base
+handoff_folder_eight := handoff
+handoff_folder_four  := handoff_$(TOP)
+
+handoff_all_grades := $(handoff_grades_$(PRODUCT))
 HANDOFF_GRADES     ?= $(handoff_all_grades)
-HANDOFF_FOLDER     ?= handoff
+HANDOFF_FOLDER     ?= $(handoff_folder_$(PRODUCT))
 HANDOFF_JOBS       := 4
 
 $(if $(strip $(HANDOFF_GRADES)),,$(error HANDOFF_GRADES names no grade))
 $(foreach grade,$(HANDOFF_GRADES),$(if $(filter $(handoff_all_grades),$(grade)),,\
-    $(error HANDOFF_GRADES: no grade '$(grade)', only $(handoff_all_grades))))
+    $(error HANDOFF_GRADES: no grade '$(grade)' at PRODUCT=$(PRODUCT), only $(handoff_all_grades))))
 
 # $(call handoff_suffix,GRADE) is the grade's suffix of folder, constraint
 # and run names, empty for the base grade.
@@ -25,52 +32,74 @@ handoff_dir    = $(BUILD)/$(call handoff_name,$(1))
 handoff_work   = $(call handoff_dir,$(1))/work
 
 # Builds whose layouts are handed off, the same at every grade
-HANDOFF_BANK_BUILD ?= $(BUILD)/dir_bank
-HANDOFF_TOP_BUILD  ?= $(BUILD)/gerfalcon_ha
+HANDOFF_BANK_BUILD ?= $(BUILD)/$(BANK)
+HANDOFF_TOP_BUILD  ?= $(BUILD)/$(TOP)
 
-handoff_build_dir_bank     = $(HANDOFF_BANK_BUILD)
-handoff_build_gerfalcon_ha = $(HANDOFF_TOP_BUILD)
+handoff_build_$(BANK) = $(HANDOFF_BANK_BUILD)
+handoff_build_$(TOP)  = $(HANDOFF_TOP_BUILD)
 
 # Sign-off runs whose parasitics the views take and whose slack and clock
 # periods the check compares with. A run with --only slack serves as well.
 # The 1.2 GHz grade's runs default to the base grade's with _1200 appended,
 # as sign-off names them.
-HANDOFF_SIGNOFF_BANK      ?= $(BUILD)/signoff/dir_bank
-HANDOFF_SIGNOFF_TOP       ?= $(BUILD)/signoff/gerfalcon_ha
+HANDOFF_SIGNOFF_BANK      ?= $(BUILD)/signoff/$(BANK)
+HANDOFF_SIGNOFF_TOP       ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_SIGNOFF_BANK_1200 ?= $(HANDOFF_SIGNOFF_BANK)_1200
 HANDOFF_SIGNOFF_TOP_1200  ?= $(HANDOFF_SIGNOFF_TOP)_1200
 
 # $(call handoff_signoff,LEVEL,GRADE) is the level's sign-off run at the grade.
-handoff_signoff = $(HANDOFF_SIGNOFF_$(if $(filter dir_bank,$(1)),BANK,TOP)$(call handoff_suffix,$(2)))
+handoff_signoff = $(HANDOFF_SIGNOFF_$(if $(filter $(BANK),$(1)),BANK,TOP)$(call handoff_suffix,$(2)))
+
+# $(call handoff_base,LEVEL) is the eight-bank level whose constraints and
+# layer settings a level takes, itself for the eight-bank levels.
+handoff_base = $(or $(FLOW_BASE_$(1)),$(1))
 
 # $(call handoff_sdc,LEVEL,GRADE,MODE) is the committed SDC of a mode. The
 # functional SDC follows the grade, and shift mode runs at 100 MHz in both.
-handoff_sdc = constraints/$(1)$(if $(filter shift,$(3)),_shift,$(call handoff_suffix,$(2))).sdc
+handoff_sdc = constraints/$(call handoff_base,$(1))$(if $(filter shift,$(3)),_shift,$(call handoff_suffix,$(2))).sdc
+
+# Files that the committed constraints source, copied into the standalone SDC
+handoff_sdc_inline := constraints/memory_derate.sdc
 
 # Layers that each abstract closes over the die. The bank routes up to M5.
 # The top routes up to M7, and its grid reaches M9.
-handoff_layers_dir_bank     := M1 M2 M3 M4 M5
-handoff_layers_gerfalcon_ha := M1 M2 M3 M4 M5 M6 M7 M8 M9
+handoff_layers_dir_bank      := M1 M2 M3 M4 M5
+handoff_layers_gerfalcon_ha  := M1 M2 M3 M4 M5 M6 M7 M8 M9
+handoff_layers_dir_bank4     := $(handoff_layers_dir_bank)
+handoff_layers_gerfalcon_ha4 := $(handoff_layers_gerfalcon_ha)
 
 # The top's database keeps the TSV field as obstructions on these layers,
 # and its DEF as blockages on them. The bank's keeps twelve M5 blockages at
 # the edges of its memory channels, which its final DEF carries.
-handoff_field_dir_bank     := M5
-handoff_field_gerfalcon_ha := M1 M2 M3 M4
+handoff_field_dir_bank      := M5
+handoff_field_gerfalcon_ha  := M1 M2 M3 M4
+handoff_field_dir_bank4     := $(handoff_field_dir_bank)
+handoff_field_gerfalcon_ha4 := $(handoff_field_gerfalcon_ha)
 
 # The chip clocks the registers that face the block at release 1.2's mean
 # clk_core arrival, so the top keeps it within 5 ps at SS and FF. The
-# arrival does not depend on the period, so it holds at every grade.
-handoff_arrival_gerfalcon_ha := --arrival slow:core:457.9 --arrival fast:core:281.9
+# arrival does not depend on the period, so it holds at every grade. The
+# derivative replaces no earlier product, so its own arrival is reported.
+handoff_arrival_gerfalcon_ha  := --arrival slow:core:457.9 --arrival fast:core:281.9
+handoff_arrival_gerfalcon_ha4 := --arrival slow:core --arrival fast:core
+
+# The arrival of the bad case in test-check-handoff, 20 ps early at SS
+handoff_test_arrival_eight := --arrival slow:core:437.9 --arrival fast:core:281.9
+handoff_test_arrival_four  :=
 
 # Hardened blocks inside a level, whose hand-off Liberty of the same grade
 # it reads.
-handoff_blocks_gerfalcon_ha := dir_bank
+handoff_blocks_gerfalcon_ha  := dir_bank
+handoff_blocks_gerfalcon_ha4 := dir_bank4
 
 # Hand-off corner, the flow's name of its cell libraries and sign-off's name.
 handoff_corners := slow:WC:SS typical:TC:TT fast:BC:FF
 
-handoff_sram_libs = $(call orfs_value,dir_bank,ADDITIONAL_LIBS)
+# Memory views of each hand-off corner, as the bank's flow names them
+HANDOFF_MEMORY_LIBS_slow    ?= $(call orfs_value,dir_bank,WC_MEMORY_LIBS)
+HANDOFF_MEMORY_LIBS_typical ?= $(call orfs_value,dir_bank,TC_MEMORY_LIBS)
+HANDOFF_MEMORY_LIBS_fast    ?= $(call orfs_value,dir_bank,BC_MEMORY_LIBS)
+handoff_memory_libs          = $(foreach name,slow typical fast,$(HANDOFF_MEMORY_LIBS_$(name)))
 
 handoff_views_targets := $(addprefix handoff-views-,$(handoff_all_grades))
 handoff_check_targets := $(addprefix check-handoff-,$(handoff_all_grades))
@@ -94,12 +123,13 @@ handoff handoff-views check-handoff test-check-handoff $(handoff_views_targets) 
 
 # $(call handoff_inputs,GRADE) lists the files that the grade's views are
 # written from.
-handoff_inputs = $(foreach level,dir_bank gerfalcon_ha, \
+handoff_inputs = $(foreach level,$(BANK) $(TOP), \
     $(handoff_build_$(level))/results/6_final.odb $(handoff_build_$(level))/final/$(level).def \
     $(handoff_build_$(level))/final/$(level).gds \
     $(addprefix $(call handoff_signoff,$(level),$(1))/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef) \
-    $(call handoff_sdc,$(level),$(1),func) $(call handoff_sdc,$(level),$(1),shift) flow/$(level)/layer_rc.tcl) \
-    $(wildcard flow/common/handoff_*.tcl) scripts/handoff_sdc.py scripts/handoff.mk
+    $(call handoff_sdc,$(level),$(1),func) $(call handoff_sdc,$(level),$(1),shift) \
+    flow/$(call handoff_base,$(level))/layer_rc.tcl) \
+    $(handoff_sdc_inline) $(wildcard flow/common/handoff_*.tcl) scripts/handoff_sdc.py scripts/handoff.mk
 
 # $(call handoff_level,LEVEL,GRADE) writes the views of one level at one
 # grade. The timing models are written from the grade's functional
@@ -132,7 +162,7 @@ launch $(1) abstract flow/common/handoff_abstract.tcl HANDOFF_ODB=$(CURDIR)/$$di
     HANDOFF_LAYERS='$(handoff_layers_$(1))'
 for corner in $(handoff_corners); do
     IFS=: read -r name cells signoff <<< "$$corner"
-    macro_libs="$$sram_libs$(foreach block,$(handoff_blocks_$(1)), $(CURDIR)/$(call handoff_dir,$(2))/$(block)/$(block)_$$name.lib)"
+    macro_libs="$${memory_libs[$$name]}$(foreach block,$(handoff_blocks_$(1)), $(CURDIR)/$(call handoff_dir,$(2))/$(block)/$(block)_$$name.lib)"
     common=(HANDOFF_CELL_LIBS=$${cells}_NLDM_LIB_FILES "HANDOFF_MACRO_LIBS=$$macro_libs"
             HANDOFF_ODB=$(CURDIR)/$$dir/$(1).odb HANDOFF_SPEF=$(CURDIR)/$$dir/$(1)_$$name.spef)
     launch $(1) views_$$name flow/common/handoff_views.tcl "$${common[@]}" \
@@ -149,7 +179,7 @@ settle
 
 for mode in func shift; do
     python3 scripts/handoff_sdc.py --sdc $${sdc[$$mode]} \
-        --out $$dir/$(1)_$$mode.sdc --database $$database \
+        --out $$dir/$(1)_$$mode.sdc --database $$database $(addprefix --inline ,$(handoff_sdc_inline)) \
         $$(for name in slow typical fast; do echo --$$name $$work/arrivals_$${mode}_$$name.tsv; done)
 done
 
@@ -181,9 +211,12 @@ handoff-views:
 	done
 
 $(handoff_views_targets): handoff-views-%:
-	@$(call stage_check,$(call handoff_name,$*),views,$(HANDOFF_BANK_BUILD) $(HANDOFF_TOP_BUILD) $(call handoff_signoff,dir_bank,$*) $(call handoff_signoff,gerfalcon_ha,$*),$(call handoff_inputs,$*))
+	@$(call stage_check,$(call handoff_name,$*),views,$(HANDOFF_BANK_BUILD) $(HANDOFF_TOP_BUILD) $(call handoff_signoff,$(BANK),$*) $(call handoff_signoff,$(TOP),$*),$(call handoff_inputs,$*) $(handoff_memory_libs))
 	start=$$SECONDS
-	sram_libs='$(handoff_sram_libs)'
+	declare -A memory_libs=([slow]='$(HANDOFF_MEMORY_LIBS_slow)' [typical]='$(HANDOFF_MEMORY_LIBS_typical)' [fast]='$(HANDOFF_MEMORY_LIBS_fast)')
+	for name in slow typical fast; do
+	    [[ -n $${memory_libs[$$name]} ]] || { echo "handoff: no memory views for the $$name corner"; exit 1; }
+	done
 	logs=$(CURDIR)/$(call handoff_work,$*)/logs
 	mkdir -p $$logs
 	# session LEVEL NAME SCRIPT runs a script in the stock flow's session of a level
@@ -207,8 +240,8 @@ $(handoff_views_targets): handoff-views-%:
 	    pids=()
 	    if (( status )); then echo "handoff: a session failed, logs in $$logs"; exit 1; fi
 	}
-	$(call handoff_level,dir_bank,$*)
-	$(call handoff_level,gerfalcon_ha,$*)
+	$(call handoff_level,$(BANK),$*)
+	$(call handoff_level,$(TOP),$*)
 	$(call stage_done,$(call handoff_name,$*),views)
 	echo "handoff: views of both levels at the $* grade in $(call handoff_dir,$*), $$((SECONDS - start)) s"
 
@@ -219,7 +252,9 @@ $(handoff_views_targets): handoff-views-%:
 handoff_libs = --slow-libs '$(call orfs_value,dir_bank,WC_NLDM_LIB_FILES)' \
     --typical-libs '$(call orfs_value,dir_bank,TC_NLDM_LIB_FILES)' \
     --fast-libs '$(call orfs_value,dir_bank,BC_NLDM_LIB_FILES)' \
-    --macro-libs '$(handoff_sram_libs)'
+    --slow-macro-libs '$(HANDOFF_MEMORY_LIBS_slow)' \
+    --typical-macro-libs '$(HANDOFF_MEMORY_LIBS_typical)' \
+    --fast-macro-libs '$(HANDOFF_MEMORY_LIBS_fast)'
 
 # $(call handoff_facts,LEVEL,GRADE) writes the names, counts and
 # obstructions of the level's hand-off database at the grade.
@@ -250,10 +285,10 @@ check-handoff:
 $(handoff_check_targets): check-handoff-%:
 	@start=$$SECONDS
 	status=0
-	$(call handoff_facts,dir_bank,$*)
-	$(call handoff_facts,gerfalcon_ha,$*)
-	$(call handoff_check,dir_bank,$*,$(call handoff_dir,$*)/dir_bank,$(call handoff_signoff,dir_bank,$*)) || status=1
-	$(call handoff_check,gerfalcon_ha,$*,$(call handoff_dir,$*)/gerfalcon_ha,$(call handoff_signoff,gerfalcon_ha,$*)) || status=1
+	$(call handoff_facts,$(BANK),$*)
+	$(call handoff_facts,$(TOP),$*)
+	$(call handoff_check,$(BANK),$*,$(call handoff_dir,$*)/$(BANK),$(call handoff_signoff,$(BANK),$*)) || status=1
+	$(call handoff_check,$(TOP),$*,$(call handoff_dir,$*)/$(TOP),$(call handoff_signoff,$(TOP),$*)) || status=1
 	echo "check-handoff: $* grade, $$((SECONDS - start)) s"
 	exit $$status
 
@@ -267,17 +302,17 @@ $(handoff_check_targets): check-handoff-%:
 # cases of a wrong grade run.
 test-check-handoff:
 	@test=$(call handoff_work,base)/test
-	good=$(call handoff_dir,base)/dir_bank
-	top=$(call handoff_dir,base)/gerfalcon_ha
-	top_1200=$(call handoff_dir,1200)/gerfalcon_ha
+	good=$(call handoff_dir,base)/$(BANK)
+	top=$(call handoff_dir,base)/$(TOP)
+	top_1200=$(call handoff_dir,1200)/$(TOP)
 	grade_1200='$(filter 1200,$(HANDOFF_GRADES))'
 	rm -rf $$test
 	mkdir -p $$test
-	$(call handoff_facts,dir_bank,base)
-	$(call handoff_facts,gerfalcon_ha,base)
+	$(call handoff_facts,$(BANK),base)
+	$(call handoff_facts,$(TOP),base)
 	if [[ -n $$grade_1200 ]]; then
-	    $(call handoff_facts,dir_bank,1200)
-	    $(call handoff_facts,gerfalcon_ha,1200)
+	    $(call handoff_facts,$(BANK),1200)
+	    $(call handoff_facts,$(TOP),1200)
 	fi
 	# bad NAME FILE [GOOD]: $$test/NAME holds GOOD, the bank's by default, with FILE from $$test/NAME.FILE
 	bad() {
@@ -293,58 +328,58 @@ test-check-handoff:
 	        'BEGIN { OFS = "\t" } $$1 == "file" && $$2 == file { $$3 = sum } { print }' \
 	        FS='\t' $$from/manifest.tsv > $$test/$$1/manifest.tsv
 	}
-	sed -f tests/cases/handoff_pin_side.sed $$good/dir_bank.lef > $$test/pin_side.dir_bank.lef
-	bad pin_side dir_bank.lef
-	sed -f tests/cases/handoff_pin_layer.sed $$good/dir_bank.lef > $$test/pin_layer.dir_bank.lef
-	bad pin_layer dir_bank.lef
-	awk -f tests/cases/handoff_liberty_port.awk $$good/dir_bank_typical.lib > $$test/liberty_port.dir_bank_typical.lib
-	bad liberty_port dir_bank_typical.lib
-	awk -f tests/cases/handoff_obstruction.awk $$good/dir_bank.lef > $$test/obstruction.dir_bank.lef
-	bad obstruction dir_bank.lef
-	cp $$good/dir_bank_slow.lib $$test/liberty_corner.dir_bank_fast.lib
-	bad liberty_corner dir_bank_fast.lib
-	sed -f tests/cases/handoff_sdc_reason.sed $$good/dir_bank_shift.sdc > $$test/sdc_reason.dir_bank_shift.sdc
-	bad sdc_reason dir_bank_shift.sdc
-	sed -f tests/cases/handoff_sdc_delay.sed $$good/dir_bank_func.sdc > $$test/sdc_delay.dir_bank_func.sdc
-	bad sdc_delay dir_bank_func.sdc
+	sed -f tests/cases/handoff_pin_side.sed $$good/$(BANK).lef > $$test/pin_side.$(BANK).lef
+	bad pin_side $(BANK).lef
+	sed -f tests/cases/handoff_pin_layer.sed $$good/$(BANK).lef > $$test/pin_layer.$(BANK).lef
+	bad pin_layer $(BANK).lef
+	awk -f tests/cases/handoff_liberty_port.awk $$good/$(BANK)_typical.lib > $$test/liberty_port.$(BANK)_typical.lib
+	bad liberty_port $(BANK)_typical.lib
+	awk -f tests/cases/handoff_obstruction.awk $$good/$(BANK).lef > $$test/obstruction.$(BANK).lef
+	bad obstruction $(BANK).lef
+	cp $$good/$(BANK)_slow.lib $$test/liberty_corner.$(BANK)_fast.lib
+	bad liberty_corner $(BANK)_fast.lib
+	sed -f tests/cases/handoff_sdc_reason.sed $$good/$(BANK)_shift.sdc > $$test/sdc_reason.$(BANK)_shift.sdc
+	bad sdc_reason $(BANK)_shift.sdc
+	sed -f tests/cases/handoff_sdc_delay.sed $$good/$(BANK)_func.sdc > $$test/sdc_delay.$(BANK)_func.sdc
+	bad sdc_delay $(BANK)_func.sdc
 	sed -f tests/cases/handoff_database.sed $$good/manifest.tsv > $$test/database.manifest.tsv
 	bad database manifest.tsv
 	sed -f tests/cases/handoff_manifest_grade.sed $$good/manifest.tsv > $$test/manifest_grade.manifest.tsv
 	bad manifest_grade manifest.tsv
-	sed -f tests/cases/handoff_field_blockage.sed $$top/gerfalcon_ha.def > $$test/field_blockage.gerfalcon_ha.def
-	bad field_blockage gerfalcon_ha.def $$top
-	sed -f tests/cases/handoff_bank_m5_blockage.sed $$good/dir_bank.def > $$test/bank_blockage.dir_bank.def
-	bad bank_blockage dir_bank.def
+	sed -f tests/cases/handoff_field_blockage.sed $$top/$(TOP).def > $$test/field_blockage.$(TOP).def
+	bad field_blockage $(TOP).def $$top
+	sed -f tests/cases/handoff_bank_m5_blockage.sed $$good/$(BANK).def > $$test/bank_blockage.$(BANK).def
+	bad bank_blockage $(BANK).def
 	mkdir -p $$test/signoff_figure.run
 	python3 tests/cases/handoff_signoff_figure.py $(HANDOFF_SIGNOFF_BANK)/report.json $$test/signoff_figure.run/report.json
 	# The 1.2 GHz top with the base grade's functional SDC, clk_core at 900 ps
 	if [[ -n $$grade_1200 ]]; then
-	    cp $$top/gerfalcon_ha_func.sdc $$test/func_grade.gerfalcon_ha_func.sdc
-	    bad func_grade gerfalcon_ha_func.sdc $$top_1200
+	    cp $$top/$(TOP)_func.sdc $$test/func_grade.$(TOP)_func.sdc
+	    bad func_grade $(TOP)_func.sdc $$top_1200
 	fi
 	# run NAME FOLDER RUN [LEVEL [GRADE]] checks FOLDER as the hand-off of LEVEL at GRADE, the bank's at the base grade by default
 	run() {
-	    case $${4:-dir_bank}:$${5:-base} in
-	    dir_bank:base)     $(call handoff_check,dir_bank,base,$$2,$$3) ;;
-	    gerfalcon_ha:base) $(call handoff_check,gerfalcon_ha,base,$$2,$$3) ;;
-	    dir_bank:1200)     $(call handoff_check,dir_bank,1200,$$2,$$3) ;;
-	    gerfalcon_ha:1200) $(call handoff_check,gerfalcon_ha,1200,$$2,$$3) ;;
+	    case $${4:-$(BANK)}:$${5:-base} in
+	    $(BANK):base)     $(call handoff_check,$(BANK),base,$$2,$$3) ;;
+	    $(TOP):base) $(call handoff_check,$(TOP),base,$$2,$$3) ;;
+	    $(BANK):1200)     $(call handoff_check,$(BANK),1200,$$2,$$3) ;;
+	    $(TOP):1200) $(call handoff_check,$(TOP),1200,$$2,$$3) ;;
 	    esac > $$test/$$1.log 2>&1
 	}
-	goods=(good_dir_bank good_gerfalcon_ha)
-	run good_dir_bank $$good $(call handoff_signoff,dir_bank,base) || true
-	run good_gerfalcon_ha $$top $(call handoff_signoff,gerfalcon_ha,base) gerfalcon_ha || true
+	goods=(good_$(BANK) good_$(TOP))
+	run good_$(BANK) $$good $(call handoff_signoff,$(BANK),base) || true
+	run good_$(TOP) $$top $(call handoff_signoff,$(TOP),base) $(TOP) || true
 	if [[ -n $$grade_1200 ]]; then
-	    goods+=(good_dir_bank_1200 good_gerfalcon_ha_1200)
-	    run good_dir_bank_1200 $(call handoff_dir,1200)/dir_bank $(call handoff_signoff,dir_bank,1200) dir_bank 1200 || true
-	    run good_gerfalcon_ha_1200 $$top_1200 $(call handoff_signoff,gerfalcon_ha,1200) gerfalcon_ha 1200 || true
+	    goods+=(good_$(BANK)_1200 good_$(TOP)_1200)
+	    run good_$(BANK)_1200 $(call handoff_dir,1200)/$(BANK) $(call handoff_signoff,$(BANK),1200) $(BANK) 1200 || true
+	    run good_$(TOP)_1200 $$top_1200 $(call handoff_signoff,$(TOP),1200) $(TOP) 1200 || true
 	fi
 	passed=0
 	failed=0
 	# expect NAME CHECKS FOLDER RUN [LEVEL [GRADE]], with the checks that must fail separated by commas
 	expect() {
 	    local name=$$1 grade=$${6:-base} check checks
-	    local reference=$$test/good_$${5:-dir_bank}$$([[ $$grade == base ]] || echo _$$grade).log
+	    local reference=$$test/good_$${5:-$(BANK)}$$([[ $$grade == base ]] || echo _$$grade).log
 	    IFS=, read -ra checks <<< "$$2"
 	    if run $$name $$3 $$4 $$5 $$6; then
 	        echo "$$name: passed every check"
@@ -391,7 +426,7 @@ test-check-handoff:
 	expect manifest_grade "manifest"                   $$test/manifest_grade $(HANDOFF_SIGNOFF_BANK)
 	expect signoff_figure "slack"                      $$good                $$test/signoff_figure.run
 	expect signoff_absent "signoff run,period,slack"   $$good                $$test/absent.run
-	expect field_blockage "signoff run,def blockages"  $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) gerfalcon_ha
+	expect field_blockage "signoff run,def blockages"  $$test/field_blockage $(HANDOFF_SIGNOFF_TOP) $(TOP)
 	expect bank_blockage  "signoff run,def blockages"  $$test/bank_blockage  $(HANDOFF_SIGNOFF_BANK)
 	# These cases use the top. Its port delays are the same at both grades and
 	# its bounds equal the period, so the base grade's SDC moves the setup
@@ -399,14 +434,21 @@ test-check-handoff:
 	# The bank keeps 325 ps inside its ports at both grades, so its slack can
 	# stay put.
 	if [[ -n $$grade_1200 ]]; then
-	    expect func_grade    "period,slack" $$test/func_grade $(call handoff_signoff,gerfalcon_ha,1200) gerfalcon_ha 1200
-	    expect signoff_grade "period,slack" $$top             $(call handoff_signoff,gerfalcon_ha,1200) gerfalcon_ha
+	    expect func_grade    "period,slack" $$test/func_grade $(call handoff_signoff,$(TOP),1200) $(TOP) 1200
+	    expect signoff_grade "period,slack" $$top             $(call handoff_signoff,$(TOP),1200) $(TOP)
 	fi
-	# The good top against a release arrival 20 ps earlier at SS
-	$(call handoff_check,gerfalcon_ha,base,$$top,$(HANDOFF_SIGNOFF_TOP),--arrival slow:core:437.9 --arrival fast:core:281.9) \
+	# The good top against an arrival 20 ps earlier at SS than release 1.2's,
+	# or than its own for the derivative, whose check only reports it
+	arrivals='$(handoff_test_arrival_$(PRODUCT))'
+	if [[ -z $$arrivals ]]; then
+	    read -r slow fast < <(sed -n 's/^PASS  mean arrival .* slow \([0-9.]*\) ps, fast \([0-9.]*\) ps.*/\1 \2/p' \
+	        $$test/good_$(TOP).log) || true
+	    arrivals="--arrival slow:core:$$(awk -v arrival="$$slow" 'BEGIN { printf "%.1f", arrival - 20 }') --arrival fast:core:$$fast"
+	fi
+	$(call handoff_check,$(TOP),base,$$top,$(HANDOFF_SIGNOFF_TOP),$$arrivals) \
 	    > $$test/arrival.log 2>&1 || true
 	if [[ $$(grep -c '^FAIL  ' $$test/arrival.log) == 1 ]] && grep -q '^FAIL  mean arrival ' $$test/arrival.log \
-	    && grep -q '^PASS  mean arrival ' $$test/good_gerfalcon_ha.log; then
+	    && grep -q '^PASS  mean arrival ' $$test/good_$(TOP).log; then
 	    grep '^FAIL  ' $$test/arrival.log | sed 's/^/arrival: /'
 	    passed=$$((passed + 1))
 	else

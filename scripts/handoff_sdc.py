@@ -7,6 +7,7 @@
 with the clock arrivals behind its port delays as numbers for each corner."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -49,6 +50,44 @@ def commented(lines, index):
     return False
 
 
+def inline(body, paths):
+    """The body with each file of PATHS in place of the lines that find and
+    source it, and the indices of the lines that the files gave. The comment
+    above those lines goes with them, because the file brings its own."""
+    files = {os.path.basename(path): path for path in paths}
+    located = {}
+    result = []
+    copied = set()
+    for line in body:
+        name = next((name for name in files if name in line), None)
+        setting = re.search(r"\bset\s+(\w+)\s", line)
+        if name and setting and line.split()[0] in ("set", "if"):
+            located[setting.group(1)] = name
+            continue
+        source = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if source:
+            target = source.group(1)
+            name = located.get(target[1:]) if target.startswith("$") else os.path.basename(target)
+            if name in files:
+                while result and result[-1].lstrip().startswith("#"):
+                    result.pop()
+                try:
+                    text = open(files[name]).read().splitlines()
+                except OSError as error:
+                    fail(f"{files[name]}: {error.strerror}")
+                if len(text) >= 3 and text[0].startswith("# ---") and text[2].startswith("# ---"):
+                    text = text[3:]
+                while text and not text[0].strip():
+                    text.pop(0)
+                while text and not text[-1].strip():
+                    text.pop()
+                copied.update(range(len(result), len(result) + len(text)))
+                result += text
+                continue
+        result.append(line)
+    return result, copied
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdc", required=True, help="committed SDC of the mode")
@@ -56,6 +95,8 @@ def main():
     parser.add_argument("--database", required=True, help="sha256 of the routed database")
     for corner in CORNERS:
         parser.add_argument(f"--{corner}", required=True, help=f"arrivals at the {corner} corner")
+    parser.add_argument("--inline", action="append", default=[],
+                        help="a file that the SDC sources, copied in its place")
     options = parser.parse_args()
 
     lines = open(options.sdc).read().splitlines()
@@ -67,7 +108,7 @@ def main():
     title = re.match(r"^#\s+\S+\s+(.+)$", lines[1])
     if not title:
         fail(f"{options.sdc}: no description in the banner")
-    body = lines[3:]
+    body, copied = inline(lines[3:], options.inline)
 
     references = {}
     for line in body:
@@ -106,7 +147,7 @@ def main():
             line = (f"{match.group('command')}{match.group('gap')}-clock {references[name]} "
                     f"{match.group('side')} {delay}{match.group('rest')}")
         elif re.search(r"\{\*\}\$|at_mean_arrival|mean_clock_arrival|clock_arrival::|^\s*source\s", line) \
-                and not line.lstrip().startswith("#"):
+                and not line.lstrip().startswith("#") and index not in copied:
             fail(f"{options.sdc}: cannot copy '{line}'")
         words = line.split()
         if words and words[0] in EXCEPTIONS and not commented(body, index):

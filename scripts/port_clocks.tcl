@@ -23,6 +23,8 @@ if {[catch {
 # ------------------------------------------------------------------------------
 
 set corner $env(PORT_CORNER)
+set top    [expr {[info exists env(PORT_TOP)] ? $env(PORT_TOP) : "gerfalcon_ha"}]
+set bank   [expr {[info exists env(PORT_BANK)] ? $env(PORT_BANK) : "dir_bank"}]
 set banks  [expr {[info exists env(PORT_BANKS)] ? $env(PORT_BANKS) : 8}]
 set work   $env(PORT_WORK)/$corner
 file mkdir $work
@@ -112,12 +114,12 @@ puts [format "INFO  %-36s %10d" "tree buffers renamed" [dict size $renamed]]
 
 read_verilog $env(PORT_BANK_NETLIST)
 read_verilog $top_netlist
-if {![link_design gerfalcon_ha]} {
-    puts "FAIL  link of gerfalcon_ha"
+if {![link_design $top]} {
+    puts "FAIL  link of $top"
     exit 2
 }
 
-set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dir_bank" *] { get_full_name $cell }]]
+set instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $bank" *] { get_full_name $cell }]]
 if {[llength $instances] != $banks} {
     puts "FAIL  bank instances: [llength $instances] linked, $banks expected"
     exit 2

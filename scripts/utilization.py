@@ -66,9 +66,11 @@ def read_def(path, masters, sites):
 
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.MULTILINE)
     design = re.search(r"^DESIGN (\S+)", text, re.MULTILINE)
-    if not units or not design:
-        raise InputError(f"DEF {path}: no DESIGN or UNITS")
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.MULTILINE)
+    if not units or not design or not die:
+        raise InputError(f"DEF {path}: no DESIGN, UNITS or DIEAREA")
     scale = float(units.group(1))
+    die = tuple(int(value) / scale for value in die.groups())
 
     # Core area is the bounding box of the rows, as the database takes it.
     rows = []
@@ -124,7 +126,7 @@ def read_def(path, masters, sites):
             continue
         hard.append(tuple(int(value) / scale for value in (x0, y0, x1, y1)))
 
-    return {"design": design.group(1), "core": core, "areas": areas, "counts": counts,
+    return {"design": design.group(1), "die": die, "core": core, "areas": areas, "counts": counts,
             "blocks": blocks, "hard": hard}
 
 
@@ -172,7 +174,16 @@ def main():
     parser.add_argument("--target", type=float, default=63.0)
     parser.add_argument("--bank-density", type=float, default=0.60)
     parser.add_argument("--top-density", type=float, default=0.60)
+    parser.add_argument("--die", action="append", default=[], metavar="DESIGN=WIDTHxHEIGHT",
+                        help="planned outline of a level in um")
     arguments = parser.parse_args()
+
+    outlines = {}
+    for item in arguments.die:
+        found = re.fullmatch(r"(\w+)=([\d.]+)x([\d.]+)", item)
+        if not found:
+            parser.error(f"--die {item}: not DESIGN=WIDTHxHEIGHT")
+        outlines[found.group(1)] = (float(found.group(2)), float(found.group(3)))
 
     try:
         masters, sites = read_lefs(arguments.lef)
@@ -185,6 +196,7 @@ def main():
     # The top's banks are its instances of the bank's design, and any other
     # block is a macro of the top.
     bank_name = bank["design"]
+    top_name = top["design"]
     partitions = [box for name, box in top["blocks"] if name == bank_name]
     others = [box for name, box in top["blocks"] if name != bank_name]
     bank["areas"]["macro"] = sum(box_area(box) for _, box in bank["blocks"])
@@ -203,10 +215,10 @@ def main():
     top_used = top["areas"]["logic"] + top["areas"]["macro"]
     rows = []
     if bank["free"] > 0:
-        rows.append(("dir_bank", bank, bank_used, bank["core_area"],
+        rows.append((bank_name, bank, bank_used, bank["core_area"],
                      bank["areas"]["macro"] + arguments.bank_density * bank["free"]))
     if top["free"] > 0:
-        rows.append(("gerfalcon_ha", top, top_used, top["free"],
+        rows.append((top_name, top, top_used, top["free"],
                      top["areas"]["macro"] + arguments.top_density * top["free"]))
     whole = Counter()
     for kind in ("logic", "tap", "decap", "fill", "macro"):
@@ -228,16 +240,33 @@ def main():
         print(f"{'PASS' if good else 'FAIL'}  {name:<16} {areas['logic']:>9.1f} {areas['tap']:>7.1f} "
               f"{areas['decap']:>9.1f} {areas['fill']:>7.1f} {areas['macro']:>9.1f} "
               f"{figures['core_area']:>10.1f} {figures['free']:>10.1f} {percent:>6.1f} {limit:>6.1f}")
-    for figures, name in ((bank, "dir_bank"), (top, "gerfalcon_ha")):
+    for figures, name in ((bank, bank_name), (top, top_name)):
         if figures["free"] <= 0:
             failed += 1
             print(f"FAIL  {name:<16} no free core area")
     print()
 
-    print("INFO  util is over the core for dir_bank, over the free core for gerfalcon_ha, and over the "
+    # The outline is compared to the nm, the grid of the DEF.
+    for figures in (bank, top):
+        name = figures["design"]
+        if name not in outlines:
+            continue
+        x0, y0, x1, y1 = figures["die"]
+        width, height = outlines.pop(name)
+        good = abs(x1 - x0 - width) < 0.0005 and abs(y1 - y0 - height) < 0.0005
+        failed += not good
+        print(f"{'PASS' if good else 'FAIL'}  {name:<16} die {x1 - x0:g} x {y1 - y0:g} um, "
+              f"planned {width:g} x {height:g} um")
+    for name in outlines:
+        failed += 1
+        print(f"FAIL  {name:<16} has a planned outline but neither DEF is of it")
+    if arguments.die:
+        print()
+
+    print(f"INFO  util is over the core for {bank_name}, over the free core for {top_name}, and over the "
           "top's free core and the bank cores for the whole")
     with_taps = 100 * (bank_used + bank["areas"]["tap"]) / bank["core_area"]
-    print(f"INFO  dir_bank {100 * bank_used / bank['core_area']:.1f}% against the plan's "
+    print(f"INFO  {bank_name} {100 * bank_used / bank['core_area']:.1f}% against the plan's "
           f"{arguments.target:g}%, {with_taps:.1f}% with taps")
     print(f"INFO  logic cells: {bank['counts']['logic']} in {bank_name} beside {len(bank['blocks'])} macros, "
           f"{top['counts']['logic']} in the top beside {len(partitions)} banks and {len(others)} macros")
