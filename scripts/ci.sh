@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# ci.sh   continuous integration checks of both levels
+# ci.sh   continuous integration checks of both products
 # ------------------------------------------------------------------------------
 
 set -uo pipefail
@@ -12,13 +12,166 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 
+# The checks share the machine's cores. Each job states how many it keeps
+# busy, and a job starts only when its prerequisites have ended and its
+# cores are free. Jobs start in the order they are listed.
+slots=${CI_SLOTS:-$(nproc)}
+
+# Thread counts of the simulator's and the equivalence checker's jobs, which
+# the weights below count.
+export SIM_THREADS=2 SCAN_SIM_THREADS=2 EQUIV_THREADS=2
+
+declare -a order=()
+declare -A weight=() needs=() command=() state=() started=() pid_of=()
+
+# job NAME WEIGHT "PREREQUISITES" COMMAND... lists one check
+job() {
+    local name=$1
+    order+=("$name")
+    weight[$name]=$2
+    needs[$name]=$3
+    shift 3
+    command[$name]=$(printf '%q ' "$@")
+    state[$name]=waiting
+}
+
+# ------------------------------------------------------------------------------
+# Checks of each product
+# ------------------------------------------------------------------------------
+
+job lock 1 "" signoff lock
+
+for product in eight four; do
+    if [[ $product == eight ]]; then
+        bank=dir_bank
+        top=gerfalcon_ha
+        grades=("" _1200)
+    else
+        bank=dir_bank4
+        top=gerfalcon_ha4
+        grades=("")
+    fi
+    p="PRODUCT=$product"
+
+    # Flow at full size, as far as each level goes
+    job "flow_$bank" 5 "" make ci-flow-bank "$p" THREADS="$threads"
+    job "flow_$top"  3 "flow_$bank" make ci-flow-top "$p"
+
+    # Function of every level, beside the flow
+    for level in "$bank" "$top"; do
+        job "function_$level" 3 "" signoff run "signoff/$level.toml" \
+            --only lock,design,bench,coverage,mutants --out "build/signoff/ci_function_$level" -j 3
+    done
+
+    # Constraints and taps on the placed layouts, and the floorplan targets
+    for grade in "${grades[@]}"; do
+        job "early_$bank$grade" 3 "flow_$bank" signoff run "signoff/$bank$grade.toml" \
+            --early "build/$bank/results/3_place.def" --out "build/signoff/ci_early_$bank$grade" -j 3
+        job "early_$top$grade" 3 "flow_$top" signoff run "signoff/$top$grade.toml" \
+            --early "build/$top/results/3_place.def" --out "build/signoff/ci_early_$top$grade" -j 3
+    done
+    job "floorplan_targets_$top"     1 "flow_$top" make check-floorplan "$p"
+    job "floorplan_check_fails_$top" 1 "flow_$top" make test-check-floorplan "$p"
+    job "reset_xprop_$top"           2 "" make sim-xprop "$p"
+
+    # Scan shift and equivalence of the routed netlists
+    job "scan_shift_$bank"             2 "flow_$bank" make scan-sim-bank "$p"
+    job "scan_shift_$top"              2 "flow_$top"  make scan-sim-top "$p"
+    job "scan_shift_check_fails_$bank" 2 "flow_$bank" make test-scan-sim-bank "$p"
+    job "scan_shift_check_fails_$top"  2 "flow_$top"  make test-scan-sim-top "$p"
+    job "equivalence_$bank"            2 "flow_$bank" make equiv-bank "$p"
+    job "equivalence_$top"             2 "flow_$top"  make equiv-top "$p"
+
+    # Port clocks and utilization of the routed layouts. CI makes no
+    # sign-off extraction, so the flat session reads the top's routed
+    # netlist and SPEF from the flow.
+    routed_top=(FLAT_TOP_NETLIST="build/$top/results/6_final.v"
+                FLAT_TOP_SPEF="build/$top/results/6_final.spef")
+    job "port_clocks_$top"             2 "flow_$top" make port-clocks "$p" "${routed_top[@]}"
+    job "port_clocks_check_fails_$top" 2 "flow_$top" make test-port-clocks "$p" "${routed_top[@]}"
+    job "utilization_$top"             1 "flow_$top" make utilization "$p"
+    job "utilization_check_fails_$top" 1 "flow_$top" make test-utilization "$p"
+
+    # Pin and spare cell tables and the rebuilt files of every level
+    job "tables_$top" 1 "flow_$top" make pin-tables spare-tables "$p"
+    job "spare_table_check_fails_$top" 1 "tables_$top" make test-spare-table "$p"
+    for grade in "${grades[@]}"; do
+        for level in "$bank" "$top"; do
+            job "rebuilt_$level$grade" 1 "tables_$top" signoff run "signoff/$level$grade.toml" \
+                --only rebuilt --out "build/signoff/ci_rebuilt_$level$grade" -j 1
+        done
+    done
+
+    # Hand-off views. CI makes no complete sign-off run, so the hand-off of
+    # each grade takes the parasitics and slack of a slack-only run of each
+    # level at that grade.
+    slack_runs=()
+    slack_jobs=""
+    for grade in "${grades[@]}"; do
+        for level in "$bank" "$top"; do
+            job "slack_$level$grade" 3 "flow_$top" signoff run "signoff/$level$grade.toml" \
+                --only slack --out "build/signoff/ci_slack_$level$grade" -j 3
+            slack_jobs+=" slack_$level$grade"
+        done
+        suffix=${grade:+_1200}
+        slack_runs+=(HANDOFF_SIGNOFF_BANK$suffix="build/signoff/ci_slack_$bank$grade"
+                     HANDOFF_SIGNOFF_TOP$suffix="build/signoff/ci_slack_$top$grade")
+    done
+    job "handoff_$top"             3 "$slack_jobs" make handoff "$p" "${slack_runs[@]}"
+    job "handoff_check_fails_$top" 3 "handoff_$top" make test-check-handoff "$p" "${slack_runs[@]}"
+done
+
+# ------------------------------------------------------------------------------
+# Checks that serve both products once
+# ------------------------------------------------------------------------------
+
+job four_banks               2 "" make sim-r6
+job four_banks_check_fails   2 "" make test-sim-r6
+job reset_xprop_check_fails  2 "" make test-sim-xprop
+job missing_bank_check_fails 2 "" make test-sim-missing-bank PRODUCT=four
+job epoch_faults             2 "" make test-sim-epoch
+job replay_status_fault      2 "" make test-sim-replay-status
+job model_breaks_check_fails 1 "" make test-model-breaks
+job equivalence_check_fails  2 "equivalence_dir_bank" make test-equiv-bank
+job equivalence_release_1_3  2 "" make equiv-release
+job equivalence_release_check_fails 2 "equivalence_release_1_3" make test-equiv-release-bank
+job macro_views_check_fails  1 "" make test-macro-views
+
+# ------------------------------------------------------------------------------
+# Scheduler
+# ------------------------------------------------------------------------------
+
 passed=0
 failed=0
 failures=()
+busy=0
+running=0
 
-# record NAME STATUS SECONDS counts one check and shows a failing one's log
-record() {
-    local name=$1 status=$2 seconds=$3
+# ready NAME succeeds when every prerequisite of NAME has ended
+ready() {
+    local need
+    for need in ${needs[$1]}; do
+        [[ ${state[$need]} == done ]] || return 1
+    done
+}
+
+start() {
+    local name=$1
+    (eval "${command[$name]}" >"$logs/$name.log" 2>&1) &
+    pid_of[$!]=$name
+    started[$name]=$SECONDS
+    state[$name]=running
+    busy=$((busy + weight[$name]))
+    running=$((running + 1))
+}
+
+# finish PID STATUS counts one ended check and shows a failing one's log
+finish() {
+    local name=${pid_of[$1]} status=$2
+    local seconds=$((SECONDS - started[$name]))
+    state[$name]=done
+    busy=$((busy - weight[$name]))
+    running=$((running - 1))
     if [[ $status == 0 ]]; then
         passed=$((passed + 1))
         echo "PASS  $name ($seconds s)"
@@ -30,144 +183,32 @@ record() {
     fi
 }
 
-# step NAME COMMAND... runs one check in the foreground
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    "$@" >"$logs/$name.log" 2>&1
-    record "$name" $? $((SECONDS - start))
-}
-
-# ------------------------------------------------------------------------------
-# Function at both levels, beside the flow
-# ------------------------------------------------------------------------------
-
-# The bench runs with the whole design at either level; the bank's mutants
-# are drawn from its own RTL, the top's from all of it.
-function_jobs=4
-declare -A background
-for level in dir_bank gerfalcon_ha; do
-    (
-        start=$SECONDS
-        signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
-            --out "build/signoff/ci_function_$level" -j $function_jobs \
-            >"$logs/function_$level.log" 2>&1
-        echo "$? $((SECONDS - start))" >"$logs/function_$level.status"
-    ) &
-    background[$level]=$!
-done
-
-# ------------------------------------------------------------------------------
-# Flow at full size, as far as each level goes
-# ------------------------------------------------------------------------------
-
-step lock      signoff lock
-step flow_bank make ci-flow-bank THREADS="$threads"
-step flow_top  make ci-flow-top  THREADS="$threads"
-
-# ------------------------------------------------------------------------------
-# Constraints and taps on the placed layouts, and the floorplan targets
-# ------------------------------------------------------------------------------
-
-step early_bank signoff run signoff/dir_bank.toml --early build/dir_bank/results/3_place.def \
-    --out build/signoff/ci_early_dir_bank -j "$threads"
-step early_top  signoff run signoff/gerfalcon_ha.toml --early build/gerfalcon_ha/results/3_place.def \
-    --out build/signoff/ci_early_gerfalcon_ha -j "$threads"
-step early_bank_1200 signoff run signoff/dir_bank_1200.toml --early build/dir_bank/results/3_place.def \
-    --out build/signoff/ci_early_dir_bank_1200 -j "$threads"
-step early_top_1200  signoff run signoff/gerfalcon_ha_1200.toml --early build/gerfalcon_ha/results/3_place.def \
-    --out build/signoff/ci_early_gerfalcon_ha_1200 -j "$threads"
-step floorplan_targets      make check-floorplan
-step floorplan_check_fails  make test-check-floorplan
-step four_banks             make sim-r6
-step four_banks_check_fails make test-sim-r6
-step reset_xprop             make sim-xprop
-step reset_xprop_check_fails make test-sim-xprop
-step epoch_faults            make test-sim-epoch
-step replay_status_fault     make test-sim-replay-status
-step model_breaks_check_fails make test-model-breaks
-
-# ------------------------------------------------------------------------------
-# Scan shift and equivalence of the routed netlists
-# ------------------------------------------------------------------------------
-
-step scan_shift_bank             make scan-sim-bank
-step scan_shift_top              make scan-sim-top
-step scan_shift_check_fails_bank make test-scan-sim-bank
-step scan_shift_check_fails_top  make test-scan-sim-top
-step equivalence_bank            make equiv-bank
-step equivalence_top             make equiv-top
-step equivalence_check_fails     make test-equiv-bank
-
-# ------------------------------------------------------------------------------
-# Port clocks and utilization of the routed layouts
-# ------------------------------------------------------------------------------
-
-# CI makes no sign-off extraction, so the flat session reads the top's
-# routed netlist and SPEF from the flow.
-routed_top=(FLAT_TOP_NETLIST=build/gerfalcon_ha/results/6_final.v
-            FLAT_TOP_SPEF=build/gerfalcon_ha/results/6_final.spef)
-step port_clocks             make port-clocks "${routed_top[@]}"
-step port_clocks_check_fails make test-port-clocks "${routed_top[@]}"
-step utilization             make utilization
-step utilization_check_fails make test-utilization
-
-# ------------------------------------------------------------------------------
-# Pin and spare cell tables and the rebuilt files of both levels
-# ------------------------------------------------------------------------------
-
-step pin_tables   make pin-tables
-step spare_tables make spare-tables
-step spare_table_check_fails make test-spare-table
-step rebuilt_bank signoff run signoff/dir_bank.toml --only rebuilt \
-    --out build/signoff/ci_rebuilt_dir_bank -j 1
-step rebuilt_top  signoff run signoff/gerfalcon_ha.toml --only rebuilt \
-    --out build/signoff/ci_rebuilt_gerfalcon_ha -j 1
-
-# ------------------------------------------------------------------------------
-# Hand-off views of both levels
-# ------------------------------------------------------------------------------
-
-# CI makes no complete sign-off run, so the hand-off of each grade takes the
-# parasitics and slack of a slack-only run of each level at that grade.
-slack_runs=(HANDOFF_SIGNOFF_BANK=build/signoff/ci_slack_dir_bank
-            HANDOFF_SIGNOFF_TOP=build/signoff/ci_slack_gerfalcon_ha
-            HANDOFF_SIGNOFF_BANK_1200=build/signoff/ci_slack_dir_bank_1200
-            HANDOFF_SIGNOFF_TOP_1200=build/signoff/ci_slack_gerfalcon_ha_1200)
-step slack_bank signoff run signoff/dir_bank.toml --only slack \
-    --out build/signoff/ci_slack_dir_bank -j "$threads"
-step slack_top  signoff run signoff/gerfalcon_ha.toml --only slack \
-    --out build/signoff/ci_slack_gerfalcon_ha -j "$threads"
-step slack_bank_1200 signoff run signoff/dir_bank_1200.toml --only slack \
-    --out build/signoff/ci_slack_dir_bank_1200 -j "$threads"
-step slack_top_1200  signoff run signoff/gerfalcon_ha_1200.toml --only slack \
-    --out build/signoff/ci_slack_gerfalcon_ha_1200 -j "$threads"
-step handoff             make handoff "${slack_runs[@]}"
-step handoff_check_fails make test-check-handoff "${slack_runs[@]}"
-
-# ------------------------------------------------------------------------------
-# Function results
-# ------------------------------------------------------------------------------
-
-for level in dir_bank gerfalcon_ha; do
-    wait "${background[$level]}"
-    if [[ -f $logs/function_$level.status ]]; then
-        read -r status seconds <"$logs/function_$level.status"
-    else
-        status=1
-        seconds=0
-    fi
-    record "function_$level" "$status" "$seconds"
+while :; do
+    waiting=0
+    for name in "${order[@]}"; do
+        [[ ${state[$name]} == waiting ]] || continue
+        waiting=$((waiting + 1))
+        if ready "$name" && { ((busy + weight[$name] <= slots)) || ((running == 0)); }; then
+            start "$name"
+            waiting=$((waiting - 1))
+        fi
+    done
+    ((running > 0)) || break
+    wait -n -p ended
+    status=$?
+    finish "$ended" "$status"
 done
 
 # ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
 
+for name in "${order[@]}"; do
+    [[ ${state[$name]} == done ]] || { failed=$((failed + 1)); failures+=("$name"); echo "FAIL  $name (never started)"; }
+done
 echo
 if ((failed > 0)); then
     echo "failed: ${failures[*]}"
 fi
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $SECONDS s"
 ((failed == 0))
