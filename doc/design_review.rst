@@ -24,7 +24,8 @@ of the plan for release 1.2 (section 4), which was changed for them, and
 P6 while its testbench was written. Q1 to Q3 come from reading release 1.2
 (section 5), and the release 1.3 plan was reviewed for S1 to S5 (section
 6); these two sets are numbered within their sections, apart from the S1
-and S2 of the first pass. High marks a wrong result at the ports or a
+and S2 of the first pass. T1 to T4 come from reading release 1.3 (section
+7), and U1 to U5 from the review of the plan for release 1.4 (section 8). High marks a wrong result at the ports or a
 missed target, and medium a fault that costs margin. Section
 numbers refer to the Gerfalcon-HA specification or, where marked, to the
 Gerfalcon-HA interface, and the runs are those of section 11.2 of the
@@ -461,4 +462,87 @@ S5    The locked bench is release 1.2's   low       The fold-in is the first com
       before the fold-in, and every                 against the lock of its day, the    clean checkout of 2da0bfb
       sign-off of a release 1.2                     two limits files that its commit    against its own two limits
       checkout, fails the lock.                     holds.                              files (run record, section 4)
+====  ==================================  ========  ==================================  ==============================
+
+7 Findings on release 1.3
+=========================
+
+Release 1.3 was read from its README, closure record, constraints and
+layout pictures, and from the kit's Liberty of the buffers and memories.
+The table below gives the four findings and their fixes in release 1.4.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+T1    The memories have a typical view    medium    Slow and fast views of each macro   memory path groups (setup at
+      only, derated by 10%, while the               are written in the build, scaled    SS, hold at FF) of every bank
+      kit's BUFx4 RVT is 1.28 to 1.58               by the kit's own SS/TT and FF/TT    run of release 1.4
+      times slower at SS than at TT, so             ratios of BUFx4 RVT (section 4.1),  (make path-groups-signoff);
+      every slack at a memory pin is                and the 10% derate stays on top     make test-macro-views, whose
+      optimistic by up to 100 ps.                   as an estimate's margin.            four damaged inputs each stop
+                                                                                        the generator
+
+T2    The README had 517 lines with the   low       The README keeps the design, one    the README of the release
+      step tables of four releases, so              picture, the targets, closed and    commit
+      the design's state was hard to                open, building and one row a
+      find.                                         release; steps and history stand
+                                                    in the run records.
+
+T3    One mutant of each level survived   low       Both survivors were read: the       the mutant check of every level
+      at each grade of release 1.3 and              bank's draw 5 and the top's draw    of release 1.4; the survivors
+      was not read.                                 27 only move a write half a cycle   record, section on release 1.3
+                                                    earlier with the same values, and
+                                                    a bypass replaces the one read in
+                                                    between, so both are equivalent.
+
+T4    CI took 52 minutes against an aim   low       The checks of both products run     the dry run of .ci/run on the
+      of 30, and two more levels would              side by side, each job started      release's inputs, its time
+      add their flows and checks.                   when its prerequisites have ended   recorded in the release record
+                                                    and its cores are free; no check
+                                                    is left out.
+====  ==================================  ========  ==================================  ==============================
+
+8 Review of the release 1.4 plan
+================================
+
+The plan for the four-bank derivative and the memory views was reviewed
+against the requirements and the released design, for faults in
+operation, at limits and mode changes, and against the budgets. Each
+finding was checked against the files that it names, and the plan was
+changed for all five. The table below gives them.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+U1    A derate on the memories' checks    high      Slow and fast views by corner       memory path groups of every
+      alone would apply the SS ratio at             (T1), so that the hold check at FF  bank run of release 1.4: no
+      FF too, adding 20 to 30 ps of hold            takes the FF ratio; the 10%         memory input misses hold at
+      at about 870 memory inputs a bank             derate stays on top.                FF; the channel mouths at the
+      whose margin was +10.2 ps.                                                        trial global route
+
+U2    With GHA_FOUR_BANKS defined, the    high      The banks 4 to 7 and the module     bench and mutant checks of
+      top still named u_bank_4 to                   names are under the define, which   dir_bank4 and gerfalcon_ha4;
+      u_bank_7, the model fixed eight               reaches synthesis, equivalence,     make equiv-release (the
+      banks and the bench took a 21-bit             simulation and both design files;   eight-bank netlists against
+      tag, so the derivative could not              the model and bench take their      the RTL of f233af8), failed by
+      be built or checked.                          sizes from it.                      make test-equiv-release-bank
+
+U3    Flat timing set its own memory      medium    One constraint file holds the       flat timing of both products
+      derate, so a fix in the bank's                derate and is read by every bank    at SS and FF on the corner
+      constraints alone would leave it              constraint file and by the flat     views (make flat-timing)
+      100 ps more optimistic on the                 run, which also takes the corner
+      read path than the bank's                     views.
+      sign-off.
+
+U4    A write of ERR_INJECT naming a      medium    The write is refused: bit 31        the missing_bank run of the
+      missing bank had three outcomes:              reads 0 at once and nothing is      top bench of gerfalcon_ha4,
+      the RTL cleared bit 31, the model             planted (section 2.4 and            failed by make
+      kept it and the interface said it             interface, section 6.2).            test-sim-missing-bank
+      stayed set.
+
+U5    The derivative's hub sits about     low       The repeater swap is a setting of   the derivative's clock stage
+      116 um up, under the span at                  the eight-bank top alone            in CI and its port clocks check
+      which the trunk gets a repeater,              (CLOCK_HUB_REPEATER); the
+      so the step that swaps it to an               derivative's trunk runs root to
+      LVT BUFx24 found none and stopped.            hub in one stage.
 ====  ==================================  ========  ==================================  ==============================

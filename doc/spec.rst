@@ -433,9 +433,10 @@ fakeram7_256x32       log, record word     2      8.36 x 42.00   2.5 mW
 
 The macros take 4,354 µm² and 37 mW a bank. Each macro stands behind a
 wrapper with the project's own behavioural model, because the kit's models
-are missing or have other ports. The kit's timing views are typical only.
-Timing at a macro pin is therefore derated by 10% and reported as an
-estimate, and so is every figure that depends on these views.
+are missing or have other ports. The kit's timing views are typical only,
+so slow and fast views are derived from them (section 4.1). Timing at a
+macro pin is derated by 10% on top of those views and reported as an
+estimate, and so is every figure that depends on them.
 
 4.1 Corner views
 ----------------
