@@ -452,7 +452,7 @@ PICTURE_PYTHON ?= /usr/bin/python3
 picture_work := $(BUILD)/picture
 
 # The bank's abstract is read from the build that is drawn.
-picture_top_lefs = $(patsubst %/dir_bank.lef,$(abspath $(BUILD))/dir_bank/views/dir_bank.lef,$(top_lefs))
+picture_top_lefs = $(patsubst %/$(BANK).lef,$(abspath $(BUILD))/$(BANK)/views/$(BANK).lef,$(top_lefs))
 
 # $(call layout_picture,LEVEL,LEFS,PNG) draws the routed layout of one level
 # with its outlines.
@@ -467,11 +467,15 @@ $(PICTURE_PYTHON) flow/common/label_picture.py --layout $(picture_work)/$(1).png
     --shapes $(picture_work)/$(1).tsv --out $(PICTURE_DIR)/$(3) | tee -a $(picture_work)/$(1).log
 endef
 
-# The top's and the bank's routed layouts, drawn for the floorplan note
+# The top's and the bank's routed layouts, drawn for the floorplan note.
+# The eight-bank top's picture is the README's.
+picture_top_png_eight := layout.png
+picture_top_png_four  := $(TOP)_layout.png
+
 picture:
 	@mkdir -p $(picture_work) $(PICTURE_DIR)
-	$(call layout_picture,gerfalcon_ha,$(picture_top_lefs),layout.png)
-	$(call layout_picture,dir_bank,$(dir_bank_lefs),dir_bank_layout.png)
+	$(call layout_picture,$(TOP),$(picture_top_lefs),$(picture_top_png_$(PRODUCT)))
+	$(call layout_picture,$(BANK),$($(BANK)_lefs),$(BANK)_layout.png)
 
 # ------------------------------------------------------------------------------
 # Complete sign-off, outside CI
