@@ -157,6 +157,15 @@ module gerfalcon_ha_tb;
     abort_run = 1;
   endfunction
 
+  // Runs paced by clk_reg need more core cycles at a shorter clk_core period,
+  // so their limit, given at 0.9 ns, is scaled up and rounded up. It is never
+  // scaled down, because part of such a run is still paced by clk_core.
+  function automatic longint reg_paced(longint limit);
+    longint period_ps = longint'(period_ns * 1000.0);
+    if (period_ps >= 900) return limit;
+    return (limit * 900 + period_ps - 1) / period_ps;
+  endfunction
+
   function automatic bit [63:0] rand64();
     return book.rand64();
   endfunction
@@ -1100,6 +1109,7 @@ module gerfalcon_ha_tb;
     test_second_review_a();
     test_back_to_back_misses();
     test_forwarding();
+    test_plru_forwarding();
     test_contention();
     wait_idle();
     check_hw_events();
@@ -1232,6 +1242,57 @@ module gerfalcon_ha_tb;
       first = issue(1, OP_LOOKUP, 0, x);
       expect_word(first, response_word(ST_HIT, S_SHARED, 32'h0000_F800), "chain of five readers");
     end
+  endtask
+
+  // A hit and then a miss to one full set, in adjacent slots from one port.
+  // The miss reads the tree bits before the hit's S4 edge writes them, so its
+  // victim is right only if S4 takes the hit's new bits. A lookup of way 0
+  // first moves the victim to the far pair for hits on ways 2 and 3, so that
+  // the old bits would name another way in every case.
+  task automatic test_plru_forwarding();
+    int banks [2] = '{1, bank_of(7)};
+    foreach (banks[i])
+      for (int h = 0; h < WAYS; h++) begin
+        int        b     = banks[i];
+        int        s     = 150 + h;
+        bit [2:0]  op    = (h % 2) ? OP_READ_SHARED : OP_LOOKUP;
+        bit [31:0] miss  = addr_of(b, s, 21'h0_5F00 + tag_t'(h));
+        bit [31:0] line [WAYS];
+        bit [2:0]  bits  = 0;
+        int        stale;
+        int        victim;
+        int        first;
+        int        second;
+        longint    at;
+        string     what = $sformatf("pseudo-LRU forwarding, bank %0d set %0d, %s hit on way %0d", b, s,
+                                    (h % 2) ? "read shared" : "lookup", h);
+
+        // full set
+        for (int w = 0; w < WAYS; w++) begin
+          line[w] = addr_of(b, s, 21'h0_5000 + tag_t'(16 * h + w));
+          void'(issue(0, OP_READ_SHARED, 5'(w), line[w]));
+          bits = tree_touch(bits, w);
+        end
+        if (h >= 2) begin
+          void'(issue(0, OP_LOOKUP, 0, line[0]));
+          bits = tree_touch(bits, 0);
+        end
+        wait_idle();
+        stale  = tree_victim(bits);
+        victim = tree_victim(tree_touch(bits, h));
+        `CHECK(victim != stale, {what, ": the case does not tell the new tree bits from the old"});
+
+        // hit, then the miss one slot behind
+        at     = cycle + 4;
+        first  = issue(2, op, 12, line[h], at);
+        second = issue(2, OP_READ_SHARED, 13, miss, at + 1);
+        expect_word(first, response_word(ST_HIT, S_EXCLUSIVE, one(h)), {what, ": hit"});
+        expect_word(second, response_word(ST_DISPLACED, S_EXCLUSIVE, one(victim), tag_field(line[victim])),
+                    $sformatf("%s: the miss must displace way %0d, not way %0d of the old bits", what, victim, stale));
+        `CHECK(book.txns[second].granted == book.txns[first].granted + 1,
+               {what, ": hit and miss not in adjacent slots"});
+      end
+    wait_idle();
   endtask
 
   // Every port sends to one bank each cycle, and to two banks alternately.
@@ -3566,6 +3627,7 @@ module gerfalcon_ha_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
     book.seed(seed);
     for (int p = 0; p < PORTS; p++) begin
       credits[p]      = 0;
@@ -3583,7 +3645,7 @@ module gerfalcon_ha_tb;
       "epoch":      begin cycle_limit = 100000; test_epoch();       end
       "ecc":        begin cycle_limit = 200000; test_ecc();         end
       "reset_core": begin cycle_limit = 60000;  test_reset_core();  end
-      "reset_reg":  begin cycle_limit = 400000; test_reset_reg();   end
+      "reset_reg":  begin cycle_limit = reg_paced(400000); test_reset_reg(); end
       "registers":  begin cycle_limit = 300000; test_registers();   end
       "random":     begin cycle_limit = 200000; test_random();      end
       "arrays":     begin cycle_limit = 200000; test_arrays();      end
