@@ -135,6 +135,33 @@ test-sim-epoch:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Pseudo-LRU bits of the slot one ahead in the same set, design review T3
+# ----------------------------------------------------------------------------
+
+# The directory run must fail on a bank whose S4 ignores the new tree bits of
+# the slot one ahead, CASE:FILE as for the epoch faults.
+PLRU_FORWARD_FAULTS := plru_no_forward:bank_update
+
+.PHONY: test-sim-plru-forward
+
+test-sim-plru-forward:
+	@mkdir -p $(SIM_DIR)/plru_forward_faults
+	failed=0; \
+	for fault in $(PLRU_FORWARD_FAULTS); do \
+	  name=$${fault%%:*}; file=rtl/$${fault#*:}.sv; dir=$(SIM_DIR)/plru_forward_faults/$$name; \
+	  mkdir -p $$dir; \
+	  sed -f tests/cases/$$name.sed $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then echo "test-sim-plru-forward: $$name changed nothing"; failed=1; continue; fi; \
+	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) \
+	    $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $$file) $$dir/$$(basename $$file) \
+	    -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,directory) > $$dir/directory.log 2>&1 || true; \
+	  if grep -qx 'BENCH FAIL' $$dir/directory.log; then \
+	    echo "test-sim-plru-forward: $$name fails the directory run, as it must: $$(grep -m1 ERROR $$dir/directory.log | cut -c1-160)"; \
+	  else echo "test-sim-plru-forward: $$name was not caught, see $$dir/directory.log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Replay status outside a rollback, design review D7
 # ----------------------------------------------------------------------------
 
