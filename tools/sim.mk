@@ -232,7 +232,7 @@ scan_macros       := model/macros/fakeram_256x64.sv model/macros/fakeram7_256x32
 define scan_models
 mkdir -p $(1)
 for netlist in $(2); do test -s $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
-$(SYNTH) models $(addprefix --lib ,$(dir_bank_libs)) -o $(1)/cells.v > $(1)/models.log 2>&1 \
+$(SYNTH) models $(addprefix --lib ,$($(BANK)_libs)) -o $(1)/cells.v > $(1)/models.log 2>&1 \
     || { cat $(1)/models.log; exit 1; }
 for cell in $$(grep -ohE '\bICGx\w+_ASAP7_75t_[A-Z]+\b' $(2) | sort -u); do
     sed "s/\bICGx1_ASAP7_75t_R\b/$$cell/" model/cells/ICGx1_ASAP7_75t_R.sv
