@@ -30,7 +30,8 @@ and static IR drop are taken at TT (0.7 V, 25 C). Times are in ps unless a
 unit is given.
 
 The figures come from the build of release 1.3, whose layouts were closed
-with the constraints of the 1.2 GHz grade. Where a figure depends on the
+with the constraints of the 1.2 GHz grade, except in sections 9 and 14,
+which give those of the release 1.4 build. Where a figure depends on the
 grade, both are given. Section 11 names the run behind each figure.
 
 2 Clocks
@@ -400,23 +401,29 @@ it on M5 to M9. The final DEF, and so the hand-off DEF, holds the field's
 placement blockage and its routing blockages on M1 to M4, as the routed
 database does.
 
-9 Typical-only memory views
-===========================
+9 Memory corner views
+=====================
 
-The fakeram memories have a typical Liberty view alone. The flow and
-sign-off use it at every corner, with the memories' cell delays derated by
-10% early and late. The figures below rest on those views and are
-estimates.
+The fakeram memories have a typical Liberty view alone. From release 1.4
+the build derives a slow and a fast view of each from it, scaled by the
+kit's own corner ratios of BUFx4 RVT (Gerfalcon-HA specification, section
+4.1), and the flow, the bank's timing views and sign-off read them by
+corner, with the memories' cell delays derated by 10% early and late on
+top. The figures below come from the release 1.4 build of commit e1b59b5
+(runs signoff:dir_bank, signoff:dir_bank_1200 and signoff:dir_bank4, with
+make path-groups-signoff on their extraction). They rest on derived views
+and are estimates.
 
-===========================================  ==================  ==================
-Figure                                       900 ps grade        833 ps grade
-===========================================  ==================  ==================
-bank setup slack at a memory pin, SS         +268.2 or more      +201.2 or more
-bank hold slack at a memory pin, FF          +17.6 or more       +17.6 or more
-memory power, a bank                         98.4 mW             106.2 mW
-memory power, eight banks                    787 mW              849 mW
-power, currents and IR drops of section 6    as given there      as given there
-===========================================  ==================  ==================
+===========================================  ==============  ==============  ==============
+Figure                                       dir_bank,       dir_bank,       dir_bank4,
+                                             900 ps          833 ps          900 ps
+===========================================  ==============  ==============  ==============
+setup slack into a memory pin, SS            +220.9          +153.9          +245.9
+setup slack out of a memory pin, SS          +316.8          +249.8          +299.4
+hold slack into a memory pin, FF             +15.1           +15.1           +14.3
+hold slack out of a memory pin, FF           +127.1          +127.1          +123.9
+memory power, a bank, TT                     98.4 mW         106.2 mW        98.4 mW
+===========================================  ==============  ==============  ==============
 
 The bank's ports are driven and captured by flops, so no port arc of the
 bank's timing views passes a memory pin, and the top's timing does not rest
@@ -595,3 +602,47 @@ The limits below were known when this document was written.
   timing only: draw 5 of the bank, an inverted clock of a pseudo-LRU clock
   gate, and draw 27 of the top, an inverted write clock of one directory
   memory. The top's bench covers 99.7% of the lines and of the branches.
+
+14 Four-bank derivative
+=======================
+
+The four-bank derivative is a second block, gerfalcon_ha4, of 262.548 x
+279.18 µm, built from the same RTL with four banks and signed off at the
+900 ps grade alone. Its four banks are hardened partitions of the cell
+dir_bank4, of the same outline as dir_bank, with a 22-bit tag and one more
+pin, req_tag[21]. Both products' cells have names of their own, so their
+views can stand in one library. The derivative's ports, protocols,
+registers, modes and resets are those of gerfalcon_ha (Gerfalcon-HA
+specification, section 1.3), except that scan_in and scan_out have 12
+bits. Its mesh, sideband and register pins stand where they stand on
+gerfalcon_ha, at the same pitch, and its bumps keep the pitch of section
+6.2 (85 bumps). The figures below come from the release 1.4 build of
+commit e1b59b5 (runs signoff:dir_bank4 and signoff:gerfalcon_ha4, and the
+own checks with PRODUCT=four on their extraction).
+
+=========================================  ==========================================
+Figure                                     gerfalcon_ha4
+=========================================  ==========================================
+mean clk_core arrival at the top's         322.6 ps at SS, 191.5 ps at FF
+registers
+setup and hold slack, sign-off             +116.8 ps at SS, +16.6 ps at FF
+flat timing, func                          setup +45.9 ps (inside u_bank_1), hold
+                                           +10.0 ps
+flat timing, shift                         setup +116.8 ps, hold +10.0 ps
+bank boundary skew                         9.6 ps at most (25 ps allowed)
+power at TT, with its four banks           422.5 mW
+static IR drop                             1.87% (2.5% allowed); the bank 0.42%
+                                           (0.5% allowed), fed at u_bank_0
+lookups a cycle, uniform addresses         2.611 (2.5 required)
+latency                                    11 cycles at every bank and port
+scan chains                                0 to 7 through the banks, 8 to 10 with
+                                           1,057, 1,057 and 1,056 clk_core flops
+                                           of the top, 11 with the 68 clk_reg flops
+=========================================  ==========================================
+
+The chip clocks the facing registers of gerfalcon_ha4 at its own mean
+arrival, since it replaces no earlier block. Its hand-off views are written
+by make handoff PRODUCT=four into build/handoff_gerfalcon_ha4, with the
+check of section 10, and its port budgets are in Gerfalcon-HA port budgets
+of the four-bank derivative.
+
