@@ -362,3 +362,73 @@ which the picture's log notes.
 
 .. image:: layout.png
    :alt: routed top level, eight banks in two columns around the spine
+
+7 Four-bank derivative
+======================
+
+The four-bank derivative is built as its own top level, gerfalcon_ha4,
+which holds four placed copies of the bank partition dir_bank4 (Gerfalcon-HA
+specification, section 1.3). Its scripts are those of the eight-bank
+product, which derive every place from the bank count and the bank's
+abstract, and its settings differ only in names, constraints, scan chains,
+the bank whose feed points the bank's IR run takes, the clock hub repeater
+and the pin slots below. The figures come from the release 1.4 build of
+commit e1b59b5, read from the final DEF of each level as sign-off's runs
+signoff:dir_bank4 and signoff:gerfalcon_ha4 read it. The outlines are
+given below.
+
+=============  ==================  ======================  ================  ==============
+Level          Outline             Core                    Signal routing    Supply layers
+=============  ==================  ======================  ================  ==============
+gerfalcon_ha4  262.548 x 279.18    y = 0.54 to 279.18,     M2 to M7          M1, M2, M5 to M9
+                                   4,862 sites wide
+dir_bank4      89.1 x 120.42       y = 0.27 to 120.15,     M2 to M5          M1, M2, M5
+                                   1,650 sites x 444 rows
+=============  ==================  ======================  ================  ==============
+
+The bank dir_bank4 keeps dir_bank's outline, memory places and
+orientations, channels, grid and pin band. Its one extra pin, req_tag[21],
+takes its place in the pin order of section 3, so every other pin moves by
+at most one slot. Its start utilization is 63.4% and its routed
+utilization 66.8%.
+
+The top stands two mirrored pairs on the eight-bank product's 80.028 µm
+spine, above the same 30 µm south strip. Pair 0 stands at y = 30.0 and
+pair 1 at y = 156.432, 6.012 µm apart, and the north margin rounds the
+height up to 1,034 rows. The TSV field is 36 µm square, centred at
+(119.274, 111.672), 40% of the height up and 12 µm west of the centre
+line, so it lies in front of u_bank_0's pin band, 10.0 µm east of the
+spine's west edge, with placement and M1 to M4 routing blockages. Stage 0
+keeps the 10 µm strip beside it, as stage 2 does in the eight-bank top.
+The spine stage fences are listed below.
+
+=====  ======================  ======================
+Fence  x                       y
+=====  ======================  ======================
+0      91.26 to 101.25         69.93 to 110.43
+1      161.288 to 171.288      69.93 to 110.43
+2      91.26 to 101.26         196.56 to 236.79
+3      161.288 to 171.288      196.56 to 236.79
+=====  ======================  ======================
+
+The south edge keeps slots for the eight-bank product's 19 clk_core chain
+ports on either side of clk_core, of which 8 stay free on each side. Every
+mesh and sideband pin therefore stands where it stands on gerfalcon_ha, and
+the pins lie 0.449 µm apart west of clk_core and 0.438 µm east of it. The
+register port stands on the west edge in the same places. The bumps keep
+the pitch of section 5 over the shorter outline, 85 in all. Every bus to
+the north pair fans out from the crossbar below the field and passes it on
+M1 to M4 to its east, or over it on M5 to M7 (62, 32 and 46 nets). The
+global route's overflow lies at the south pair's corners along the strip,
+as in the eight-bank top, and none lies around the field (Gerfalcon-HA
+run records, release 1.4, section 2).
+
+The pictures below are drawn by ``make picture PRODUCT=four``, as in
+section 6.
+
+.. image:: gerfalcon_ha4_layout.png
+   :alt: routed top level of the derivative, four banks around the spine
+
+.. image:: dir_bank4_layout.png
+   :alt: routed bank of the derivative
+
