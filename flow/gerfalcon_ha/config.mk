@@ -114,8 +114,10 @@ export TOP_SDC                = $(REPO)/constraints/gerfalcon_ha_1200.sdc
 
 # The trunk's repeater below the hub is swapped to this cell, which holds
 # the mean clk_core arrival at release 1.2's (clock_trunk.tcl). Left empty,
-# the trunk keeps its own buffers.
-export CLOCK_HUB_REPEATER = BUFx24_ASAP7_75t_L
+# the trunk keeps its own buffers. With the memories' corner views the
+# LVT BUFx24 of release 1.3 gave 452.6 ps at SS, 5.3 ps early, and the RVT
+# BUFx16f brings it 7.0 ps later (release 1.4 record, section 3).
+export CLOCK_HUB_REPEATER = BUFx16f_ASAP7_75t_R
 
 # Spare clusters are placed by clock_trunk.tcl ahead of the trunk: one in
 # every spine stage fence, eight along the south strip, one beside the
