@@ -47,6 +47,8 @@ Patch c04/c05, record    sign-off        +40.1   0    +11.3  n/a                
 833 ps, first route      sign-off        +26.6   0    +10.3  n/a                  0      n/a               `release_1_3_closure.rst`_
 x4 memory clock parents  sign-off        +21.7   0    +10.2  n/a                  0      7,180 um2, 67.2%  `release_1_3_closure.rst`_
 Release 1.3, clean       sign-off        +21.7   0    +10.2  n/a                  0      7,180 um2, 67.2%  `release_1_3_closure.rst`_
+Memory views, trial      GDS             +24.8   0    +10.5  46 on 45 edges       0      7,124 um2, 66.7%  `release_1_4.rst`_
+Memory views, record     sign-off        +27.0   0    +10.0  46 on 45 edges       0      7,124 um2, 66.7%  `release_1_4.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -59,6 +61,7 @@ Release 1.3, clean       sign-off        +21.7   0    +10.2  n/a                
 .. _release_1_1_signoff.rst: release_1_1_signoff.rst
 .. _release_1_2_eco.rst: release_1_2_eco.rst
 .. _release_1_3_closure.rst: release_1_3_closure.rst
+.. _release_1_4.rst: release_1_4.rst
 
 2. Top level
 ============
@@ -106,3 +109,19 @@ Release 1.3, clean          sign-off       +27.4   0         +14.9  n/a         
 .. _gerfalcon_ha_top_ir.rst: gerfalcon_ha_top_ir.rst
 .. _gerfalcon_ha_port_skew.rst: gerfalcon_ha_port_skew.rst
 .. _gerfalcon_ha_signoff.rst: gerfalcon_ha_signoff.rst
+
+3. Four-bank derivative
+=======================
+
+The table below lists the runs of the derivative's levels, dir_bank4 and
+gerfalcon_ha4, at 900 ps.
+
+=========================  ==============  ======  ===  =====  ===================  =====  =================  ===================
+Run                        Stage reached   WNS     TNS  Hold   Overflow             DRC    Area               Record
+=========================  ==============  ======  ===  =====  ===================  =====  =================  ===================
+dir_bank4, first build     GDS             +21.0   0    +10.0  20 on 19 edges       0      n/a, 66.8%         `release_1_4.rst`_
+dir_bank4, record          sign-off        +21.8   0    +9.9   20 on 19 edges       0      7,138 um2, 66.8%   `release_1_4.rst`_
+gerfalcon_ha4, first       GDS             +114.5  0    +16.5  22 on 22 edges       0      n/a, 61.7%         `release_1_4.rst`_
+gerfalcon_ha4, record      sign-off        +116.8  0    +16.6  31 on 31 edges       0      45,180 um2, 61.6%  `release_1_4.rst`_
+=========================  ==============  ======  ===  =====  ===================  =====  =================  ===================
+

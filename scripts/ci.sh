@@ -41,6 +41,24 @@ job() {
 
 job lock 1 "" signoff lock
 
+# function_job LEVEL runs lock, design, bench, coverage and mutants of a level.
+# The tops' mutant runs are the longest jobs, so they start first, and the
+# banks' once the banks' flows have ended.
+function_job() {
+    job "function_$1" 3 "" signoff run "signoff/$1.toml" \
+        --only lock,design,bench,coverage,mutants --out "build/signoff/ci_function_$1" -j 3
+}
+function_job gerfalcon_ha
+function_job gerfalcon_ha4
+
+# Flow at full size, as far as each level goes
+job flow_dir_bank      4 ""              make ci-flow-bank PRODUCT=eight THREADS="$threads"
+job flow_dir_bank4     4 ""              make ci-flow-bank PRODUCT=four THREADS="$threads"
+job flow_gerfalcon_ha  3 flow_dir_bank   make ci-flow-top PRODUCT=eight
+job flow_gerfalcon_ha4 3 flow_dir_bank4  make ci-flow-top PRODUCT=four
+function_job dir_bank
+function_job dir_bank4
+
 for product in eight four; do
     if [[ $product == eight ]]; then
         bank=dir_bank
@@ -52,16 +70,6 @@ for product in eight four; do
         grades=("")
     fi
     p="PRODUCT=$product"
-
-    # Flow at full size, as far as each level goes
-    job "flow_$bank" 5 "" make ci-flow-bank "$p" THREADS="$threads"
-    job "flow_$top"  3 "flow_$bank" make ci-flow-top "$p"
-
-    # Function of every level, beside the flow
-    for level in "$bank" "$top"; do
-        job "function_$level" 3 "" signoff run "signoff/$level.toml" \
-            --only lock,design,bench,coverage,mutants --out "build/signoff/ci_function_$level" -j 3
-    done
 
     # Constraints and taps on the placed layouts, and the floorplan targets
     for grade in "${grades[@]}"; do
