@@ -397,7 +397,8 @@ clk_reg. The master raises reg_req with reg_write, reg_addr and reg_wdata
 stable, and holds them until reg_ack is high. reg_rdata is valid while
 reg_ack is high. The master then lowers reg_req, and may raise it again
 once reg_ack is low. reg_ack rises within 12 clk_reg cycles of reg_req
-while both resets are high. The low two address bits are ignored.
+while both resets are high. It then falls by the third clk_reg edge after
+the edge that samples reg_req low. The low two address bits are ignored.
 
 6.2 Registers
 -------------

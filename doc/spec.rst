@@ -553,6 +553,12 @@ acknowledge synchronizer. The five clk_core cycles (4.5 ns) fit in one
 clk_reg cycle, so reg_ack rises within about six clk_reg cycles, half of the
 12 allowed.
 
+The fall takes the same path back. reg_port lowers its request at the
+clk_reg edge that samples reg_req low, the core side drops its acknowledge
+within four clk_core cycles, less than one clk_reg cycle, and the
+acknowledge synchronizer and output flop take the rest, so reg_ack is low
+by the third clk_reg edge after that edge.
+
 The paths between the two clocks carry the only timing exception of the
 crossing. Each is bounded by a maximum delay of one clk_core period instead
 of being timed as a synchronous path. The request and acknowledge are

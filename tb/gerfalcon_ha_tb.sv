@@ -254,6 +254,7 @@ module gerfalcon_ha_tb;
   bit [31:0]   reg_rdata_prev = 0;
   int          ack_wait = 0;
   int          ack_low_wait = 0;
+  int          ack_low_most = 0;
 
   function automatic bit [31:0] reg_expected(bit [11:0] addr);
     return model.reg_read(addr, link_seen, nack_active_now(), cmd_busy, rollback_failed);
@@ -639,9 +640,13 @@ module gerfalcon_ha_tb;
       if (ack_wait == 12) `CHECK(0, "reg_ack did not rise within 12 clk_reg cycles");
     end
     if (reg_req === 1'b0) ack_wait = 0;
-    if (reg_req === 1'b0 && reg_ack === 1'b1) begin
+    // The edge that sees reg_req low comes before the first counted sample,
+    // so reg_ack may still be high in three samples.
+    if (reg_req === 1'b0 && reg_ack === 1'b1 && rst_reg_n && rst_core_n) begin
       ack_low_wait++;
-      if (ack_low_wait == 12) `CHECK(0, "reg_ack did not fall within 12 clk_reg cycles of reg_req");
+      if (ack_low_wait > ack_low_most) ack_low_most = ack_low_wait;
+      if (ack_low_wait == 4)
+        `CHECK(0, "reg_ack did not fall within 3 clk_reg cycles of the edge that saw reg_req low");
     end else begin
       ack_low_wait = 0;
     end
@@ -2000,23 +2005,51 @@ module gerfalcon_ha_tb;
     wait_idle();
   endtask
 
-  // Both counters saturate at 16 bits: bank 6 set 60 holds a single error
-  // and bank 7 set 61 a double one, and lookups to both run side by side.
+  // Both counters of every bank saturate at 16 bits. Each bank gets a single
+  // error in set 90 and a double one in set 91, and the lookups go round the
+  // banks so that the four ports of a cycle meet different banks.
+  function automatic bit counters_saturated();
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (model.bank[b].ecc_corrected != 16'hFFFF || model.bank[b].ecc_uncorrectable != 16'hFFFF) return 0;
+    return 1;
+  endfunction
+
   task automatic test_ecc_saturation();
-    int corrected = bank_of(6);
-    int damaged   = bank_of(7);
-    int stride    = 0;
-    while (model.bank[corrected].ecc_corrected < 16'hFFFF - 40 || model.bank[damaged].ecc_uncorrectable < 16'hFFFF - 40) begin
+    int id;
+    int turn = 0;
+
+    // planted errors
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      reg_write_task(A_ERR_INJECT, inject(b, 0, 11, 11));
+      id = issue(b % PORTS, OP_READ_SHARED, 1, addr_of(b, 90, 21'h0_1A00));
+      expect_word(id, response_word(ST_ALLOCATED), $sformatf("bank %0d: allocation with a single error", b));
+      cycles(10);
+      reg_write_task(A_ERR_INJECT, inject(b, 0, 6, 52));
+      id = issue(b % PORTS, OP_READ_SHARED, 1, addr_of(b, 91, 21'h0_1A01));
+      expect_word(id, response_word(ST_ALLOCATED), $sformatf("bank %0d: allocation with a double error", b));
+      cycles(10);
+    end
+    wait_idle();
+    check_registers();
+
+    // lookups up to saturation
+    while (!counters_saturated()) begin
       for (int p = 0; p < PORTS; p++)
-        if (book.pending[p].size() < 8)
-          void'(issue(p, OP_LOOKUP, 5'(p), addr_of(p < 2 ? corrected : damaged, p < 2 ? 60 : 61, tag_t'(stride++))));
+        if (book.pending[p].size() < 8) begin
+          void'(issue(p, OP_LOOKUP, 5'(p), addr_of(turn % NUM_BANKS, 90 + (turn / NUM_BANKS) % 2, tag_t'(turn))));
+          turn++;
+        end
       @(sampled);
     end
-    for (int i = 0; i < 80; i++)
-      void'(issue(i % PORTS, OP_LOOKUP, 0, addr_of(i % PORTS < 2 ? corrected : damaged, i % PORTS < 2 ? 60 : 61, tag_t'(i))));
+
+    // past saturation
+    for (int i = 0; i < 2 * NUM_BANKS * 64; i++) begin
+      while (book.pending[turn % PORTS].size() >= 8) @(sampled);
+      void'(issue(turn % PORTS, OP_LOOKUP, 0, addr_of(turn % NUM_BANKS, 90 + (turn / NUM_BANKS) % 2, tag_t'(turn))));
+      turn++;
+    end
     wait_idle();
-    `CHECK(model.bank[corrected].ecc_corrected == 16'hFFFF && model.bank[damaged].ecc_uncorrectable == 16'hFFFF,
-           "counters did not saturate in the model");
+    `CHECK(counters_saturated(), "counters did not saturate in the model");
     check_registers();
   endtask
 
@@ -2250,6 +2283,7 @@ module gerfalcon_ha_tb;
       reg_write_task(A_ERR_INJECT, 32'h0);
     end
     check_registers();
+    $display("reset_reg: reg_ack seen high in at most %0d samples after reg_req", ack_low_most);
   endtask
 
   // ==========================================================================
@@ -3643,7 +3677,7 @@ module gerfalcon_ha_tb;
       "latency":    begin cycle_limit = 20000;  test_latency();     end
       "directory":  begin cycle_limit = 60000;  test_directory();   end
       "epoch":      begin cycle_limit = 100000; test_epoch();       end
-      "ecc":        begin cycle_limit = 200000; test_ecc();         end
+      "ecc":        begin cycle_limit = 100000 + NUM_BANKS * 50000; test_ecc(); end
       "reset_core": begin cycle_limit = 60000;  test_reset_core();  end
       "reset_reg":  begin cycle_limit = reg_paced(400000); test_reset_reg(); end
       "registers":  begin cycle_limit = 300000; test_registers();   end
