@@ -213,6 +213,34 @@ test-sim-missing-bank:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Bench weaknesses of the four-bank top's mutant check, draws 15 and 32
+# ----------------------------------------------------------------------------
+
+# Each fault below must fail its run: CASE:FILE:RUN applies
+# tests/cases/CASE.sed to rtl/FILE.sv and runs RUN. Both draws came from the
+# four-bank top, so the runs take the four-bank define whatever PRODUCT is.
+BENCH_FAULTS := reg_ack_late:reg_port:reset_reg ecc_saturate_bank0:csr_block:ecc
+
+.PHONY: test-sim-bench-faults
+
+test-sim-bench-faults:
+	@mkdir -p $(SIM_DIR)/bench_faults
+	failed=0; \
+	for fault in $(BENCH_FAULTS); do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; file=rtl/$${rest%%:*}.sv; run=$${rest#*:}; \
+	  dir=$(SIM_DIR)/bench_faults/$$name; mkdir -p $$dir; \
+	  sed -f tests/cases/$$name.sed $$file > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then echo "test-sim-bench-faults: $$name changed nothing"; failed=1; continue; fi; \
+	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) -DGHA_FOUR_BANKS=1 \
+	    $$(cat rtl/files_models.f rtl/files_bank.f rtl/files_top.f | grep -vx $$file) $$dir/$$(basename $$file) \
+	    -f tb/bench.f --top gerfalcon_ha_tb $(call sim_args,$$run) > $$dir/$$run.log 2>&1 || true; \
+	  if grep -qx 'BENCH FAIL' $$dir/$$run.log; then \
+	    echo "test-sim-bench-faults: $$name fails the $$run run, as it must: $$(grep -m1 ERROR $$dir/$$run.log | cut -c1-160)"; \
+	  else echo "test-sim-bench-faults: $$name was not caught, see $$dir/$$run.log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlists
 # ----------------------------------------------------------------------------
 
