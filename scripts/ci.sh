@@ -140,6 +140,7 @@ job missing_bank_check_fails 2 "" make test-sim-missing-bank PRODUCT=four
 job epoch_faults             2 "" make test-sim-epoch
 job replay_status_fault      2 "" make test-sim-replay-status
 job plru_forward_fault       2 "" make test-sim-plru-forward
+job bench_faults             2 "" make test-sim-bench-faults
 job model_breaks_check_fails 1 "" make test-model-breaks
 job equivalence_check_fails  2 "equivalence_dir_bank" make test-equiv-bank
 job equivalence_release_1_3  2 "" make equiv-release
