@@ -193,14 +193,23 @@ finish() {
     fi
 }
 
+# Once a ready job of three cores or more waits for cores, only jobs of one
+# or two cores may start ahead of it, so that short checks fill the gaps
+# but no long job overtakes it.
 while :; do
     waiting=0
+    blocked=0
     for name in "${order[@]}"; do
         [[ ${state[$name]} == waiting ]] || continue
         waiting=$((waiting + 1))
-        if ready "$name" && { ((busy + weight[$name] <= slots)) || ((running == 0)); }; then
+        ready "$name" || continue
+        if ((blocked && weight[$name] > 2)); then
+            continue
+        elif ((busy + weight[$name] <= slots)) || ((running == 0)); then
             start "$name"
             waiting=$((waiting - 1))
+        elif ((weight[$name] > 2)); then
+            blocked=1
         fi
     done
     ((running > 0)) || break
