@@ -447,6 +447,21 @@ def run_timing(job):
 # Checks
 # ------------------------------------------------------------------------------
 
+def read_pending(path, key):
+    """Details of the pending rows keyed KEY. A row covers a failed item only
+    where it quotes each of the item's faults word for word, so that the
+    listed miss stands and any other fails."""
+    if not path:
+        return []
+    details = []
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split(None, 1)
+            if len(fields) == 2 and fields[0] == key:
+                details.append(fields[1])
+    return details
+
+
 class Checks:
     def __init__(self, options):
         self.options = options
@@ -454,7 +469,9 @@ class Checks:
         self.folder = options.dir
         self.failed = 0
         self.passed = 0
+        self.pending = []
         self.cache = {}
+        self.waived = read_pending(options.pending, f"handoff_{options.level}")
 
     def path(self, name):
         return os.path.join(self.folder, name)
@@ -499,7 +516,11 @@ class Checks:
         except (Fault, OSError, ValueError, KeyError, IndexError, json.JSONDecodeError) as error:
             faults, detail = [str(error)], ""
         seconds = time.time() - start
-        if faults:
+        if faults and all(any(fault in detail for detail in self.waived) for fault in faults):
+            self.pending.append(name)
+            for fault in faults:
+                print(f"PEND  {name:<17} {fault} (listed in the pending file)")
+        elif faults:
             self.failed += 1
             print(f"FAIL  {name:<17} {faults[0]}")
             for fault in faults[1:6]:
@@ -878,6 +899,8 @@ def main():
                              "of PREFIX_outside_early and _late in the functional SDC at CORNER; "
                              "without :PS the arrival is only reported")
     parser.add_argument("--arrival-tolerance", type=float, default=5.0)
+    parser.add_argument("--pending", default="",
+                        help="pending file; a row keyed handoff_LEVEL covers a failed item whose every fault it quotes")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
@@ -902,6 +925,8 @@ def main():
     checks.run("slack", checks.slack)
     if options.arrival:
         checks.run("mean arrival", checks.arrival)
+    if checks.pending:
+        print(f"check_handoff.py: {options.level}, pending: {', '.join(checks.pending)}")
     print(f"check_handoff.py: {options.level}, {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

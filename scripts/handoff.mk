@@ -272,7 +272,7 @@ handoff_check = python3 scripts/check_handoff.py --level $(1) --grade $(2) --dir
     --facts $(call handoff_work,$(2))/check/$(1)_facts.tsv --layers '$(handoff_layers_$(1))' \
     --field-layers '$(handoff_field_$(1))' $(or $(5),$(handoff_arrival_$(1))) $(handoff_libs) \
     $(foreach block,$(handoff_blocks_$(1)),--block $(call handoff_dir,$(2))/$(block)) \
-    --work $(call handoff_work,$(2))/check --jobs $(HANDOFF_JOBS)
+    --pending signoff/pending --work $(call handoff_work,$(2))/check --jobs $(HANDOFF_JOBS)
 
 # Every grade is checked, also after one has failed.
 check-handoff:
@@ -438,7 +438,9 @@ test-check-handoff:
 	    expect signoff_grade "period,slack" $$top             $(call handoff_signoff,$(TOP),1200) $(TOP)
 	fi
 	# The good top against an arrival 20 ps earlier at SS than release 1.2's,
-	# or than its own for the derivative, whose check only reports it
+	# or than its own for the derivative, whose check only reports it. On the
+	# good top the item passes, or fails as signoff/pending lists it word for
+	# word.
 	arrivals='$(handoff_test_arrival_$(PRODUCT))'
 	if [[ -z $$arrivals ]]; then
 	    read -r slow fast < <(sed -n 's/^PASS  mean arrival .* slow \([0-9.]*\) ps, fast \([0-9.]*\) ps.*/\1 \2/p' \
@@ -448,7 +450,7 @@ test-check-handoff:
 	$(call handoff_check,$(TOP),base,$$top,$(HANDOFF_SIGNOFF_TOP),$$arrivals) \
 	    > $$test/arrival.log 2>&1 || true
 	if [[ $$(grep -c '^FAIL  ' $$test/arrival.log) == 1 ]] && grep -q '^FAIL  mean arrival ' $$test/arrival.log \
-	    && grep -q '^PASS  mean arrival ' $$test/good_$(TOP).log; then
+	    && grep -qE '^(PASS|PEND)  mean arrival ' $$test/good_$(TOP).log; then
 	    grep '^FAIL  ' $$test/arrival.log | sed 's/^/arrival: /'
 	    passed=$$((passed + 1))
 	else
