@@ -66,48 +66,48 @@ At the base grade in func mode the ports have the budgets and the worst slack
 below, in ps. The budgets are the maximum port delays of the sign-off run
 (build/signoff/gerfalcon_ha/timing/func/SS/effective.sdc), and the slack comes
 from the flat timing logs build/flat_checks/base/func_SS.log and func_FF.log,
-written by make flat-timing on the sign-off extraction on the top netlist
+written by make signoff on the top netlist
 build/signoff/gerfalcon_ha/layout/final.v.
 
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
-mesh ports      ``mesh_*``                     in   clk_core                  360        153.8         7.7  -
-mesh ports      ``mesh_*``                     out  clk_core                  360        223.8        72.9  -
-epoch sideband  ``epoch_*``                    in   clk_core                  495         91.4         8.0  -
-epoch sideband  ``epoch_*``                    out  clk_core                  495        195.8        77.2  -
-register port   ``reg_*``                      in   clk_reg                 4,500      4,587.2        40.7  -
-register port   ``reg_*``                      out  clk_reg                 4,500      5,140.5        90.1  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        17.9  no setup check
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       120.0  no setup check
-scan enable     ``scan_en``                    in   clk_core                   90        113.8        55.4  max delay 4,500 to clk_reg, no hold check to clk_reg
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        819.0   not timed  max delay 900, no hold check
+mesh ports      ``mesh_*``                     in   clk_core                  360        190.4         8.2  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        233.1        76.2  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495         93.1        10.5  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        173.4        69.4  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,908.8        26.6  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,164.5        85.5  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        11.5  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       131.1  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90        137.5        45.5  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        848.3   not timed  max delay 900, no hold check
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 
 At the base grade in shift mode the ports have the budgets and the worst slack
 below, in ps. The budgets are the maximum port delays of the sign-off run
 (build/signoff/gerfalcon_ha/timing/shift/SS/effective.sdc), and the slack
 comes from the flat timing logs build/flat_checks/base/shift_SS.log and
-shift_FF.log, written by make flat-timing on the sign-off extraction on the
-top netlist build/signoff/gerfalcon_ha/layout/final.v.
+shift_FF.log, written by make signoff on the top netlist
+build/signoff/gerfalcon_ha/layout/final.v.
 
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
-mesh ports      ``mesh_*``                     in   clk_core            4,000      5,618.9         7.8  -
-mesh ports      ``mesh_*``                     out  clk_core            4,000      5,678.7        72.8  -
-epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.5         8.0  -
-epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,285.8        77.2  -
-register port   ``reg_*``                      in   clk_reg             4,500      4,587.2        40.7  -
-register port   ``reg_*``                      out  clk_reg             4,500      5,140.5        90.1  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,263.0        17.9  -
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,270.0       125.6  -
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,653.6         6.0  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,689.9        78.3  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.3         8.4  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,265.2        71.5  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,908.8        26.6  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,164.5        85.5  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,238.6         9.4  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,325.9       133.2  -
 scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        752.0   not timed  max delay 833, no hold check
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        781.3   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 
-At the base grade the worst slack of the whole design is 91.4 ps for setup and
-7.7 ps for hold in func mode, and 113.7 ps and 7.8 ps in shift mode.
+At the base grade the worst slack of the whole design is 92.8 ps for setup and
+8.2 ps for hold in func mode, and 145.5 ps and 6.0 ps in shift mode.
 
 Every port has a minimum delay of 0 ps in both modes.
 
@@ -122,48 +122,48 @@ At the 1.2 GHz grade in func mode the ports have the budgets and the worst
 slack below, in ps. The budgets are the maximum port delays of the sign-off
 run (build/signoff/gerfalcon_ha_1200/timing/func/SS/effective.sdc), and the
 slack comes from the flat timing logs build/flat_checks/1200/func_SS.log and
-func_FF.log, written by make flat-timing on the sign-off extraction on the top
-netlist build/signoff/gerfalcon_ha_1200/layout/final.v.
+func_FF.log, written by make signoff on the top netlist
+build/signoff/gerfalcon_ha_1200/layout/final.v.
 
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
-mesh ports      ``mesh_*``                     in   clk_core                  360         86.8         7.7  -
-mesh ports      ``mesh_*``                     out  clk_core                  360        156.8        72.9  -
-epoch sideband  ``epoch_*``                    in   clk_core                  495         24.4         8.0  -
-epoch sideband  ``epoch_*``                    out  clk_core                  495        128.8        77.2  -
-register port   ``reg_*``                      in   clk_reg                 4,500      4,587.2        40.7  -
-register port   ``reg_*``                      out  clk_reg                 4,500      5,140.5        90.1  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        17.9  no setup check
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       120.0  no setup check
-scan enable     ``scan_en``                    in   clk_core                   90         46.8        55.4  max delay 4,500 to clk_reg, no hold check to clk_reg
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        752.0   not timed  max delay 833, no hold check
+mesh ports      ``mesh_*``                     in   clk_core                  360        123.4         8.2  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        166.1        76.2  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495         26.1        10.5  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        106.4        69.4  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,908.8        26.6  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,164.5        85.5  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        11.5  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       131.1  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90         70.5        45.5  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        781.3   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 
 At the 1.2 GHz grade in shift mode the ports have the budgets and the worst
 slack below, in ps. The budgets are the maximum port delays of the sign-off
 run (build/signoff/gerfalcon_ha_1200/timing/shift/SS/effective.sdc), and the
 slack comes from the flat timing logs build/flat_checks/1200/shift_SS.log and
-shift_FF.log, written by make flat-timing on the sign-off extraction on the
-top netlist build/signoff/gerfalcon_ha_1200/layout/final.v.
+shift_FF.log, written by make signoff on the top netlist
+build/signoff/gerfalcon_ha_1200/layout/final.v.
 
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
-mesh ports      ``mesh_*``                     in   clk_core            4,000      5,618.9         7.8  -
-mesh ports      ``mesh_*``                     out  clk_core            4,000      5,678.7        72.8  -
-epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.5         8.0  -
-epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,285.8        77.2  -
-register port   ``reg_*``                      in   clk_reg             4,500      4,587.2        40.7  -
-register port   ``reg_*``                      out  clk_reg             4,500      5,140.5        90.1  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,263.0        17.9  -
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,270.0       125.6  -
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,653.6         6.0  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,689.9        78.3  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.3         8.4  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,265.2        71.5  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,908.8        26.6  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,164.5        85.5  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,238.6         9.4  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,325.9       133.2  -
 scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        752.0   not timed  max delay 833, no hold check
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        781.3   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 
-At the 1.2 GHz grade the worst slack of the whole design is 24.4 ps for setup
-and 7.7 ps for hold in func mode, and 113.7 ps and 7.8 ps in shift mode.
+At the 1.2 GHz grade the worst slack of the whole design is 25.8 ps for setup
+and 8.2 ps for hold in func mode, and 145.5 ps and 6.0 ps in shift mode.
 
 Every port has a minimum delay of 0 ps in both modes.
 
@@ -233,52 +233,50 @@ inside   bank pin and its flop                                   325  3,611
 At the base grade in func mode each instance used the outside and inside
 delays below at SS, in ps, counted from the mean clock arrival at its
 registers. Each figure is the worst of the group's pins. They come from
-build/flat_checks/base/func_SS.log, written by make flat-timing on the
-sign-off extraction on the top netlist
+build/flat_checks/base/func_SS.log, written by make signoff on the top netlist
 build/signoff/gerfalcon_ha/layout/final.v.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       454.5    168.4   224.0    166.5   215.2    109.8   199.3    111.2   225.3
-u_bank_1       467.6    162.7   200.2    148.6   214.4    104.4   201.6    119.6   223.6
-u_bank_2       459.1    244.5   237.1    225.1   221.9    144.0   195.5    131.6   217.1
-u_bank_3       458.1    212.5   217.4    221.9   221.3    137.6   193.5    125.4   216.9
-u_bank_4       456.8    226.2   232.3    212.5   219.3    138.1   193.3    134.8   220.4
-u_bank_5       454.4    220.9   231.6    200.1   219.0    127.4   195.7    115.0   217.9
-u_bank_6       453.6    222.0   228.2    224.0   215.4    116.3   194.5     99.1   220.3
-u_bank_7       449.0    231.2   231.1    228.2   217.5    124.6   194.2    102.4   220.7
+u_bank_0       451.3    167.4   206.0    160.7   196.1    126.4   190.1    110.3   252.4
+u_bank_1       464.7    156.4   204.6    145.0   196.7    128.7   187.8    131.1   253.3
+u_bank_2       456.1    230.0   216.6    216.2   203.4    141.0   183.5    142.0   248.3
+u_bank_3       454.2    214.0   214.7    199.4   203.8    141.7   184.1    132.0   247.4
+u_bank_4       449.5    232.1   213.1    205.8   201.6    136.8   185.1    121.0   247.4
+u_bank_5       447.5    226.8   216.6    218.6   202.6    141.3   185.5    114.1   247.1
+u_bank_6       446.8    238.6   212.4    203.0   196.7    123.6   182.7    106.1   246.4
+u_bank_7       442.2    233.0   208.6    229.6   198.2    129.5   184.9     87.3   246.4
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 244.5 ps
-(u_bank_2, ``req_*``), 44% of 550 ps, and the largest inside use is 237.1 ps
-(u_bank_2, ``req_*``), 73% of 325 ps.
+Every figure is within its budget. The largest outside use is 238.6 ps
+(u_bank_6, ``req_*``), 43% of 550 ps, and the largest inside use is 253.3 ps
+(u_bank_1, ``sts_*``), 78% of 325 ps.
 
 At the base grade in shift mode each instance used the outside and inside
 delays below at SS, in ps, counted from the mean clock arrival at its
 registers. Each figure is the worst of the group's pins. They come from
-build/flat_checks/base/shift_SS.log, written by make flat-timing on the
-sign-off extraction on the top netlist
-build/signoff/gerfalcon_ha/layout/final.v.
+build/flat_checks/base/shift_SS.log, written by make signoff on the top
+netlist build/signoff/gerfalcon_ha/layout/final.v.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       452.5    170.5   221.9    168.6   213.2    107.7   201.3    109.1   227.4
-u_bank_1       465.6    164.8   198.2    150.7   212.4    102.4   203.7    117.5   225.6
-u_bank_2       457.0    246.6   235.1    227.1   219.8    141.9   197.6    129.6   219.2
-u_bank_3       456.0    214.6   215.3    223.9   219.2    135.5   195.6    123.3   218.9
-u_bank_4       454.8    228.2   230.3    214.6   217.3    136.0   195.4    132.8   222.5
-u_bank_5       452.3    223.0   229.6    202.2   216.9    125.4   197.7    112.9   219.9
-u_bank_6       451.5    224.1   226.2    226.1   213.3    114.3   196.6     97.0   222.4
-u_bank_7       447.0    233.3   229.1    230.2   215.4    122.5   196.2    100.3   222.8
+u_bank_0       446.1    172.6   200.8    166.0   190.8    121.2   195.3    105.1   257.6
+u_bank_1       459.5    161.6   199.4    150.2   191.5    123.4   193.1    125.9   258.5
+u_bank_2       450.8    235.2   211.3    221.5   198.2    135.7   188.8    136.8   253.5
+u_bank_3       449.0    219.2   209.5    204.6   198.6    136.5   189.3    126.7   252.7
+u_bank_4       444.3    237.3   207.8    211.0   196.4    131.6   190.4    115.8   252.6
+u_bank_5       442.3    232.0   211.3    223.8   197.4    136.0   190.8    108.9   252.3
+u_bank_6       441.5    243.8   207.2    208.3   191.5    118.3   187.9    100.8   251.6
+u_bank_7       436.9    238.2   203.4    234.8   193.0    124.3   190.1     82.0   251.6
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 246.6 ps
-(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 235.1 ps
-(u_bank_2, ``req_*``), 7% of 3,611 ps.
+Every figure is within its budget. The largest outside use is 243.8 ps
+(u_bank_6, ``req_*``), 4% of 6,111 ps, and the largest inside use is 258.5 ps
+(u_bank_1, ``sts_*``), 7% of 3,611 ps.
 
-Hold at FF through the bank ports has a worst slack of 24.0 ps (u_bank_3
+Hold at FF through the bank ports has a worst slack of 25.4 ps (u_bank_2
 outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank
@@ -305,52 +303,50 @@ inside   bank pin and its flop                                   325  3,611
 At the 1.2 GHz grade in func mode each instance used the outside and inside
 delays below at SS, in ps, counted from the mean clock arrival at its
 registers. Each figure is the worst of the group's pins. They come from
-build/flat_checks/1200/func_SS.log, written by make flat-timing on the
-sign-off extraction on the top netlist
+build/flat_checks/1200/func_SS.log, written by make signoff on the top netlist
 build/signoff/gerfalcon_ha_1200/layout/final.v.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       454.5    168.4   224.0    166.5   215.2    109.8   199.3    111.2   225.3
-u_bank_1       467.6    162.7   200.2    148.6   214.4    104.4   201.6    119.6   223.6
-u_bank_2       459.1    244.5   237.1    225.1   221.9    144.0   195.5    131.6   217.1
-u_bank_3       458.1    212.5   217.4    221.9   221.3    137.6   193.5    125.4   216.9
-u_bank_4       456.8    226.2   232.3    212.5   219.3    138.1   193.3    134.8   220.4
-u_bank_5       454.4    220.9   231.6    200.1   219.0    127.4   195.7    115.0   217.9
-u_bank_6       453.6    222.0   228.2    224.0   215.4    116.3   194.5     99.1   220.3
-u_bank_7       449.0    231.2   231.1    228.2   217.5    124.6   194.2    102.4   220.7
+u_bank_0       451.3    167.4   206.0    160.7   196.1    126.4   190.1    110.3   252.4
+u_bank_1       464.7    156.4   204.6    145.0   196.7    128.7   187.8    131.1   253.3
+u_bank_2       456.1    230.0   216.6    216.2   203.4    141.0   183.5    142.0   248.3
+u_bank_3       454.2    214.0   214.7    199.4   203.8    141.7   184.1    132.0   247.4
+u_bank_4       449.5    232.1   213.1    205.8   201.6    136.8   185.1    121.0   247.4
+u_bank_5       447.5    226.8   216.6    218.6   202.6    141.3   185.5    114.1   247.1
+u_bank_6       446.8    238.6   212.4    203.0   196.7    123.6   182.7    106.1   246.4
+u_bank_7       442.2    233.0   208.6    229.6   198.2    129.5   184.9     87.3   246.4
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 244.5 ps
-(u_bank_2, ``req_*``), 51% of 483 ps, and the largest inside use is 237.1 ps
-(u_bank_2, ``req_*``), 73% of 325 ps.
+Every figure is within its budget. The largest outside use is 238.6 ps
+(u_bank_6, ``req_*``), 49% of 483 ps, and the largest inside use is 253.3 ps
+(u_bank_1, ``sts_*``), 78% of 325 ps.
 
 At the 1.2 GHz grade in shift mode each instance used the outside and inside
 delays below at SS, in ps, counted from the mean clock arrival at its
 registers. Each figure is the worst of the group's pins. They come from
-build/flat_checks/1200/shift_SS.log, written by make flat-timing on the
-sign-off extraction on the top netlist
-build/signoff/gerfalcon_ha_1200/layout/final.v.
+build/flat_checks/1200/shift_SS.log, written by make signoff on the top
+netlist build/signoff/gerfalcon_ha_1200/layout/final.v.
 
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       452.5    170.5   221.9    168.6   213.2    107.7   201.3    109.1   227.4
-u_bank_1       465.6    164.8   198.2    150.7   212.4    102.4   203.7    117.5   225.6
-u_bank_2       457.0    246.6   235.1    227.1   219.8    141.9   197.6    129.6   219.2
-u_bank_3       456.0    214.6   215.3    223.9   219.2    135.5   195.6    123.3   218.9
-u_bank_4       454.8    228.2   230.3    214.6   217.3    136.0   195.4    132.8   222.5
-u_bank_5       452.3    223.0   229.6    202.2   216.9    125.4   197.7    112.9   219.9
-u_bank_6       451.5    224.1   226.2    226.1   213.3    114.3   196.6     97.0   222.4
-u_bank_7       447.0    233.3   229.1    230.2   215.4    122.5   196.2    100.3   222.8
+u_bank_0       446.1    172.6   200.8    166.0   190.8    121.2   195.3    105.1   257.6
+u_bank_1       459.5    161.6   199.4    150.2   191.5    123.4   193.1    125.9   258.5
+u_bank_2       450.8    235.2   211.3    221.5   198.2    135.7   188.8    136.8   253.5
+u_bank_3       449.0    219.2   209.5    204.6   198.6    136.5   189.3    126.7   252.7
+u_bank_4       444.3    237.3   207.8    211.0   196.4    131.6   190.4    115.8   252.6
+u_bank_5       442.3    232.0   211.3    223.8   197.4    136.0   190.8    108.9   252.3
+u_bank_6       441.5    243.8   207.2    208.3   191.5    118.3   187.9    100.8   251.6
+u_bank_7       436.9    238.2   203.4    234.8   193.0    124.3   190.1     82.0   251.6
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 246.6 ps
-(u_bank_2, ``req_*``), 4% of 6,111 ps, and the largest inside use is 235.1 ps
-(u_bank_2, ``req_*``), 7% of 3,611 ps.
+Every figure is within its budget. The largest outside use is 243.8 ps
+(u_bank_6, ``req_*``), 4% of 6,111 ps, and the largest inside use is 258.5 ps
+(u_bank_1, ``sts_*``), 7% of 3,611 ps.
 
-Hold at FF through the bank ports has a worst slack of 24.0 ps (u_bank_3
+Hold at FF through the bank ports has a worst slack of 25.4 ps (u_bank_2
 outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank_1200
