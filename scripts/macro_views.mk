@@ -30,8 +30,14 @@ macro_views = python3 scripts/macro_views.py --slow $(word 1,$(3)) --typical $(w
 # layout.
 synth-bank floorplan-bank path-groups path-groups-signoff flat-timing budget-flat port-clocks: macro-views
 
+# Both products' flows ask for the views, and CI runs them side by side:
+# the first make holds a lock while it writes them, and the other then finds
+# them current.
 macro-views:
-	@for view in $(MACRO_VIEW_FILES); do [[ -f $$view ]] || rm -f $(macro_stamp); done
+	@mkdir -p $(MACRO_VIEW_DIR)
+	exec {lock}> $(MACRO_VIEW_DIR)/macro_views.lock
+	flock $$lock
+	for view in $(MACRO_VIEW_FILES); do [[ -f $$view ]] || rm -f $(macro_stamp); done
 	status=0
 	$(STAGE) check $(macro_stamp) '$(macro_names)' scripts/macro_views.py $(macro_buffers) $(macro_typical) || status=$$?
 	if [[ $$status == 0 ]]; then exit 0; elif [[ $$status != 1 ]]; then exit $$status; fi
