@@ -218,38 +218,66 @@ release's sign-off runs them at every level.
 
 The hand-off check holds the eight-bank top's mean clk_core arrival within
 5 ps of release 1.2's, 457.9 ps at SS and 281.9 ps at FF (design review
-S3). On the layout of section 3 it reads 450.4 ps at SS and 276.6 ps at FF,
-7.5 and 5.3 ps early, and the check fails at both grades. The miss stands
-in ``signoff/pending`` under the key handoff_gerfalcon_ha, which quotes
-both faults word for word. The hand-off check now reads that file: a row
-keyed handoff_LEVEL covers a failed item only where it quotes every fault
-of the item, so the listed miss is printed as PEND and any other fault, or
-the same item against another reference, still fails
-(make test-check-handoff, case 'arrival').
+S3). On the layout of section 3 it read 450.4 ps at SS and 276.6 ps at FF,
+7.5 and 5.3 ps early, and the check failed at both grades. The hand-off
+check reads ``signoff/pending``: a row keyed handoff_LEVEL covers a failed
+item only where it quotes every fault of the item, so a listed miss is
+printed as PEND and any other fault, or the same item against another
+reference, still fails (make test-check-handoff, case 'arrival'). The miss
+stood there until the third attempt below closed it.
 
-The two attempts so far are given below, with the figures of sign-off's
-reference measure and of the mean over every register clock pin
-(flow/common/register_arrivals.tcl, which runs about 33 ps later).
+The attempts are given below, with the figures of sign-off's reference
+measure (the register nearest the mean arrival, the midpoint of its early
+and late arrival) and of the mean late arrival over every register clock
+pin (flow/common/register_arrivals.tcl, which runs about 33 ps later).
 
-===========================  ==============  ================  =========================
-Cell below the hub           Sign-off, SS    All registers,    Note
-                                             SS
-===========================  ==============  ================  =========================
-BUFx24 LVT (release 1.3)     452.6 ps        485.8 ps          first build, e1b59b5
-BUFx16f RVT, foreseen        about 459.6 ps  492.8 ps          the cell swapped in the
-                                                               routed netlist
-BUFx16f RVT, built           450.3 ps        483.5 ps          tree and route rebuilt,
-                                                               9a635f8
-===========================  ==============  ================  =========================
+=================================  ==============  ==============  ================  =========================
+Trunk cells                        Sign-off, SS    Sign-off, FF    All registers,    Note
+                                                                   SS
+=================================  ==============  ==============  ================  =========================
+BUFx24 LVT below the hub           452.6 ps        n/a             485.8 ps          first build, e1b59b5
+(release 1.3)
+BUFx16f RVT below the hub,         about 459.6 ps  n/a             492.8 ps          the cell swapped in the
+foreseen                                                                             routed netlist
+BUFx16f RVT below the hub, built   450.3 ps        276.6 ps        483.5 ps          tree and route rebuilt,
+                                                                                     9a635f8
+root buffer LVT to RVT, foreseen   459.2 ps        279.5 ps        493.1 ps          swapped on sign-off's
+                                                                                     layout of 9a635f8
+root buffer LVT to RVT, ECO stage  459.3 ps        279.5 ps        493.1 ps          the ECO stage's database,
+                                                                                     sign-off's extraction
+=================================  ==============  ==============  ================  =========================
 
 The flow's own estimate after the clock tree moved every tap and bank 6.9
 ps later with the RVT BUFx16f, as foreseen, but the routed layout came 2.3
 ps earlier than the first. So the tree's and the route's response to the
-swap, not the cell, sets the result, and a third attempt that rebuilds the
-tree is not well founded. The next attempt is a swap of equal footprint on
-the routed trunk (a Vt swap of a trunk buffer), as a scripted ECO stage on
-the routed database, whose effect the timer foresees exactly because no
-wire moves.
+swap, not the cell, set the result, and a third attempt that rebuilt the
+tree was not well founded.
+
+The third attempt changes the routed database only. A new stage between
+the detailed route and the final report (flow/gerfalcon_ha/eco.tcl, make
+stage eco-top) gives each instance that ECO_CELL_SWAPS names a cell of the
+same footprint: it checks that size, pins and pin shapes are equal, swaps
+the cell in place and saves the database that the final report reads.
+Nothing is placed or routed again. The eight-bank top swaps the trunk's
+root buffer, clk_core_root_buf, from BUFx16f_ASAP7_75t_L to
+BUFx16f_ASAP7_75t_R. It drives every tap and bank, so all of them move
+alike and no skew inside the top changes. A swap at the hub
+(clk_core_node_hub_buf) was also timed and came to 463.0 ps at SS, over
+the 462.9 ps bound, so it was not taken.
+
+The foreseen figures come from the timer on sign-off's layout and
+extraction of 9a635f8 with the cell replaced, one corner a session, and
+its figures before the swap lie within 0.1 ps of the hand-off check's (450.4 and 276.6 ps). The
+figures of the ECO stage's database were timed the same way with sign-off's
+extraction of the routed layout, which the swap leaves unchanged. The
+flow's stage check of the final database read setup at SS, at 833 ps, 1.3
+ps lower than before (+21.7 ps) and hold at FF 0.5 ps lower (+16.0 ps).
+The whole top flow ran again from the floorplan with the new setting, and
+its routed DEF equals the earlier one byte for byte; the final DEF differs
+in the root buffer's cell alone. The four-bank top swaps nothing, and its
+final DEF is unchanged. The row handoff_gerfalcon_ha has left
+``signoff/pending``; the release's hand-off check (section 7) judges the
+arrival on the release build.
 
 6. CI dry runs
 ==============

@@ -146,6 +146,7 @@ job equivalence_check_fails  2 "equivalence_dir_bank" make test-equiv-bank
 job equivalence_release_1_3  2 "" make equiv-release
 job equivalence_release_check_fails 2 "equivalence_release_1_3" make test-equiv-release-bank
 job macro_views_check_fails  1 "" make test-macro-views
+job eco_check_fails          1 flow_gerfalcon_ha make test-eco PRODUCT=eight
 
 # ------------------------------------------------------------------------------
 # Scheduler

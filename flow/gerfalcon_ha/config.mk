@@ -142,6 +142,16 @@ export HOLD_SLACK_MARGIN      = 18
 # Hold is repaired once more on the extracted routed layout.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 
+# ECO on the routed top (eco.tcl): each INSTANCE:CELL takes a cell of equal
+# footprint in place. The trunk's root buffer goes from LVT to RVT, which
+# delays every tap and bank alike and moves the mean clk_core arrival back
+# to within 5 ps of release 1.2's (design review S3). The timer foresaw,
+# on the routed layout with sign-off's extraction, 450.3 -> 459.2 ps at SS
+# and 276.6 -> 279.5 ps at FF, against 457.9 and 281.9 (release 1.4
+# record, section 5). The tree rebuilt after a swap at the hub came 2.3 ps
+# early instead, so this swap is made after routing, where nothing moves.
+export ECO_CELL_SWAPS = clk_core_root_buf:BUFx16f_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Parasitics and reports
 # ------------------------------------------------------------------------------

@@ -22,7 +22,9 @@ top_place_scripts     = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl
 top_cts_scripts       = $(top_common_scripts) $(addprefix $(TOP_FLOW)/,trunk.tcl \
                             clock_trunk.tcl post_cts.tcl fences.tcl repair_settings.tcl) tools/pnr_hooks.tcl
 
-top_stages := synth floorplan place cts groute route final ci-flow
+top_stages := synth floorplan place cts groute route eco final ci-flow
+
+.PHONY: test-eco
 
 .PHONY: $(addsuffix -top,$(top_stages)) clean-top
 
@@ -111,6 +113,67 @@ route-top: groute-top
 	$(call stage_done,$(TOP),route)
 
 # ------------------------------------------------------------------------------
+# ECO on the routed top
+# ------------------------------------------------------------------------------
+
+# The cells that ECO_CELL_SWAPS names (config.mk) take another cell of the
+# same footprint on the routed database, and nothing is placed or routed
+# again. The result stands in for the stock flow's density fill, which this
+# kit does not use, so the final report reads it as 6_1_fill.odb.
+eco-top: route-top
+	@$(call stage_check,$(TOP),eco,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) $(TOP_FLOW)/eco.tcl)
+	rm -f $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	    || { tail -n 30 $(TOP_BUILD)/logs/5_4_eco.log; exit 1; }
+	grep '^eco.tcl:' $(TOP_BUILD)/logs/5_4_eco.log
+	$(call orfs,$(TOP)) do-6_1_fill.sdc
+	$(call stage_done,$(TOP),eco)
+
+# The ECO step must stop, and save nothing, on a swap to a cell of another
+# size, to a cell with other pins, on an unknown instance or cell, and on a
+# cell that is already in place; a swap of equal footprint must pass. It
+# runs on a copy of the routed database in a folder of its own.
+eco_test := $(TOP_BUILD)/eco_test
+
+test-eco: route-top
+	@rm -rf $(eco_test)
+	mkdir -p $(eco_test)/results $(eco_test)/logs
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(eco_test)/results/
+	passed=0
+	failed=0
+	# expect NAME SWAPS MESSAGE: an empty MESSAGE asks for a pass
+	expect() {
+	    local name=$$1 swaps=$$2 message=$$3 status=0
+	    rm -f $(eco_test)/results/6_1_fill.odb
+	    $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_$$name \
+	        RESULTS_DIR=$(CURDIR)/$(eco_test)/results LOG_DIR=$(CURDIR)/$(eco_test)/logs \
+	        ECO_CELL_SWAPS="$$swaps" > /dev/null 2>&1 || status=$$?
+	    local log=$(eco_test)/logs/eco_$$name.log
+	    if [[ -z $$message ]]; then
+	        if (( status == 0 )) && [[ -f $(eco_test)/results/6_1_fill.odb ]] && grep -q '^eco.tcl: 1 cells swapped' $$log; then
+	            echo "$$name: swapped"; passed=$$((passed + 1))
+	        else
+	            echo "$$name: the good swap failed"; tail -n 5 $$log; failed=$$((failed + 1))
+	        fi
+	    elif (( status != 0 )) && [[ ! -f $(eco_test)/results/6_1_fill.odb ]] && grep -qF -- "$$message" $$log; then
+	        echo "$$name: stopped with '$$message'"; passed=$$((passed + 1))
+	    else
+	        echo "$$name: did not stop with '$$message'"; tail -n 5 $$log; failed=$$((failed + 1))
+	    fi
+	}
+	root=clk_core_root_buf
+	expect other_size   "$$root:BUFx24_ASAP7_75t_R"  "is not the size of"
+	expect other_pins   "$$root:CKINVDCx8_ASAP7_75t_R" "has other pins or pin shapes"
+	expect no_instance  "no_such_buf:BUFx16f_ASAP7_75t_R" "no instance no_such_buf"
+	expect no_cell      "$$root:BUFx16f_ASAP7_75t_Q" "no cell BUFx16f_ASAP7_75t_Q"
+	placed=$$(sed -n "s/^ *- $$root \([^ ]*\) .*/\1/p" $(TOP_RESULTS)/5_route.def)
+	expect same_cell    "$$root:$$placed" "is already"
+	expect not_a_swap   "$$root" "is not INSTANCE:CELL"
+	expect equal_footprint "$$root:BUFx16f_ASAP7_75t_R" ""
+	echo "test-eco: $$passed passed, $$failed failed"
+	exit $$((failed > 0))
+
+# ------------------------------------------------------------------------------
 # Final layout
 # ------------------------------------------------------------------------------
 
@@ -124,9 +187,9 @@ route-top: groute-top
 # and before the GDS, which takes no routing blockage from it. It is
 # written in a session of the stock flow, because the router heads a DEF
 # with its own name only there.
-final-top: route-top
-	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(top_common_scripts) flow/common/write_def.tcl $(wildcard $(BUILD)/$(BANK)/final/$(BANK).gds))
-	$(call orfs,$(TOP)) do-finish
+final-top: eco-top
+	@$(call stage_check,$(TOP),final,$(DONT_USE),$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(top_common_scripts) flow/common/write_def.tcl $(wildcard $(BUILD)/$(BANK)/final/$(BANK).gds))
+	$(call orfs,$(TOP)) do-6_final.sdc do-6_report
 	DEF_ODB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb DEF_OUT=$(CURDIR)/$(TOP_RESULTS)/6_final.def \
 	    $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl RUN_LOG_NAME_STEM=6_final_def > /dev/null
 	$(call orfs,$(TOP)) do-gds

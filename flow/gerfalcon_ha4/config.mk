@@ -51,3 +51,11 @@ export SCAN_DOMAINS = clk_core:8,9,10 clk_reg:11
 # The hub stands about 116 um up, within one stage of the root, so the trunk
 # has no repeater below it to swap.
 export CLOCK_HUB_REPEATER =
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The derivative's mean clock arrival is reported only, so its routed top
+# takes no swap.
+export ECO_CELL_SWAPS =
