@@ -276,8 +276,26 @@ The whole top flow ran again from the floorplan with the new setting, and
 its routed DEF equals the earlier one byte for byte; the final DEF differs
 in the root buffer's cell alone. The four-bank top swaps nothing, and its
 final DEF is unchanged. The row handoff_gerfalcon_ha has left
-``signoff/pending``; the release's hand-off check (section 7) judges the
-arrival on the release build.
+``signoff/pending``.
+
+On the ECO stage's layout (commit 4f21687), slack-only sign-off runs of
+both levels at both grades and ``make handoff`` gave the mean arrival as
+459.2 ps at SS and 279.5 ps at FF, and the hand-off check passed 15 of 15
+items at the top. The two eight-bank top runs were then made again with
+``--record``, beside the release build and on three cores each, 173
+minutes each; both gave SIGNOFF PASS with 30 checks, and
+``runs/signoff.csv`` holds their figures.
+
+=================  ======  =====  =======  =======  =========================
+Run                Setup   Hold   Power    IR drop  Mutants, all and control
+=================  ======  =====  =======  =======  =========================
+gerfalcon_ha       +93.6   +12.5  834.52   1.88%    29 of 30, 20 of 20
+gerfalcon_ha_1200  +26.6   +12.5  900.65   2.03%    29 of 30, 20 of 20
+=================  ======  =====  =======  =======  =========================
+
+Against the runs of 9a635f8, setup fell by 1.3 ps at both grades and hold
+by 0.5 ps. Power and IR drop are unchanged to within 0.01 mW and 0.01%.
+The release build (section 7) judges the arrival again.
 
 6. CI dry runs
 ==============
@@ -292,5 +310,13 @@ that the banks' flows waited for, so every layout check started about 25
 minutes late; since commit 6a969b6 no job of three cores or more is
 overtaken by another such job. An earlier dry run, of commit 58ed625,
 failed the four-bank scan shift simulations, which lacked the cell models
-of the product's bank; commit 25be90c fixed them. The time of a dry run of
-the release's inputs on an otherwise idle machine has not been measured.
+of the product's bank; commit 25be90c fixed them.
+
+CI itself ran commit 4cc95b4 in 36.6 minutes (2198 s, eight threads) and
+passed 70 of 74 checks. Both products' bank flows had started at once, and
+both wrote the memories' corner views: the second found the views' stamp
+moved away by the first and stopped, and the eight-bank bank's scan shift,
+its bad-input test and its equivalence proof, which need that flow, failed
+behind it. Three concurrent runs of ``make macro-views`` on an empty build
+failed two of three in the same way. Since commit bafd1f0 the step holds a
+lock while it writes the views, and the same three runs pass.

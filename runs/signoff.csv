@@ -52,11 +52,11 @@ gerfalcon_ha,core_area_um2,139508
 gerfalcon_ha,die_area_um2,139649
 gerfalcon_ha,excepted_endpoints,752
 gerfalcon_ha,exceptions,17
-gerfalcon_ha,hold_slack_ns,0.012955
+gerfalcon_ha,hold_slack_ns,0.012454
 gerfalcon_ha,max_delays_ns,6.233
 gerfalcon_ha,period_ns,0.9
-gerfalcon_ha,power_mw,834.525
-gerfalcon_ha,setup_slack_ns,0.094906
+gerfalcon_ha,power_mw,834.524
+gerfalcon_ha,setup_slack_ns,0.093603
 gerfalcon_ha,synth_cells,13717
 gerfalcon_ha,timed_endpoints,24656
 gerfalcon_ha,wire_length_um,407929
@@ -84,11 +84,11 @@ gerfalcon_ha_1200,core_area_um2,139508
 gerfalcon_ha_1200,die_area_um2,139649
 gerfalcon_ha_1200,excepted_endpoints,752
 gerfalcon_ha_1200,exceptions,17
-gerfalcon_ha_1200,hold_slack_ns,0.012955
+gerfalcon_ha_1200,hold_slack_ns,0.012454
 gerfalcon_ha_1200,max_delays_ns,5.333
 gerfalcon_ha_1200,period_ns,0.833
-gerfalcon_ha_1200,power_mw,900.646
-gerfalcon_ha_1200,setup_slack_ns,0.027906
+gerfalcon_ha_1200,power_mw,900.645
+gerfalcon_ha_1200,setup_slack_ns,0.026603
 gerfalcon_ha_1200,synth_cells,13717
 gerfalcon_ha_1200,timed_endpoints,24656
 gerfalcon_ha_1200,wire_length_um,407929
