@@ -478,6 +478,20 @@ picture:
 	$(call layout_picture,$(BANK),$($(BANK)_lefs),$(BANK)_layout.png)
 
 # ------------------------------------------------------------------------------
+# Release, outside CI
+# ------------------------------------------------------------------------------
+
+# In a clean checkout of the release commit with an empty build folder:
+# make signoff, the release runs of all six configurations and the hand-off
+# of both products with its check, each once, with the release runs
+# overlapping make signoff as memory allows (scripts/release.sh). Logs and
+# the status of each step go to build/release.
+.PHONY: release
+
+release:
+	bash scripts/release.sh
+
+# ------------------------------------------------------------------------------
 # Complete sign-off, outside CI
 # ------------------------------------------------------------------------------
 
