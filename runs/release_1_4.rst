@@ -320,3 +320,53 @@ its bad-input test and its equivalence proof, which need that flow, failed
 behind it. Three concurrent runs of ``make macro-views`` on an empty build
 failed two of three in the same way. Since commit bafd1f0 the step holds a
 lock while it writes the views, and the same three runs pass.
+
+7. First release build, stopped
+================================
+
+A clean clone of commit 4f21687 with an empty build folder ran ``make
+signoff`` from 06:38. ``signoff lock`` passed (0 of 6 locked files
+missing or changed). Two more eight-bank top runs (section 5, ``--record``)
+ran in the working build beside it, and the bank release runs started
+beside make signoff's top runs, so that up to eight sign-off runs shared
+the machine's 47 GB. The steps gave the following.
+
+=====================================  ============================================
+Step                                   Result
+=====================================  ============================================
+flows of both products                 passed
+signoff:dir_bank, dir_bank_1200,       SIGNOFF PASS, 30 checks each
+dir_bank4
+signoff:gerfalcon_ha_1200              SIGNOFF PASS, 31 checks, record among them
+signoff:gerfalcon_ha4                  SIGNOFF PASS, 31 checks, record among them
+signoff:gerfalcon_ha                   no verdict: the kernel's out-of-memory
+                                       killer ended the sign-off process (7.5 GB)
+                                       25 minutes in, after 7 checks had passed
+release runs of the three banks        SIGNOFF PASS, 30 checks each, 114 to 141
+                                       minutes on two cores each
+flat timing, eight banks, both grades  passed; func setup +91.8 and +24.8 ps at
+                                       SS, hold +7.7 ps at FF
+budget tables, 900 ps                  failed: no report of signoff:gerfalcon_ha
+port clocks, equivalence of every      passed
+eight-bank routed netlist and against
+release 1.3's RTL
+=====================================  ============================================
+
+The killed run was started again in its own folder, beside the release
+runs of gerfalcon_ha and gerfalcon_ha4. The router session of the release
+run's routing check was killed for memory in turn, with the flat timing
+runs of make signoff beside it, so that run could no longer pass. The
+build was stopped at 10:43, with no release made. No step failed on the
+design: every check that ended gave its pass, and the one failure (budget
+tables) lacked the killed run's report.
+
+``make release`` (scripts/release.sh) now makes the release steps of a
+clean checkout in one command: make signoff, the six release runs and
+make handoff with make test-check-handoff for both products, each once.
+The bank release runs overlap make signoff's top runs; the top release
+runs start one at a time, once those have ended, each only with at least
+24 GB of memory available and 15 minutes after the previous one. Each
+step's exit status and minutes go to build/release/status.txt. The script
+was run with stand-ins for make and the sign-off command, which passed
+every step, and with one release run made to fail, which failed the
+script.
