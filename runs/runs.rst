@@ -100,6 +100,9 @@ RVT hub repeater            sign-off       +17.0   n/a       +15.7  n/a         
 South rows 0 and 1 cut      sign-off       +4.5    n/a       +14.6  n/a                  n/a  n/a                `release_1_3_closure.rst`_
 LVT BUFx24 hub, record      sign-off       +27.4   0         +14.9  n/a                  0    89,371 um2, 64.1%  `release_1_3_closure.rst`_
 Release 1.3, clean          sign-off       +27.4   0         +14.9  n/a                  0    89,371 um2, 64.1%  `release_1_3_closure.rst`_
+Memory views, BUFx24 hub    sign-off       +25.7   0         +11.2  n/a                  0    n/a                `release_1_4.rst`_
+RVT BUFx16f hub, record     sign-off       +27.9   0         +13.0  n/a                  0    n/a                `release_1_4.rst`_
+RVT root buffer by ECO      sign-off       +26.6   0         +12.5  n/a                  0    89,269 um2, 63.9%  `release_1_4.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
