@@ -321,6 +321,14 @@ behind it. Three concurrent runs of ``make macro-views`` on an empty build
 failed two of three in the same way. Since commit bafd1f0 the step holds a
 lock while it writes the views, and the same three runs pass.
 
+A dry run of commit 3e59c45 (clean clone, empty HOME, eight threads, the
+machine otherwise idle) passed all 75 checks, the ECO stage's bad-input
+test among them, in 35.4 minutes (2126 s of the scheduler, 311 CPU
+minutes), with at most 9.7 GB of memory in use. Its final DEFs of all
+four levels equal the working build's byte for byte. This is the CI time
+of the release's inputs against the aim of 30 minutes; the tops' mutant
+runs remain the longest jobs (function_gerfalcon_ha about 23 minutes).
+
 7. First release build, stopped
 ================================
 
