@@ -88,8 +88,8 @@ R7    A core reset after the acknowledge  high      Address and data flops witho
 R8    A synchronous reset took three      high      Asynchronous assertion and          reset run, each reset in
       edges to arrive, and in between               synchronous release. DFFASRHQNx1    mid-transfer, and the
       epoch_cmd_ready accepted a                    synchronizers, out of the chains,   four-state simulation with
-      rollback that the reset then                  gate every handshake output at      reset held and no clock
-      erased. The handshake outputs were            once (specification 6.1).
+      rollback that the reset then                  gate every handshake output at      reset released alone and
+      erased. The handshake outputs were            once (specification 6.1).           both, in either order
       unknown at power-up.
 
 R9    A log that had reported high-water  medium    The report is armed again whenever  epoch run, high-water,
@@ -403,10 +403,10 @@ Q1    The shipped function lived in       medium    The patches are folded into 
                                                     from its commit.                    of both routed netlists with
                                                                                         rtl/
 
-Q2    s3_unsupported was a spare flop     low       An ordinary S3 flop, reset with     scan shift of every chain and
-      with no reset and no scan, so its             s3_live and stitched into a chain   the four-state reset run of
-      stuck-at faults were untested and             like its neighbours.                release 1.3
-      its value after reset unknown
+Q2    s3_unsupported was a spare flop     low       An ordinary S3 flop, reset with     scan shift of every chain. The
+      with no reset and no scan, so its             s3_live and stitched into a chain   four-state reset check sends
+      stuck-at faults were untested and             like its neighbours.                no request, so it does not
+      its value after reset unknown                                                     see this flop.
       until the first live slot.
 
 Q3    The bank's setup figure of record   low       Run records give the worst path of  run record of release 1.3,
