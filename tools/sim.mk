@@ -46,19 +46,30 @@ sim-xprop:
 	@if [ $$(cat $(SIM_DIR)/poppy/xprop.log.status) -eq 0 ] && grep -qx 'XPROP PASS' $(SIM_DIR)/poppy/xprop.log; \
 	then echo "sim-xprop: pass"; else echo "sim-xprop: FAIL, see $(SIM_DIR)/poppy/xprop.log"; exit 1; fi
 
-# The same check must fail on a reset synchronizer without its asynchronous
-# clear, which leaves every gated output unknown until a clock edge. Patched
-# copies go to standard output, because patch refuses an output path through
-# the build link.
+# The same check must fail on each case below: CASE:FILE applies
+# tests/cases/CASE.patch to rtl/FILE.sv. A synchronizer without its
+# asynchronous clear leaves every gated output unknown until a clock edge, and
+# link_up without its reset leaves mesh_link_up and epoch_cmd_ready unknown
+# after the core reset is released. Patched copies go to standard output,
+# because patch refuses an output path through the build link.
+XPROP_FAULTS := reset_sync_no_clear:reset_sync link_up_no_reset:epoch_ctrl
+
 test-sim-xprop:
 	@mkdir -p $(SIM_DIR)/poppy/xprop_bad
-	patch -s -p1 -r - -o - < tests/cases/reset_sync_no_clear.patch > $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv
-	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) -f rtl/files_models.f -f rtl/files_bank.f \
-	  $$(grep -vx rtl/reset_sync.sv rtl/files_top.f) $(SIM_DIR)/poppy/xprop_bad/reset_sync.sv tb/xprop_tb.sv \
-	  --top xprop_tb > $(SIM_DIR)/poppy/xprop_bad/xprop.log 2>&1 || true
-	if grep -qx 'XPROP FAIL' $(SIM_DIR)/poppy/xprop_bad/xprop.log; then \
-	  echo "test-sim-xprop: the synchronizer without its clear fails, as it must"; \
-	else echo "test-sim-xprop: the synchronizer without its clear was not caught"; exit 1; fi
+	failed=0; \
+	for fault in $(XPROP_FAULTS); do \
+	  name=$${fault%%:*}; file=rtl/$${fault#*:}.sv; dir=$(SIM_DIR)/poppy/xprop_bad/$$name; \
+	  mkdir -p $$dir; \
+	  patch -s -p1 -r - -o - < tests/cases/$$name.patch > $$dir/$$(basename $$file); \
+	  if cmp -s $$file $$dir/$$(basename $$file); then echo "test-sim-xprop: $$name changed nothing"; failed=1; continue; fi; \
+	  poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) -f rtl/files_models.f -f rtl/files_bank.f \
+	    $$(grep -vx $$file rtl/files_top.f) $$dir/$$(basename $$file) tb/xprop_tb.sv \
+	    --top xprop_tb > $$dir/xprop.log 2>&1 || true; \
+	  if grep -qx 'XPROP FAIL' $$dir/xprop.log; then \
+	    echo "test-sim-xprop: $$name fails, as it must: $$(grep -m1 ERROR $$dir/xprop.log | cut -c1-160)"; \
+	  else echo "test-sim-xprop: $$name was not caught, see $$dir/xprop.log"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Verilator, with the options and seed that sign-off uses
