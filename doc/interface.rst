@@ -238,15 +238,16 @@ such a request is not made and is answered retry.
 
 The mesh stop holds 8 credits for each request port from the cycle after
 mesh_link_up rises, and sends a request only while it holds a credit. A
-request presented in cycle n with mesh_req<p>_valid high is captured at the
-end of cycle n. Each port's requests go through an 8-entry FIFO in order.
-Every cycle, each bank grants one of the requests at the heads of the four
-FIFOs that address it, by round robin over the ports. The credit pulse of a
-request granted at the end of cycle g is high in cycle g+1, and its response
-is on mesh_rsp<p>_valid and mesh_rsp<p>_data in cycle g+11, exactly ten
-cycles after the credit pulse. Without contention g is n+1, so a response
-comes 12 cycles after its request was presented, and 11 edges lie between
-the ingress flop and the egress flop. This holds for every bank and port.
+credit can be used in the cycle of its pulse. A request presented in cycle
+n with mesh_req<p>_valid high is captured at the end of cycle n. Each
+port's requests go through an 8-entry FIFO in order. Every cycle, each bank
+grants one of the requests at the heads of the four FIFOs that address it,
+by round robin over the ports. The credit pulse of a request granted at the
+end of cycle g is high in cycle g+1, and its response is on
+mesh_rsp<p>_valid and mesh_rsp<p>_data in cycle g+11, exactly ten cycles
+after the credit pulse. Without contention g is n+1, so a response comes 12
+cycles after its request was presented, and 11 edges lie between the
+ingress flop and the egress flop. This holds for every bank and port.
 
 3.7 Requests that meet
 ----------------------
@@ -312,11 +313,12 @@ Errors can be planted through the ERR_INJECT register (section 6).
 5.1 Commands
 ------------
 
-A command is taken at an edge where epoch_cmd_valid and epoch_cmd_ready
-are both high. epoch_cmd_ready is high while the core is out of reset,
-mesh_link_up is high, no command is in progress and no rollback has
-failed. A command is in progress from its acceptance until its completion
-event has been taken. The commands are listed below.
+A command is taken at an edge where epoch_cmd_valid and epoch_cmd_ready are
+both high. The controller holds epoch_cmd_valid and epoch_cmd_op until the
+command is taken. epoch_cmd_ready is high while the core is out of reset,
+mesh_link_up is high, no command is in progress and no rollback has failed.
+A command is in progress from its acceptance until its completion event has
+been taken. The commands are listed below.
 
 =====  ==========  =========================================================
 Code   Command     Effect
@@ -330,8 +332,9 @@ Code   Command     Effect
 ----------
 
 An event is held on epoch_evt_valid and epoch_evt_code until an edge with
-epoch_evt_ready high. Completion events go before high-water events. The
-event codes are listed below.
+epoch_evt_ready high. Completion events go before high-water events. A
+completion event waits until an event already on the channel has been
+taken. The event codes are listed below.
 
 =====  ================  ======================================================
 Code   Event             Meaning
@@ -346,8 +349,9 @@ Code   Event             Meaning
 
 A bank reports high-water once, at the append after which its log holds at
 least HW_THRESHOLD records. HW_STATUS names the banks. The report is armed
-again whenever the bank's log is cleared, by commit or by rollback. Reports
-of several banks give one event each.
+again whenever the bank's log is cleared, by commit or by rollback. Every
+report gives one event. Up to three reports of one bank wait for the event
+register, and a further report of that bank gives no event.
 
 5.3 Commit and rollback against requests
 ----------------------------------------
@@ -365,9 +369,10 @@ nack. Such a request keeps its slot and is answered nack, and changes
 nothing. Requests granted earlier complete normally, and are logged. When
 they have passed, each bank replays its log from the newest record to the
 oldest, one record a cycle, and writes each old codeword back to its set
-and way. When every bank has finished, flags and logs are cleared, the
-done event is raised at the end of cycle d, and requests granted from the
-end of cycle d+1 on are served again. Every entry then holds its value from
+and way. When every bank has finished, flags and logs are cleared, the done
+event is raised at the end of cycle d, and requests granted from the end of
+cycle d+1 on are served again. d can therefore lie after the end of the
+replay, and nack lasts until then. Every entry then holds its value from
 the start of the epoch. Pseudo-LRU bits are not restored.
 
 A record word with a single-bit error is corrected and replayed. A record
@@ -397,8 +402,10 @@ clk_reg. The master raises reg_req with reg_write, reg_addr and reg_wdata
 stable, and holds them until reg_ack is high. reg_rdata is valid while
 reg_ack is high. The master then lowers reg_req, and may raise it again
 once reg_ack is low. reg_ack rises within 12 clk_reg cycles of reg_req
-while both resets are high. It then falls by the third clk_reg edge after
-the edge that samples reg_req low. The low two address bits are ignored.
+while both resets are high. For a request that is high during a reset, the
+12 cycles count from the release of that reset, or of the later one where
+both were low. It then falls by the third clk_reg edge after the edge that
+samples reg_req low. The low two address bits are ignored.
 
 6.2 Registers
 -------------
@@ -423,8 +430,9 @@ Address    Register           Type  Reset   Content
 0x060+4b   ECC_UNCORRECT. b   RO    0       15:0 requests with an uncorrectable way, saturating
 =========  =================  ====  ======  ====================================================
 
-The epoch number in STATUS steps at the edge at which a commit's done event
-is raised, and counts modulo 2^16.
+Bits outside the listed fields read as zero and ignore writes. The epoch
+number in STATUS steps at the edge at which a commit's done event is
+raised, and counts modulo 2^16.
 
 ERR_INJECT plants an error in the named bank, in the next write of its
 target that reaches the bank's write stage after the register write. That
@@ -432,14 +440,17 @@ write may belong to a request that was already in flight. The error is
 planted after the write is encoded, and bits a and b of the stored word are
 inverted, only one bit where a equals b. The targets are 0 (directory
 entry, bits 0 to 63), 1 (log old codeword, bits 0 to 63), 2 (log record
-word, bits 0 to 31) and 3 (epoch field of the log record, bits 0 to 15). For
-target 2 a bit number of 32 or more, and for target 3 one of 16 or more,
-plants nothing, but the bank still reports the write as done, so bit 31
-reads 0. Target 3 changes the epoch before the record word is encoded, so
-the stored word has correct check bits and names another epoch, which the
-next rollback reports as failed. Bit 31 reads 0 once the error has been
-planted, and stays 1 while nothing has been planted. Initialization and
-replay writes are never planted, and forwarded values are not affected.
+word, bits 0 to 31) and 3 (epoch field of the log record, bits 0 to 15).
+For target 2 a bit number of 32 or more, and for target 3 one of 16 or
+more, plants nothing at that bit, and the other bit is still planted, but
+the bank still reports the write as done, so bit 31 reads 0. Target 3
+changes the epoch before the record word is encoded, so the stored word has
+correct check bits and names another epoch, which the next rollback reports
+as failed. Bit 31 reads 0 once the error has been planted, and stays 1
+while nothing has been planted. A write replaces the arm that has not yet
+planted, so only the bank that the last write names can plant, and only
+where that write set bit 31. Initialization and replay writes are never
+planted, and forwarded values are not affected.
 
 A write that names a bank number of NUM_BANKS or more is refused. Bit 31
 then reads 0 at once, the other fields read as written, and no bank plants

@@ -337,9 +337,9 @@ Replay writes need no forwarding. A replay read takes four edges to reach
 the directory write register, and the macros take the write at the fifth.
 The bank's done flop is loaded one edge after the last replay write reaches
 the macros. The level passes the spine stage, the epoch controller raises
-the done event one edge later, and grants resume one cycle after that. The
-first request served after a rollback therefore has its read address taken
-at least seven edges after the last replay write. When a
+the done event one edge later, and requests granted one cycle after that
+are served again. The first request served after a rollback therefore has
+its read address taken at least seven edges after the last replay write. When a
 bank reports a failed replay, the top keeps every request at nack until the
 core reset (Gerfalcon-HA interface, section 5.3).
 
