@@ -239,16 +239,22 @@ sts_ecc_uncorrectable. A request with both kinds pulses both. An
 uncorrectable request changes nothing, which leaves the flags, pseudo-LRU
 bits and count as they were.
 
-An error armed by ctl_inject_arm is planted in the next write of its target
-that reaches S5, after encoding and on its way into the write register. That
-write may belong to a request that was already in the pipeline when the arm
-arrived. Initialization and replay writes are never planted. The values
-forwarded at distances 1 to 4 keep the correct data.
+Every write of ERR_INJECT reaches every bank as a ctl_inject_write pulse,
+which replaces the bank's arm with ctl_inject_arm. An armed error is planted
+in the next write of its target that reaches S5, after encoding and on its
+way into the write register. That write may belong to a request that was
+already in the pipeline when the arm arrived. Initialization and replay
+writes are never planted. The values forwarded at distances 1 to 4 keep the
+correct data.
 
-The register block arms only a bank that is present. With four banks the
-3-bit bank field of ERR_INJECT can name banks 4 to 7, and such a write is
-refused: no bank is armed, nothing is planted, and bit 31 of ERR_INJECT
-reads 0 at once (Gerfalcon-HA interface, section 6.2).
+The register block arms only the bank that a write names, and only where it
+is present. With four banks the 3-bit bank field of ERR_INJECT can name
+banks 4 to 7, and such a write is refused: no bank is armed, nothing is
+planted, and bit 31 of ERR_INJECT reads 0 at once (Gerfalcon-HA interface,
+section 6.2). The write pulse reaches the bank two edges after the register
+write, and a plant of the replaced arm up to then is reported two edges
+later, so the register block ignores the done reports of the four edges
+after each write.
 
 2.5 Log records
 ---------------
@@ -339,9 +345,9 @@ The bank's done flop is loaded one edge after the last replay write reaches
 the macros. The level passes the spine stage, the epoch controller raises
 the done event one edge later, and requests granted one cycle after that
 are served again. The first request served after a rollback therefore has
-its read address taken at least seven edges after the last replay write. When a
-bank reports a failed replay, the top keeps every request at nack until the
-core reset (Gerfalcon-HA interface, section 5.3).
+its read address taken at least seven edges after the last replay write.
+When a bank reports a failed replay, the top keeps every request at nack
+until the core reset (Gerfalcon-HA interface, section 5.3).
 
 2.8 Initialization
 ------------------

@@ -312,7 +312,7 @@ module bank_update
     if (&reset_history) checks_on <= 1'b1;
   end
 
-  one_hit_way: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) s3_live |-> $onehot0(hit));
+  one_hit_way: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) s3_live && !uncorrectable |-> $onehot0(hit));
   no_write_when_nack: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on) !s3_live |-> !write && !append && !plru_update);
 `endif
 

@@ -32,6 +32,7 @@ module csr_block
 
   // configuration
   output logic [9:0]                 hw_threshold,
+  output logic                       inject_write,
   output logic [NUM_BANKS-1:0]       inject_arm,
   output logic [1:0]                 inject_target,
   output logic [5:0]                 inject_bit_a,
@@ -42,10 +43,12 @@ module csr_block
   logic execute;
   logic write_access;
 
-  logic       inject_write;
+  logic       inject_access;
   logic [2:0] inject_bank;
   logic       inject_armed;
   logic       inject_bank_valid;
+  logic [3:0] inject_history;
+  logic       inject_planted;
 
   logic [NUM_BANKS-1:0][15:0] corrected_count;
   logic [NUM_BANKS-1:0][15:0] uncorrectable_count;
@@ -98,7 +101,7 @@ module csr_block
   // ERR_INJECT
   // ---------------------------------------------------------------------------
 
-  assign inject_write      = write_access && held_address == REGISTER_ERR_INJECT;
+  assign inject_access     = write_access && held_address == REGISTER_ERR_INJECT;
   assign inject_bank_valid = 32'(held_wdata[2:0]) < NUM_BANKS;
 
   always_ff @(posedge clk_core) begin
@@ -107,7 +110,7 @@ module csr_block
       inject_target <= '0;
       inject_bit_a  <= '0;
       inject_bit_b  <= '0;
-    end else if (inject_write) begin
+    end else if (inject_access) begin
       inject_bank   <= held_wdata[2:0];
       inject_target <= held_wdata[5:4];
       inject_bit_a  <= held_wdata[13:8];
@@ -115,14 +118,36 @@ module csr_block
     end
   end
 
+  // A done that arrives within four edges of a write belongs to the arm that
+  // the write replaced: the write reaches the bank two edges later, and a
+  // plant of the old arm up to then takes two more edges to come back.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      inject_history <= '0;
+    end else begin
+      inject_history <= {inject_history[2:0], inject_access};
+    end
+  end
+
+  assign inject_planted = bank_inject_done[inject_bank[BANK_BITS-1:0]] && inject_history == '0;
+
   // The bank clears the armed bit by reporting that the error is planted.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       inject_armed <= 1'b0;
-    end else if (inject_write) begin
+    end else if (inject_access) begin
       inject_armed <= held_wdata[31] && inject_bank_valid;
-    end else if (bank_inject_done[inject_bank[BANK_BITS-1:0]]) begin
+    end else if (inject_planted) begin
       inject_armed <= 1'b0;
+    end
+  end
+
+  // Every write replaces the arm of every bank, and arms at most the one named.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      inject_write <= 1'b0;
+    end else begin
+      inject_write <= inject_access;
     end
   end
 
@@ -131,7 +156,7 @@ module csr_block
       if (!rst_n) begin
         inject_arm[b] <= 1'b0;
       end else begin
-        inject_arm[b] <= inject_write && held_wdata[31] && held_wdata[2:0] == 3'(b);
+        inject_arm[b] <= inject_access && held_wdata[31] && held_wdata[2:0] == 3'(b);
       end
     end
   end

@@ -24,6 +24,7 @@ module dir_bank
   input  logic             ctl_commit,
   input  logic             ctl_rollback,
   input  logic [9:0]       ctl_hw_threshold,
+  input  logic             ctl_inject_write,
   input  logic             ctl_inject_arm,
   input  logic [1:0]       ctl_inject_target,
   input  logic [5:0]       ctl_inject_bit_a,
@@ -342,6 +343,7 @@ module dir_bank
   error_inject u_inject (
     .clk               (clk_core),
     .reset             (reset),
+    .ctl_inject_write  (ctl_inject_write),
     .ctl_inject_arm    (ctl_inject_arm),
     .ctl_inject_target (ctl_inject_target),
     .ctl_inject_bit_a  (ctl_inject_bit_a),

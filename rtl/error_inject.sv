@@ -6,6 +6,7 @@ module error_inject (
   input  logic        clk,
   input  logic        reset,
 
+  input  logic        ctl_inject_write,
   input  logic        ctl_inject_arm,
   input  logic [1:0]  ctl_inject_target,
   input  logic [5:0]  ctl_inject_bit_a,
@@ -44,8 +45,8 @@ module error_inject (
     end
     else begin
       inject_done <= planted;
-      if (ctl_inject_arm) begin
-        armed <= 1'b1;
+      if (ctl_inject_write) begin
+        armed <= ctl_inject_arm;
       end
       else if (planted) begin
         armed <= 1'b0;

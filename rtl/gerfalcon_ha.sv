@@ -103,6 +103,7 @@ module gerfalcon_ha
   logic [NUM_BANKS-1:0]                bank_ctl_commit;
   logic [NUM_BANKS-1:0]                bank_ctl_rollback;
   logic [NUM_BANKS-1:0][9:0]           bank_ctl_hw_threshold;
+  logic [NUM_BANKS-1:0]                bank_ctl_inject_write;
   logic [NUM_BANKS-1:0]                bank_ctl_inject_arm;
   logic [NUM_BANKS-1:0][1:0]           bank_ctl_inject_target;
   logic [NUM_BANKS-1:0][5:0]           bank_ctl_inject_bit_a;
@@ -148,6 +149,7 @@ module gerfalcon_ha
   logic [31:0]                         core_rdata;
 
   logic [9:0]                          hw_threshold;
+  logic                                inject_write;
   logic [NUM_BANKS-1:0]                inject_arm;
   logic [1:0]                          inject_target;
   logic [5:0]                          inject_bit_a;
@@ -251,6 +253,7 @@ module gerfalcon_ha
       .south_ctl_commit            (slot_commit[b]),
       .south_ctl_rollback          (slot_rollback[b]),
       .south_ctl_hw_threshold      (hw_threshold),
+      .south_ctl_inject_write      (inject_write),
       .south_ctl_inject_arm        (inject_arm[b]),
       .south_ctl_inject_target     (inject_target),
       .south_ctl_inject_bit_a      (inject_bit_a),
@@ -265,6 +268,7 @@ module gerfalcon_ha
       .ctl_commit                  (bank_ctl_commit[b]),
       .ctl_rollback                (bank_ctl_rollback[b]),
       .ctl_hw_threshold            (bank_ctl_hw_threshold[b]),
+      .ctl_inject_write            (bank_ctl_inject_write[b]),
       .ctl_inject_arm              (bank_ctl_inject_arm[b]),
       .ctl_inject_target           (bank_ctl_inject_target[b]),
       .ctl_inject_bit_a            (bank_ctl_inject_bit_a[b]),
@@ -313,6 +317,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[0]),
     .ctl_rollback          (bank_ctl_rollback[0]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[0]),
+    .ctl_inject_write      (bank_ctl_inject_write[0]),
     .ctl_inject_arm        (bank_ctl_inject_arm[0]),
     .ctl_inject_target     (bank_ctl_inject_target[0]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[0]),
@@ -345,6 +350,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[1]),
     .ctl_rollback          (bank_ctl_rollback[1]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[1]),
+    .ctl_inject_write      (bank_ctl_inject_write[1]),
     .ctl_inject_arm        (bank_ctl_inject_arm[1]),
     .ctl_inject_target     (bank_ctl_inject_target[1]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[1]),
@@ -377,6 +383,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[2]),
     .ctl_rollback          (bank_ctl_rollback[2]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[2]),
+    .ctl_inject_write      (bank_ctl_inject_write[2]),
     .ctl_inject_arm        (bank_ctl_inject_arm[2]),
     .ctl_inject_target     (bank_ctl_inject_target[2]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[2]),
@@ -409,6 +416,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[3]),
     .ctl_rollback          (bank_ctl_rollback[3]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[3]),
+    .ctl_inject_write      (bank_ctl_inject_write[3]),
     .ctl_inject_arm        (bank_ctl_inject_arm[3]),
     .ctl_inject_target     (bank_ctl_inject_target[3]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[3]),
@@ -443,6 +451,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[4]),
     .ctl_rollback          (bank_ctl_rollback[4]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[4]),
+    .ctl_inject_write      (bank_ctl_inject_write[4]),
     .ctl_inject_arm        (bank_ctl_inject_arm[4]),
     .ctl_inject_target     (bank_ctl_inject_target[4]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[4]),
@@ -475,6 +484,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[5]),
     .ctl_rollback          (bank_ctl_rollback[5]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[5]),
+    .ctl_inject_write      (bank_ctl_inject_write[5]),
     .ctl_inject_arm        (bank_ctl_inject_arm[5]),
     .ctl_inject_target     (bank_ctl_inject_target[5]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[5]),
@@ -507,6 +517,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[6]),
     .ctl_rollback          (bank_ctl_rollback[6]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[6]),
+    .ctl_inject_write      (bank_ctl_inject_write[6]),
     .ctl_inject_arm        (bank_ctl_inject_arm[6]),
     .ctl_inject_target     (bank_ctl_inject_target[6]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[6]),
@@ -539,6 +550,7 @@ module gerfalcon_ha
     .ctl_commit            (bank_ctl_commit[7]),
     .ctl_rollback          (bank_ctl_rollback[7]),
     .ctl_hw_threshold      (bank_ctl_hw_threshold[7]),
+    .ctl_inject_write      (bank_ctl_inject_write[7]),
     .ctl_inject_arm        (bank_ctl_inject_arm[7]),
     .ctl_inject_target     (bank_ctl_inject_target[7]),
     .ctl_inject_bit_a      (bank_ctl_inject_bit_a[7]),
@@ -649,6 +661,7 @@ module gerfalcon_ha
     .bank_ecc_uncorrectable (south_sts_ecc_uncorrectable),
     .bank_inject_done       (south_sts_inject_done),
     .hw_threshold           (hw_threshold),
+    .inject_write           (inject_write),
     .inject_arm             (inject_arm),
     .inject_target          (inject_target),
     .inject_bit_a           (inject_bit_a),

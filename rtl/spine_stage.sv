@@ -19,6 +19,7 @@ module spine_stage
   input  logic             south_ctl_commit,
   input  logic             south_ctl_rollback,
   input  logic [9:0]       south_ctl_hw_threshold,
+  input  logic             south_ctl_inject_write,
   input  logic             south_ctl_inject_arm,
   input  logic [1:0]       south_ctl_inject_target,
   input  logic [5:0]       south_ctl_inject_bit_a,
@@ -35,6 +36,7 @@ module spine_stage
   output logic             ctl_commit,
   output logic             ctl_rollback,
   output logic [9:0]       ctl_hw_threshold,
+  output logic             ctl_inject_write,
   output logic             ctl_inject_arm,
   output logic [1:0]       ctl_inject_target,
   output logic [5:0]       ctl_inject_bit_a,
@@ -82,17 +84,19 @@ module spine_stage
 
   always_ff @(posedge clk_core) begin
     if (!bank_reset_n) begin
-      req_valid      <= 1'b0;
-      req_nack       <= 1'b0;
-      ctl_commit     <= 1'b0;
-      ctl_rollback   <= 1'b0;
-      ctl_inject_arm <= 1'b0;
+      req_valid        <= 1'b0;
+      req_nack         <= 1'b0;
+      ctl_commit       <= 1'b0;
+      ctl_rollback     <= 1'b0;
+      ctl_inject_write <= 1'b0;
+      ctl_inject_arm   <= 1'b0;
     end else begin
-      req_valid      <= south_req_valid;
-      req_nack       <= south_req_nack;
-      ctl_commit     <= south_ctl_commit;
-      ctl_rollback   <= south_ctl_rollback;
-      ctl_inject_arm <= south_ctl_inject_arm;
+      req_valid        <= south_req_valid;
+      req_nack         <= south_req_nack;
+      ctl_commit       <= south_ctl_commit;
+      ctl_rollback     <= south_ctl_rollback;
+      ctl_inject_write <= south_ctl_inject_write;
+      ctl_inject_arm   <= south_ctl_inject_arm;
     end
   end
 

@@ -68,6 +68,7 @@ module dir_bank_r6_tb;
     .ctl_commit            (1'b0),
     .ctl_rollback          (1'b0),
     .ctl_hw_threshold      (10'd448),
+    .ctl_inject_write      (1'b0),
     .ctl_inject_arm        (1'b0),
     .ctl_inject_target     (2'd3),
     .ctl_inject_bit_a      (6'd0),
