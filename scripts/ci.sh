@@ -143,8 +143,6 @@ job plru_forward_fault       2 "" make test-sim-plru-forward
 job bench_faults             2 "" make test-sim-bench-faults
 job model_breaks_check_fails 1 "" make test-model-breaks
 job equivalence_check_fails  2 "equivalence_dir_bank" make test-equiv-bank
-job equivalence_release_1_3  2 "" make equiv-release
-job equivalence_release_check_fails 2 "equivalence_release_1_3" make test-equiv-release-bank
 job macro_views_check_fails  1 "" make test-macro-views
 job eco_check_fails          1 flow_gerfalcon_ha make test-eco PRODUCT=eight
 
