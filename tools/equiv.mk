@@ -146,12 +146,13 @@ equiv-top:
 # Eight-bank product against release 1.3
 # ----------------------------------------------------------------------------
 
-# The eight-bank product must not change in release 1.4. Both of its levels
-# are synthesized here from today's RTL without the derivative's define, and
-# each netlist is proved against the RTL of release 1.3, taken from its
-# commit into the job's own folder. The netlists have no scan chains yet,
-# so scan_out is compared too. Whatever PRODUCT is, the eight-bank
-# product's libraries and views are read.
+# Both levels of the eight-bank product are synthesized from the checkout's
+# RTL without the derivative's define, and each netlist is proved against
+# the RTL of release 1.3, taken from its commit into the job's own folder.
+# The netlists have no scan chains yet, so scan_out is compared too.
+# Whatever PRODUCT is, the eight-bank product's libraries and views are
+# read. The proof passes at commit ef4786b, which added the derivative; the
+# error injection arm changed after it, so the target is run by hand only.
 EQUIV_RELEASE ?= f233af8
 
 release_dir             = $(EQUIV_DIR)/release_$(EQUIV_RELEASE)
