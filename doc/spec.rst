@@ -1084,14 +1084,19 @@ epoch         commit boundary and grant stop, update, commit and update of one
               back in epoch 0 and after a commit of a full log
 ecc           single and double errors planted in every target, forwarded
               values unchecked, a record-word error during replay, both
-              counters saturating
+              counters saturating, a double error in two tag bits that makes
+              two ways of a set read with one tag, and a lookup of that tag
 reset_core    mid-traffic core resets at four phases, minimum length, during a
               command, an event, the replay and the sweep, both resets in
               either release order, a command in the link-up cycle
 reset_reg     core, register and both resets in every clk_reg cycle of a read
               and of a write, a request high when the reset ends
 registers     reset values, read and write, read-only bits, every word
-              address, unmapped addresses, the epoch field
+              address, unmapped addresses, the epoch field, an arm of
+              ERR_INJECT replaced before it planted by a write with bit 31
+              clear, by a refused write (four banks) and by an arm of another
+              bank, and a second arm of one bank written from 20 cycles before
+              to 20 after the request that plants the first
 random        two seeds of a constrained mix with commits, rollbacks,
               reserved commands, threshold changes and a core reset
 arrays        every set, record and memory of every bank, single errors in

@@ -227,7 +227,9 @@ package gha_ref_pkg;
       hw_reports   = 0;
     endfunction
 
-    // plant check for one write of a target in a bank
+    // Plant check for one write of a target in a bank. ERR_INJECT holds one
+    // arm, and a write replaces an arm that has not planted, so only the
+    // bank that the last write names can plant, where that write set bit 31.
     function bit [63:0] plant(int b, int target);
       bit [63:0] mask;
       if (!err_inject[31] || err_inject[2:0] != b[2:0] || err_inject[5:4] != target[1:0])

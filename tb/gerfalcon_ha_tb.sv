@@ -675,6 +675,7 @@ module gerfalcon_ha_tb;
   int      reg_ops_issued   = 0;
   int      reg_ops_finished = 0;
   event    reg_kick;
+  longint  reg_req_cycle    = 0;
 
   // abandon: the master drops its request when rst_reg_n asserts, as a
   // master in the register reset domain would.
@@ -706,6 +707,7 @@ module gerfalcon_ha_tb;
     reg_write = write;
     reg_addr  = addr;
     reg_wdata = reg_ops[ticket].wdata;
+    reg_req_cycle = cycle;
     if (!write) begin
       reg_allowed.delete();
       reg_read_addr = addr;
@@ -3655,6 +3657,241 @@ module gerfalcon_ha_tb;
   endtask
 
   // ==========================================================================
+  // Run: registers, ERR_INJECT arm replacement
+  // ==========================================================================
+
+  // Only the bank that the last ERR_INJECT write names can plant, and only
+  // where that write set bit 31. Each case starts from a core reset.
+
+  task automatic expect_inject(bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read(A_ERR_INJECT, data);
+    `CHECK(data == value, $sformatf("%s: ERR_INJECT reads %08h, expected %08h", what, data, value));
+  endtask
+
+  // A read shared to an empty set of bank b and a lookup of its line. The
+  // planted count is the change of the bank's ECC_CORRECTED over both.
+  task automatic allocate_and_look(int b, int set, int port, output int planted, input string what);
+    bit [31:0] x = addr_of(b, set, tag_t'(21'h0_3C00 + set));
+    bit [31:0] old_count;
+    bit [31:0] new_count;
+    int        id;
+    reg_read(A_ECC_CORR + 12'(4 * b), old_count);
+    id = issue(port, OP_READ_SHARED, 3, x);
+    expect_word(id, response_word(ST_ALLOCATED), {what, ": read shared"});
+    cycles(10);
+    id = issue(port, OP_LOOKUP, 4, x);
+    expect_word(id, response_word(ST_HIT, S_EXCLUSIVE, one(3)), {what, ": lookup"});
+    wait_idle();
+    reg_read(A_ECC_CORR + 12'(4 * b), new_count);
+    planted = new_count - old_count;
+  endtask
+
+  function automatic bit [31:0] disarmed(bit [31:0] value);
+    return value & 32'h7FFF_FFFF;
+  endfunction
+
+  task automatic fresh_start();
+    wait_idle();
+    pulse_reset(1, 0, 31.007);
+    wait_link();
+  endtask
+
+  // case A: a second write with bit 31 clear
+  task automatic replace_by_disarm();
+    int        b     = bank_of(5);
+    bit [31:0] armed = inject(b, 0, 7, 7);
+    int        planted;
+    reg_write_task(A_ERR_INJECT, armed);
+    expect_inject(armed, "case A, armed");
+    reg_write_task(A_ERR_INJECT, disarmed(armed));
+    expect_inject(disarmed(armed), "case A, bit 31 cleared");
+    allocate_and_look(b, 21, 0, planted, "case A");
+    `CHECK(planted == 0, $sformatf("case A: ECC_CORRECTED %0d +%0d, a write with bit 31 clear left an arm", b,
+                                   planted));
+    expect_inject(disarmed(armed), "case A, after the write");
+  endtask
+
+  // case B: a second write names a missing bank
+  task automatic replace_by_refused();
+    bit [31:0] armed   = inject(0, 0, 9, 9);
+    bit [31:0] refused = inject(4, 0, 9, 9);
+    int        planted;
+    if (NUM_BANKS > 4) begin
+      $display("%s: case B needs a missing bank, so it runs at four banks only", test_name);
+      return;
+    end
+    reg_write_task(A_ERR_INJECT, armed);
+    expect_inject(armed, "case B, armed");
+    reg_write_task(A_ERR_INJECT, refused);
+    expect_inject(disarmed(refused), "case B, refused");
+    allocate_and_look(0, 22, 1, planted, "case B");
+    `CHECK(planted == 0, $sformatf("case B: ECC_CORRECTED 0 +%0d, a refused write left an arm", planted));
+    expect_inject(disarmed(refused), "case B, after the write");
+  endtask
+
+  // case C: a second write names another bank
+  task automatic replace_by_other_bank();
+    bit [31:0] first = inject(0, 0, 5, 5);
+    bit [31:0] last  = inject(1, 0, 6, 6);
+    int        planted;
+    reg_write_task(A_ERR_INJECT, first);
+    expect_inject(first, "case C, bank 0 armed");
+    reg_write_task(A_ERR_INJECT, last);
+    expect_inject(last, "case C, bank 1 armed");
+    allocate_and_look(1, 23, 2, planted, "case C, bank 1");
+    `CHECK(planted == 1, $sformatf("case C: ECC_CORRECTED 1 +%0d, expected +1 from the last arm", planted));
+    expect_inject(disarmed(last), "case C, after the write in bank 1");
+    allocate_and_look(0, 24, 3, planted, "case C, bank 0");
+    `CHECK(planted == 0, $sformatf("case C: ECC_CORRECTED 0 +%0d, a write to bank 1 left bank 0 armed", planted));
+    expect_inject(disarmed(last), "case C, after the write in bank 0");
+  endtask
+
+  // Case D: request R plants the first arm while a second write arms the
+  // same bank, R presented 20 cycles before to 20 after that write's reg_req
+  // rises. Some steps put the write between the plant and the arrival of the
+  // bank's done at the registers. R may plant either arm, because the write
+  // reaches the bank some cycles after reg_req. The first arm is a single
+  // error and the second a double one, so an opcode 6 probe of R's line
+  // shows which by the counter that moves, and the model is set to match.
+  task automatic stale_done_step(int offset, inout int second_count);
+    int        b      = bank_of(3);
+    int        set    = 120 + offset;
+    bit [31:0] first  = inject(b, 0, 17, 17);
+    bit [31:0] second = inject(b, 0, 24, 41);
+    bit [31:0] x      = addr_of(b, set, tag_t'(21'h0_4D00));
+    bit [31:0] y      = addr_of(b, set + 60, tag_t'(21'h0_4D00));
+    bit [31:0] corrected [2];
+    bit [31:0] damaged   [2];
+    bit [31:0] value;
+    bit        done;
+    bit        first_planted;
+    bit        second_planted;
+    real       rise_ns;
+    longint    rise;
+    int        id;
+    string     what;
+
+    reg_write_task(A_ERR_INJECT, first);
+    expect_inject(first, $sformatf("case D, offset %0d, first arm", offset));
+    reg_read(A_ECC_CORR + 12'(4 * b), corrected[0]);
+    reg_read(A_ECC_UNCORR + 12'(4 * b), damaged[0]);
+
+    // R, and the second write, whose reg_req rises two clk_reg periods on
+    @(reg_sampled);
+    rise_ns = $realtime / 1ns + 2.0 * reg_period_ns;
+    @(sampled);
+    rise = cycle + longint'($floor((rise_ns - $realtime / 1ns) / period_ns));
+    id   = issue(b % PORTS, OP_READ_SHARED, 1, x, rise + offset);
+    what = $sformatf("case D, R at %0d cycles from the rise of reg_req", offset);
+    @(reg_sampled);
+    reg_write_task(A_ERR_INJECT, second);
+    expect_word(id, response_word(ST_ALLOCATED), {what, ": R"});
+    wait_idle();
+    `CHECK(reg_req_cycle == rise && book.txns[id].presented == rise + offset,
+           $sformatf("%s: reg_req rose in cycle %0d and R was presented in cycle %0d, planned %0d and %0d", what,
+                     reg_req_cycle, book.txns[id].presented, rise, rise + offset));
+
+    // which arm R planted
+    id = issue(b % PORTS, OP_UNSUPPORTED_6, 1, x);
+    expect_word(id, response_word(ST_UNSUPPORTED), {what, ": probe"});
+    wait_idle();
+    reg_access(0, A_ECC_CORR + 12'(4 * b), 0, corrected[1], done, 0);
+    reg_access(0, A_ECC_UNCORR + 12'(4 * b), 0, damaged[1], done, 0);
+    reg_access(0, A_ERR_INJECT, 0, value, done, 0);
+    first_planted  = corrected[1] == corrected[0] + 1 && damaged[1] == damaged[0];
+    second_planted = corrected[1] == corrected[0] && damaged[1] == damaged[0] + 1;
+    `CHECK(first_planted || second_planted,
+           $sformatf("%s: ECC_CORRECTED +%0d and ECC_UNCORRECT +%0d at the probe, one arm must show", what,
+                     corrected[1] - corrected[0], damaged[1] - damaged[0]));
+    if (first_planted)
+      `CHECK(value == second, $sformatf("%s: R planted the first arm, ERR_INJECT reads %08h, expected %08h", what,
+                                        value, second));
+    if (second_planted)
+      `CHECK(value == disarmed(second), $sformatf("%s: R planted the second arm, ERR_INJECT reads %08h, expected %08h",
+                                                  what, value, disarmed(second)));
+    if (second_planted) second_count++;
+
+    // model set to the outcome
+    model.bank[b].flips[set][0]     = second_planted ? (64'h1 << 24) | (64'h1 << 41) : 64'h1 << 17;
+    model.bank[b].ecc_corrected     = corrected[0] + 32'(first_planted);
+    model.bank[b].ecc_uncorrectable = damaged[0] + 32'(second_planted);
+    model.err_inject                = second_planted ? disarmed(second) : second;
+
+    // second arm planted exactly once
+    id = issue(b % PORTS, OP_READ_SHARED, 2, y);
+    expect_word(id, response_word(ST_ALLOCATED), {what, ": next write in the bank"});
+    wait_idle();
+    id = issue(b % PORTS, OP_LOOKUP, 3, y);
+    expect_word(id, second_planted ? response_word(ST_HIT, S_EXCLUSIVE, one(2)) : response_word(ST_UNCORRECTABLE),
+                {what, ": lookup of the next write"});
+    id = issue(b % PORTS, OP_LOOKUP, 3, x);
+    expect_word(id, second_planted ? response_word(ST_UNCORRECTABLE) : response_word(ST_HIT, S_EXCLUSIVE, one(1)),
+                {what, ": lookup of R"});
+    wait_idle();
+    expect_inject(disarmed(second), {what, ": after the next write"});
+    reg_check(A_ECC_CORR + 12'(4 * b));
+    reg_check(A_ECC_UNCORR + 12'(4 * b));
+  endtask
+
+  task automatic stale_done_sweep();
+    int second_count = 0;
+    for (int offset = -20; offset <= 20; offset++) stale_done_step(offset, second_count);
+    $display("%s: case D, R planted the second arm in %0d of 41 steps", test_name, second_count);
+  endtask
+
+  task automatic test_arm_replace();
+    fresh_start();
+    replace_by_disarm();
+    fresh_start();
+    replace_by_refused();
+    fresh_start();
+    replace_by_other_bank();
+    fresh_start();
+    stale_done_sweep();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Run: ecc, double error that aliases a tag
+  // ==========================================================================
+
+  // Way 0 holds line X with tag T. Line Y, whose tag is T with bits i and j
+  // inverted, is allocated in way 1 with those two bits planted, so that
+  // way 1 reads from the array as T with a double error. A lookup of X six
+  // grants later reads both ways and is answered uncorrectable.
+  task automatic tag_alias_case(int b, int set, tag_t tag, int i, int j);
+    tag_t      other = tag ^ (tag_t'(1) << i) ^ (tag_t'(1) << j);
+    bit [31:0] x     = addr_of(b, set, tag);
+    bit [31:0] y     = addr_of(b, set, other);
+    string     what  = $sformatf("tag bits %0d and %0d in bank %0d set %0d", i, j, b, set);
+    longint    at;
+    int        id;
+    int        id_y;
+    int        id_x;
+    id = issue(0, OP_READ_SHARED, 1, x);
+    expect_word(id, response_word(ST_ALLOCATED), {what, ": X allocated"});
+    wait_idle();
+    reg_write_task(A_ERR_INJECT, inject(b, 0, 35 + i, 35 + j));
+    at   = cycle + 4;
+    id_y = issue(1, OP_READ_SHARED, 2, y, at);
+    id_x = issue(1, OP_LOOKUP, 3, x, at + 6);
+    expect_word(id_y, response_word(ST_ALLOCATED), {what, ": Y allocated and planted"});
+    expect_word(id_x, response_word(ST_UNCORRECTABLE), {what, ": lookup of X"});
+    `CHECK(book.txns[id_x].granted == book.txns[id_y].granted + 6, {what, ": Y and X not granted six cycles apart"});
+    wait_idle();
+    reg_check(A_ERR_INJECT);
+    reg_check(A_ECC_UNCORR + 12'(4 * b));
+  endtask
+
+  task automatic test_tag_alias();
+    fresh_start();
+    tag_alias_case(bank_of(2), 40, tag_t'(21'h0_2A5C), 3, 12);
+    tag_alias_case(bank_of(6), 41, tag_t'(21'h1_0F0F), 0, TAG_W - 1);
+    check_registers();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3677,10 +3914,10 @@ module gerfalcon_ha_tb;
       "latency":    begin cycle_limit = 20000;  test_latency();     end
       "directory":  begin cycle_limit = 60000;  test_directory();   end
       "epoch":      begin cycle_limit = 100000; test_epoch();       end
-      "ecc":        begin cycle_limit = 100000 + NUM_BANKS * 50000; test_ecc(); end
+      "ecc":        begin cycle_limit = 120000 + NUM_BANKS * 50000; test_ecc(); test_tag_alias(); end
       "reset_core": begin cycle_limit = 60000;  test_reset_core();  end
       "reset_reg":  begin cycle_limit = reg_paced(400000); test_reset_reg(); end
-      "registers":  begin cycle_limit = 300000; test_registers();   end
+      "registers":  begin cycle_limit = 300000 + reg_paced(150000); test_registers(); test_arm_replace(); end
       "random":     begin cycle_limit = 200000; test_random();      end
       "arrays":     begin cycle_limit = 200000; test_arrays();      end
       "protocol":   begin cycle_limit = 40000;  test_protocol();    end
