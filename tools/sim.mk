@@ -33,16 +33,18 @@ endef
 
 sim-%:
 	@mkdir -p $(SIM_DIR)/poppy
-	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f \
-	  --top gerfalcon_ha_tb $(call sim_args,$*) > $(SIM_DIR)/poppy/$*.log 2>&1; \
-	  echo $$? > $(SIM_DIR)/poppy/$*.log.status
+	status=0
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) $(SIM_RTL) -f $(SIM_ROOT)tb/bench.f \
+	  --top gerfalcon_ha_tb $(call sim_args,$*) > $(SIM_DIR)/poppy/$*.log 2>&1 || status=$$?
+	echo $$status > $(SIM_DIR)/poppy/$*.log.status
 	$(call sim_verdict,sim-$*,$(SIM_DIR)/poppy/$*.log)
 
 sim-xprop:
 	@mkdir -p $(SIM_DIR)/poppy
-	-poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) $(SIM_RTL) tb/xprop_tb.sv \
-	  --top xprop_tb > $(SIM_DIR)/poppy/xprop.log 2>&1; \
-	  echo $$? > $(SIM_DIR)/poppy/xprop.log.status
+	status=0
+	poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) $(SIM_DEFINES) $(SIM_RTL) tb/xprop_tb.sv \
+	  --top xprop_tb > $(SIM_DIR)/poppy/xprop.log 2>&1 || status=$$?
+	echo $$status > $(SIM_DIR)/poppy/xprop.log.status
 	@if [ $$(cat $(SIM_DIR)/poppy/xprop.log.status) -eq 0 ] && grep -qx 'XPROP PASS' $(SIM_DIR)/poppy/xprop.log; \
 	then echo "sim-xprop: pass"; else echo "sim-xprop: FAIL, see $(SIM_DIR)/poppy/xprop.log"; exit 1; fi
 
@@ -85,8 +87,9 @@ $(SIM_DIR)/verilator/obj/bench: $(SIM_SOURCES)
 sim-verilator: $(SIM_DIR)/verilator/obj/bench
 
 sim-vl-%: $(SIM_DIR)/verilator/obj/bench
-	-$(SIM_DIR)/verilator/obj/bench +verilator+seed+1 $(call sim_args,$*) > $(SIM_DIR)/verilator/$*.log 2>&1; \
-	  echo $$? > $(SIM_DIR)/verilator/$*.log.status
+	@status=0
+	$(SIM_DIR)/verilator/obj/bench +verilator+seed+1 $(call sim_args,$*) > $(SIM_DIR)/verilator/$*.log 2>&1 || status=$$?
+	echo $$status > $(SIM_DIR)/verilator/$*.log.status
 	$(call sim_verdict,sim-vl-$*,$(SIM_DIR)/verilator/$*.log)
 
 # ----------------------------------------------------------------------------
@@ -100,8 +103,9 @@ sim-r6:
 	  --top-module dir_bank_r6_tb -Mdir $(SIM_DIR)/r6/obj -o bench --build-jobs $(SIM_THREADS) \
 	  -f $(SIM_ROOT)rtl/files_models.f -f $(SIM_ROOT)rtl/files_bank.f $(SIM_ROOT)tb/dir_bank_r6_tb.sv \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/r6/build.log 2>&1
-	-$(SIM_DIR)/r6/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6/r6.log 2>&1; \
-	  echo $$? > $(SIM_DIR)/r6/r6.log.status
+	status=0
+	$(SIM_DIR)/r6/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6/r6.log 2>&1 || status=$$?
+	echo $$status > $(SIM_DIR)/r6/r6.log.status
 	$(call sim_verdict,sim-r6,$(SIM_DIR)/r6/r6.log)
 
 # The same bench must fail on a bank whose tag is one bit short.
@@ -113,7 +117,7 @@ test-sim-r6:
 	  --top-module dir_bank_r6_tb -Mdir $(SIM_DIR)/r6_short/obj -o bench --build-jobs $(SIM_THREADS) \
 	  -f rtl/files_models.f $(SIM_DIR)/r6_short/gha_pkg.sv $$(grep -vx rtl/gha_pkg.sv rtl/files_bank.f) \
 	  tb/dir_bank_r6_tb.sv -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(SIM_DIR)/r6_short/build.log 2>&1
-	-$(SIM_DIR)/r6_short/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6_short/r6.log 2>&1
+	$(SIM_DIR)/r6_short/obj/bench +verilator+seed+1 +test=r6 +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/r6_short/r6.log 2>&1 || true
 	@if grep -qx 'BENCH FAIL' $(SIM_DIR)/r6_short/r6.log; then echo "test-sim-r6: the short tag fails, as it must"; \
 	else echo "test-sim-r6: the short tag was not caught"; exit 1; fi
 
