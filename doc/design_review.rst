@@ -522,10 +522,11 @@ U1    A derate on the memories' checks    high      Slow and fast views by corne
 
 U2    With GHA_FOUR_BANKS defined, the    high      The banks 4 to 7 and the module     bench and mutant checks of
       top still named u_bank_4 to                   names are under the define, which   dir_bank4 and gerfalcon_ha4;
-      u_bank_7, the model fixed eight               reaches synthesis, equivalence,     make equiv-release (the
-      banks and the bench took a 21-bit             simulation and both design files;   eight-bank netlists against
-      tag, so the derivative could not              the model and bench take their      the RTL of f233af8), failed by
-      be built or checked.                          sizes from it.                      make test-equiv-release-bank
+      u_bank_7, the model fixed eight               reaches synthesis, equivalence,     make equiv-release at ef4786b
+      banks and the bench took a 21-bit             simulation and both design files;   (the eight-bank netlists
+      tag, so the derivative could not              the model and bench take their      against the RTL of f233af8),
+      be built or checked.                          sizes from it.                      failed by make
+                                                                                        test-equiv-release-bank
 
 U3    Flat timing set its own memory      medium    One constraint file holds the       flat timing of both products
       derate, so a fix in the bank's                derate and is read by every bank    at SS and FF on the corner
@@ -545,4 +546,44 @@ U5    The derivative's hub sits about     low       The repeater swap is a setti
       which the trunk gets a repeater,              (CLOCK_HUB_REPEATER); the
       so the step that swaps it to an               derivative's trunk runs root to
       LVT BUFx24 found none and stopped.            hub in one stage.
+====  ==================================  ========  ==================================  ==============================
+
+9 Findings on release 1.4
+=========================
+
+The faults below were found at the top-level ports and in the checks of
+the release 1.4 working build, after its layout. The RTL mend was laid out
+once, by a new run of all four levels. The table below gives them.
+
+====  ==================================  ========  ==================================  ==============================
+No.   Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ==============================
+V1    A write of ERR_INJECT did not       high      Every write reaches every bank as   the registers run, cases A to
+      withdraw an arm that had not                  a ctl_inject_write pulse, at        D at both products, which
+      planted: with bit 31 clear,                   which the arm takes                 failed on the RTL of 0f8f1a7
+      refused, or naming another bank,              ctl_inject_arm, and done reports
+      the earlier bank still planted,               within four edges of a write are
+      and its done could clear bit 31               ignored (specification 2.4,
+      of the next write.                            interface 6.2).
+
+V2    one_hit_way fired on a legal        medium    The assertion holds for live        the ecc run, aliased tags in
+      double error in two tag bits                  requests without an                 two banks, which failed on
+      that made two ways of a set read              uncorrectable way. The model and    the RTL of 0f8f1a7
+      with one tag.                                 bench compare no tag of an
+                                                    uncorrectable read.
+
+V3    The four-state reset check never    medium    Three copies release each reset     make sim-xprop at both
+      released the resets, so only a                alone and both, in either order,    products; make test-sim-xprop
+      synchronizer fault could fail it.             and are checked for 400 cycles      with link_up without its reset
+                                                    after each release
+                                                    (specification 11.5).
+
+V4    make sim-vl-NAME and sim-r6         low       Each run keeps its exit status and  make sim-vl-nosuchrun, a run
+      exited 0 on BENCH FAIL.                       the verdict decides.                that the bench fails
+
+V5    Interface 3.6, 5.1 to 5.3, 6.1      low       Each rule is stated once where a    documents only; the RTL
+      and 6.2 left eight rules                      reader looks for it, and            already behaved so, but for
+      unstated, and specification 2.7               specification 2.7 names the         V1
+      said that grants resume after a               requests that are served again.
+      rollback's done event.
 ====  ==================================  ========  ==================================  ==============================
