@@ -72,16 +72,16 @@ build/signoff/gerfalcon_ha/layout/final.v.
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
-mesh ports      ``mesh_*``                     in   clk_core                  360        190.4         8.2  -
-mesh ports      ``mesh_*``                     out  clk_core                  360        233.1        76.2  -
-epoch sideband  ``epoch_*``                    in   clk_core                  495         93.1        10.5  -
-epoch sideband  ``epoch_*``                    out  clk_core                  495        173.4        69.4  -
-register port   ``reg_*``                      in   clk_reg                 4,500      4,908.8        26.6  -
-register port   ``reg_*``                      out  clk_reg                 4,500      5,164.5        85.5  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        11.5  no setup check
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       131.1  no setup check
-scan enable     ``scan_en``                    in   clk_core                   90        137.5        45.5  max delay 4,500 to clk_reg, no hold check to clk_reg
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        848.3   not timed  max delay 900, no hold check
+mesh ports      ``mesh_*``                     in   clk_core                  360        142.5         6.4  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        217.2        79.1  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495        102.1        10.4  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        172.9        77.9  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,921.2        32.5  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,146.3        83.6  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        20.2  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       118.8  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90        138.3        54.8  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        782.1   not timed  max delay 900, no hold check
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 
 At the base grade in shift mode the ports have the budgets and the worst slack
@@ -94,20 +94,20 @@ build/signoff/gerfalcon_ha/layout/final.v.
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
-mesh ports      ``mesh_*``                     in   clk_core            4,000      5,653.6         6.0  -
-mesh ports      ``mesh_*``                     out  clk_core            4,000      5,689.9        78.3  -
-epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.3         8.4  -
-epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,265.2        71.5  -
-register port   ``reg_*``                      in   clk_reg             4,500      4,908.8        26.6  -
-register port   ``reg_*``                      out  clk_reg             4,500      5,164.5        85.5  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,238.6         9.4  -
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,325.9       133.2  -
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,603.3         4.5  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,676.4        81.0  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,197.9         8.5  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,267.1        79.9  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,921.2        32.5  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,146.3        83.6  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,241.5        18.2  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,355.4       120.7  -
 scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        781.3   not timed  max delay 833, no hold check
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        715.1   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 
-At the base grade the worst slack of the whole design is 92.8 ps for setup and
-8.2 ps for hold in func mode, and 145.5 ps and 6.0 ps in shift mode.
+At the base grade the worst slack of the whole design is 85.7 ps for setup and
+6.4 ps for hold in func mode, and 129.4 ps and 4.5 ps in shift mode.
 
 Every port has a minimum delay of 0 ps in both modes.
 
@@ -128,16 +128,16 @@ build/signoff/gerfalcon_ha_1200/layout/final.v.
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 Interface       Ports                          Dir  Clock                  Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
-mesh ports      ``mesh_*``                     in   clk_core                  360        123.4         8.2  -
-mesh ports      ``mesh_*``                     out  clk_core                  360        166.1        76.2  -
-epoch sideband  ``epoch_*``                    in   clk_core                  495         26.1        10.5  -
-epoch sideband  ``epoch_*``                    out  clk_core                  495        106.4        69.4  -
-register port   ``reg_*``                      in   clk_reg                 4,500      4,908.8        26.6  -
-register port   ``reg_*``                      out  clk_reg                 4,500      5,164.5        85.5  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        11.5  no setup check
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       131.1  no setup check
-scan enable     ``scan_en``                    in   clk_core                   90         70.5        45.5  max delay 4,500 to clk_reg, no hold check to clk_reg
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        781.3   not timed  max delay 833, no hold check
+mesh ports      ``mesh_*``                     in   clk_core                  360         75.5         6.4  -
+mesh ports      ``mesh_*``                     out  clk_core                  360        150.2        79.1  -
+epoch sideband  ``epoch_*``                    in   clk_core                  495         35.1        10.4  -
+epoch sideband  ``epoch_*``                    out  clk_core                  495        105.9        77.9  -
+register port   ``reg_*``                      in   clk_reg                 4,500      4,921.2        32.5  -
+register port   ``reg_*``                      out  clk_reg                 4,500      5,146.3        83.6  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg  360, 4,000    not timed        20.2  no setup check
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg  360, 4,000    not timed       118.8  no setup check
+scan enable     ``scan_en``                    in   clk_core                   90         71.3        54.8  max delay 4,500 to clk_reg, no hold check to clk_reg
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg           0        715.1   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ==========  ===========  ==========  ====================================================
 
 At the 1.2 GHz grade in shift mode the ports have the budgets and the worst
@@ -150,20 +150,20 @@ build/signoff/gerfalcon_ha_1200/layout/final.v.
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 Interface       Ports                          Dir  Clock              Budget  Setup at SS  Hold at FF  Exceptions
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
-mesh ports      ``mesh_*``                     in   clk_core            4,000      5,653.6         6.0  -
-mesh ports      ``mesh_*``                     out  clk_core            4,000      5,689.9        78.3  -
-epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,191.3         8.4  -
-epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,265.2        71.5  -
-register port   ``reg_*``                      in   clk_reg             4,500      4,908.8        26.6  -
-register port   ``reg_*``                      out  clk_reg             4,500      5,164.5        85.5  -
-scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,238.6         9.4  -
-scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,325.9       133.2  -
+mesh ports      ``mesh_*``                     in   clk_core            4,000      5,603.3         4.5  -
+mesh ports      ``mesh_*``                     out  clk_core            4,000      5,676.4        81.0  -
+epoch sideband  ``epoch_*``                    in   clk_core            5,500      4,197.9         8.5  -
+epoch sideband  ``epoch_*``                    out  clk_core            5,500      4,267.1        79.9  -
+register port   ``reg_*``                      in   clk_reg             4,500      4,921.2        32.5  -
+register port   ``reg_*``                      out  clk_reg             4,500      5,146.3        83.6  -
+scan chains     ``scan_in*``, ``scan_out*``    in   clk_core, clk_reg   4,000      5,241.5        18.2  -
+scan chains     ``scan_in*``, ``scan_out*``    out  clk_core, clk_reg   4,000      5,355.4       120.7  -
 scan enable     ``scan_en``                    in   -                       -    not timed   not timed  held at 1
-resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        781.3   not timed  max delay 833, no hold check
+resets          ``rst_core_n``, ``rst_reg_n``  in   clk_core, clk_reg       0        715.1   not timed  max delay 833, no hold check
 ==============  =============================  ===  =================  ======  ===========  ==========  ============================
 
-At the 1.2 GHz grade the worst slack of the whole design is 25.8 ps for setup
-and 8.2 ps for hold in func mode, and 145.5 ps and 6.0 ps in shift mode.
+At the 1.2 GHz grade the worst slack of the whole design is 18.7 ps for setup
+and 6.4 ps for hold in func mode, and 129.4 ps and 4.5 ps in shift mode.
 
 Every port has a minimum delay of 0 ps in both modes.
 
@@ -239,19 +239,19 @@ build/signoff/gerfalcon_ha/layout/final.v.
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       451.3    167.4   206.0    160.7   196.1    126.4   190.1    110.3   252.4
-u_bank_1       464.7    156.4   204.6    145.0   196.7    128.7   187.8    131.1   253.3
-u_bank_2       456.1    230.0   216.6    216.2   203.4    141.0   183.5    142.0   248.3
-u_bank_3       454.2    214.0   214.7    199.4   203.8    141.7   184.1    132.0   247.4
-u_bank_4       449.5    232.1   213.1    205.8   201.6    136.8   185.1    121.0   247.4
-u_bank_5       447.5    226.8   216.6    218.6   202.6    141.3   185.5    114.1   247.1
-u_bank_6       446.8    238.6   212.4    203.0   196.7    123.6   182.7    106.1   246.4
-u_bank_7       442.2    233.0   208.6    229.6   198.2    129.5   184.9     87.3   246.4
+u_bank_0       457.9    183.0   200.0    162.0   228.1    124.0   201.2     99.3   235.9
+u_bank_1       471.3    158.3   198.8    149.4   228.1    112.1   202.9     84.3   241.3
+u_bank_2       466.6    225.6   201.3    207.5   234.6    135.4   203.2    121.9   232.3
+u_bank_3       463.3    206.1   199.7    213.9   235.2    141.9   201.3    132.2   235.3
+u_bank_4       460.2    237.2   199.0    205.1   232.0    144.6   200.0    121.4   232.6
+u_bank_5       458.3    221.8   202.3    210.8   231.7    129.4   205.0    106.3   233.9
+u_bank_6       455.7    227.9   202.7    222.0   228.5    126.2   199.3    105.7   236.8
+u_bank_7       450.7    228.5   203.5    226.9   228.6    124.3   197.7    108.5   231.4
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 238.6 ps
-(u_bank_6, ``req_*``), 43% of 550 ps, and the largest inside use is 253.3 ps
-(u_bank_1, ``sts_*``), 78% of 325 ps.
+Every figure is within its budget. The largest outside use is 237.2 ps
+(u_bank_4, ``req_*``), 43% of 550 ps, and the largest inside use is 241.3 ps
+(u_bank_1, ``sts_*``), 74% of 325 ps.
 
 At the base grade in shift mode each instance used the outside and inside
 delays below at SS, in ps, counted from the mean clock arrival at its
@@ -262,21 +262,21 @@ netlist build/signoff/gerfalcon_ha/layout/final.v.
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       446.1    172.6   200.8    166.0   190.8    121.2   195.3    105.1   257.6
-u_bank_1       459.5    161.6   199.4    150.2   191.5    123.4   193.1    125.9   258.5
-u_bank_2       450.8    235.2   211.3    221.5   198.2    135.7   188.8    136.8   253.5
-u_bank_3       449.0    219.2   209.5    204.6   198.6    136.5   189.3    126.7   252.7
-u_bank_4       444.3    237.3   207.8    211.0   196.4    131.6   190.4    115.8   252.6
-u_bank_5       442.3    232.0   211.3    223.8   197.4    136.0   190.8    108.9   252.3
-u_bank_6       441.5    243.8   207.2    208.3   191.5    118.3   187.9    100.8   251.6
-u_bank_7       436.9    238.2   203.4    234.8   193.0    124.3   190.1     82.0   251.6
+u_bank_0       457.0    183.9   199.0    163.0   227.1    123.1   202.2     98.3   236.9
+u_bank_1       470.3    159.3   197.9    150.3   227.2    111.1   203.9     83.3   242.3
+u_bank_2       465.6    226.6   200.3    208.4   233.7    134.4   204.2    121.0   233.2
+u_bank_3       462.4    207.0   198.7    214.9   234.2    141.0   202.3    131.2   236.3
+u_bank_4       459.2    238.2   198.1    206.1   231.1    143.6   200.9    120.4   233.6
+u_bank_5       457.3    222.8   201.4    211.7   230.8    128.4   206.0    105.3   234.9
+u_bank_6       454.7    228.9   201.7    222.9   227.6    125.3   200.2    104.7   237.7
+u_bank_7       449.8    229.5   202.5    227.9   227.6    123.4   198.6    107.5   232.4
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 243.8 ps
-(u_bank_6, ``req_*``), 4% of 6,111 ps, and the largest inside use is 258.5 ps
+Every figure is within its budget. The largest outside use is 238.2 ps
+(u_bank_4, ``req_*``), 4% of 6,111 ps, and the largest inside use is 242.3 ps
 (u_bank_1, ``sts_*``), 7% of 3,611 ps.
 
-Hold at FF through the bank ports has a worst slack of 25.4 ps (u_bank_2
+Hold at FF through the bank ports has a worst slack of 29.1 ps (u_bank_2
 outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank
@@ -309,19 +309,19 @@ build/signoff/gerfalcon_ha_1200/layout/final.v.
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       451.3    167.4   206.0    160.7   196.1    126.4   190.1    110.3   252.4
-u_bank_1       464.7    156.4   204.6    145.0   196.7    128.7   187.8    131.1   253.3
-u_bank_2       456.1    230.0   216.6    216.2   203.4    141.0   183.5    142.0   248.3
-u_bank_3       454.2    214.0   214.7    199.4   203.8    141.7   184.1    132.0   247.4
-u_bank_4       449.5    232.1   213.1    205.8   201.6    136.8   185.1    121.0   247.4
-u_bank_5       447.5    226.8   216.6    218.6   202.6    141.3   185.5    114.1   247.1
-u_bank_6       446.8    238.6   212.4    203.0   196.7    123.6   182.7    106.1   246.4
-u_bank_7       442.2    233.0   208.6    229.6   198.2    129.5   184.9     87.3   246.4
+u_bank_0       457.9    183.0   200.0    162.0   228.1    124.0   201.2     99.3   235.9
+u_bank_1       471.3    158.3   198.8    149.4   228.1    112.1   202.9     84.3   241.3
+u_bank_2       466.6    225.6   201.3    207.5   234.6    135.4   203.2    121.9   232.3
+u_bank_3       463.3    206.1   199.7    213.9   235.2    141.9   201.3    132.2   235.3
+u_bank_4       460.2    237.2   199.0    205.1   232.0    144.6   200.0    121.4   232.6
+u_bank_5       458.3    221.8   202.3    210.8   231.7    129.4   205.0    106.3   233.9
+u_bank_6       455.7    227.9   202.7    222.0   228.5    126.2   199.3    105.7   236.8
+u_bank_7       450.7    228.5   203.5    226.9   228.6    124.3   197.7    108.5   231.4
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 238.6 ps
-(u_bank_6, ``req_*``), 49% of 483 ps, and the largest inside use is 253.3 ps
-(u_bank_1, ``sts_*``), 78% of 325 ps.
+Every figure is within its budget. The largest outside use is 237.2 ps
+(u_bank_4, ``req_*``), 49% of 483 ps, and the largest inside use is 241.3 ps
+(u_bank_1, ``sts_*``), 74% of 325 ps.
 
 At the 1.2 GHz grade in shift mode each instance used the outside and inside
 delays below at SS, in ps, counted from the mean clock arrival at its
@@ -332,21 +332,21 @@ netlist build/signoff/gerfalcon_ha_1200/layout/final.v.
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 Instance  Mean clock  req out  req in  ctl out  ctl in  rsp out  rsp in  sts out  sts in
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
-u_bank_0       446.1    172.6   200.8    166.0   190.8    121.2   195.3    105.1   257.6
-u_bank_1       459.5    161.6   199.4    150.2   191.5    123.4   193.1    125.9   258.5
-u_bank_2       450.8    235.2   211.3    221.5   198.2    135.7   188.8    136.8   253.5
-u_bank_3       449.0    219.2   209.5    204.6   198.6    136.5   189.3    126.7   252.7
-u_bank_4       444.3    237.3   207.8    211.0   196.4    131.6   190.4    115.8   252.6
-u_bank_5       442.3    232.0   211.3    223.8   197.4    136.0   190.8    108.9   252.3
-u_bank_6       441.5    243.8   207.2    208.3   191.5    118.3   187.9    100.8   251.6
-u_bank_7       436.9    238.2   203.4    234.8   193.0    124.3   190.1     82.0   251.6
+u_bank_0       457.0    183.9   199.0    163.0   227.1    123.1   202.2     98.3   236.9
+u_bank_1       470.3    159.3   197.9    150.3   227.2    111.1   203.9     83.3   242.3
+u_bank_2       465.6    226.6   200.3    208.4   233.7    134.4   204.2    121.0   233.2
+u_bank_3       462.4    207.0   198.7    214.9   234.2    141.0   202.3    131.2   236.3
+u_bank_4       459.2    238.2   198.1    206.1   231.1    143.6   200.9    120.4   233.6
+u_bank_5       457.3    222.8   201.4    211.7   230.8    128.4   206.0    105.3   234.9
+u_bank_6       454.7    228.9   201.7    222.9   227.6    125.3   200.2    104.7   237.7
+u_bank_7       449.8    229.5   202.5    227.9   227.6    123.4   198.6    107.5   232.4
 ========  ==========  =======  ======  =======  ======  =======  ======  =======  ======
 
-Every figure is within its budget. The largest outside use is 243.8 ps
-(u_bank_6, ``req_*``), 4% of 6,111 ps, and the largest inside use is 258.5 ps
+Every figure is within its budget. The largest outside use is 238.2 ps
+(u_bank_4, ``req_*``), 4% of 6,111 ps, and the largest inside use is 242.3 ps
 (u_bank_1, ``sts_*``), 7% of 3,611 ps.
 
-Hold at FF through the bank ports has a worst slack of 25.4 ps (u_bank_2
+Hold at FF through the bank ports has a worst slack of 29.1 ps (u_bank_2
 outputs, func mode), from the FF logs of the same run.
 
 .. end generated budgets_bank_1200
