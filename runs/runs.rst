@@ -49,6 +49,7 @@ x4 memory clock parents  sign-off        +21.7   0    +10.2  n/a                
 Release 1.3, clean       sign-off        +21.7   0    +10.2  n/a                  0      7,180 um2, 67.2%  `release_1_3_closure.rst`_
 Memory views, trial      GDS             +24.8   0    +10.5  46 on 45 edges       0      7,124 um2, 66.7%  `release_1_4.rst`_
 Memory views, record     sign-off        +27.0   0    +10.0  46 on 45 edges       0      7,124 um2, 66.7%  `release_1_4.rst`_
+Inject write, record     sign-off        +25.7   0    +10.3  47 on 45 edges       0      7,130 um2, 66.8%  `error_inject_arm.rst`_
 =======================  ==============  ======  ===  =====  ===================  =====  ================  =============================
 
 .. _dir_bank_first_place.rst: dir_bank_first_place.rst
@@ -62,6 +63,7 @@ Memory views, record     sign-off        +27.0   0    +10.0  46 on 45 edges     
 .. _release_1_2_eco.rst: release_1_2_eco.rst
 .. _release_1_3_closure.rst: release_1_3_closure.rst
 .. _release_1_4.rst: release_1_4.rst
+.. _error_inject_arm.rst: error_inject_arm.rst
 
 2. Top level
 ============
@@ -103,6 +105,7 @@ Release 1.3, clean          sign-off       +27.4   0         +14.9  n/a         
 Memory views, BUFx24 hub    sign-off       +25.7   0         +11.2  n/a                  0    n/a                `release_1_4.rst`_
 RVT BUFx16f hub, record     sign-off       +27.9   0         +13.0  n/a                  0    n/a                `release_1_4.rst`_
 RVT root buffer by ECO      sign-off       +26.6   0         +12.5  n/a                  0    89,269 um2, 63.9%  `release_1_4.rst`_
+Inject write, record        sign-off       +36.6   0         +12.4  18 on 18 edges       0    89,362 um2, 64.1%  `error_inject_arm.rst`_
 ==========================  =============  ======  ========  =====  ===================  ===  =================  ================================
 
 .. _gerfalcon_ha_scan_enable.rst: gerfalcon_ha_scan_enable.rst
@@ -126,5 +129,7 @@ dir_bank4, first build     GDS             +21.0   0    +10.0  20 on 19 edges   
 dir_bank4, record          sign-off        +21.8   0    +9.9   20 on 19 edges       0      7,138 um2, 66.8%   `release_1_4.rst`_
 gerfalcon_ha4, first       GDS             +114.5  0    +16.5  22 on 22 edges       0      n/a, 61.7%         `release_1_4.rst`_
 gerfalcon_ha4, record      sign-off        +116.8  0    +16.6  31 on 31 edges       0      45,180 um2, 61.6%  `release_1_4.rst`_
+dir_bank4, inject write    sign-off        +22.5   0    +10.5  120 on 116 edges     0      7,119 um2, 66.6%   `error_inject_arm.rst`_
+gerfalcon_ha4, inject      sign-off        +88.2   0    +16.6  22 on 22 edges       0      45,224 um2, 61.8%  `error_inject_arm.rst`_
 =========================  ==============  ======  ===  =====  ===================  =====  =================  ===================
 
