@@ -198,9 +198,9 @@ scan_in[19], scan_out[19]             west   M4     2       y = 28.476 to 28.812
 
 The south edge holds 574 pins about 0.44 µm apart, and clk_core has 2 µm
 clear on either side. The west edge holds 83 pins 0.336 to 0.384 µm apart,
-all beside the south strip. The bank's 167 signal pins lie on M4 on the
+all beside the south strip. The bank's 168 signal pins lie on M4 on the
 master's west edge, 0.192 x 0.024 µm and 0.192 µm (four tracks) apart,
-from y = 44.268 to 76.14 in the bank, in the order rsp_*, sts_*,
+from y = 44.184 to 76.248 in the bank, in the order rsp_*, sts_*,
 scan_out*, clk_core, rst_core_n, scan_en, scan_in*, ctl_* and req_* from
 the south.
 

@@ -31,7 +31,7 @@ unit is given.
 
 The figures come from the build of release 1.3, whose layouts were closed
 with the constraints of the 1.2 GHz grade, except in sections 9 and 14,
-which give those of the release 1.4 build. Where a figure depends on the
+which give those of the release 1.4 build of commit 43d54e4. Where a figure depends on the
 grade, both are given. Section 11 names the run behind each figure.
 
 2 Clocks
@@ -409,7 +409,7 @@ the build derives a slow and a fast view of each from it, scaled by the
 kit's own corner ratios of BUFx4 RVT (Gerfalcon-HA specification, section
 4.1), and the flow, the bank's timing views and sign-off read them by
 corner, with the memories' cell delays derated by 10% early and late on
-top. The figures below come from the release 1.4 build of commit e1b59b5
+top. The figures below come from the release 1.4 build of commit 43d54e4
 (runs signoff:dir_bank, signoff:dir_bank_1200 and signoff:dir_bank4, with
 make path-groups-signoff on their extraction). They rest on derived views
 and are estimates.
@@ -418,10 +418,10 @@ and are estimates.
 Figure                                       dir_bank,       dir_bank,       dir_bank4,
                                              900 ps          833 ps          900 ps
 ===========================================  ==============  ==============  ==============
-setup slack into a memory pin, SS            +220.9          +153.9          +245.9
-setup slack out of a memory pin, SS          +316.8          +249.8          +299.4
-hold slack into a memory pin, FF             +15.1           +15.1           +14.3
-hold slack out of a memory pin, FF           +127.1          +127.1          +123.9
+setup slack into a memory pin, SS            +289.8          +222.8          +344.6
+setup slack out of a memory pin, SS          +317.2          +250.2          +298.6
+hold slack into a memory pin, FF             +13.9           +13.9           +15.6
+hold slack out of a memory pin, FF           +128.9          +128.9          +134.5
 memory power, a bank, TT                     98.4 mW         106.2 mW        98.4 mW
 ===========================================  ==============  ==============  ==============
 
@@ -617,26 +617,26 @@ specification, section 1.3), except that scan_in and scan_out have 12
 bits. Its mesh, sideband and register pins stand where they stand on
 gerfalcon_ha, at the same pitch, and its bumps keep the pitch of section
 6.2 (85 bumps). The figures below come from the release 1.4 build of
-commit e1b59b5 (runs signoff:dir_bank4 and signoff:gerfalcon_ha4, and the
+commit 43d54e4 (runs signoff:dir_bank4 and signoff:gerfalcon_ha4, and the
 own checks with PRODUCT=four on their extraction).
 
 =========================================  ==========================================
 Figure                                     gerfalcon_ha4
 =========================================  ==========================================
-mean clk_core arrival at the top's         322.6 ps at SS, 191.5 ps at FF
+mean clk_core arrival at the top's         338.8 ps at SS, 201.5 ps at FF
 registers
-setup and hold slack, sign-off             +116.8 ps at SS, +16.6 ps at FF
-flat timing, func                          setup +45.9 ps (inside u_bank_1), hold
-                                           +10.0 ps
-flat timing, shift                         setup +116.8 ps, hold +10.0 ps
-bank boundary skew                         9.6 ps at most (25 ps allowed)
-power at TT, with its four banks           422.5 mW
+setup and hold slack, sign-off             +88.2 ps at SS, +16.6 ps at FF
+flat timing, func                          setup +33.8 ps (inside u_bank_1), hold
+                                           +10.9 ps
+flat timing, shift                         setup +135.8 ps, hold +10.9 ps
+bank boundary skew                         21.2 ps at most (25 ps allowed)
+power at TT, with its four banks           422.2 mW
 static IR drop                             1.87% (2.5% allowed); the bank 0.42%
                                            (0.5% allowed), fed at u_bank_0
 lookups a cycle, uniform addresses         2.611 (2.5 required)
 latency                                    11 cycles at every bank and port
 scan chains                                0 to 7 through the banks, 8 to 10 with
-                                           1,057, 1,057 and 1,056 clk_core flops
+                                           1,060, 1,060 and 1,059 clk_core flops
                                            of the top, 11 with the 68 clk_reg flops
 =========================================  ==========================================
 

@@ -706,11 +706,11 @@ the estimated 1.5:1. The bank came out smaller than estimated while the row
 length is set by the macros, so the start utilization shortens the height
 against the estimated 133 µm and leaves the width. The floorplan reads 64.0%
 once the flops are scan flops and the taps are in. The routed bank of the
-current RTL holds 18,232 cells, its macros included, at 66.4% (section 8.5).
+current RTL holds 18,093 cells, its macros included, at 66.8% (section 8.5).
 
 The datapath fills the middle band, which is about 36 µm tall between the
-log macros. The bank's 167 pins (168 with four banks) lie on M4 on the
-spine-facing edge beside it, four tracks apart, from 44.3 to 76.1 µm above
+log macros. The bank's 168 pins (169 with four banks) lie on M4 on the
+spine-facing edge beside it, four tracks apart, from 44.2 to 76.2 µm above
 the bank's south edge.
 
 The nets of each channel leave through its mouth on M3 and M5. The
