@@ -113,8 +113,8 @@ stage and the register block have new flops. All four levels were laid out
 again from synthesis by the flows of commit 43d54e4, with no setting
 changed, and the ECO stage still swaps the eight-bank top's root buffer to
 RVT. The bank has 168 signal pins against 167, and the pin and spare tables
-were written again. A clean clone of commit a6d5481, built by CI's dry
-run, gave the four final DEFs byte for byte alike.
+were written again. Clean clones of commits a6d5481 and 12cfedd, built by
+CI's dry runs, gave the four final DEFs byte for byte alike.
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in 114 minutes on the
 otherwise idle machine: the three bank runs side by side (38, 38 and 28
@@ -193,9 +193,11 @@ that the bench fails, now fails make with its verdict line.
 * ``make equiv-release`` no longer runs in CI or make signoff, because the
   mend changes both eight-bank levels against release 1.3. It passes at
   commit ef4786b.
-* The dry run of CI (73 of 73 checks in 35.0 minutes, commit a6d5481) ran
-  beside the three bank sign-off runs, so its time is not that of an idle
-  machine.
+* CI was run dry twice in a clean clone with an empty HOME: commit a6d5481
+  beside the three bank sign-off runs (73 of 73 checks in 35.0 minutes),
+  and commit 12cfedd on the otherwise idle machine (73 of 73 in 17.4
+  minutes). Both built the four final DEFs byte for byte alike to the
+  working build's.
 * The four-state check sends no request, so it observes no flop that only
   a valid response shows.
 * Case B of the registers run needs a missing bank and runs at four banks
