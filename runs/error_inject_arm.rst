@@ -185,8 +185,8 @@ verdict line. Neither is run by CI or make signoff. Each run now keeps its
 exit status and the verdict decides; ``make sim-vl-nosuchrun``, a run name
 that the bench fails, now fails make with its verdict line.
 
-7. Not run
-==========
+7. CI, limits and what was not run
+==================================
 
 * No release runs (``--release``) were made, and no clean checkout was
   built with ``make release``.
